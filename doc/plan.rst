@@ -1,0 +1,295 @@
+cal_tracker specification
+=========================
+
+``cal_tracker`` is the array calibration tracker of a 64-transmitter radio unit. A switch
+matrix connects one transmit chain at a time to the shared feedback receiver. For each
+visit the block captures 512 samples of feedback and of the reference tap, correlates the
+feedback against the reference interpolated at the chain's predicted delay, runs one step
+of a four-state extended Kalman filter for that chain, and sends an absolute correction
+word to the front end's correction bank. One visit is processed per 1.25 us dwell, so a
+sweep of all 64 chains takes 80 us.
+
+The reference tap is taken after the correction bank. The measured response is therefore
+the response of the uncorrected chain, whatever correction is loaded, and the correction
+word that you receive is absolute: the front end replaces the chain's entry with it. A
+front end whose tap sits ahead of the bank cannot use this block as specified.
+
+This page is the specification that the RTL, the reference model and the testbench are
+built from. The ports and registers are in :doc:`interface`. The unit chapters at the end
+give the arithmetic of each unit exactly.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - Drives
+   * - ``clk_core``
+     - 850 MHz
+     - 1.17647
+     - capture read, correlator, filter, correction FIFO write side, ring node core side
+   * - ``clk_sample``
+     - 491.52 MHz
+     - 2.0345
+     - west and east ports, capture write, correction FIFO read side
+   * - ``clk_ring``
+     - 100 MHz
+     - 10.0
+     - configuration ring
+
+The three clocks are mutually asynchronous. In scan shift (mode ``shift``) every clock
+port runs at 100 MHz. One sample is offered per ``clk_sample`` cycle at most, and the
+sample time counts ``clk_sample`` cycles.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``cap_write``
+     - sample
+     - input registers, visit control, write pointer with wrap bit, visit checkpoint and
+       restore, commit pointer, visit descriptors, free-running sample counter, dropped
+       visit counter
+   * - ``cap_read``
+     - core
+     - synchronized commit pointer, read pointer, descriptor read, sample streams to the
+       correlator, release pointer
+   * - ``corr_engine``
+     - core
+     - cubic Farrow interpolator with derivative, complex multipliers, eight 48-bit
+       accumulators
+   * - ``ekf_engine``
+     - core
+     - visit sequencer, microsequence, 32 x 32-bit register file, ``FMA_COUNT`` FP32 fused
+       multiply-add units, sine/cosine unit, reciprocal seed, integer time unit,
+       converters, chain-valid register, state memory port
+   * - ``corr_out``
+     - core, sample
+     - four-entry correction FIFO with Gray pointers, east port registers
+   * - ``ring_node``
+     - ring, core
+     - ring pass-through and packet decode, configuration registers, readback and
+       configuration handshakes
+   * - wrappers
+     - all
+     - ``cal_sync``, ``cal_reset_sync``, ``cal_clock_gate``, ``cap_ram``, ``state_ram``
+
+``FMA_COUNT`` is a parameter of ``cal_tracker`` (1 to 3, default 2). The filter's results
+do not depend on it: the sequencer issues the same operations in the same order and only
+the number that start in one cycle changes.
+
+Unit connections
+----------------
+
+Every connection below is registered at its source unless the table says otherwise.
+Pulses are one cycle of the named clock.
+
+Capture buffer (``cap_ram``)
+   Eight ``fakeregfile_128x64`` macros in two slots. Slot *s* uses feedback macros
+   (low, high) and reference macros (low, high). Word *w* (0 to 255) of a slot holds
+   samples 2\ *w* (bits 31:0) and 2\ *w* + 1 (bits 63:32). Words 0 to 127 are in the low
+   macro and words 128 to 255 in the high one. The wrapper has one write port on
+   ``clk_sample`` (``wr_en``, ``wr_slot``, ``wr_addr[7:0]``, ``wr_fb[63:0]``,
+   ``wr_ref[63:0]``, all mask bits set) and two read ports on ``clk_core`` with a read
+   latency of one cycle (``rd_fb_en``, ``rd_fb_slot``, ``rd_fb_addr[7:0]``,
+   ``rd_fb_data[63:0]`` and the same for ``rd_ref``).
+
+Chain state (``state_ram``)
+   Two ``fakeram7_64x256`` macros on ``clk_core``, one 512-bit record a chain (word *k* of
+   the record in bits 32\ *k* + 31 to 32\ *k*; words 0 to 7 in macro 0, 8 to 15 in
+   macro 1). Ports: ``ce``, ``we``, ``addr[5:0]``, ``wdata[511:0]``, ``rdata[511:0]``,
+   read latency one cycle. The memory is not reset.
+
+``cap_write`` to ``cap_read``
+   ``commit_gray[1:0]`` (Gray count of committed visits modulo 4) and, for each slot,
+   the descriptor registers ``desc_chain[5:0]``, ``desc_time[31:0]``, ``desc_epoch[31:0]``
+   and ``desc_dropped[15:0]``. The descriptor of a slot is written before its commit and
+   is stable until the slot is released.
+
+``cap_read`` to ``cap_write``
+   ``release_gray[1:0]``, the Gray count of released visits modulo 4.
+
+``cap_read`` to ``ekf_engine``
+   ``visit_ready`` (level), ``visit_slot``, ``visit_chain[5:0]``, ``visit_time[31:0]``,
+   ``visit_epoch[31:0]``, ``visit_dropped[15:0]``. ``visit_take`` from ``ekf_engine`` is a
+   pulse that copies the descriptor and hands the slot to the correlator.
+
+``ekf_engine`` to ``cap_read`` and ``corr_engine``
+   ``corr_start`` (pulse), ``corr_delay_int`` (signed 8 bits, already clamped) and
+   ``corr_delay_frac[15:0]`` (unsigned, units of 2^-16 sample). ``cap_read`` then streams
+   the slot to ``corr_engine`` and releases the slot after the last read.
+
+``cap_read`` to ``corr_engine``
+   ``stream_valid``, ``stream_first``, ``stream_last``, ``stream_fb[31:0]`` and
+   ``stream_ref[31:0]``, as defined in the correlator chapter.
+
+``corr_engine`` to ``ekf_engine``
+   ``corr_done`` (pulse) and ``corr_acc`` (eight 48-bit signed accumulators, held until the
+   next ``corr_start``), in the order prompt I, prompt Q, derivative I, derivative Q, cross
+   I, cross Q, reference power, derivative power.
+
+``ekf_engine`` to ``corr_out``
+   ``out_valid`` (pulse), ``out_ready`` (level, FIFO not full) and the correction word
+   ``out_gain_i[15:0]``, ``out_gain_q[15:0]``, ``out_delay[15:0]``, ``out_chain[5:0]``,
+   ``out_time[31:0]``.
+
+``ring_node`` to ``ekf_engine``
+   ``cfg`` (the configuration registers of :doc:`interface`, core side copy) and the
+   readback request ``rb_req`` (toggle), ``rb_chain[5:0]``; back ``rb_ack`` (toggle),
+   ``rb_data[511:0]`` and ``rb_valid`` (the chain's valid bit). ``ring_node`` owns the
+   crossings and presents core-domain signals to ``ekf_engine``.
+
+Arithmetic units
+   The filter's FP32 units have these ports (rising edge, active-high synchronous reset).
+   Latencies are parameters, given in the arithmetic chapter.
+
+   - ``fp_fma #(LATENCY)``: ``clk``, ``rst``, ``test_en``, ``in_valid``, ``a[31:0]``,
+     ``b[31:0]``, ``c[31:0]``, ``out_valid``, ``result[31:0]``. The result is a*b+c with one
+     rounding, one operation a cycle. The caller negates an operand by flipping its sign bit.
+   - ``fp_sincos``: ``clk``, ``rst``, ``test_en``, ``start``, ``mode``, ``a[31:0]``,
+     ``b[31:0]``, ``busy``, ``done``, ``r0[31:0]``, ``r1[31:0]``. In mode 0, ``a`` is an angle
+     in [-pi, pi), ``r0`` is its cosine and ``r1`` its sine. In mode 1, (``a``, ``b``) is
+     (x, y), ``r0`` is the magnitude and ``r1`` is atan2(y, x) in [-pi, pi). One operation
+     at a time, fixed latency.
+   - ``fp_recip_seed``: ``clk``, ``in_valid``, ``a[31:0]``, ``out_valid``, ``result[31:0]``.
+   - ``fp_from_int``: ``clk``, ``in_valid``, ``a[47:0]`` (signed), ``out_valid``,
+     ``result[31:0]``.
+   - ``fp_to_fixed``: ``clk``, ``in_valid``, ``a[31:0]``, ``frac_bits[4:0]``, ``wide``,
+     ``out_valid``, ``result[31:0]``. Signed, rounded to nearest even, saturating to 16 bits
+     (``wide`` low, sign-extended) or 32 bits (``wide`` high).
+   - ``fp_misc``: ``clk``, ``in_valid``, ``op[2:0]``, ``a[31:0]``, ``b[31:0]``,
+     ``out_valid``, ``result[31:0]``, ``flag``. Operations: MAX, MIN, ABS, NEG, ROUND (to the
+     nearest integer as FP32, ties to even), LT (``flag`` is a < b), FINITE (``flag`` is set
+     when a and b are both finite). Latency one.
+
+   The reference model's ``model/fp32.py`` has one function for each: ``fma(a, b, c)``,
+   ``from_int(v)`` (signed, up to 48 bits), ``to_fixed(x, frac_bits, width)``,
+   ``round_int(x)``, ``recip_seed(x)``, ``sincos(angle)`` returning (cos, sin),
+   ``vector(x, y)`` returning (magnitude, angle), ``max``, ``min``, ``lt``, ``is_finite``,
+   ``neg``, ``abs``, and the helpers ``to_float(bits)`` and ``from_float(value)`` (rounded to
+   nearest even). FP32 values are Python integers holding the bit pattern.
+
+Wrappers
+   ``cal_clock_gate``: ``clk``, ``enable``, ``test_enable``, ``gclk``, a latch-based
+   integrated clock gate whose test enable is ``scan_en``. Users OR their reset into the
+   enable. ``cal_sync #(WIDTH, STAGES)``: ``clk``, ``d``, ``q``, a flop synchronizer with no
+   reset. ``cal_reset_sync``: ``clk``, ``rst_n_in``, ``test_mode``, ``rst_out``. Both edges of
+   the port reset pass through flops of ``clk``, so that no functional flop sees an
+   unsynchronized edge. ``rst_out`` is active high and follows the port directly in test
+   mode.
+
+Resets to every unit
+   Each unit gets its domains' synchronized resets (``rst_core``, ``rst_sample``,
+   ``rst_ring``, active high) and the cross-domain status signals of the reset chapter.
+
+Formats
+-------
+
+Samples are complex with I in bits 31:16 and Q in bits 15:0, each a 16-bit two's
+complement integer.
+
+Filter values are IEEE 754 binary32 (FP32) with one rounding to nearest even. Subnormal
+inputs and results are flushed to zero of the same sign. The only NaN that the filter
+produces is 0x7FC00000.
+
+Chain state record
+^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Format
+     - Content
+   * - 0
+     - ``x_gain``
+     - FP32
+     - magnitude of the chain's complex gain
+   * - 1
+     - ``x_phase``
+     - FP32
+     - phase in radians, in [-pi, pi)
+   * - 2
+     - ``x_delay``
+     - FP32
+     - delay in sample periods
+   * - 3
+     - ``x_drift``
+     - FP32
+     - phase drift in radians per sample period
+   * - 4 to 13
+     - ``p00``, ``p01``, ``p02``, ``p03``, ``p11``, ``p12``, ``p13``, ``p22``, ``p23``, ``p33``
+     - FP32
+     - upper triangle of the covariance, row by row
+   * - 14
+     - ``last_time``
+     - unsigned 32
+     - sample time of the last processed visit
+   * - 15
+     - ``last_epoch``
+     - unsigned 32
+     - sample counter epoch of the last processed visit
+
+Visit descriptor
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - chain
+     - 6
+     - ``cap_visit_chain`` at the visit strobe
+   * - time
+     - 32
+     - ``cap_visit_time`` at the visit strobe
+   * - epoch
+     - 32
+     - bits 47:16 of the block's free-running 48-bit sample counter at the visit strobe
+   * - dropped
+     - 16
+     - dropped visit count, saturating, as it stood at the visit's commit
+
+Correction word
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Format
+     - Content
+   * - ``corr_gain_i``, ``corr_gain_q``
+     - signed Q2.14, saturating
+     - real and imaginary part of 1/(g e^{j phase}) at the apply time
+   * - ``corr_delay``
+     - signed Q8.8 sample periods, saturating
+     - minus the delay estimate
+   * - ``corr_chain``
+     - 6 bits
+     - chain index
+   * - ``corr_time``
+     - unsigned 32
+     - visit time plus the configured apply offset, modulo 2^32
+
+Visit flow
+----------
+
+.. include:: spec/capture.rst
+.. include:: spec/correlator.rst
+.. include:: spec/filter.rst
+.. include:: spec/output.rst
+.. include:: spec/ring.rst
+.. include:: spec/resets.rst
