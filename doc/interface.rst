@@ -140,7 +140,8 @@ Configuration registers
 Every register is 32 bits wide and is written and read over the configuration ring.
 Registers marked FP32 hold an IEEE binary32 value. A write takes effect for the first
 visit that the filter starts after the write has crossed to the core, and never in the
-middle of a visit.
+middle of a visit. The status registers 0x14 to 0x17 are answered with the status byte
+0x84 until the first status snapshot has arrived from the core.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +220,7 @@ middle of a visit.
      - ``control``
      - read, write
      - 0x00000001
-     - bit 0: first-visit acquisition on
+     - bit 0: first-visit acquisition on, bits 31:1 read as zero
    * - 0x14
      - ``dropped``
      - read
@@ -244,17 +245,21 @@ middle of a visit.
      - ``readback_chain``
      - read, write
      - 0
-     - a write requests a readback of this chain's record
+     - bits 5:0: a write requests a readback of this chain's record, bits 31:6 read as
+       zero
    * - 0x19
      - ``readback_status``
      - read
      - 0
-     - bit 0: readback data ready, bit 1: chain valid at the readback
+     - bit 0: readback data ready, bit 1: chain valid at the readback, bit 2: readback
+       pending. Ready and pending both low after a request mean that a core reset cut
+       the request off, and you must request again.
    * - 0x20 to 0x2F
      - ``readback_word``
      - read
      - 0
-     - word 0 to 15 of the record read back
+     - word 0 to 15 of the record read back, zero until the first readback after a ring
+       reset
 
 Ring framing and commands
 -------------------------
