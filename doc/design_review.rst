@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who were
+given only the requirements and the plan. Each finding below comes with the case that
+showed it. A second reading of the plan later added the cases R2-1 to R2-6. The fix of
+each is part of the specification, and the last column names the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A sample reset alone clears the sample pointers while the core goes on reading,
+       so the core replays slots that were never committed.
+     - high
+     - A reset of either domain aborts every visit in flight. Each side stays cleared until
+       the other is out of reset and the engine is idle.
+     - bench runs with each reset alone in each phase of a visit
+   * - DR-2
+     - A visit with no reference energy gives S = 0 and a NaN record that is reused for
+       good.
+     - high
+     - Power floor, least innovation variance, saturating converters, old record kept and
+       chain-valid bit cleared on any non-finite result, clamped integer delay.
+     - bench cases with a zero reference, a delay beyond the window and zero measurement
+       noise
+   * - DR-3
+     - An off-centre carrier makes the prompt rotate with delay error, so the delay update
+       is biased.
+     - high
+     - Cross-term accumulators, delay measurement corrected by the cross term, cross term
+       in the prompt rows' delay column.
+     - off-centre carrier case with a delay step
+   * - DR-4
+     - Leaf buffers only add delay, so early groups push the rest of the tree past 350 ps.
+     - high
+     - Early groups tap the tree nearer the root. Offsets are planned at 130 ps or less.
+     - clock tree run with the schedule (not run yet)
+   * - DR-5
+     - FP32 time differences lose exactness and go negative across the 2^32 wrap.
+     - medium
+     - The interval is a 32-bit integer difference modulo 2^32, converted once. The apply
+       time is an integer sum.
+     - visits across the sample-time wrap
+   * - DR-6
+     - Phase and age grow without bound.
+     - medium
+     - Phase wrapped after every step. Records older than 2^31 sample periods restart.
+     - long drift case, chain left unvisited across a wrap
+   * - DR-7
+     - Visits offered back to back queue, and the latency passes 1,024 cycles at the
+       fourth.
+     - medium
+     - Busy time at most 875 cycles, slot released at the last read, latency printed by
+       every run.
+     - saturation run
+   * - DR-8
+     - A synchronous reset behind a closed clock gate never acts, so outputs stay unknown.
+     - medium
+     - Clock gates are enabled during their domain's reset. The reset length counts the
+       gate's latency.
+     - four-state reset simulation
+   * - DR-9
+     - The first outline did not follow from 54% utilization.
+     - medium
+     - Utilization is cells and macros over the core, measured on the scan netlist at the
+       floorplan.
+     - floorplan check in CI
+   * - DR-10
+     - A late offset on the accumulators gains nothing, because they launch and capture
+       their own loop.
+     - medium
+     - The correlator has no scheduled offset.
+     - schedule check (not run yet)
+   * - R2-1
+     - A new chain 90 degrees from the initial phase measures I = 0, Q = 1. The in-phase
+       update drives the gain to zero, and the quadrature row is then zero, so the chain
+       never locks.
+     - high
+     - On a first visit or restart, gain and phase are set from the magnitude and angle of
+       the normalized prompt correlation, with the initial variances.
+     - first-visit case at 90 degrees
+   * - R2-2
+     - FP32 rounding in P - K(HP) leaves a variance of about -2e-8, and the guards do not
+       see it because every value is finite.
+     - medium
+     - After each update, a variance below its floor is raised to the floor and its cross
+       terms are cleared.
+     - filter unit test with the stated numbers
+   * - R2-3
+     - With the reference tap ahead of the correction bank and an absolute word, half of
+       each error remains.
+     - high
+     - The tap is after the bank and the word is absolute, so the filter sees the
+       uncorrected chain.
+     - closed-loop case
+   * - R2-4
+     - An asynchronously asserted reset reaches synchronous-reset flops and clock-gate
+       enables at different times, so a correction word can be loaded torn.
+     - medium
+     - Both edges of each reset are synchronized. The reset length counts the
+       synchronizer.
+     - reset runs at the minimum length
+   * - R2-5
+     - A core reset would stop the ring pass-through and cut off the nodes behind this
+       one.
+     - medium
+     - Only the ring reset stops the pass-through. Requests that need the core get an
+       error reply during a core reset.
+     - ring run with a core reset
+   * - R2-6
+     - The epoch counted only wraps seen between visits, so a chain left for 10 s was not
+       restarted.
+     - medium
+     - A free-running 48-bit sample counter gives the epoch in every descriptor. A sample
+       reset clears the chain-valid bits.
+     - chain left unvisited across a wrap
