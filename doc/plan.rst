@@ -149,34 +149,9 @@ Chain state (``state_ram``)
    crossings and presents core-domain signals to ``ekf_engine``.
 
 Arithmetic units
-   The filter's FP32 units have these ports (rising edge, active-high synchronous reset).
-   Latencies are parameters, given in the arithmetic chapter.
-
-   - ``fp_fma #(LATENCY)``: ``clk``, ``rst``, ``test_en``, ``in_valid``, ``a[31:0]``,
-     ``b[31:0]``, ``c[31:0]``, ``out_valid``, ``result[31:0]``. The result is a*b+c with one
-     rounding, one operation a cycle. The caller negates an operand by flipping its sign bit.
-   - ``fp_sincos``: ``clk``, ``rst``, ``test_en``, ``start``, ``mode``, ``a[31:0]``,
-     ``b[31:0]``, ``busy``, ``done``, ``r0[31:0]``, ``r1[31:0]``. In mode 0, ``a`` is an angle
-     in [-pi, pi), ``r0`` is its cosine and ``r1`` its sine. In mode 1, (``a``, ``b``) is
-     (x, y), ``r0`` is the magnitude and ``r1`` is atan2(y, x) in [-pi, pi). One operation
-     at a time, fixed latency.
-   - ``fp_recip_seed``: ``clk``, ``in_valid``, ``a[31:0]``, ``out_valid``, ``result[31:0]``.
-   - ``fp_from_int``: ``clk``, ``in_valid``, ``a[47:0]`` (signed), ``out_valid``,
-     ``result[31:0]``.
-   - ``fp_to_fixed``: ``clk``, ``in_valid``, ``a[31:0]``, ``frac_bits[4:0]``, ``wide``,
-     ``out_valid``, ``result[31:0]``. Signed, rounded to nearest even, saturating to 16 bits
-     (``wide`` low, sign-extended) or 32 bits (``wide`` high).
-   - ``fp_misc``: ``clk``, ``in_valid``, ``op[2:0]``, ``a[31:0]``, ``b[31:0]``,
-     ``out_valid``, ``result[31:0]``, ``flag``. Operations: MAX, MIN, ABS, NEG, ROUND (to the
-     nearest integer as FP32, ties to even), LT (``flag`` is a < b), FINITE (``flag`` is set
-     when a and b are both finite). Latency one.
-
-   The reference model's ``model/fp32.py`` has one function for each: ``fma(a, b, c)``,
-   ``from_int(v)`` (signed, up to 48 bits), ``to_fixed(x, frac_bits, width)``,
-   ``round_int(x)``, ``recip_seed(x)``, ``sincos(angle)`` returning (cos, sin),
-   ``vector(x, y)`` returning (magnitude, angle), ``max``, ``min``, ``lt``, ``is_finite``,
-   ``neg``, ``abs``, and the helpers ``to_float(bits)`` and ``from_float(value)`` (rounded to
-   nearest even). FP32 values are Python integers holding the bit pattern.
+   The filter's FP32 units (``fp_fma``, ``fp_sincos``, ``fp_recip_seed``, ``fp_from_int``,
+   ``fp_to_fixed`` and ``fp_misc``), their ports and latencies are given in the arithmetic
+   chapter. The reference model's ``model/fp32.py`` has one function for each.
 
 Wrappers
    ``cal_clock_gate``: ``clk``, ``enable``, ``test_enable``, ``gclk``, a latch-based
@@ -289,6 +264,7 @@ Visit flow
 
 .. include:: spec/capture.rst
 .. include:: spec/correlator.rst
+.. include:: spec/arith.rst
 .. include:: spec/filter.rst
 .. include:: spec/output.rst
 .. include:: spec/ring.rst
