@@ -2,8 +2,8 @@ Integration notes
 =================
 
 This page is for you if you place ``cal_tracker`` in the radio's chip. The ports, registers
-and ring commands are in :doc:`interface`, and the behaviour behind them is in
-:doc:`plan`.
+and ring commands are in *cal_tracker interface*, and the behaviour behind them is in
+*cal_tracker specification*.
 
 Front end
 ---------
@@ -23,7 +23,7 @@ Clocks and resets
 
 The three clocks are asynchronous to each other, and every crossing is synchronized inside
 the block. At power-up, assert all three resets together while every clock runs, each for
-at least its minimum length from the reset chapter of :doc:`plan`. After that each reset
+at least its minimum length from the reset chapter of *cal_tracker specification*. After that each reset
 may be asserted alone. A reset of the sample or core domain drops the visits in flight,
 and the first correction after it comes from a visit that opens after it. A core reset
 does not stop the configuration ring.

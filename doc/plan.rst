@@ -15,7 +15,7 @@ word that you receive is absolute: the front end replaces the chain's entry with
 front end whose tap sits ahead of the bank cannot use this block as specified.
 
 This page is the specification that the RTL, the reference model and the testbench are
-built from. The ports and registers are in :doc:`interface`. The unit chapters at the end
+built from. The ports and registers are in *cal_tracker interface*. The unit chapters at the end
 give the arithmetic of each unit exactly.
 
 Clocks
@@ -143,7 +143,7 @@ Chain state (``state_ram``)
    ``out_time[31:0]``.
 
 ``ring_node`` to ``ekf_engine``
-   ``cfg`` (the configuration registers of :doc:`interface`, core side copy) and the
+   ``cfg`` (the configuration registers of *cal_tracker interface*, core side copy) and the
    readback request ``rb_req`` (toggle), ``rb_chain[5:0]``; back ``rb_ack`` (toggle),
    ``rb_data[511:0]`` and ``rb_valid`` (the chain's valid bit). ``ring_node`` owns the
    crossings and presents core-domain signals to ``ekf_engine``.

@@ -10,27 +10,29 @@ module cal_link_state (
   output logic link_clear
 );
 
-  // Status level in bit 1, so that it leaves a flop straight into the other domain
   typedef enum logic [1:0] {
-    INIT = 2'b00,
-    ACK  = 2'b01,
+    DOWN = 2'b00,
     UP   = 2'b10,
     RUN  = 2'b11
   } link_state_t;
 
   link_state_t state;
   link_state_t state_next;
+  logic        ready_next;
   logic        seen_down;
+  logic [1:0]  hold;
+  logic        settled;
+
+  // Leave a down state only after the status has been low for four cycles, counted from
+  // the first sight of the other side down. Four core cycles span two sample periods, so the
+  // other side cannot miss the low level, and the pointers cleared by it (the commit count
+  // two edges after the clear level) are at zero before the status rises.
+  assign settled = !ready && hold == 2'd3;
 
   // Choose the next state
   always_comb begin
     state_next = state;
     case (state)
-      INIT: begin
-        if (idle && (seen_down || !other_ready)) begin
-          state_next = UP;
-        end
-      end
       UP: begin
         if (other_ready) begin
           state_next = RUN;
@@ -38,34 +40,50 @@ module cal_link_state (
       end
       RUN: begin
         if (!other_ready) begin
-          state_next = ACK;
+          state_next = DOWN;
         end
       end
       default: begin
-        if (idle && other_ready) begin
-          state_next = RUN;
+        if (idle && settled) begin
+          state_next = UP;
         end
       end
     endcase
     if (rst) begin
-      state_next = INIT;
+      state_next = DOWN;
     end
   end
 
-  // Track whether the other side has been down since this side went down. Pointers that
+  // Keep the status high for four cycles as well, even through a reset. A side that is
+  // reset just after it rose is then still seen up and then down by the other side.
+  assign ready_next = state_next[1] || (ready && hold != 2'd3);
+
+  // Register the status and the levels
+  always_ff @(posedge clk) begin
+    state <= state_next;
+    ready <= ready_next;
+    link_abort <= state_next != RUN;
+    link_clear <= state_next != RUN && !other_ready;
+  end
+
+  // Count the cycles of the status level
+  always_ff @(posedge clk) begin
+    if (ready_next != ready) begin
+      hold <= 2'd0;
+    end else if ((ready || seen_down) && hold != 2'd3) begin
+      hold <= hold + 2'd1;
+    end
+  end
+
+  // Track whether the other side has been down since this side last ran. Pointers that
   // cross are cleared only while the other side is down, so that it never sees them step
   // back while it runs.
   always_ff @(posedge clk) begin
-    state <= state_next;
-    link_abort <= state_next != RUN;
-    link_clear <= state_next != RUN && !other_ready;
-    if (state[1] && !rst) begin
+    if (state == RUN) begin
       seen_down <= 1'b0;
     end else if (!other_ready) begin
       seen_down <= 1'b1;
     end
   end
-
-  assign ready = state[1];
 
 endmodule

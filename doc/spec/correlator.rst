@@ -304,7 +304,7 @@ Reset and abort
 asserts no read enable and does not release the slot in use. The take count and
 ``release_gray`` hold their values until ``clear`` (``clear_core`` of the reset chapter)
 is asserted, and only then return to zero. The sample side sees the release count move
-backwards only after it has cleared its own commit count. ``corr_engine`` clears its
+backwards only while it is stopped and its own commit count is cleared. ``corr_engine`` clears its
 control registers, and no ``corr_done`` follows. The accumulators keep whatever they hold
 and are not valid until the next ``corr_done``.
 

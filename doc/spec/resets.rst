@@ -28,39 +28,54 @@ synchronizer flops stay out of the scan chains.
 Status handshake
 ~~~~~~~~~~~~~~~~
 
-``cal_reset_ctrl`` holds the three reset synchronizers and one small state machine in each
-of the sample and core domains. Each state machine drives a status level, ``sample_ready``
-and ``core_ready``, which crosses to the other domain through a two-stage ``cal_sync``.
-Below, *own* is the domain of the state machine and *other* is the synchronized status of
-the other domain.
+``cal_reset_ctrl`` holds the three reset synchronizers and one ``cal_link_state`` in each
+of the sample and core domains. Each state machine drives a status level from a flop,
+``sample_ready`` and ``core_ready``, which crosses to the other domain through a two-stage
+``cal_sync``. Below, *own* is the domain of the state machine and *other* is the
+synchronized status of the other domain.
 
 .. list-table::
    :header-rows: 1
 
    * - State
-     - Status level
+     - Abort level
      - Next state
-   * - ``run``
+   * - ``down``
      - high
-     - ``init`` when the own reset is asserted, ``ack`` when *other* is low
-   * - ``init``
-     - low
-     - ``up`` when the own reset is released, the side is idle and *other* has been seen
-       low since the state was entered
+     - ``up`` when the own reset is released, the side is idle and the side is settled
    * - ``up``
      - high
-     - ``run`` when *other* is high, ``init`` when the own reset is asserted
-   * - ``ack``
+     - ``run`` when *other* is high
+   * - ``run``
      - low
-     - ``run`` when *other* is high and the side is idle, ``init`` when the own reset is
-       asserted
+     - ``down`` when *other* is low
 
-The own reset forces ``init`` from any state. The side that is reset waits in ``init``
-until the other side has answered by dropping its level, and the side that answers waits
-in ``ack`` until the reset side is up again. Neither level can therefore rise before both
-sides have cleared, and neither waits on an event that the other may have missed. The core
-side is idle when ``engine_idle`` from ``ekf_engine`` is high. The sample side is always
-idle.
+The own reset forces ``down`` from any state. The core side is idle when ``engine_idle``
+from ``ekf_engine`` is high, and the sample side is always idle.
+
+The status level rises on the move to ``up`` and falls on the move to ``down``. Once it
+has risen it stays high for at least four own cycles, even if the own reset arrives sooner,
+and the other side then sees the rise and the fall in order.
+
+A side in ``down`` is settled when its status has been low for four own cycles in which
+the side had already seen *other* low since it last was in ``run``. The four cycles are
+needed for two reasons:
+
+- Four core cycles (4.71 ns) exceed two sample periods (4.07 ns), so the synchronizer of
+  the other side samples every low and every high level of the status cleanly at least
+  once.
+- The clear level rises with the first sight of *other* low, and every crossing pointer of
+  the side is at zero at least one full cycle before the status rises. The commit count is
+  the slowest and reaches zero two edges after ``clear_sample``, through the input stage of
+  ``cap_write``.
+
+A side that has run must see the other side drop after it stopped, so a reset of either
+side always brings both through ``down``. A side that has not run since it last saw the
+other side low keeps that sight through a further own reset, because its pointers are still
+at zero. This is needed when one side is reset while the other waits in ``up``, since the
+waiting side never drops its status by itself. Neither side waits on a level that the other
+may have missed, and the handshake completes for a reset that reaches ``rst_sample`` or
+``rst_core`` for a single cycle.
 
 Each domain gets two levels from its state machine. The abort level is high in every state
 but ``run``, and it stops the units of the domain at once. The clear level is high while the
@@ -95,8 +110,9 @@ a side that still runs never sees a pointer of the other side step back.
        pointer held at zero
 
 A committed visit that the core has not finished is lost with the commit count, and the
-core never releases it. Both sides pass through their clear level before either leaves its
-abort, so each reads only zero pointers from the other when it starts again. Words that were
+core never releases it. A side raises its status only after its own pointers are at zero,
+and it leaves its abort only when it sees the status of the other side high, so each side
+reads only zero pointers from the other when it starts again. Words that were
 in the correction FIFO before the abort may still appear at the east port up to the first
 cycle in which ``abort_sample`` is high, and never later.
 
@@ -154,10 +170,11 @@ Minimum lengths
 ~~~~~~~~~~~~~~~
 
 A port reset must stay low for at least the number of cycles below, counted in the clock
-of its own domain. The length covers the synchronizer, which may lose one cycle at each
-edge, one cycle for the clock gates, and the time that the other domain needs to capture
-the status level. The status handshake itself is self-timed and adds no length. The other
-columns give the same time in the other clocks.
+of its own domain. Two cycles are enough for the synchronizer, which may lose one cycle at
+each edge, to pass the reset for at least one cycle, and one cycle of the synchronized
+reset clears every flop, those behind clock gates included. The rest is margin. The status
+handshake holds each status level long enough to be seen and waits for the answer of the
+other side, so it adds no length. The other columns give the same time in the other clocks.
 
 .. list-table::
    :header-rows: 1
@@ -171,20 +188,21 @@ columns give the same time in the other clocks.
      - 6
      - 3.5
      - 0.7
-     - 2 synchronizer, 1 gate, 3 for ``core_ready`` low to span one sample period
+     - 2 synchronizer, 4 margin
    * - ``rst_sample_n``
      - 7
      - 4
      - 0.8
-     - 2 synchronizer, 1 gate, 1 for ``sample_ready`` low to span one core period
+     - 2 synchronizer, 2 margin
    * - ``rst_ring_n``
      - 34
      - 20
      - 4
-     - 2 synchronizer, 1 gate, 1 margin
+     - 2 synchronizer, 2 margin
 
-A shorter low pulse may be seen or missed, and either outcome leaves the block consistent
-except that a missed reset clears nothing. At power-up all three resets must be asserted
+A shorter low pulse may be seen or missed. A pulse that the synchronizer passes for one
+cycle has the full effect of the reset, including the handshake on both sides, and a
+missed pulse clears nothing. At power-up all three resets must be asserted
 together, each for at least its minimum length, while every clock runs.
 
 Recovery
@@ -240,3 +258,7 @@ Reset controller ports
      - out
      - sample
      - abort and clear levels of the sample domain
+   * - ``core_ready``
+     - out
+     - core
+     - status level of the core side, to ``ring_node``
