@@ -1,0 +1,50 @@
+# Team tool commands
+
+SYNTH_TOOL = gatesyn
+PNR_TOOL   = laypnr
+EQUIV_TOOL = eqcheck
+
+# Synthesis of the RTL into $(SYNTH_DIR)
+synth_run = $(SYNTH_TOOL) tools/synth.tcl
+
+# A layout script in one session: $(call pnr_run,SCRIPT,LOG)
+pnr_run = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+
+# Equivalence of the placed netlist with the RTL, in the real folder because the checker refuses links.
+# The scan outputs are taken off both designs and scan_en is held low, so that the scan muxes are transparent.
+# Where the reference holds an x (a read past an array's end, say), any value of the netlist is let pass there.
+EQUIV_DIR   = $(BUILD)/equiv
+EQUIV_LIBS  = $(SLOW_LIBS) $(MACRO_LIBS)
+
+equiv: $(EQUIV_DIR)/result.txt
+
+$(EQUIV_DIR)/result.txt: $(BUILD)/place/$(DESIGN_NAME).v $(BUILD)/synth/$(DESIGN_NAME).v $(RTL_FILES)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@echo "equivalence: writing the reference from the RTL"
+	$(SYNTH_TOOL) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	tclsh flow/drop_port.tcl scan_out $< $(EQUIV_DIR)/in/placed.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/placed.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: $(DESIGN_NAME)" \
+	  "verilog_design2_top: $(DESIGN_NAME)" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQUIV_DIR)/findings.txt && echo dont_care || echo free)" \
+	  "coarse_cells: true" \
+	  "clock: [clk_core, clk_sample, clk_ring]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: report.json" \
+	  "log_file: equiv.log" > $(EQUIV_DIR)/job.yaml
+	@echo "equivalence: proving the placed netlist against the RTL"
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; echo "exit $$status" > result.txt; exit $$status
+
+comma = ,
