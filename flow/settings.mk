@@ -1,0 +1,65 @@
+# cal_tracker flow settings
+
+# Design
+export DESIGN_NAME     = cal_tracker
+export THREADS         = 4
+export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+export FUNC_SDC        = constraints/func.sdc
+export SHIFT_SDC       = constraints/shift.sdc
+
+# Libraries: $(call corner_libs,CORNER,FLAVOURS), with flavours L, R and SL
+LIB_DIR                = $(PLATFORM_DIR)/lib/NLDM
+vt_name                = $(if $(filter SL,$(1)),SLVT,$(1)VT)
+corner_libs            = $(foreach vt,$(2),\
+                           $(LIB_DIR)/asap7sc7p5t_AO_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_INVBUF_$(call vt_name,$(vt))_$(1)_nldm_220122.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_OA_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_SEQ_$(call vt_name,$(vt))_$(1)_nldm_220123.lib)
+VT_TAGS                = L R SL
+export MACRO_NAMES     = fakeregfile_128x64 fakeram7_64x256
+export MACRO_LIBS      = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+export SLOW_LIBS       = $(call corner_libs,SS,$(VT_TAGS))
+export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS       = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS      = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export SET_RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Synthesis
+# SLVT stays out of synthesis and is kept for repairs; flops and clock gates come from LVT.
+export SYNTH_VT        = L R
+export SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+export SYNTH_UNITS     = cap_write cap_read corr_engine ekf_engine corr_out ring_node fp_fma
+export SYNTH_LIBS      = $(call corner_libs,SS,$(SYNTH_VT))
+SYNTH_VARS             = SYNTH_VT SYNTH_DONT_USE SYNTH_UNITS SYNTH_LIBS MACRO_LIBS
+
+# Floorplan
+export CORE_UTILIZATION = 0.54
+export CORE_ASPECT      = 2.0
+export CORE_MARGIN      = 2.16
+export SITE             = asap7sc7p5t
+export CAPTURE_CHANNEL  = 10.0
+export STATE_CHANNEL    = 15.0
+export MACRO_HALO       = 1.0
+export TAP_CELL         = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE     = 25
+export LOGIC_DENSITY_LIMIT = 0.60
+export FEEDBACK_MACROS  = *.u_fb
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+FLOORPLAN_VARS          = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE CAPTURE_CHANNEL STATE_CHANNEL \
+                          MACRO_HALO TAP_CELL TAP_DISTANCE LOGIC_DENSITY_LIMIT FEEDBACK_MACROS \
+                          PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TECH_LEF CELL_LEFS MACRO_LEFS
+
+# Placement
+export PLACE_DENSITY    = 0.50
+export PLACE_VT_BARRED  = *_ASAP7_75t_SL
+export SCAN_CHAINS      = clk_core:6 clk_sample:1 clk_ring:1
+export ASYNC_INPUTS     = rst_core_n rst_sample_n rst_ring_n
+export SCAN_EN_FANOUT   = 24
+export SIGNAL_LAYERS    = M2-M7
+export CLOCK_LAYERS     = M4-M7
+export SETUP_MARGIN     = 0
+PLACE_VARS              = PLACE_DENSITY PLACE_VT_BARRED SCAN_CHAINS ASYNC_INPUTS SCAN_EN_FANOUT SIGNAL_LAYERS \
+                          CLOCK_LAYERS SETUP_MARGIN
