@@ -10,7 +10,7 @@ echo "building the bench"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module corr_out_tb \
   -Mdir "$build/obj" tests/unit/capture/corr_out_tb.sv rtl/corr_out.sv rtl/cal_reset_ctrl.sv \
   rtl/cal_link_state.sv rtl/cal_reset_sync.sv rtl/cal_sync.sv rtl/cal_clock_gate.sv \
-  tb/cells/ICGx1_ASAP7_75t_R.sv > "$build/build.log" 2>&1
+  tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/INVx1_ASAP7_75t_R.sv tb/cells/AO22x1_ASAP7_75t_R.sv > "$build/build.log" 2>&1
 
 passed=0
 failed=0

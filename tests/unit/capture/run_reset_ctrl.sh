@@ -9,7 +9,7 @@ cd "$root"
 echo "building the bench"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module reset_ctrl_tb \
   -Mdir "$build/obj" tests/unit/capture/reset_ctrl_tb.sv rtl/cal_reset_ctrl.sv \
-  rtl/cal_link_state.sv rtl/cal_reset_sync.sv rtl/cal_sync.sv > "$build/build.log" 2>&1
+  rtl/cal_link_state.sv rtl/cal_reset_sync.sv rtl/cal_sync.sv tb/cells/INVx1_ASAP7_75t_R.sv tb/cells/AO22x1_ASAP7_75t_R.sv > "$build/build.log" 2>&1
 
 passed=0
 failed=0
