@@ -2,7 +2,7 @@ cal_tracker interface
 =====================
 
 This page gives what you see at the ports of ``cal_tracker`` and in its registers. Every
-number that a test of the block needs is here or in :doc:`plan`.
+number that a test of the block needs is here or in *cal_tracker specification*.
 
 Ports
 -----
@@ -209,7 +209,7 @@ middle of a visit. The status registers 0x14 to 0x17 are answered with the statu
    * - 0x11
      - ``var_floor``
      - read, write
-     - 1e-12
+     - 1e-20
      - least variance after an update, FP32
    * - 0x12
      - ``apply_offset``

@@ -1,0 +1,222 @@
+// Filter visit sequencer
+
+module ekf_sequencer
+  import ekf_pkg::*;
+#(
+  parameter int TO_FIXED_LATENCY = 2
+) (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          abort,
+  input  logic          visit_ready,
+  input  logic [5:0]    visit_chain,
+  input  logic [31:0]   visit_time,
+  input  logic [31:0]   visit_epoch,
+  input  logic [15:0]   visit_dropped,
+  output logic          visit_take,
+  input  logic [63:0]   chain_valid,
+  output logic          valid_write,
+  output logic          valid_value,
+  output logic          config_load,
+  input  logic [31:0]   init_delay,
+  input  logic [1023:0] registers,
+  output logic          record_load,
+  output logic          convert_valid,
+  output logic [31:0]   convert_value,
+  input  logic [31:0]   convert_result,
+  output logic          corr_start,
+  output logic [7:0]    corr_delay_int,
+  output logic [15:0]   corr_delay_frac,
+  output logic [31:0]   corr_delay,
+  input  logic          corr_done,
+  output logic          program_start,
+  output logic          acc_ready,
+  input  logic          end_pulse,
+  input  logic          restart,
+  input  logic          low,
+  input  logic          result_valid,
+  input  logic [1:0]    result_dest,
+  input  logic [31:0]   result_data,
+  output logic          ram_read,
+  output logic          ram_write,
+  output logic [5:0]    chain,
+  output logic [31:0]   time_word,
+  output logic [31:0]   epoch_word,
+  output logic          out_valid,
+  input  logic          out_ready,
+  output logic [15:0]   out_gain_i,
+  output logic [15:0]   out_gain_q,
+  output logic [15:0]   out_delay,
+  output logic [31:0]   out_time,
+  output logic [31:0]   visits,
+  output logic [15:0]   dropped,
+  output logic          engine_idle
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    TAKE,
+    LOAD,
+    CONVERT,
+    RUN,
+    FINISH,
+    OUTPUT
+  } state_t;
+
+  localparam logic signed [31:0] DELAY_LOW = -32'sd2097152;
+  localparam logic signed [31:0] DELAY_HIGH = 32'sd2097151;
+
+  state_t state;
+  logic [3:0] wait_count;
+  logic was_valid;
+  logic sent;
+  logic bad;
+  logic keep;
+  logic out_pending;
+  logic signed [31:0] clamped;
+
+  // Take a visit when idle
+  assign ram_read = state == IDLE && visit_ready && !abort;
+  assign record_load = state == LOAD;
+  assign convert_valid = state == CONVERT && wait_count == 4'd0;
+  assign convert_value = was_valid ? registers[R_DELAY*32 +: 32] : init_delay;
+  assign engine_idle = state == IDLE;
+
+  // Check the state, the covariance and the gain correction for infinity and NaN
+  always_comb begin
+    bad = 1'b0;
+    for (int r = 0; r < 14; r++) begin
+      bad = bad || registers[r*32 + 23 +: 8] == 8'hFF;
+    end
+    bad = bad || registers[R_GAIN_I*32 + 23 +: 8] == 8'hFF;
+    bad = bad || registers[R_GAIN_Q*32 + 23 +: 8] == 8'hFF;
+  end
+
+  // Drop the record of a restart without power, and every non-finite one
+  assign keep = !bad && !(restart && low);
+  assign valid_write = state == FINISH;
+  assign valid_value = keep;
+  assign ram_write = state == FINISH && keep && !abort;
+
+  // Clamp the correlator delay to [-32, 32) sample periods
+  always_comb begin
+    if ($signed(convert_result) < DELAY_LOW) begin
+      clamped = DELAY_LOW;
+    end else if ($signed(convert_result) > DELAY_HIGH) begin
+      clamped = DELAY_HIGH;
+    end else begin
+      clamped = $signed(convert_result);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      state <= IDLE;
+      wait_count <= '0;
+      visit_take <= 1'b0;
+      config_load <= 1'b0;
+      corr_start <= 1'b0;
+      program_start <= 1'b0;
+      acc_ready <= 1'b0;
+      out_pending <= 1'b0;
+    end else begin
+      visit_take <= 1'b0;
+      config_load <= 1'b0;
+      corr_start <= 1'b0;
+      program_start <= 1'b0;
+      if (corr_done) begin
+        acc_ready <= 1'b1;
+      end
+      case (state)
+        IDLE: begin
+          if (visit_ready) begin
+            visit_take <= 1'b1;
+            config_load <= 1'b1;
+            acc_ready <= 1'b0;
+            state <= TAKE;
+          end
+        end
+        TAKE: begin
+          state <= LOAD;
+        end
+        LOAD: begin
+          state <= CONVERT;
+        end
+        CONVERT: begin
+          wait_count <= wait_count + 4'd1;
+          if (wait_count == 4'(TO_FIXED_LATENCY)) begin
+            wait_count <= '0;
+            corr_start <= 1'b1;
+            program_start <= 1'b1;
+            state <= RUN;
+          end
+        end
+        RUN: begin
+          if (end_pulse) begin
+            state <= FINISH;
+          end
+        end
+        FINISH: begin
+          state <= keep ? OUTPUT : IDLE;
+        end
+        default: begin
+          if (out_ready) begin
+            out_pending <= 1'b1;
+            state <= IDLE;
+          end
+        end
+      endcase
+      if (out_pending) begin
+        out_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Send the correction one cycle after the FIFO shows room
+  assign out_valid = out_pending && !abort;
+
+  // Descriptor copy
+  always_ff @(posedge clk) begin
+    if (visit_take) begin
+      chain <= visit_chain;
+      time_word <= visit_time;
+      epoch_word <= visit_epoch;
+      was_valid <= chain_valid[visit_chain];
+    end
+    if (state == CONVERT && wait_count == 4'(TO_FIXED_LATENCY)) begin
+      corr_delay_int <= clamped[23:16];
+      corr_delay_frac <= clamped[15:0];
+      corr_delay <= clamped;
+    end
+  end
+
+  // Correction word fields from the program
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      case (result_dest)
+        2'd0: out_gain_i <= result_data[15:0];
+        2'd1: out_gain_q <= result_data[15:0];
+        2'd2: out_delay <= result_data[15:0];
+        default: out_time <= result_data;
+      endcase
+    end
+  end
+
+  // Count a sent correction one cycle later, to keep the abort out of the counter's carry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent <= 1'b0;
+      visits <= '0;
+      dropped <= '0;
+    end else begin
+      sent <= out_valid;
+      if (sent) begin
+        visits <= visits + 32'd1;
+      end
+      if (visit_take) begin
+        dropped <= visit_dropped;
+      end
+    end
+  end
+
+endmodule
