@@ -1,7 +1,7 @@
 // Array calibration tracker
 
 module cal_tracker #(
-  parameter int FMA_COUNT = 2
+  parameter int FMA_COUNT = 1
 ) (
   input  logic        clk_core,
   input  logic        clk_sample,
