@@ -54,9 +54,21 @@ module cal_link_state (
     end
   end
 
+  // Count the cycles of a reset. The status and its counter have no reset of their own,
+  // because a reset must not cut a high level short; from the third reset cycle on the
+  // level has been high for four cycles at least, so it is then cleared outright.
+  logic [1:0] reset_run;
+  logic       reset_long;
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst ? {reset_run[0], 1'b1} : 2'b00;
+  end
+
+  assign reset_long = rst && reset_run == 2'b11;
+
   // Keep the status high for four cycles as well, even through a reset. A side that is
   // reset just after it rose is then still seen up and then down by the other side.
-  assign ready_next = state_next[1] || (ready && hold != 2'd3);
+  assign ready_next = !reset_long && (state_next[1] || (ready && hold != 2'd3));
 
   // Register the status and the levels
   always_ff @(posedge clk) begin
@@ -68,7 +80,7 @@ module cal_link_state (
 
   // Count the cycles of the status level
   always_ff @(posedge clk) begin
-    if (ready_next != ready) begin
+    if (reset_long || ready_next != ready) begin
       hold <= 2'd0;
     end else if ((ready || seen_down) && hold != 2'd3) begin
       hold <= hold + 2'd1;
