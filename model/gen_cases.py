@@ -36,7 +36,7 @@ MAX_RESETS = 128
 
 RUN_VISITS, RUN_RESETS, RUN_RING_PACKETS = 0, 1, 2
 RUN_TABLE, RUN_WATCHDOG_US, RUN_FLAGS, RUN_DRAIN_US, RUN_RESET_NS = 4, 5, 6, 7, 8
-RUN_CORE_SCALE, RUN_POWER_ON = 9, 10
+RUN_CORE_SCALE, RUN_POWER_ON, RUN_TEST_MODE_NS = 9, 10, 11
 FLAG_VISIT_CYCLES = 1
 
 V_CHAIN, V_TIME, V_START_MODE, V_START_ARG, V_GAP, V_LEAD = 0, 1, 2, 3, 4, 5
@@ -253,6 +253,7 @@ class Case:
         self.reset_ns = 200
         self.core_scale = 1000
         self.power_on = None
+        self.test_mode_ns = 0
         self.time_base = self.rng.randrange(1 << 20, 1 << 30)
         self.cycle = 0
         self.notes = []
@@ -452,6 +453,7 @@ class Case:
         run[RUN_CORE_SCALE] = self.core_scale
         if self.power_on:
             run[RUN_POWER_ON] = self.power_on[0] | (self.power_on[1] << 8) | (self.power_on[2] << 16)
+        run[RUN_TEST_MODE_NS] = self.test_mode_ns
         write_hex(os.path.join(folder, "run.hex"), run, "run header")
         write_hex(os.path.join(folder, "table.hex"),
                   [((i & 0xFFFF) << 16) | (q & 0xFFFF) for i, q in self.table], "reference table")
@@ -520,8 +522,9 @@ def signed16(word):
 # runs
 
 def run_capture(root):
-    """Visit control at the west port."""
+    """Visit control at the west port, the first visits with the port resets in test mode."""
     case = Case("capture", 11, band_limited_table(1, 200, 0, 4000))
+    case.test_mode_ns = 6000
     chains = [random_chain(case.rng) for _ in range(8)]
     case.offer(0, chains[0], gap=40, note="first visit of a chain")
     case.offer(0, chains[0], gap=0, note="same chain twice in a row")
@@ -573,14 +576,32 @@ def run_numeric(root):
     case.offer(3, far, gap=10, offset=low_region(), note="delay beyond the window, tracked chain")
     case.offer(3, chains[3], gap=10, offset=low_region(), note="recovery")
 
+    # variance floor below zero, not a number, and high enough to act
+    floors = ((5, -1.0), (6, 0x7FC00000), (7, 0.05))
+    for chain_index, floor in floors:
+        case.configure("var_floor", floor, **case.after_words())
+        for visit in range(3):
+            case.offer(chain_index, chains[chain_index], gap=300 if visit == 0 else 20, offset=low_region(),
+                       start_mode=START_AFTER_RING if visit == 0 else START_GAP, start_arg=len(case.packets) - 1)
+    case.configure("var_floor", 1e-20, **case.after_words())
+
+    # initial delay clamped at each end, and one whose first reference read is an odd sample
+    clamped = {8: Chain(1.0, 0.3, 0.2), 9: Chain(0.8, -0.3, -0.2), 10: Chain(1.1, 1.0, -2.5)}
+    for chain_index, delay in ((8, 40.0), (9, -40.0), (10, -2.5)):
+        case.configure("init_delay", delay, **case.after_words())
+        case.offer(chain_index, clamped[chain_index], gap=300, offset=low_region(), start_mode=START_AFTER_RING,
+                   start_arg=len(case.packets) - 1, note="initial delay %g" % delay)
+    case.configure("init_delay", 0.0, **case.after_words())
+
     # off-centre carrier with a delay step
     carrier = Chain(1.2, -2.0, 0.3, 0.0)
     for visit in range(12):
         if visit == 6:
             carrier.delay = 0.9
-        case.offer(4, carrier, gap=20, offset=high_region(), noise_shift=10)
+        case.offer(4, carrier, gap=20 if visit else 300, offset=high_region(), noise_shift=10,
+                   start_mode=START_GAP if visit else START_AFTER_RING, start_arg=len(case.packets) - 1)
     case.save(root)
-    tracking_report(case, {0: chains[0], 1: chains[1], 2: chains[2], 3: chains[3], 4: carrier})
+    tracking_report(case, {**dict(enumerate(chains)), **clamped, 4: carrier})
 
 
 def run_wrap(root):
@@ -713,7 +734,8 @@ def run_ring(root):
     chains = [random_chain(case.rng) for _ in range(64)]
     model = case.model
 
-    # identity and reset values
+    # identity and reset values, read in test mode
+    case.test_mode_ns = 3000
     case.read(0x00, offset=40)
     for register in range(0x01, 0x1A):
         case.read(register)

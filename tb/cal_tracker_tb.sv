@@ -89,8 +89,22 @@ module cal_tracker_tb;
   logic [7:0]  scan_out;
 
   assign scan_en = 1'b0;
-  assign test_mode = 1'b0;
   assign scan_in = 8'h00;
+
+  // Hold test_mode high for the run's first stretch, so that the port resets reach the
+  // flops directly. It falls only while every reset is released and synchronized.
+  initial begin
+    int test_mode_ns;
+    test_mode = 1'b0;
+    #0.1;
+    test_mode_ns = header_missing ? 0 : int'(run_words[RUN_TEST_MODE_NS]);
+    if (test_mode_ns != 0) begin
+      $display("run %s: test mode for the first %0d ns", test_name, test_mode_ns);
+      test_mode = 1'b1;
+      #(test_mode_ns * 1ns);
+      test_mode = 1'b0;
+    end
+  end
 
   cal_tracker dut (
     .clk_core          (clk_core),

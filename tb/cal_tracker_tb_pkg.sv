@@ -27,6 +27,7 @@ package cal_tracker_tb_pkg;
   localparam int RUN_RESET_NS = 8;
   localparam int RUN_CORE_SCALE = 9;
   localparam int RUN_POWER_ON = 10;
+  localparam int RUN_TEST_MODE_NS = 11;
 
   // run flags
   localparam int FLAG_VISIT_CYCLES = 1;
