@@ -3,6 +3,10 @@
 SYNTH_TOOL = gatesyn
 PNR_TOOL   = laypnr
 EQUIV_TOOL = eqcheck
+SIM_TOOL   = poppy
+
+# Four-state simulation of the reset testbench for make xprop
+xprop_sim = $(SIM_TOOL) sim --top xprop_tb --threads 1
 
 # Synthesis of the RTL into $(SYNTH_DIR)
 synth_run = $(SYNTH_TOOL) tools/synth.tcl
@@ -48,3 +52,13 @@ $(EQUIV_DIR)/result.txt: $(BUILD)/place/$(DESIGN_NAME).v $(BUILD)/synth/$(DESIGN
 	  status=$$?; tail -5 run.log; echo "exit $$status" > result.txt; exit $$status
 
 comma = ,
+
+# Options and steps of the place-and-route tool that the layout scripts take from here
+# Bound the tree builder's skew, which it spends on timing otherwise.
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+# Keep the parasitics of a layout with router markers, so that its timing can still be read.
+export EXTRACT_TOOL_ARGS = -allow_connection_faults
+export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
+
+# A detailed route that ends with markers still saves its database: $(call route_unclosed,LOG)
+route_unclosed = grep -q 'DRT-9910' $(1)
