@@ -8,12 +8,16 @@ include tools/tools.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-.PHONY: synth floorplan place timing equiv early check check_floorplan picture FORCE
+.PHONY: synth floorplan place cts route final timing equiv early check check_floorplan picture \
+        clock_check hold_area slvt_share checks FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(DESIGN_NAME).v
 floorplan: $(BUILD)/floorplan/$(DESIGN_NAME).odb
 place: $(BUILD)/place/$(DESIGN_NAME).odb
+cts: $(BUILD)/cts/$(DESIGN_NAME).odb
+route: $(BUILD)/route/$(DESIGN_NAME).odb
+final: $(BUILD)/final/$(DESIGN_NAME).gds
 
 # Fail a stage whose log shows a constraint that matched nothing
 define constraints_matched
@@ -67,6 +71,98 @@ $(BUILD)/place/$(DESIGN_NAME).odb: $(BUILD)/place/inputs.sha
 
 $(BUILD)/place/$(DESIGN_NAME).v $(BUILD)/place/$(DESIGN_NAME).def: $(BUILD)/place/$(DESIGN_NAME).odb
 
+# Timing of a stage in both modes at both corners: $(call stage_timing,DB,DIR,PARASITICS)
+define stage_timing
+	@rm -f $(2)/timing_summary.txt
+	@for mode in func shift; do for corner in slow fast; do \
+	  TIMING_DB=$(1) TIMING_SDC=constraints/$$mode.sdc TIMING_CORNER=$$corner TIMING_PARASITICS=$(3) TIMING_TREE=1 \
+	  TIMING_REPORT=$(2)/timing_$${mode}_$$corner.txt \
+	    $(call pnr_run,flow/report_timing.tcl,$(2)/timing_$${mode}_$$corner.log) || exit 1; \
+	  grep '^timing:' $(2)/timing_$${mode}_$$corner.log | tee -a $(2)/timing_summary.txt; \
+	done; done
+endef
+
+# Picture of a stage's DEF: $(call stage_picture,DIR)
+define stage_picture
+	PICTURE_DEF=$(1)/$(DESIGN_NAME).def PICTURE_FILE=$(1)/$(DESIGN_NAME).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(1)/picture.log 2>&1
+endef
+
+# Clock trees, SRAM clock taps, setup and hold repair
+CTS_SCRIPTS = flow/cts.tcl flow/shift_hold.tcl flow/corners.tcl flow/clock_arrival.tcl $(SKEW_SCHEDULE)
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$< $(CTS_SCRIPTS) $(FUNC_SDC),$(CTS_VARS))
+
+$(BUILD)/cts/$(DESIGN_NAME).odb: $(BUILD)/cts/inputs.sha
+	@echo "cts: clock trees, SRAM clock taps, repair"
+	STAGE_DIR=$(BUILD)/cts PLACE_DB=$(BUILD)/place/$(DESIGN_NAME).odb \
+	  $(call pnr_run,flow/cts.tcl,$(BUILD)/cts/cts.log) || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
+	$(call constraints_matched,$(BUILD)/cts/cts.log)
+	@grep -E '^cts:' $(BUILD)/cts/cts.log | grep -v 'round'
+	CTS_DB=$@ $(call pnr_run,flow/shift_hold.tcl,$(BUILD)/cts/shift_hold.log) || { tail -20 $(BUILD)/cts/shift_hold.log; exit 1; }
+	@grep -E '^shift:' $(BUILD)/cts/shift_hold.log
+	$(call stage_timing,$@,$(BUILD)/cts,placement)
+	$(call stage_picture,$(BUILD)/cts)
+
+# Global route, repair on its wires, detailed route
+ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl $(ROUTED_REPAIR_HOOK)
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$< $(ROUTE_SCRIPTS) $(FUNC_SDC),$(ROUTE_VARS))
+
+$(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
+	@echo "route: global route, repair, detailed route"
+	@# A detailed route that ends with markers still saves its database, so that sign-off can count them
+	STAGE_DIR=$(BUILD)/route CTS_DB=$(BUILD)/cts/$(DESIGN_NAME).odb \
+	  $(call pnr_run,flow/route.tcl,$(BUILD)/route/route.log) || $(call route_unclosed,$(BUILD)/route/route.log) \
+	  || { tail -20 $(BUILD)/route/route.log; exit 1; }
+	$(call constraints_matched,$(BUILD)/route/route.log)
+	@grep -E '^route:' $(BUILD)/route/route.log
+	$(call stage_timing,$@,$(BUILD)/route,extract)
+	$(call stage_picture,$(BUILD)/route)
+
+# Fill, final views and the GDS
+FINAL_SCRIPTS = flow/final.tcl flow/corners.tcl
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$< $(FINAL_SCRIPTS) $(FUNC_SDC),$(FINAL_VARS))
+
+$(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha
+	@echo "final: fill, extraction, netlist and DEF"
+	STAGE_DIR=$(BUILD)/final ROUTE_DB=$(BUILD)/route/$(DESIGN_NAME).odb \
+	  $(call pnr_run,flow/final.tcl,$(BUILD)/final/final.log) || { tail -20 $(BUILD)/final/final.log; exit 1; }
+	$(call constraints_matched,$(BUILD)/final/final.log)
+	@grep -E '^final:' $(BUILD)/final/final.log
+	$(call stage_timing,$@,$(BUILD)/final,extract)
+	$(call stage_picture,$(BUILD)/final)
+
+$(BUILD)/final/$(DESIGN_NAME).gds: $(BUILD)/final/$(DESIGN_NAME).odb flow/gds.py
+	@echo "final: merging the cells' layouts into the GDS"
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final/$(DESIGN_NAME).def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd cells="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(BUILD)/final/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/final/gds.log
+
+# Targets that the sign-off command does not measure, on the final layout
+CHECK_DB ?= $(BUILD)/final/$(DESIGN_NAME).odb
+
+clock_check: $(CHECK_DB)
+	CHECK_DB=$< CHECK_REPORT=$(BUILD)/final/skew_schedule_achieved.txt \
+	  $(call pnr_run,flow/clock_check.tcl,$(BUILD)/final/clock_check.log); status=$$?; \
+	  grep -E '^(clock|  )' $(BUILD)/final/clock_check.log | grep -v INFO; exit $$status
+
+hold_area: $(CHECK_DB)
+	CHECK_DB=$< $(call pnr_run,flow/hold_area.tcl,$(BUILD)/final/hold_area.log); status=$$?; \
+	  grep -E '^hold' $(BUILD)/final/hold_area.log; exit $$status
+
+slvt_share: $(CHECK_DB)
+	CHECK_DB=$< $(call pnr_run,flow/slvt_share.tcl,$(BUILD)/final/slvt_share.log); status=$$?; \
+	  grep -E '^slvt' $(BUILD)/final/slvt_share.log; exit $$status
+
+checks: clock_check hold_area slvt_share
+
 # Timing of the placed design in each mode at the slow corner
 timing: $(BUILD)/place/$(DESIGN_NAME).odb
 	@for mode in func shift; do \
@@ -89,6 +185,18 @@ check_floorplan: $(CHECK_DEF)
 picture: $(BUILD)/place/$(DESIGN_NAME).def
 	PICTURE_DEF=$< PICTURE_FILE=$(BUILD)/place/$(DESIGN_NAME).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# Scan shift through every chain of the placed netlist, or of the netlist in SCAN_NETLIST
+SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN_NAME).v
+
+.PHONY: scan_sim xprop
+
+scan_sim: $(SCAN_NETLIST)
+	SCAN_DIR=$(BUILD)/scan THREADS=$(THREADS) sh tests/scan/run.sh $<
+
+# Four-state simulation of the RTL through each reset with idle inputs
+xprop:
+	XPROP_DIR=$(BUILD)/xprop XPROP_SIM="$(xprop_sim)" sh tests/xprop/run.sh
 
 check:
 	@passed=0; failed=0; \

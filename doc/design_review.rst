@@ -22,63 +22,65 @@ it.
      - high
      - A reset of either domain aborts every visit in flight. Each side stays cleared until
        the other is out of reset and the engine is idle.
-     - bench runs with each reset alone in each phase of a visit
+     - bench runs ``reset_sample``, ``reset_core``, ``reset_ring`` and ``reset_min``
    * - DR-2
      - A visit with no reference energy gives S = 0 and a NaN record that is reused for
        good.
      - high
      - Power floor, least innovation variance, saturating converters, old record kept and
        chain-valid bit cleared on any non-finite result, clamped integer delay.
-     - bench cases with a zero reference, a delay beyond the window and zero measurement
-       noise
+     - bench run ``numeric`` and the filter unit test. After a visit with the delay beyond
+       the window the gain estimate is left far off and recovers over several visits, not at
+       the next good one (open).
    * - DR-3
      - An off-centre carrier makes the prompt rotate with delay error, so the delay update
        is biased.
      - high
      - Cross-term accumulators, delay measurement corrected by the cross term, cross term
        in the prompt rows' delay column.
-     - off-centre carrier case with a delay step
+     - bench run ``numeric`` (delay step from 0.3 to 0.9 at 60 MHz off centre) and the
+       filter's closed-loop model check
    * - DR-4
      - Leaf buffers only add delay, so early groups push the rest of the tree past 350 ps.
      - high
      - Early groups tap the tree nearer the root. Offsets are planned at 130 ps or less.
-     - clock tree run with the schedule (not run yet)
+     - clock tree of run 003 and the clock check on the routed database
    * - DR-5
      - FP32 time differences lose exactness and go negative across the 2^32 wrap.
      - medium
      - The interval is a 32-bit integer difference modulo 2^32, converted once. The apply
        time is an integer sum.
-     - visits across the sample-time wrap
+     - bench run ``wrap`` and the filter unit test
    * - DR-6
      - Phase and age grow without bound.
      - medium
      - Phase wrapped after every step. Records older than 2^31 sample periods restart.
-     - long drift case, chain left unvisited across a wrap
+     - bench run ``wrap`` (phase wraps), filter unit test (old epoch)
    * - DR-7
      - Visits offered back to back queue, and the latency passes 1,024 cycles at the
        fourth.
      - medium
      - Busy time at most 875 cycles, slot released at the last read, latency printed by
        every run.
-     - saturation run
+     - bench run ``saturation``
    * - DR-8
      - A synchronous reset behind a closed clock gate never acts, so outputs stay unknown.
      - medium
      - Clock gates are enabled during their domain's reset. The reset length counts the
        gate's latency.
-     - four-state reset simulation
+     - four-state reset simulation (``make xprop``)
    * - DR-9
      - The first outline did not follow from 54% utilization.
      - medium
      - Utilization is cells and macros over the core, measured on the scan netlist at the
        floorplan.
-     - floorplan check in CI
+     - floorplan and scan check in CI
    * - DR-10
      - A late offset on the accumulators gains nothing, because they launch and capture
        their own loop.
      - medium
      - The correlator has no scheduled offset.
-     - schedule check (not run yet)
+     - skew schedule of run 003
    * - R2-1
      - A new chain 90 degrees from the initial phase measures I = 0, Q = 1. The in-phase
        update drives the gain to zero, and the quadrature row is then zero, so the chain
@@ -86,39 +88,39 @@ it.
      - high
      - On a first visit or restart, gain and phase are set from the magnitude and angle of
        the normalized prompt correlation, with the initial variances.
-     - first-visit case at 90 degrees
+     - bench run ``numeric`` and the filter unit test
    * - R2-2
      - FP32 rounding in P - K(HP) leaves a variance of about -2e-8, and the guards do not
        see it because every value is finite.
      - medium
      - After each update, a variance below its floor is raised to the floor and its cross
        terms are cleared.
-     - filter unit test with the stated numbers
+     - filter unit test, and bench run ``numeric`` with negative, NaN and large floors
    * - R2-3
      - With the reference tap ahead of the correction bank and an absolute word, half of
        each error remains.
      - high
      - The tap is after the bank and the word is absolute, so the filter sees the
        uncorrected chain.
-     - closed-loop case
+     - bench run ``workload``, in closed loop
    * - R2-4
      - An asynchronously asserted reset reaches synchronous-reset flops and clock-gate
        enables at different times, so a correction word can be loaded torn.
      - medium
      - Both edges of each reset are synchronized. The reset length counts the
        synchronizer.
-     - reset runs at the minimum length
+     - bench run ``reset_min`` and the reset controller unit test
    * - R2-5
      - A core reset would stop the ring pass-through and cut off the nodes behind this
        one.
      - medium
      - Only the ring reset stops the pass-through. Requests that need the core get an
        error reply during a core reset.
-     - ring run with a core reset
+     - bench run ``ring`` with a long core reset
    * - R2-6
      - The epoch counted only wraps seen between visits, so a chain left for 10 s was not
        restarted.
      - medium
      - A free-running 48-bit sample counter gives the epoch in every descriptor. A sample
        reset clears the chain-valid bits.
-     - chain left unvisited across a wrap
+     - filter unit test (old epoch) and the capture unit test (epoch field)

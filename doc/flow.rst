@@ -4,7 +4,7 @@ Physical design flow
 ``cal_tracker`` is laid out flat in ASAP7, with its ten SRAMs placed by script and every
 standard cell placed by the tools. You run the flow with ``make`` from the project's root. Each
 stage reads the database of the stage before it and saves its own under ``build/``, as a database
-and as a DEF. A stage is redone only when the content of one of its inputs or settings changes,
+and as a DEF, and a later stage can be rerun alone from the database of the one before. A stage is redone only when the content of one of its inputs or settings changes,
 because each stage keeps a hash of its inputs beside its results. The settings of every stage
 stand in ``flow/settings.mk``. The tools that run each step are listed in ``tools/README.rst``.
 
@@ -38,6 +38,18 @@ stand in ``flow/settings.mk``. The tools that run each step are listed in ``tool
    * - ``make picture``
      - ``build/place/cal_tracker.png``
      - picture of the placed layout
+   * - ``make cts``
+     - ``build/cts/cal_tracker.odb``, ``.def``
+     - clock trees, SRAM clock taps, setup and hold repair, timing summary
+   * - ``make route``
+     - ``build/route/cal_tracker.odb``, ``.def``
+     - global route, repair on its wires, detailed route, timing summary
+   * - ``make final``
+     - ``build/final/cal_tracker.gds``, ``.def``, ``.v``, ``.spef``
+     - fill, extraction, final netlist and the merged GDS
+   * - ``make checks``
+     - ``build/final/skew_schedule_achieved.txt``
+     - the clock schedule, hold buffer area and SLVT share on the final layout
 
 Outline
 -------
@@ -207,3 +219,146 @@ line for each check and ends with the counts:
    * - scan chains
      - eight chains run from ``scan_in`` to ``scan_out``, each in one domain, together holding
        every scan flop, and none ends on a synchronizer's first stage
+
+Clock trees
+-----------
+
+Each clock gets its own tree, built with LVT ``BUFx12`` at the root and LVT ``BUFx4`` to ``BUFx12``
+below it. The tree builder estimates clock wires with the resistance and capacitance of M5, where
+the trees are routed, since the platform's default figure is for the thin layers and gives far
+longer trees. It is given a skew limit of 60 ps, which leaves 20 ps of the 80 ps target for
+routing. The limits that the trees must meet on the routed layout are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - insertion delay of each clock, latest sink
+     - 350 ps
+   * - skew among the sinks outside the schedule
+     - 80 ps
+   * - each scheduled offset from the mean register arrival
+     - 150 ps, and within 20 ps of its plan
+   * - registers on port paths, from the mean register arrival
+     - 30 ps
+
+Arrivals are taken at the slow corner, midway between the early and the late arrival, as the
+sign-off command takes them. Before the trees are built, the clock script takes the SRAMs' clock
+pins off the clock ports, so that the tree builder balances the registers alone. Left on, the
+SRAMs would be clocked on a tree of their own with no regard to the registers.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The schedule stands in ``flow/skew_schedule.tcl``. Each group names its clock, its clock pins, its
+planned offset from the mean register arrival and its reason. Offsets are early only. Buffers can
+only add delay, so an early group is fed from a net of the tree nearer the root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Planned offset (ps)
+     - Reason
+   * - state macro clock pins
+     - ``clk_core``
+     - -100
+     - read data to the register file, hold on 265 inputs a macro
+   * - capture macro read clocks
+     - ``clk_core``
+     - -60
+     - read data to the correlator, hold on the read address
+   * - capture macro write clocks
+     - ``clk_sample``
+     - -60
+     - hold on 137 inputs a macro, which have no buffers
+   * - register-file entries
+     - ``clk_core``
+     - 0
+     - the placed timing shows the FMA's first product stage as the worst core path, not the
+       register-file read, so the entries stay on the balanced tree
+
+The correlator's accumulators launch and capture their own loop, so an offset would gain them
+nothing, and they have none. No group is late, so the insertion limit binds the bulk latency of
+the trees alone.
+
+After the trees are built, every SRAM clock pin gets a buffer of its own, placed 2 um off the
+macro's pin edge. The script picks the tree net whose arrival near the pin, plus the wire to the
+buffer and the buffer itself, comes nearest the pin's target, and measures the result. It moves
+each tap up to four times, keeps the best one, and then picks the buffer's size from ``BUFx2`` to
+``BUFx12`` for the arrival nearest the target, because the taps come in steps of 20 to 40 ps. The
+buffers and their nets are then kept from repair. ``make clock_check`` measures every group on
+the routed layout and writes the achieved arrivals beside the plan into
+``build/final/skew_schedule_achieved.txt``.
+
+Stages after placement
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Steps
+   * - ``cts``
+     - trees, SRAM clock taps, the constraints read again against the built trees, slew and setup
+       repair, hold repair at both corners with a margin of 20 ps, detailed placement, and then
+       hold repair of the scan shift mode in a session of its own
+   * - ``route``
+     - global route, which stops on overflow, repair of setup and hold on the global routes,
+       incremental global route, a stop when setup misses by over 50 ps, detailed route, repair of
+       setup and of hold (margin 35 ps) on the extracted wires with a new detailed route of what
+       changed, antenna check
+   * - ``final``
+     - fill cells, supply connections, a check of the routing markers, extraction, reports, the
+       final DEF, netlist and SPEF, and the GDS
+
+Both corners are loaded from the clock tree on, the slow one for setup and the fast one for
+hold, and the SRAMs take their typical view at both. The scan enable is left free of case
+analysis in every stage, so that the shift paths are repaired for hold too. The functional mode
+drops hold on the port resets, which in test mode bypass their synchronizers, so their hold is
+repaired under the shift constraints. Signals are routed on M2 to M7, with M1 left to the cells'
+pins, and clocks on M4 to M7. The technology LEF of the kit has no antenna rules, so the antenna
+check finds nothing to repair.
+
+Every stage writes ``timing_summary.txt`` with the worst setup and hold slack of both modes at
+both corners, and the worst paths of each in ``timing_MODE_CORNER.txt``. The ``cts`` stage takes
+its wires from the placement, the later ones from extraction. Every stage also writes a picture
+of its DEF.
+
+The capture macros' pins are 24 nm squares on M4 at the macro's edge. A pin that lies right on an
+M5 track gets its via stacked in place, and all the pins of one edge then crowd onto the same M5
+track, which the router cannot clear. The floorplan therefore moves each capture macro by up to
+24 nm toward its pin side, so that its pins lie midway between two M5 tracks, after the macro has
+been put on the M4 tracks.
+
+The GDS is merged by KLayout from the final DEF and the kit's cell layouts. The kit draws no
+layout for the fake SRAMs, so their cells are left empty in the GDS, and any other cell without a
+layout stops the merge.
+
+Checks of the final layout
+--------------------------
+
+Three checks cover the targets that the sign-off command does not measure. Each prints one line
+a check and ends with the counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Passes when
+   * - ``make clock_check``
+     - every clock meets the insertion, skew, offset and port register limits above
+   * - ``make hold_area``
+     - the buffers of hold repair take under 10% of the standard-cell area, fill left out
+   * - ``make slvt_share``
+     - SLVT cells are at most 25% of the cells, fill and taps left out, and every clock tree
+       buffer is LVT
+
+``make -k checks`` runs all three even when one fails, and ``CHECK_DB=FILE`` runs them on another
+database. The clock check extracts the wires itself unless ``CHECK_SPEF=FILE`` names parasitics to
+read, such as the slow corner's SPEF of a sign-off run. Use sign-off's, because the
+place-and-route tool's own extraction reads the clock trees about 100 ps early. Never override a
+stage's input, such as ``SKEW_SCHEDULE``, on the command line of a check, because make then
+rebuilds the layout from that stage on.

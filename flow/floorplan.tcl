@@ -51,12 +51,36 @@ swap_scan_flops
 proc snap {value step origin} {
     expr {$origin + round(($value - $origin) / $step) * $step}
 }
+
+# Let the placer of macros move each one onto the tracks of its pin layer, or the router finds no way into the pins
 proc place_macro_at {inst x y orient} {
-    global micron
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
+# Move a macro toward its pin side until its pins lie midway between two M5 tracks. With the pins right on
+# a track, the router stacks each pin's via in place, and the pins of one edge then crowd onto one M5 track.
+proc clear_pin_tracks {inst} {
+    global block
+    set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+    set origin [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $origin}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} break
+    }
+    set box [$iterm getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set phase [expr {($center - $origin) % $pitch}]
+    lassign [$inst getLocation] x y
+    if {[$inst getOrient] eq "MY"} {
+        set x [expr {$x + ($pitch / 2 - $phase + $pitch) % $pitch}]
+    } else {
+        set x [expr {$x - ($phase - $pitch / 2 + $pitch) % $pitch}]
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
 proc macro_size {inst} {
     global micron
     set master [$inst getMaster]
@@ -101,9 +125,11 @@ foreach row [list $feedback $reference] side {north south} {
     set backs {}
     foreach {west east} $row {
         place_macro_at $west $x $y MY
+        clear_pin_tracks $west
         set x [snap [expr {$x + $capture_width + $::env(CAPTURE_CHANNEL)}] $site_width $core_x0]
         place_macro_at $east $x $y R0
-        lappend backs [expr {$x + $capture_width}]
+        clear_pin_tracks $east
+        lappend backs [expr {[[$east getBBox] xMax] / double($micron)}]
         set x [snap [expr {$x + $capture_width + 2 * $halo}] $site_width $core_x0]
     }
     set capture_east [lindex $backs end]

@@ -1,10 +1,27 @@
-# cal_tracker timing report of one mode
+# cal_tracker timing report of one mode at one corner
 
-source flow/libraries.tcl
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "slow"}]
+set libs [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}]
+foreach lib [concat $libs $::env(MACRO_LIBS)] { read_liberty $lib }
 read_db $::env(TIMING_DB)
-read_sdc $::env(TIMING_SDC)
+
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+
+# Estimate the wires from the placement, or extract them from the routed layout, ahead of the
+# constraints, whose port budgets count from the clock arrivals found when they are read
+set parasitics [expr {[info exists ::env(TIMING_PARASITICS)] ? $::env(TIMING_PARASITICS) : "placement"}]
+if {$parasitics eq "extract"} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_TOOL_ARGS)
+} else {
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    estimate_parasitics -$parasitics
+}
+
+# Time against the built tree once there is one
+if {[info exists ::env(TIMING_TREE)] && $::env(TIMING_TREE)} { set ::clock_tree_built 1 }
+read_sdc $::env(TIMING_SDC)
 
 # Report the worst paths of each clock and the totals
 set report $::env(TIMING_REPORT)
@@ -13,5 +30,6 @@ report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
-puts "timing: [file rootname [file tail $::env(TIMING_SDC)]] setup [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
- total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+puts "timing: [file rootname [file tail $::env(TIMING_SDC)]] $corner setup [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+ total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps,\
+ total [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"

@@ -20,6 +20,7 @@ VT_TAGS                = L R SL
 export MACRO_NAMES     = fakeregfile_128x64 fakeram7_64x256
 export MACRO_LIBS      = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
 export SLOW_LIBS       = $(call corner_libs,SS,$(VT_TAGS))
+export FAST_LIBS       = $(call corner_libs,FF,$(VT_TAGS))
 export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS       = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEFS      = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -63,3 +64,39 @@ export CLOCK_LAYERS     = M4-M7
 export SETUP_MARGIN     = 0
 PLACE_VARS              = PLACE_DENSITY PLACE_VT_BARRED SCAN_CHAINS ASYNC_INPUTS SCAN_EN_FANOUT SIGNAL_LAYERS \
                           CLOCK_LAYERS SETUP_MARGIN
+
+# Clock trees
+export CLOCK_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW     = 60
+export SKEW_SCHEDULE    = flow/skew_schedule.tcl
+export CTS_SRAM_BUFFER  = BUFx4_ASAP7_75t_L
+export CTS_SRAM_BUFFER_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                          BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_TAP_DELAY    = 40
+export CTS_TAP_WIRE_DELAY = 0.3
+export CTS_TAP_TOLERANCE = 5
+export HOLD_MARGIN      = 20
+CTS_VARS                = CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_SRAM_BUFFER CTS_SRAM_BUFFER_SIZES CTS_TAP_DELAY \
+                          CTS_TAP_WIRE_DELAY CTS_TAP_TOLERANCE CTS_TOOL_ARGS HOLD_MARGIN SETUP_MARGIN FAST_LIBS SIGNAL_LAYERS \
+                          CLOCK_LAYERS SCAN_EN_FANOUT
+
+# Routing
+export ROUTE_SETUP_LIMIT = 50
+# Repair hold after routing to 35 ps, because a fresh extraction at the fast corner alone reads up to
+# 28 ps less hold slack on the scan paths than the repair's own timing.
+export ROUTED_HOLD_MARGIN = 35
+ROUTE_VARS              = SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_LIMIT \
+                          ROUTED_HOLD_MARGIN EXTRACT_TOOL_ARGS SCAN_EN_FANOUT
+
+# Final views
+# Fill after routing takes plain fillers alone, because decap cells can break spacing to the wires.
+export FILL_CELLS       = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export CELL_GDS         = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit draws no layout for its fake SRAMs, so the GDS leaves their cells empty.
+export GDS_ALLOW_EMPTY  = fake.*
+FINAL_VARS              = FILL_CELLS CELL_GDS GDS_ALLOW_EMPTY
+
+# Checks
+export HOLD_BUFFER_NAMES = hold*

@@ -1,0 +1,29 @@
+# cal_tracker final views
+
+source flow/corners.tcl
+read_db $::env(ROUTE_DB)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(SET_RC_TCL)
+set dir $::env(STAGE_DIR)
+
+# Fill the rows and tie every new supply pin
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} { check_power_grid -net $net }
+
+# Extract and report at the slow corner
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_TOOL_ARGS)
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow > $dir/setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -corner fast > $dir/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.txt
+puts "final: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts "final: worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+report_design_area
+
+# Save the final design, its netlist and its parasitics
+write_db $dir/$::env(DESIGN_NAME).odb
+write_def $dir/$::env(DESIGN_NAME).def
+write_verilog $dir/$::env(DESIGN_NAME).v
+write_spef $dir/$::env(DESIGN_NAME).spef
