@@ -261,6 +261,54 @@ middle of a visit. The status registers 0x14 to 0x17 are answered with the statu
      - word 0 to 15 of the record read back, zero until the first readback after a ring
        reset
 
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register, memory or
+pointer. The chapters of the specification named in the last column give the cycle-level
+rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Chapter
+   * - state readback of a chain while the filter reads or writes the state memory
+     - the filter goes first, and the readback is served in the next cycle in which the
+       filter does not use the memory. A readback of the chain being processed returns the
+       record as it stands in the memory at that cycle, before or after the write-back.
+     - Ring node, Filter
+   * - configuration write during a visit
+     - the visit keeps the configuration that the filter copied when it took the visit, and
+       the write takes effect for the next visit
+     - Ring node, Filter
+   * - visit strobe while a visit is being captured
+     - the open visit is dropped without being counted, and the new visit opens in the same
+       cycle
+     - Capture
+   * - ``cap_visit_invalid`` in the cycle of the 512th sample
+     - the visit is dropped
+     - Capture
+   * - ``cap_visit_invalid`` in the cycle of a strobe
+     - the visit that this strobe opens is dropped
+     - Capture
+   * - a strobe in the cycle in which the core releases a slot, with both slots full before
+     - the released slot counts as free, and the visit opens
+     - Capture
+   * - a chain's restart (valid bit clear or record too old) decided at the start of its
+       own visit, while its old record is being read back
+     - the readback returns the old record and its valid bit as they stand, and the visit
+       writes the restarted record at its end
+     - Filter
+   * - a reset of the core or sample domain during a chain's visit
+     - the visit is abandoned with no write-back and no correction, all chain-valid bits
+       are cleared, and the chain restarts on its next visit
+     - Resets
+   * - two readback requests in a row
+     - the second is answered with status 0x85 while the first is pending
+     - Ring framing
+
 Ring framing and commands
 -------------------------
 

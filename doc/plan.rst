@@ -259,6 +259,52 @@ Correction word
      - unsigned 32
      - visit time plus the configured apply offset, modulo 2^32
 
+Floorplan, clocks and power
+---------------------------
+
+The die is a rectangle twice as wide as it is tall, and data flows from west to east. The
+capture macros sit in two rows of four at the west end (feedback north, reference south),
+the correlator fills the middle, and the filter and the two state macros take the east part,
+with the state macros on the south edge facing each other across the register-file entries
+of the record. The outline follows from 54% utilization of the scan netlist's cells and
+macros over the core. For the 56,427 cells of run 003 that is a core of 228.15 x 113.94 um.
+The derivation, the pin sides, the macro orientations and the power grid (rails on M1 and
+M2, straps on M5 and M6, a mesh on M8 and M9 that carries power alone) are given in
+*Physical design flow*.
+
+Each clock has its own tree, with at most 350 ps of insertion delay and at most 80 ps of
+skew among the sinks outside the schedule. The schedule gives three groups an early clock,
+built as branches that tap the tree nearer its root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Offset (ps)
+     - Reason
+   * - state macro clock pins
+     - ``clk_core``
+     - -100
+     - read data to the register file, hold on 265 inputs a macro
+   * - capture macro read clocks
+     - ``clk_core``
+     - -60
+     - read data to the correlator, hold on the read address
+   * - capture macro write clocks
+     - ``clk_sample``
+     - -60
+     - hold on 137 inputs a macro without buffers
+
+The register-file entries stay on the balanced tree, because placed timing shows the FMA's
+first product stage, not the register-file read, as the worst core path. The correlator has
+no offset, because its accumulators launch and capture their own loop. Port registers stay
+within 30 ps of the mean arrival.
+
+Every flop is a scan flop, and in test mode the port resets bypass the reset synchronizers. Eight chains are stitched
+by location after global placement: six in the core domain, one in the sample domain and
+one in the ring domain, each on one bit of ``scan_in`` and ``scan_out``.
+
 Visit flow
 ----------
 

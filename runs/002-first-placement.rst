@@ -142,3 +142,13 @@ tree had changed between synthesis and the writing of the reference. The run was
 one copy of the RTL, which every step read.
 The clock tree, routing and their sign-off checks were not run, and the placement picture is
 ``002-first-placement-placed.png``.
+
+Choice of FMA_COUNT
+-------------------
+
+The filter with two FMAs took 36,663 cells of the 67,275. A synthesis of the filter alone at
+one FMA gave about 26,100 cells, so the block comes to about 56,500, the count nearest the
+planned 50,000 within the range of one to three. With one FMA the filter's busy time is 870
+of the 875 core cycles that a visit may take, and the testbench's largest latency from the
+last capture sample to ``corr_valid`` is 886 of 1,024 core cycles. ``FMA_COUNT`` was set to
+1 after this run, and run 003 synthesized 56,427 cells with it.

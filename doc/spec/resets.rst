@@ -21,9 +21,7 @@ Reset synchronizer
 
 ``cal_reset_sync`` is two flops in series, with no asynchronous reset. The first samples
 ``!rst_n_in``, and the second drives ``rst_out``. The port reset is asserted and released
-at any time, and ``rst_out`` follows it two or three edges later. In test mode
-``rst_out`` is ``!rst_n_in`` directly, so the scan flops are reset from the port and the
-synchronizer flops stay out of the scan chains.
+at any time, and ``rst_out`` follows it two or three edges later. In test mode ``rst_out`` is ``!rst_n_in`` directly, so the scan flops are reset from the port and the synchronizer's own flops, which are scan flops too, drive nothing while the chains shift.
 
 Status handshake
 ~~~~~~~~~~~~~~~~
