@@ -125,6 +125,9 @@ module cal_tracker_east
       if (edges_since_reset < 1000) edges_since_reset++;
     end
     if (sample_reset_edges >= 4) held_word = '0;
+    // Expect the cleared word when checking starts, whatever the random start held before
+    // the power-on reset acted
+    if (!check_enable) held_word = '0;
     if (check_enable && corr_valid === 1'b0) begin
       if (port_word !== held_word && !((sample_reset_edges > 0 || edges_since_reset <= 4) && port_word === '0)) begin
         $display("ERROR east: outputs changed to %h without corr_valid at %0t (held %h)", port_word, $time, held_word);
