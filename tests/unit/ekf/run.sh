@@ -7,6 +7,9 @@ build="$root/build/filter/unit"
 cases="$root/tests/cases/ekf/visits.hex"
 mkdir -p "$build"
 
+# check the ROM against its listing
+python3 "$root/ucode/assemble.py" --check
+
 # corrupt one expected value on request
 corrupt=""
 if [ "$1" = "--bad-expected" ]; then
