@@ -32,7 +32,7 @@ Records of each run are in `runs/`.
 | insertion delay per domain | at most 350 ps | 319, 272, 227 ps | run 003, project's clock check on sign-off parasitics |
 | scheduled offsets | at most 150 ps, within 20 ps of plan | capture write clocks 23 to 55 ps off plan | run 003, pending |
 | hold buffers | under 10% of cell area | 10.98% | run 003, pending |
-| SLVT cells | at most 25% | 0% | synthesis and placement bar SLVT |
+| SLVT cells | at most 25% | 3.26% | run 003, project's SLVT check (repair after routing) |
 | utilization at the floorplan | 54% | 54.0% | floorplan check |
 | static IR drop | 2% per rail | 2.51% VDD, 2.74% VSS | run 003, pending |
 | DRC | no class beyond a stock block's | 490 markers in the grid's stacked vias | run 003, pending |
@@ -48,7 +48,8 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 command's bench check, the mutant and coverage bars, unit tests of every unit, the
 constraints of both modes, the flow to a routed GDS, equivalence of the placed netlist with
 the RTL, the early sign-off, the floorplan and scan check, the scan shift simulation of the
-placed netlist and the four-state reset simulation.
+placed netlist and of the routed netlist of commit `9ad1405` (eight chains pass), and the
+four-state reset simulation.
 
 Open, each in `signoff/pending` unless said otherwise:
 
