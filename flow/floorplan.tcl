@@ -146,9 +146,10 @@ set west_x [snap [expr {$east_x - $::env(STATE_CHANNEL) - $state_width}] $site_w
 place_macro_at [lindex $state 0] $west_x $core_y0 MY
 place_macro_at [lindex $state 1] $east_x $core_y0 R0
 
-# Cut the rows around the macros and add taps
+# Cut the rows around the macros and add taps. The rows stop further from the macros' pin edges, so that
+# no rail via stands in the way of the pins' M4 wires.
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x $::env(MACRO_ROW_HALO_X) -halo_width_y $halo
 
 # Place the pins by side
 proc port_names {patterns} { lmap port [get_ports $patterns] { get_full_name $port } }

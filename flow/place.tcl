@@ -217,6 +217,9 @@ foreach chain $chains {
 }
 close $report
 
+# Buffer every input at its pin, so that no port wire reaches logic directly
+buffer_ports -inputs
+
 # Place again for timing, with the chains in
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 

@@ -43,6 +43,7 @@ export SITE             = asap7sc7p5t
 export CAPTURE_CHANNEL  = 10.0
 export STATE_CHANNEL    = 15.0
 export MACRO_HALO       = 1.0
+export MACRO_ROW_HALO_X = 3.0
 export TAP_CELL         = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE     = 25
 export LOGIC_DENSITY_LIMIT = 0.60
@@ -50,7 +51,7 @@ export FEEDBACK_MACROS  = *.u_fb
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
 FLOORPLAN_VARS          = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE CAPTURE_CHANNEL STATE_CHANNEL \
-                          MACRO_HALO TAP_CELL TAP_DISTANCE LOGIC_DENSITY_LIMIT FEEDBACK_MACROS \
+                          MACRO_HALO MACRO_ROW_HALO_X TAP_CELL TAP_DISTANCE LOGIC_DENSITY_LIMIT FEEDBACK_MACROS \
                           PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TECH_LEF CELL_LEFS MACRO_LEFS
 
 # Placement
@@ -77,18 +78,21 @@ export CTS_SRAM_BUFFER_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_7
 export CTS_TAP_DELAY    = 40
 export CTS_TAP_WIRE_DELAY = 0.3
 export CTS_TAP_TOLERANCE = 5
-export HOLD_MARGIN      = 20
+export HOLD_MARGIN      = 10
 CTS_VARS                = CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_SRAM_BUFFER CTS_SRAM_BUFFER_SIZES CTS_TAP_DELAY \
                           CTS_TAP_WIRE_DELAY CTS_TAP_TOLERANCE CTS_TOOL_ARGS HOLD_MARGIN SETUP_MARGIN FAST_LIBS SIGNAL_LAYERS \
                           CLOCK_LAYERS SCAN_EN_FANOUT
 
 # Routing
 export ROUTE_SETUP_LIMIT = 50
-# Repair hold after routing to 35 ps, because a fresh extraction at the fast corner alone reads up to
-# 28 ps less hold slack on the scan paths than the repair's own timing.
-export ROUTED_HOLD_MARGIN = 35
+# Repair hold after routing to 15 ps. Sign-off read the worst scan path's hold within 1 ps of the
+# repair's margin of 35 ps in run 003, while hold buffers took 11% of the cell area.
+export ROUTED_HOLD_MARGIN = 15
 ROUTE_VARS              = SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_LIMIT \
                           ROUTED_HOLD_MARGIN EXTRACT_TOOL_ARGS SCAN_EN_FANOUT
+
+# Routing ECO
+ECO_VARS                = SIGNAL_LAYERS CLOCK_LAYERS
 
 # Final views
 # Fill after routing takes plain fillers alone, because decap cells can break spacing to the wires.
