@@ -8,7 +8,7 @@ include tools/tools.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-.PHONY: synth floorplan place cts route final timing equiv early check check_floorplan picture \
+.PHONY: synth floorplan place cts route eco final timing equiv early check check_floorplan picture \
         clock_check hold_area slvt_share checks FORCE
 .DELETE_ON_ERROR:
 
@@ -17,6 +17,7 @@ floorplan: $(BUILD)/floorplan/$(DESIGN_NAME).odb
 place: $(BUILD)/place/$(DESIGN_NAME).odb
 cts: $(BUILD)/cts/$(DESIGN_NAME).odb
 route: $(BUILD)/route/$(DESIGN_NAME).odb
+eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 final: $(BUILD)/final/$(DESIGN_NAME).gds
 
 # Fail a stage whose log shows a constraint that matched nothing
@@ -122,15 +123,28 @@ $(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
 	$(call stage_timing,$@,$(BUILD)/route,extract)
 	$(call stage_picture,$(BUILD)/route)
 
+# Route again the nets of the router's last markers
+ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$< $(BUILD)/route/drc.rpt $(ECO_SCRIPTS) $(FUNC_SDC),$(ECO_VARS))
+
+$(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
+	@echo "eco: routing the nets of the router's markers again"
+	STAGE_DIR=$(BUILD)/eco ROUTE_DB=$(BUILD)/route/$(DESIGN_NAME).odb ROUTE_DRC=$(BUILD)/route/drc.rpt \
+	  $(call pnr_run,flow/eco.tcl,$(BUILD)/eco/eco.log) || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	$(call constraints_matched,$(BUILD)/eco/eco.log)
+	@grep -E '^eco:' $(BUILD)/eco/eco.log
+
 # Fill, final views and the GDS
 FINAL_SCRIPTS = flow/final.tcl flow/corners.tcl
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$< $(FINAL_SCRIPTS) $(FUNC_SDC),$(FINAL_VARS))
 
 $(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha
 	@echo "final: fill, extraction, netlist and DEF"
-	STAGE_DIR=$(BUILD)/final ROUTE_DB=$(BUILD)/route/$(DESIGN_NAME).odb \
+	STAGE_DIR=$(BUILD)/final ROUTE_DB=$(BUILD)/eco/$(DESIGN_NAME).odb \
 	  $(call pnr_run,flow/final.tcl,$(BUILD)/final/final.log) || { tail -20 $(BUILD)/final/final.log; exit 1; }
 	$(call constraints_matched,$(BUILD)/final/final.log)
 	@grep -E '^final:' $(BUILD)/final/final.log

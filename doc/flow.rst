@@ -44,6 +44,9 @@ stand in ``flow/settings.mk``. The tools that run each step are listed in ``tool
    * - ``make route``
      - ``build/route/cal_tracker.odb``, ``.def``
      - global route, repair on its wires, detailed route, timing summary
+   * - ``make eco``
+     - ``build/eco/cal_tracker.odb``, ``.def``
+     - the nets of the router's last markers routed again
    * - ``make final``
      - ``build/final/cal_tracker.gds``, ``.def``, ``.v``, ``.spef``
      - fill, extraction, final netlist and the merged GDS
@@ -96,8 +99,9 @@ mirrored one (MY) faces east. The macros are found by their master and instance 
 Each capture channel holds the write and read registers of its two macros, and the channel
 between the state macros holds the register-file entries of the record. The two pairs of a row
 stand back to back with 2 um between them, which is covered by a hard placement blockage because
-no pin is reached there. Rows are cut 1 um around every macro, which keeps cells off the macro
-edges and leaves the M4 pins room for their wires. The global placer's target density of 0.55
+no pin is reached there. Rows stop 3 um short of each macro's sides and 1 um short of its top
+and bottom. That keeps cells, and the rails' vias up to M5, away from the pin edges, where the
+pins' M4 wires turn up to M5. The global placer's target density of 0.55
 keeps every logic region below the 60% limit. The band between the capture rows holds the input
 registers and the capture control, and the correlator fills the middle of the die.
 
@@ -150,21 +154,31 @@ Power grid
      - horizontal straps, 0.096 um apart
      - 0.288
      - 5.4
+   * - M7
+     - vertical straps, one under each M9 strap
+     - 0.544
+     - 10.8
    * - M8
      - horizontal mesh, 1.6 um apart
      - 1.6
-     - 21.6
+     - 10.8
    * - M9
      - vertical mesh and block supply pins, 1.6 um apart
      - 1.6
-     - 21.6
+     - 10.8
 
-The M5 straps cross the macros, whose supply pins are horizontal M4 bars, and are joined to them
-by V4. M8 runs parallel to M6, so the grid drops from M9 straight to M6 through stacked vias.
-These vias, and those between M8 and M9, are spaced at a cut pitch of 0.114 um, because the
-default via arrays break the deck's spacing on V6 and V8. M7 carries no supply, and signals and
-clocks use M1 to M7. M8 and M9 are given resistances of 8.4 and 8.9 mohm/um in the flow, since
-the platform leaves them out.
+The capture macros have a grid of their own, with M5 straps at a pitch of 1.35 um over each
+macro and none in its halo. These macros draw most of the block's current (5.7 mW each in the
+sign-off power run of run 003), and the core's M5 pitch left each of them one strap a rail. Kept to the
+macro's outline, the straps leave the M5 tracks beside the pin edge to the pins' wires. The state
+macros take the core's M5 straps that cross them. In both, the macros' supply pins are horizontal
+M4 bars, joined to the M5 straps by V4.
+
+Each connection from M6 up joins two adjacent layers. The vias from M6 to M7 and from M7 to
+M8 are spaced at a cut pitch of 0.078 um and those from M8 to M9 at 0.114 um, because pdngen's
+default arrays break the deck's V6 and V8 spacing. M7 straps are 0.544 um wide, the widest that
+the deck allows on M7. Signals and clocks use M2 to M7. M8 and M9 are given resistances of 8.4
+and 8.9 mohm/um in the flow, since the platform leaves them out.
 
 Scan
 ----
@@ -180,7 +194,8 @@ The placement stage places once for wire length, then stitches eight chains by l
 clock gates. The core flops are shared among six stripes from west to east with equal flop
 counts, and each chain runs in a serpentine over bands of 4.32 um. The stages of each
 synchronizer are kept together and in order, so that a first stage feeds only its second stage
-and no chain ends on a first stage. ``build/place/scan_chains.txt`` lists the chains. The
+and no chain ends on a first stage. ``build/place/scan_chains.txt`` lists the chains. Every
+input port then gets a buffer at its pin, so that no port wire reaches logic directly. The
 placement is then redone for timing with the chains in place, and repair buffers ``scan_en`` to a
 fanout of 24.
 
@@ -303,13 +318,16 @@ Stages after placement
      - Steps
    * - ``cts``
      - trees, SRAM clock taps, the constraints read again against the built trees, slew and setup
-       repair, hold repair at both corners with a margin of 20 ps, detailed placement, and then
+       repair, hold repair at both corners with a margin of 10 ps, detailed placement, and then
        hold repair of the scan shift mode in a session of its own
    * - ``route``
      - global route, which stops on overflow, repair of setup and hold on the global routes,
        incremental global route, a stop when setup misses by over 50 ps, detailed route, repair of
-       setup and of hold (margin 35 ps) on the extracted wires with a new detailed route of what
+       setup and of hold (margin 15 ps) on the extracted wires with a new detailed route of what
        changed, antenna check
+   * - ``eco``
+     - the wires of every signal net named in the router's last markers taken off, incremental
+       global route, and a detailed route of those nets around the wires that stay
    * - ``final``
      - fill cells, supply connections, a check of the routing markers, extraction, reports, the
        final DEF, netlist and SPEF, and the GDS
