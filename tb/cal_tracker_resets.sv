@@ -48,18 +48,19 @@ module cal_tracker_resets
     end
   end
 
+  // Change every reset 1 ns after an edge, as the other agents drive their ports
   task automatic hold_core(int cycles);
-    repeat (cycles) @(posedge clk_core);
+    repeat (cycles) @(posedge clk_core) #1;
     rst_core_n <= 1'b1;
   endtask
 
   task automatic hold_sample(int cycles);
-    repeat (cycles) @(posedge clk_sample);
+    repeat (cycles) @(posedge clk_sample) #1;
     rst_sample_n <= 1'b1;
   endtask
 
   task automatic hold_ring(int cycles);
-    repeat (cycles) @(posedge clk_ring);
+    repeat (cycles) @(posedge clk_ring) #1;
     rst_ring_n <= 1'b1;
   endtask
 
@@ -102,6 +103,7 @@ module cal_tracker_resets
     endcase
 
     // assert together, release each on its own clock
+    #1;
     $display("reset %0d: domains %0d asserted at %0t", event_index, domains, $time);
     if ((domains & DOMAIN_CORE) != 0) rst_core_n <= 1'b0;
     if ((domains & DOMAIN_SAMPLE) != 0) rst_sample_n <= 1'b0;
@@ -142,11 +144,11 @@ module cal_tracker_resets
     end else begin
       if (load_error || power_on_ns == 0) power_on_ns = 200;
       #(power_on_ns * 1ns);
-      @(posedge clk_ring);
+      @(posedge clk_ring) #1;
       rst_ring_n <= 1'b1;
-      @(posedge clk_sample);
+      @(posedge clk_sample) #1;
       rst_sample_n <= 1'b1;
-      @(posedge clk_core);
+      @(posedge clk_core) #1;
       rst_core_n <= 1'b1;
     end
     power_on_done <= 1'b1;

@@ -99,7 +99,9 @@ module cal_tracker_ring
     ring_idle = 1'b0;
     #1;
     wait (enable);
-    @(posedge clk_ring);
+    // Drive the ring 1 ns after each edge. A simulator can show a write made at the edge to some
+    // flops of that edge and not to others, once a buffer stands between port and flop.
+    @(posedge clk_ring) #1;
     for (int p = 0; p < packet_count; p++) begin
       anchor = int'(field(p, P_ANCHOR));
       arg = int'(field(p, P_ARG));
@@ -123,7 +125,7 @@ module cal_tracker_ring
         ring_in_data <= field(p, P_BYTES + b)[7:0];
         tag_packet <= p;
         tag_byte <= b;
-        @(posedge clk_ring);
+        @(posedge clk_ring) #1;
       end
       ring_done <= p + 1;
       idle();
@@ -141,7 +143,7 @@ module cal_tracker_ring
     ring_in_valid <= 1'b0;
     ring_in_data <= 8'($urandom);
     tag_packet <= -1;
-    @(posedge clk_ring);
+    @(posedge clk_ring) #1;
   endtask
 
   // A byte sampled at edge n leaves the node from edge n + 1, and the agent sees it at edge n + 2.

@@ -90,6 +90,7 @@ module cal_tracker_west
     return resets_done > int'(word(visit + 1, V_START_ARG));
   endfunction
 
+  // Every drive lands 1 ns after the edge, so that flops behind the port buffers see it one edge later, as the others do
   task automatic idle_cycle();
     cap_valid <= 1'b0;
     cap_visit <= 1'b0;
@@ -98,7 +99,7 @@ module cal_tracker_west
     cap_ref_data <= $urandom;
     cap_visit_chain <= 6'($urandom);
     cap_visit_time <= $urandom;
-    @(posedge clk_sample);
+    @(posedge clk_sample) #1;
   endtask
 
   // drive the visits
@@ -128,7 +129,7 @@ module cal_tracker_west
     if (!load_error) begin
       visit_count = int'(run_words[RUN_VISITS]);
       table_size = int'(run_words[RUN_TABLE]);
-      @(posedge clk_sample);
+      @(posedge clk_sample) #1;
       for (int v = 0; v < visit_count; v++) begin
         mode = int'(word(v, V_START_MODE));
         if (mode == START_AFTER_RESET) begin
@@ -158,7 +159,7 @@ module cal_tracker_west
           cap_valid <= 1'b0;
           cap_fb_data <= $urandom;
           cap_ref_data <= $urandom;
-          @(posedge clk_sample);
+          @(posedge clk_sample) #1;
           cap_visit <= 1'b0;
           repeat (lead) idle_cycle();
         end
@@ -180,7 +181,7 @@ module cal_tracker_west
           cap_fb_data <= transform(v, V_FB, sample, fb_noise);
           cap_visit_invalid <= sample == invalid_at;
           if (sample == count - 1) visits_closed <= v + 1;
-          @(posedge clk_sample);
+          @(posedge clk_sample) #1;
           cap_visit <= 1'b0;
           cap_visit_chain <= 6'($urandom);
           cap_visit_time <= $urandom;
@@ -194,7 +195,7 @@ module cal_tracker_west
           cap_visit_invalid <= 1'b1;
           cap_fb_data <= $urandom;
           cap_ref_data <= $urandom;
-          @(posedge clk_sample);
+          @(posedge clk_sample) #1;
         end
         cap_valid <= 1'b0;
         cap_visit_invalid <= 1'b0;
