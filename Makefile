@@ -90,7 +90,7 @@ define stage_picture
 endef
 
 # Clock trees, SRAM clock taps, setup and hold repair
-CTS_SCRIPTS = flow/cts.tcl flow/shift_hold.tcl flow/corners.tcl flow/clock_arrival.tcl $(SKEW_SCHEDULE)
+CTS_SCRIPTS = flow/cts.tcl flow/clock_taps.tcl flow/shift_hold.tcl flow/corners.tcl flow/clock_arrival.tcl $(SKEW_SCHEDULE)
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$< $(CTS_SCRIPTS) $(FUNC_SDC),$(CTS_VARS))
@@ -124,7 +124,7 @@ $(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
 	$(call stage_picture,$(BUILD)/route)
 
 # Route again the nets of the router's last markers
-ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/clock_taps.tcl flow/clock_arrival.tcl flow/corners.tcl $(SKEW_SCHEDULE)
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$< $(BUILD)/route/drc.rpt $(ECO_SCRIPTS) $(FUNC_SDC),$(ECO_VARS))

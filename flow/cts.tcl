@@ -41,83 +41,8 @@ read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-source flow/clock_arrival.tcl
+source flow/clock_taps.tcl
 
-# Mean arrival at the registers of a clock, clock gates and SRAMs left out
-proc mean_register_arrival {clock} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-        set time [arrival $pin]
-        if {$time eq ""} continue
-        set sum [expr {$sum + $time}]
-        incr count
-    }
-    expr {$sum / $count}
-}
-
-# Place of a pin in database units, the middle of its shapes on an SRAM
-proc pin_place {iterm} {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} { return [$inst getLocation] }
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# List the nets of a clock's tree above its clock gates, each with the place and arrival of every pin on it
-proc tree_nets {port} {
-    set found {}
-    set queue [list [$port getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        set points {}
-        foreach iterm [$net getITerms] {
-            set time [arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-            if {$time ne ""} { lappend points [concat [pin_place $iterm] $time] }
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {![string match BUF* [$master getName]]} continue
-            set next [[[$iterm getInst] findITerm Y] getNet]
-            if {$next ne "NULL"} { lappend queue $next }
-        }
-        lappend found [list $net $points]
-    }
-    return $found
-}
-
-# Pick the tree net whose arrival near the pin, with the wire to the buffer and the buffer's own delay, comes
-# nearest the target. The wire is counted at a flat rate per micron, and a small price on distance breaks ties.
-proc pick_tap {nets x y target delay} {
-    global micron
-    set best ""
-    set best_cost 1e9
-    foreach entry $nets {
-        lassign $entry net points
-        foreach point $points {
-            lassign $point px py time
-            set distance [expr {(abs($px - $x) + abs($py - $y)) / double($micron)}]
-            set estimate [expr {$time + $::env(CTS_TAP_WIRE_DELAY) * $distance + $delay}]
-            set cost [expr {abs($estimate - $target) + 0.05 * $distance}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best $net
-            }
-        }
-    }
-    return $best
-}
-
-# Read the schedule and find each SRAM clock pin's group
-source $::env(SKEW_SCHEDULE)
-proc schedule_group {name} {
-    foreach group $::skew_schedule {
-        lassign $group group_name clock patterns offset status
-        if {$status ne "built"} continue
-        foreach pattern $patterns { if {[string match $pattern $name]} { return $group } }
-    }
-    return ""
-}
 
 # Measure the mean register arrival of each clock
 set mean {}
@@ -125,6 +50,27 @@ foreach clock {clk_core clk_sample clk_ring} {
     dict set mean $clock [mean_register_arrival $clock]
     puts [format "cts: %s mean register arrival %.1f ps" $clock [dict get $mean $clock]]
 }
+
+# Give the SRAM taps of each clock a trunk buffer beside the clock pin, and keep them off the port's own net.
+# Tapped straight from the port, the early taps' long wires slowed the port's edge past the slew limit.
+set core [$block getCoreArea]
+set trunk_nets {}
+foreach clock {clk_core clk_sample} {
+    set port [$block findBTerm $clock]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $micron), [$core xMax] - $micron)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $micron), [$core yMax] - $micron)}]
+    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] sram_trunk_$clock]
+    set net [odb::dbNet_create $block sram_trunk_$clock]
+    $net setSigType CLOCK
+    [$trunk findITerm A] connect [$port getNet]
+    [$trunk findITerm Y] connect $net
+    $trunk setLocation $x $y
+    $trunk setPlacementStatus PLACED
+    dict set trunk_nets $clock $trunk
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Hang each SRAM clock pin on its own buffer, tapped from the tree at the net that meets its target
 set taps {}
@@ -136,9 +82,9 @@ foreach entry $macro_pins {
     set group [schedule_group $name]
     set offset [expr {$group eq "" ? 0 : [lindex $group 3]}]
     set target [expr {[dict get $mean $clock] + $offset}]
-    if {![dict exists $taps nets $clock]} { dict set taps nets $clock [tree_nets $port] }
+    if {![dict exists $taps nets $clock]} { dict set taps nets $clock [lrange [tree_nets $port] 1 end] }
     lassign [pin_place $iterm] x y
-    set net [pick_tap [dict get $taps nets $clock] $x $y $target $::env(CTS_TAP_DELAY)]
+    set net [pick_tap [dict get $taps nets $clock] $x $y $target $::env(CTS_TAP_DELAY) $::env(CTS_TAP_WIRE_DELAY)]
     $iterm connect $net
 
     # Place the buffer 2 um off the SRAM's pin edge, in the channel
@@ -167,7 +113,7 @@ for {set round 1} {$round <= 4} {incr round} {
         if {abs($error) <= $::env(CTS_TAP_TOLERANCE)} continue
         set delay [expr {[arrival [get_pins $name]] - [arrival [get_pins $buffer/A]]}]
         lassign [pin_place $input] x y
-        set net [pick_tap [dict get $taps nets $clock] $x $y $target $delay]
+        set net [pick_tap [dict get $taps nets $clock] $x $y $target $delay $::env(CTS_TAP_WIRE_DELAY)]
         puts [format "cts: round %d, %s %+.1f ps off, buffer %.1f ps, tap %s" $round $name $error $delay [$net getName]]
         if {[$net getName] eq [[$input getNet] getName]} continue
         $input disconnect
@@ -204,7 +150,25 @@ dict for {name entry} [dict get $taps pins] {
 detailed_placement
 estimate_parasitics -placement
 
+# Take off a trunk buffer that no tap uses
+set trunks {}
+dict for {clock trunk} $trunk_nets {
+    set net [[$trunk findITerm Y] getNet]
+    if {[llength [$net getITerms]] > 1} {
+        lappend trunks [$trunk getName]
+        continue
+    }
+    odb::dbInst_destroy $trunk
+    odb::dbNet_destroy $net
+    puts "cts: no SRAM tap of $clock uses its trunk buffer"
+}
+estimate_parasitics -placement
+
 # Keep the SRAM clock buffers as they stand through repair
+foreach trunk $trunks {
+    set_dont_touch [get_cells $trunk]
+    set_dont_touch [get_nets -of_objects [get_pins $trunk/Y]]
+}
 dict for {name entry} [dict get $taps pins] {
     set buffer [lindex $entry 2]
     set_dont_touch [get_cells $buffer]

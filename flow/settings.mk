@@ -92,7 +92,10 @@ ROUTE_VARS              = SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER SETUP_MARG
                           ROUTED_HOLD_MARGIN EXTRACT_TOOL_ARGS SCAN_EN_FANOUT
 
 # Routing ECO
-ECO_VARS                = SIGNAL_LAYERS CLOCK_LAYERS
+# Move an SRAM clock tap on the routed wires when it misses its arrival by more than 10 ps
+export ECO_TAP_TOLERANCE = 10
+export ECO_TAP_ROUNDS    = 3
+ECO_VARS                = SIGNAL_LAYERS CLOCK_LAYERS ECO_TAP_TOLERANCE ECO_TAP_ROUNDS CTS_TAP_WIRE_DELAY EXTRACT_TOOL_ARGS
 
 # Final views
 # Fill after routing takes plain fillers alone, because decap cells can break spacing to the wires.
