@@ -162,8 +162,11 @@ $(BUILD)/final/$(DESIGN_NAME).gds: $(BUILD)/final/$(DESIGN_NAME).odb flow/gds.py
 # Targets that the sign-off command does not measure, on the final layout
 CHECK_DB ?= $(BUILD)/final/$(DESIGN_NAME).odb
 
+# Time the clocks on the final SPEF as read back, as sign-off does, and not on the extraction in the session
+CHECK_SPEF ?= $(BUILD)/final/$(DESIGN_NAME).spef
+
 clock_check: $(CHECK_DB)
-	CHECK_DB=$< CHECK_REPORT=$(BUILD)/final/skew_schedule_achieved.txt \
+	CHECK_DB=$< CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(BUILD)/final/skew_schedule_achieved.txt \
 	  $(call pnr_run,flow/clock_check.tcl,$(BUILD)/final/clock_check.log); status=$$?; \
 	  grep -E '^(clock|  )' $(BUILD)/final/clock_check.log | grep -v INFO; exit $$status
 
