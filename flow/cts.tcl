@@ -60,7 +60,7 @@ foreach clock {clk_core clk_sample} {
     set box [[lindex [$port getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $micron), [$core xMax] - $micron)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $micron), [$core yMax] - $micron)}]
-    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] sram_trunk_$clock]
+    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] sram_trunk_buffer_$clock]
     set net [odb::dbNet_create $block sram_trunk_$clock]
     $net setSigType CLOCK
     [$trunk findITerm A] connect [$port getNet]
