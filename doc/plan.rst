@@ -267,10 +267,9 @@ capture macros sit in two rows of four at the west end (feedback north, referenc
 the correlator fills the middle, and the filter and the two state macros take the east part,
 with the state macros on the south edge facing each other across the register-file entries
 of the record. The outline follows from 54% utilization of the scan netlist's cells and
-macros over the core. For the 56,427 cells of run 003 that is a core of 228.15 x 113.94 um.
-The derivation, the pin sides, the macro orientations and the power grid (rails on M1 and
-M2, straps on M5 and M6, a mesh on M8 and M9 that carries power alone) are given in
-*Physical design flow*.
+macros over the core, as given under RTL freeze below. The derivation, the pin sides, the
+macro orientations and the power grid (rails on M1 and M2, straps on M5 to M7, and a mesh on
+M8 and M9 that carries power alone) are given in *Physical design flow*.
 
 Each clock has its own tree, with at most 350 ps of insertion delay and at most 80 ps of
 skew among the sinks outside the schedule. The schedule gives three groups an early clock,
@@ -304,6 +303,29 @@ within 30 ps of the mean arrival.
 Every flop is a scan flop, and in test mode the port resets bypass the reset synchronizers. Eight chains are stitched
 by location after global placement: six in the core domain, one in the sample domain and
 one in the ring domain, each on one bit of ``scan_in`` and ``scan_out``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``02f658d``, the last change to ``rtl/`` and ``ucode/``. Its scan
+netlist, as the floorplan stage measures it with every flop counted as its scan twin, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells
+     - 56,138 cells, 8,640.8 um\ :sup:`2`
+   * - macros
+     - 10, 5,359.4 um\ :sup:`2`
+   * - core at 54% utilization
+     - 227.56 x 113.94 um (422 rows)
+   * - die, with a margin of 2.16 um
+     - 231.88 x 118.26 um
+
+A later change to the RTL needs a reason from a report, a review or a failing test, which its
+commit message gives.
 
 Visit flow
 ----------

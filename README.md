@@ -8,66 +8,57 @@ delay, runs one step of a four-state extended Kalman filter (gain, phase, delay,
 drift) for that chain in FP32, and sends an absolute correction word to the front end.
 One visit is processed per 1.25 us dwell.
 
-<img src="runs/003-first-route-routed.png" alt="Routed layout, run 003" width="480">
+<img src="runs/004-grid-taps-eco-routed.png" alt="Routed layout, run 004" width="480">
 
-The design is **not signed off**. It has been routed to GDS once (run 003), and the whole
-sign-off run on that layout failed on the checks listed under Status. Every miss stands in
-`signoff/pending` with its figure and cause.
+The layout of run 004 passes the whole sign-off (`SIGNOFF PASS`, 28 checks passed, record
+written to `runs/signoff.csv`). The RTL is frozen at commit `02f658d`. Layout figures below are
+from run 004, built with the flow of commit `635c13f`; bench, coverage and mutant figures are
+from the same sign-off run.
 
 ## Targets and results
 
-Layout figures are from run 003, which was built from the RTL of commit `3c01982`.
-Testbench figures are from the sign-off command's bench check at commit `02f658d` and later.
-Records of each run are in `runs/`.
+| Target | Limit | Result |
+|---|---|---|
+| last capture sample to `corr_valid` | at most 1,024 core cycles | 887 |
+| core cycles per visit, back to back | at most 1,062 | 891 |
+| synthesized size | about 50,000 cells, ceiling 100,000 | 56,138 cells |
+| setup slack, both modes, slow corner | met | +56.1 ps |
+| hold slack, both modes, fast corner | met | +7.6 ps |
+| clock skew; port registers to the mean | 80 ps; 30 ps | 45.7 ps; 27.7 ps |
+| insertion delay per domain | at most 350 ps | 329, 247, 240 ps (project's clock check) |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | 13 of 18 within 20 ps (pending) |
+| hold buffers | under 10% of cell area | 2.94% |
+| SLVT cells | at most 25% | 1.84% |
+| static IR drop | 2% per rail | 0.96% VDD, 0.72% VSS |
+| DRC, LVS, routing | clean | 0 markers, clean, 0 markers |
+| coverage | 90% of lines and branches | 98.5%, 98.1% |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 |
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| last capture sample to `corr_valid` | at most 1,024 core cycles | 886 | bench, largest of eleven runs |
-| core cycles per visit, back to back | at most 1,062 | 891 | bench run `saturation` |
-| filter busy time per visit | at most 875 core cycles | 870 | filter unit test, `FMA_COUNT` = 1 |
-| synthesized size | about 50,000 cells, ceiling 100,000 | 56,427 cells | run 003 |
-| setup slack, both modes, slow corner | met | +60.7 ps | run 003, sign-off |
-| hold slack, both modes, fast corner | met | +21.5 ps | run 003, sign-off |
-| clock skew, port registers to the mean | 80 ps; 30 ps | 44.8 ps; 22.6 ps | run 003, sign-off |
-| insertion delay per domain | at most 350 ps | 319, 272, 227 ps | run 003, project's clock check on sign-off parasitics |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | capture write clocks 23 to 55 ps off plan | run 003, pending |
-| hold buffers | under 10% of cell area | 10.98% | run 003, pending |
-| SLVT cells | at most 25% | 3.26% | run 003, project's SLVT check (repair after routing) |
-| utilization at the floorplan | 54% | 54.0% | floorplan check |
-| static IR drop | 2% per rail | 2.51% VDD, 2.74% VSS | run 003, pending |
-| DRC | no class beyond a stock block's | 490 markers in the grid's stacked vias | run 003, pending |
-| LVS | clean | 4 shorts at two macro pin edges | run 003, pending |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | sign-off mutant check |
-| coverage | 90% of lines and branches | 98.5%, 98.1% | sign-off coverage check |
+## RTL freeze
+
+The RTL is frozen at commit `02f658d`. Its scan netlist has 56,138 cells of 8,640.8 um2, and with
+the macros' 5,359.4 um2 the 54% utilization gives a core of 227.56 x 113.94 um and a die of
+231.88 x 118.26 um (`doc/plan.rst`, RTL freeze). A later RTL change needs a reason from a report,
+a review or a failing test. Coverage is part of CI from the freeze on.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-(`doc/design_review.rst`), the bit-exact reference model (`model/`), the full-size RTL with
-`FMA_COUNT` = 1, the self-checking testbench, whose eleven runs all pass in the sign-off
-command's bench check, the mutant and coverage bars, unit tests of every unit, the
-constraints of both modes, the flow to a routed GDS, equivalence of the placed netlist with
-the RTL, the early sign-off, the floorplan and scan check, the scan shift simulation of the
-placed netlist and of the routed netlist of commit `9ad1405` (eight chains pass), and the
-four-state reset simulation.
+Closed: specification, review table, reference model, RTL (frozen), self-checking testbench
+(eleven runs, also at gate level on the synthesized and final netlists), unit tests, constraints
+of both modes, the flow to a routed GDS with a routing ECO stage, scan shift simulation (eight
+chains pass on the routed netlist of run 004), four-state reset simulation (7 of 7), and the
+whole sign-off of run 004.
 
-Open, each in `signoff/pending` unless said otherwise:
+Open:
 
-- Gate-level simulation: `reset_min` fails on the synthesized netlist, where the east outputs
-  change without `corr_valid` 38 ns after the start, and seven runs fail on the final netlist
-  with the ring output reading zero. The cause is not found.
-- Routing: 16 router markers and 5 shorts at the pin edges of the slot-0 capture macros and
-  of `u_state_ram.u_macro0`, which also give 4 LVS shorts.
-- DRC: the power grid's stacked vias from M9 to M6 break V6 spacing and M7 width.
-- IR drop over 2%, because the capture macros are fed only by the M5 straps over them.
-- 48 input ports reach logic without a buffer.
-- The capture write clocks' early offset misses its plan by more than 20 ps, and hold
-  buffers take 10.98% of the cell area.
-- No record figures (`runs/signoff.csv`) yet.
-- After a visit whose delay lies beyond the capture window, a chain's gain estimate is left
-  far off and recovers over several visits, not at the next good one (not in the pending list,
-  because no check of the sign-off command measures it).
-- The RTL is not frozen yet.
+- The project's clock schedule check misses five of 18 SRAM clock offsets by more than 20 ps
+  (in `signoff/pending` as `clock_schedule`).
+- Hold at sign-off is +7.6 ps on one scan path, a narrow margin.
+- After a visit whose delay lies beyond the capture window, a chain's gain estimate recovers
+  over several visits, not at the next good one (no sign-off check measures it).
+- The place-and-route tool's in-session extraction reads the clock trees 40 to 60% faster than
+  the same parasitics read back from SPEF; the clock check and the ECO stage read SPEF.
+- CI with coverage added was not rehearsed in a clean clone before landing.
 
 ## Use
 
