@@ -90,3 +90,9 @@ max = 1024
 [[goal]]
 figure = "bench_max_visit_cycles"
 max = 1062
+
+# die outline at RTL freeze: scan netlist 8,640.8 um2 and macros 5,359.4 um2 at 54%
+# utilization give a core of 227.56 x 113.94 um and a die of 231.88 x 118.26 um
+[[goal]]
+figure = "die_area_um2"
+max = 27430
