@@ -11,7 +11,8 @@ source $::env(SET_RC_TCL)
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
 } else {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_TOOL_ARGS)
+    source flow/extract.tcl
+    extract_for_timing [file rootname $::env(CHECK_REPORT)].spef
 }
 
 # Read the constraints once the wires are extracted, as sign-off does

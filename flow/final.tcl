@@ -1,6 +1,7 @@
 # cal_tracker final views
 
 source flow/corners.tcl
+source flow/extract.tcl
 read_db $::env(ROUTE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -13,8 +14,9 @@ global_connect
 check_placement -verbose
 foreach net {VDD VSS} { check_power_grid -net $net }
 
-# Extract and report at the slow corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_TOOL_ARGS)
+# Extract, and report setup at the slow corner and hold at the fast one
+extract_for_timing $dir/$::env(DESIGN_NAME).spef
+read_sdc $::env(FUNC_SDC)
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow > $dir/setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -corner fast > $dir/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.txt
@@ -22,8 +24,7 @@ puts "final: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] p
 puts "final: worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 report_design_area
 
-# Save the final design, its netlist and its parasitics
+# Save the final design and its netlist
 write_db $dir/$::env(DESIGN_NAME).odb
 write_def $dir/$::env(DESIGN_NAME).def
 write_verilog $dir/$::env(DESIGN_NAME).v
-write_spef $dir/$::env(DESIGN_NAME).spef

@@ -13,7 +13,8 @@ source $::env(SET_RC_TCL)
 # constraints, whose port budgets count from the clock arrivals found when they are read
 set parasitics [expr {[info exists ::env(TIMING_PARASITICS)] ? $::env(TIMING_PARASITICS) : "placement"}]
 if {$parasitics eq "extract"} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_TOOL_ARGS)
+    source flow/extract.tcl
+    extract_for_timing [file rootname $::env(TIMING_REPORT)].spef
 } else {
     set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
     estimate_parasitics -$parasitics

@@ -1,6 +1,7 @@
 # cal_tracker routing
 
 source flow/corners.tcl
+source flow/extract.tcl
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -42,7 +43,7 @@ detailed_route -output_drc $dir/drc.rpt -verbose 1
 
 # Repair on the extracted wires, with the constraints read again on them, hold at the fast corner above
 # all, and route the changes
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_TOOL_ARGS)
+extract_for_timing $dir/routed.spef
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 source $::env(ROUTED_REPAIR_HOOK)
