@@ -24,48 +24,119 @@ proc pin_place {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# List the nets of a clock's tree above its clock gates, each with the place and arrival of every pin on it
-proc tree_nets {port} {
-    set found {}
-    set queue [list [$port getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        set points {}
-        foreach iterm [$net getITerms] {
-            set time [arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-            if {$time ne ""} { lappend points [concat [pin_place $iterm] $time] }
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {![string match BUF* [$master getName]]} continue
-            set next [[[$iterm getInst] findITerm Y] getNet]
-            if {$next ne "NULL"} { lappend queue $next }
-        }
-        lappend found [list $net $points]
+# Delay stages of an SRAM clock branch, from the leaf buffer's input up to its cluster net
+proc branch_stages {leaf} {
+    set stages {}
+    set net [[$leaf findITerm A] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![string match sram_delay_buffer_* [$driver getName]]} break
+        lappend stages $driver
+        set net [[$driver findITerm A] getNet]
     }
-    return $found
+    return $stages
 }
 
-# Pick the tree net whose arrival near the pin, with the wire to the buffer and the buffer's own delay, comes
-# nearest the target. The wire is counted at a flat rate in ps per micron, and a small price on distance
-# breaks ties.
-proc pick_tap {nets x y target delay rate} {
-    global micron
-    set best ""
-    set best_cost 1e9
-    foreach entry $nets {
-        lassign $entry net points
-        foreach point $points {
-            lassign $point px py time
-            set distance [expr {(abs($px - $x) + abs($py - $y)) / double($micron)}]
-            set estimate [expr {$time + $rate * $distance + $delay}]
-            set cost [expr {abs($estimate - $target) + 0.05 * $distance}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best $net
-            }
+# Put a delay stage in front of a leaf buffer, beside it, and return the nets that change
+proc add_stage {leaf master} {
+    global block
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    set index [incr ::branch_index]
+    set stage [odb::dbInst_create $block $master sram_delay_buffer_$index]
+    set output [odb::dbNet_create $block sram_delay_$index]
+    $output setSigType CLOCK
+    $net setDoNotTouch 0
+    $leaf setDoNotTouch 0
+    [$stage findITerm A] connect $net
+    [$stage findITerm Y] connect $output
+    $input disconnect
+    $input connect $output
+    lassign [$leaf getLocation] x y
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    foreach object [list $net $output $leaf $stage] { $object setDoNotTouch 1 }
+    list [$net getName] [$output getName]
+}
+
+# Take out the delay stage next to a leaf buffer, and return the net that changes
+proc remove_stage {leaf} {
+    set stage [lindex [branch_stages $leaf] 0]
+    set input [$leaf findITerm A]
+    set output [$input getNet]
+    set net [[$stage findITerm A] getNet]
+    foreach object [list $net $output $leaf $stage] { $object setDoNotTouch 0 }
+    $input disconnect
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    $input connect $net
+    foreach object [list $net $leaf] { $object setDoNotTouch 1 }
+    list [$net getName]
+}
+
+# Median delay of the branches' delay stages, or the given figure where there are none
+proc stage_delay {leaves fallback} {
+    set delays {}
+    foreach leaf $leaves {
+        foreach stage [branch_stages $leaf] {
+            lappend delays [expr {[arrival [get_pins [$stage getName]/Y]] - [arrival [get_pins [$stage getName]/A]]}]
         }
     }
-    return $best
+    if {![llength $delays]} { return $fallback }
+    lindex [lsort -real $delays] [expr {[llength $delays] / 2}]
+}
+
+# Add or take out delay stages on each branch that misses its target by more than the tolerance.
+# Targets and leaves are dicts by SRAM clock pin; the nets that change are returned.
+proc tune_stages {targets leaves tolerance master fallback} {
+    set delay [stage_delay [dict values $leaves] $fallback]
+    set nets {}
+    dict for {name target} $targets {
+        set leaf [dict get $leaves $name]
+        set error [expr {[arrival [get_pins $name]] - $target}]
+        set stages [llength [branch_stages $leaf]]
+        set count [expr {max(1, round(abs($error) / $delay))}]
+        if {abs($error) <= $tolerance || abs($error) < 0.6 * $delay} {
+            continue
+        } elseif {$error < 0} {
+            for {set i 0} {$i < $count} {incr i} { lappend nets {*}[add_stage $leaf $master] }
+            set action "$count stages added"
+        } elseif {$stages > 0} {
+            set count [expr {min($count, $stages)}]
+            for {set i 0} {$i < $count} {incr i} { lappend nets {*}[remove_stage $leaf] }
+            set action "$count stages taken out"
+        } else {
+            set action "late with no stage to take out"
+        }
+        puts [format "clock branch: %-44s %+6.1f ps off, stage %.1f ps, %s" $name $error $delay $action]
+    }
+    lsort -unique $nets
+}
+
+# Size each leaf buffer for the arrival nearest its target, and return the leaves that changed
+proc size_leaves {targets leaves sizes} {
+    set errors {}
+    set original {}
+    dict for {name leaf} $leaves {
+        $leaf setDoNotTouch 0
+        dict set original $name [[$leaf getMaster] getName]
+    }
+    foreach size $sizes {
+        set master [[ord::get_db] findMaster $size]
+        dict for {name leaf} $leaves { $leaf swapMaster $master }
+        estimate_wires
+        dict for {name target} $targets { dict set errors $name $size [expr {abs([arrival [get_pins $name]] - $target)}] }
+    }
+    set changed {}
+    dict for {name leaf} $leaves {
+        set best [lindex [lsort -real -stride 2 -index 1 [dict get $errors $name]] 0]
+        $leaf swapMaster [[ord::get_db] findMaster $best]
+        $leaf setDoNotTouch 1
+        if {$best ne [dict get $original $name]} { lappend changed $leaf }
+    }
+    estimate_wires
+    return $changed
 }
 
 # Read the schedule and find each SRAM clock pin's group

@@ -43,137 +43,160 @@ estimate_parasitics -placement
 
 source flow/clock_taps.tcl
 
-
-# Measure the mean register arrival of each clock
-set mean {}
-foreach clock {clk_core clk_sample clk_ring} {
-    dict set mean $clock [mean_register_arrival $clock]
-    puts [format "cts: %s mean register arrival %.1f ps" $clock [dict get $mean $clock]]
+# Hang the SRAM clock pins of each clock on an early branch of their own, split off at the port ahead of the
+# register tree: a trunk buffer at the port, a cluster buffer amid each group of pins, and a leaf buffer at each
+# pin. Delay stages in front of the leaf then bring each pin to its scheduled arrival, since taps on the register
+# tree's nets could not make the far capture macros early enough.
+proc estimate_wires {} { estimate_parasitics -placement }
+proc new_buffer {name net_name master input x y} {
+    global block micron
+    set core [$block getCoreArea]
+    set x [expr {min(max(round($x), [$core xMin] + $micron), [$core xMax] - $micron)}]
+    set y [expr {min(max(round($y), [$core yMin] + $micron), [$core yMax] - $micron)}]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
 }
-
-# Give the SRAM taps of each clock a trunk buffer beside the clock pin, and keep them off the port's own net.
-# Tapped straight from the port, the early taps' long wires slowed the port's edge past the slew limit.
-set core [$block getCoreArea]
-set trunk_nets {}
+set ::branch_index 0
+set leaves {}
+set targets {}
+set radius [expr {$::env(CTS_SRAM_CLUSTER_RADIUS) * $micron}]
 foreach clock {clk_core clk_sample} {
     set port [$block findBTerm $clock]
     set box [[lindex [$port getBPins] 0] getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $micron), [$core xMax] - $micron)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $micron), [$core yMax] - $micron)}]
-    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] sram_trunk_buffer_$clock]
-    set net [odb::dbNet_create $block sram_trunk_$clock]
-    $net setSigType CLOCK
-    [$trunk findITerm A] connect [$port getNet]
-    [$trunk findITerm Y] connect $net
-    $trunk setLocation $x $y
-    $trunk setPlacementStatus PLACED
-    dict set trunk_nets $clock $trunk
-}
-detailed_placement
-estimate_parasitics -placement
+    set trunk [new_buffer sram_trunk_buffer_$clock sram_trunk_$clock $::env(CTS_ROOT_BUFFER) [$port getNet] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set trunk_net [[$trunk findITerm Y] getNet]
 
-# Hang each SRAM clock pin on its own buffer, tapped from the tree at the net that meets its target
-set taps {}
-set index 0
-foreach entry $macro_pins {
-    lassign $entry iterm port
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set clock [$port getName]
-    set group [schedule_group $name]
-    set offset [expr {$group eq "" ? 0 : [lindex $group 3]}]
-    set target [expr {[dict get $mean $clock] + $offset}]
-    if {![dict exists $taps nets $clock]} { dict set taps nets $clock [lrange [tree_nets $port] 1 end] }
-    lassign [pin_place $iterm] x y
-    set net [pick_tap [dict get $taps nets $clock] $x $y $target $::env(CTS_TAP_DELAY) $::env(CTS_TAP_WIRE_DELAY)]
-    $iterm connect $net
-
-    # Place the buffer 2 um off the SRAM's pin edge, in the channel
-    set box [[$iterm getInst] getBBox]
-    set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
-    set location [list [expr {$x / double($micron) + 2.0 * $side}] [expr {$y / double($micron)}]]
-    set buffer [insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins [get_pins $name] \
-        -location $location -buffer_name sram_clock_$index -net_name sram_clock_$index]
-    dict set taps pins $name [list $clock $target [get_full_name $buffer]]
-    incr index
-}
-detailed_placement
-estimate_parasitics -placement
-
-# Move each tap until the SRAM pin arrives within a few ps of its target, and keep the best tap found
-set best {}
-for {set round 1} {$round <= 4} {incr round} {
-    set moved 0
-    dict for {name entry} [dict get $taps pins] {
-        lassign $entry clock target buffer
-        set input [[$block findInst $buffer] findITerm A]
-        set error [expr {[arrival [get_pins $name]] - $target}]
-        if {![dict exists $best $name] || abs($error) < abs([lindex [dict get $best $name] 0])} {
-            dict set best $name [list $error [$input getNet]]
+    # Group the pins that lie within the cluster radius of a group's first pin
+    set clusters {}
+    foreach entry $macro_pins {
+        lassign $entry iterm pin_port
+        if {[$pin_port getName] ne $clock} continue
+        lassign [pin_place $iterm] x y
+        set joined 0
+        for {set k 0} {$k < [llength $clusters]} {incr k} {
+            lassign [lindex $clusters $k 0] x0 y0
+            if {abs($x - $x0) + abs($y - $y0) <= $radius} {
+                lset clusters $k [concat [lindex $clusters $k] [list [list $x $y $iterm]]]
+                set joined 1
+                break
+            }
         }
-        if {abs($error) <= $::env(CTS_TAP_TOLERANCE)} continue
-        set delay [expr {[arrival [get_pins $name]] - [arrival [get_pins $buffer/A]]}]
-        lassign [pin_place $input] x y
-        set net [pick_tap [dict get $taps nets $clock] $x $y $target $delay $::env(CTS_TAP_WIRE_DELAY)]
-        puts [format "cts: round %d, %s %+.1f ps off, buffer %.1f ps, tap %s" $round $name $error $delay [$net getName]]
-        if {[$net getName] eq [[$input getNet] getName]} continue
-        $input disconnect
-        $input connect $net
-        incr moved
+        if {!$joined} { lappend clusters [list [list $x $y] [list $x $y $iterm]] }
     }
-    estimate_parasitics -placement
-    if {!$moved} break
-}
-dict for {name entry} [dict get $taps pins] {
-    set error [expr {[arrival [get_pins $name]] - [lindex $entry 1]}]
-    lassign [dict get $best $name] best_error net
-    if {abs($error) <= abs($best_error)} continue
-    set input [[$block findInst [lindex $entry 2]] findITerm A]
-    $input disconnect
-    $input connect $net
-}
-estimate_parasitics -placement
 
-# Size each SRAM clock buffer for the arrival nearest its target, since the taps come in coarse steps
-set errors {}
-foreach size $::env(CTS_SRAM_BUFFER_SIZES) {
-    set master [[ord::get_db] findMaster $size]
-    dict for {name entry} [dict get $taps pins] { [$block findInst [lindex $entry 2]] swapMaster $master }
-    estimate_parasitics -placement
-    dict for {name entry} [dict get $taps pins] {
-        dict set errors $name $size [expr {abs([arrival [get_pins $name]] - [lindex $entry 1])}]
+    # Put a cluster buffer amid each group, and a leaf buffer 2 um off each pin's macro edge
+    set k 0
+    foreach cluster $clusters {
+        set members [lrange $cluster 1 end]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / double([llength $members])}]
+        set buffer [new_buffer sram_cluster_buffer_${clock}_$k sram_cluster_${clock}_$k $::env(CTS_ROOT_BUFFER) $trunk_net $x $y]
+        puts [format "cts: %s SRAM cluster %d, %d pins, buffer at %.1f %.1f um" $clock $k [llength $members] \
+            [expr {$x / $micron}] [expr {$y / $micron}]]
+        foreach member $members {
+            lassign $member x y iterm
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set edge [[$iterm getInst] getBBox]
+            set side [expr {abs($x - [$edge xMin]) < abs($x - [$edge xMax]) ? -1 : 1}]
+            set index [incr ::branch_index]
+            set leaf [new_buffer sram_clock_buffer_$index sram_clock_$index $::env(CTS_SRAM_BUFFER) [[$buffer findITerm Y] getNet] \
+                [expr {$x + 2 * $micron * $side}] $y]
+            $iterm connect [[$leaf findITerm Y] getNet]
+            dict set leaves $name $leaf
+        }
+        incr k
     }
 }
-dict for {name entry} [dict get $taps pins] {
-    set ranked [lsort -real -stride 2 -index 1 [dict get $errors $name]]
-    [$block findInst [lindex $entry 2]] swapMaster [[ord::get_db] findMaster [lindex $ranked 0]]
+foreach inst [$block getInsts] {
+    if {[string match sram_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 } }
+    }
 }
+estimate_wires
+
+# Set the targets from the registers' mean arrival and the schedule
+proc set_targets {} {
+    global leaves targets mean
+    set mean {}
+    foreach clock {clk_core clk_sample clk_ring} {
+        dict set mean $clock [mean_register_arrival $clock]
+        puts [format "cts: %s mean register arrival %.1f ps" $clock [dict get $mean $clock]]
+    }
+    set targets {}
+    dict for {name leaf} $leaves {
+        set group [schedule_group $name]
+        if {$group eq ""} { error "cts: $name is in no built group of the schedule" }
+        dict set targets $name [expr {[dict get $mean [lindex $group 1]] + [lindex $group 3]}]
+    }
+}
+set_targets
+
+# Start the register tree of a clock later, by delay stages between its port and its root, where the SRAM branch
+# with its fastest leaves still arrives after its target. One stage more leaves room to tune the branch later.
+set stage [[ord::get_db] findMaster $::env(CTS_DELAY_STAGE)]
+set fastest [[ord::get_db] findMaster [lindex $::env(CTS_SRAM_BUFFER_SIZES) end]]
+dict for {name leaf} $leaves {
+    $leaf setDoNotTouch 0
+    $leaf swapMaster $fastest
+}
+estimate_wires
+set excess {}
+dict for {name target} $targets {
+    set clock [lindex [schedule_group $name] 1]
+    set late [expr {[arrival [get_pins $name]] - $target}]
+    if {![dict exists $excess $clock] || $late > [dict get $excess $clock]} { dict set excess $clock $late }
+}
+dict for {name leaf} $leaves {
+    $leaf swapMaster [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+    $leaf setDoNotTouch 1
+}
+dict for {clock late} $excess {
+    if {$late <= 0} continue
+    set count [expr {int(ceil($late / $::env(CTS_STAGE_DELAY))) + 1}]
+    set port_net [[$block findBTerm $clock] getNet]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sram_* [[$iterm getInst] getName]]} { lappend loads $iterm }
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    set net $port_net
+    for {set k 0} {$k < $count} {incr k} {
+        set buffer [new_buffer clock_root_delay_buffer_${clock}_$k clock_root_delay_${clock}_$k $::env(CTS_DELAY_STAGE) $net $x $y]
+        $buffer setDoNotTouch 1
+        set net [[$buffer findITerm Y] getNet]
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach inst [$block getInsts] {
+        if {[string match clock_root_delay_buffer_${clock}_* [$inst getName]]} { [[$inst findITerm Y] getNet] setDoNotTouch 1 }
+    }
+    puts [format "cts: %s SRAM branch %.1f ps late at best, %d delay stages ahead of the register tree" $clock $late $count]
+}
+estimate_wires
+set_targets
+
+# Add or take out delay stages until every pin is within a stage of its target, then size the leaves
+for {set round 1} {$round <= $::env(CTS_BRANCH_ROUNDS)} {incr round} {
+    set nets [tune_stages $targets $leaves $::env(CTS_TAP_TOLERANCE) $stage $::env(CTS_STAGE_DELAY)]
+    estimate_wires
+    if {![llength $nets]} break
+}
+size_leaves $targets $leaves $::env(CTS_SRAM_BUFFER_SIZES)
 detailed_placement
-estimate_parasitics -placement
-
-# Take off a trunk buffer that no tap uses
-set trunks {}
-dict for {clock trunk} $trunk_nets {
-    set net [[$trunk findITerm Y] getNet]
-    if {[llength [$net getITerms]] > 1} {
-        lappend trunks [$trunk getName]
-        continue
-    }
-    odb::dbInst_destroy $trunk
-    odb::dbNet_destroy $net
-    puts "cts: no SRAM tap of $clock uses its trunk buffer"
-}
-estimate_parasitics -placement
-
-# Keep the SRAM clock buffers as they stand through repair
-foreach trunk $trunks {
-    set_dont_touch [get_cells $trunk]
-    set_dont_touch [get_nets -of_objects [get_pins $trunk/Y]]
-}
-dict for {name entry} [dict get $taps pins] {
-    set buffer [lindex $entry 2]
-    set_dont_touch [get_cells $buffer]
-    set_dont_touch [get_nets -of_objects [get_pins $buffer/Y]]
-    puts [format "cts: %-44s target %6.1f ps, arrival %6.1f ps" $name [lindex $entry 1] [arrival [get_pins $name]]]
+estimate_wires
+dict for {name leaf} $leaves {
+    puts [format "cts: %-44s target %6.1f ps, arrival %6.1f ps, %d stages, %s" $name [dict get $targets $name] \
+        [arrival [get_pins $name]] [llength [branch_stages $leaf]] [[$leaf getMaster] getName]]
 }
 
 # Repair setup, then hold at both corners with a margin

@@ -50,6 +50,8 @@ export LOGIC_DENSITY_LIMIT = 0.60
 export FEEDBACK_MACROS  = *.u_fb
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
+# Side, layer, order and position of every port, placed by the floorplan and held by check_floorplan
+export PIN_ORDER        = flow/pin_order.txt
 FLOORPLAN_VARS          = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE CAPTURE_CHANNEL STATE_CHANNEL \
                           MACRO_HALO MACRO_ROW_HALO_X TAP_CELL TAP_DISTANCE LOGIC_DENSITY_LIMIT FEEDBACK_MACROS \
                           PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TECH_LEF CELL_LEFS MACRO_LEFS
@@ -75,12 +77,16 @@ export SKEW_SCHEDULE    = flow/skew_schedule.tcl
 export CTS_SRAM_BUFFER  = BUFx4_ASAP7_75t_L
 export CTS_SRAM_BUFFER_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                           BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_TAP_DELAY    = 40
-export CTS_TAP_WIRE_DELAY = 0.3
+# SRAM clock pins within 60 um of a group's first pin share a cluster buffer: the capture rows and the state
+# macros then form one group each.
+export CTS_SRAM_CLUSTER_RADIUS = 60
+export CTS_DELAY_STAGE  = BUFx2_ASAP7_75t_L
+export CTS_STAGE_DELAY  = 17
+export CTS_BRANCH_ROUNDS = 6
 export CTS_TAP_TOLERANCE = 5
 export HOLD_MARGIN      = 10
-CTS_VARS                = CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_SRAM_BUFFER CTS_SRAM_BUFFER_SIZES CTS_TAP_DELAY \
-                          CTS_TAP_WIRE_DELAY CTS_TAP_TOLERANCE CTS_TOOL_ARGS HOLD_MARGIN SETUP_MARGIN FAST_LIBS SIGNAL_LAYERS \
+CTS_VARS                = CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_SRAM_BUFFER CTS_SRAM_BUFFER_SIZES \
+                          CTS_SRAM_CLUSTER_RADIUS CTS_DELAY_STAGE CTS_STAGE_DELAY CTS_BRANCH_ROUNDS CTS_TAP_TOLERANCE CTS_TOOL_ARGS HOLD_MARGIN SETUP_MARGIN FAST_LIBS SIGNAL_LAYERS \
                           CLOCK_LAYERS SCAN_EN_FANOUT
 
 # Routing
@@ -92,10 +98,11 @@ ROUTE_VARS              = SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER SETUP_MARG
                           ROUTED_HOLD_MARGIN EXTRACT_TOOL_ARGS SCAN_EN_FANOUT
 
 # Routing ECO
-# Move an SRAM clock tap on the routed wires when it misses its arrival by more than 10 ps
+# Tune an SRAM clock branch on the routed wires when it misses its arrival by more than 10 ps
 export ECO_TAP_TOLERANCE = 10
 export ECO_TAP_ROUNDS    = 3
-ECO_VARS                = SIGNAL_LAYERS CLOCK_LAYERS ECO_TAP_TOLERANCE ECO_TAP_ROUNDS CTS_TAP_WIRE_DELAY EXTRACT_TOOL_ARGS
+ECO_VARS                = SIGNAL_LAYERS CLOCK_LAYERS ECO_TAP_TOLERANCE ECO_TAP_ROUNDS CTS_DELAY_STAGE CTS_STAGE_DELAY \
+                          CTS_SRAM_BUFFER_SIZES EXTRACT_TOOL_ARGS
 
 # Final views
 # Fill after routing takes plain fillers alone, because decap cells can break spacing to the wires.
