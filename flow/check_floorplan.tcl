@@ -164,6 +164,59 @@ foreach bterm [$block getBTerms] {
 }
 result "pin sides" [expr {![llength $faults]}] [expr {[llength $faults] ? "misplaced: [lrange $faults 0 7]" : "$signal_ports ports on their edges"}]
 
+# Pins as the pin order file places them: each port on its side and layer, at its position, in the file's order
+source flow/pin_order.tcl
+set pin_file [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "flow/pin_order.txt"}]
+set tolerance 0.005
+set faults {}
+if {[catch {pin_order_read $pin_file} pin_order]} {
+    lappend faults $pin_order
+    set planned {}
+} else {
+    set planned [pin_order_pins $pin_order]
+}
+set placed {}
+set named {}
+foreach pin $planned {
+    lassign $pin port side layer position
+    dict set named $port 1
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { lappend faults "no port $port in the design"; continue }
+    set box [lindex [lmap bpin [$bterm getBPins] { lindex [$bpin getBoxes] 0 }] 0]
+    if {$box eq ""} { lappend faults "$port has no pin"; continue }
+    lassign [box_um $box] x0 y0 x1 y1
+    set at [expr {$x0 <= $die_x0 + 1e-3 ? "west" : $x1 >= $die_x1 - 1e-3 ? "east" : $y0 <= $die_y0 + 1e-3 ? "south" : $y1 >= $die_y1 - 1e-3 ? "north" : "inside"}]
+    set along [expr {$at in {west east} ? ($y0 + $y1) / 2 - $die_y0 : ($x0 + $x1) / 2 - $die_x0}]
+    set on [[$box getTechLayer] getName]
+    if {$at ne $side} { lappend faults [expr {$at eq "inside" ? "$port off the die's edges" : "$port on the $at side, not $side"}]; continue }
+    if {$on ne $layer} { lappend faults "$port on $on, not $layer" }
+    if {abs($along - $position) > $tolerance} { lappend faults [format "%s at %.3f, not %.3f" $port $along $position] }
+    dict lappend placed $side [list $port $at $on $along]
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $named [$bterm getName]]} { lappend faults "[$bterm getName] not in $pin_file" }
+}
+foreach side {west east south north} {
+    if {![dict exists $placed $side]} continue
+    set want [lmap pin [pin_order_side $planned $side] { lindex $pin 0 }]
+    set have [lmap pin [pin_order_side [dict get $placed $side] $side] { lindex $pin 0 }]
+    foreach a $want b $have index [lsearch -all $want *] {
+        if {$a ne $b} { lappend faults "$side side has $b where $pin_file puts $a (pin [expr {$index + 1}])"; break }
+    }
+}
+result "pin order" [expr {![llength $faults]}] [expr {[llength $faults] ? "[join [lrange $faults 0 5] {; }][expr {[llength $faults] > 6 ? {; ...} : {}}]" : \
+    [format "%d ports on their sides, layers and positions within %.3f um, in the order of %s" [llength $planned] $tolerance $pin_file]}]
+
+# The pin order page is the generator's output of the pin order file
+set faults {}
+if {[catch {
+    set channel [open doc/pin_order.rst]
+    set committed [read $channel]
+    close $channel
+    if {$committed ne [pin_order_doc $pin_order]} { lappend faults "doc/pin_order.rst differs from what flow/pin_order.tcl makes of $pin_file; run make pin_order_doc" }
+} message]} { lappend faults $message }
+result "pin order page" [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "doc/pin_order.rst is generated from $pin_file as it stands"}]
+
 # Logic density in windows of 10 um outside the macros
 set step 10.0
 array set used {}

@@ -116,10 +116,8 @@ foreach row [list $feedback $reference] side {north south} {
     lassign [macro_size [lindex $row 0]] capture_width capture_height
     if {$side eq "north"} {
         set y [expr {$core_y0 + floor(($core_height - $capture_height) / $row_height) * $row_height}]
-        set band_high $y
     } else {
         set y $core_y0
-        set band_low [expr {$y + $capture_height}]
     }
     set x $core_x0
     set backs {}
@@ -132,7 +130,6 @@ foreach row [list $feedback $reference] side {north south} {
         lappend backs [expr {[[$east getBBox] xMax] / double($micron)}]
         set x [snap [expr {$x + $capture_width + 2 * $halo}] $site_width $core_x0]
     }
-    set capture_east [lindex $backs end]
 
     # Block the gap between the backs of the two pairs, which no pin reaches
     set gap [list [lindex $backs 0] $y [expr {[lindex $backs 0] + 2 * $halo}] [expr {$y + $capture_height}]]
@@ -151,18 +148,92 @@ place_macro_at [lindex $state 1] $east_x $core_y0 R0
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $::env(MACRO_ROW_HALO_X) -halo_width_y $halo
 
-# Place the pins by side
-proc port_names {patterns} { lmap port [get_ports $patterns] { get_full_name $port } }
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [port_names cap_*] -region left:[expr {$band_low + $halo}]-[expr {$band_high - $halo}]
-set_io_pin_constraint -pin_names [port_names corr_*] -region right:[expr {$die_height / 2}]-[expr {$die_height - $margin}]
-set_io_pin_constraint -pin_names [port_names ring_*] -region top:[expr {$west_x - 12}]-[expr {$west_x + 12}]
-set_io_pin_constraint -pin_names [port_names clk_*] -region bottom:[expr {$middle - 3}]-[expr {$middle + 3}]
-set_io_pin_constraint -pin_names [port_names {rst_* scan_en test_mode scan_in* scan_out*}] \
-    -region bottom:[expr {$capture_east + $margin}]-[expr {$middle - 5}]
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+# Place every port where the pin order file puts it, one port at a time
+source flow/pin_order.tcl
+proc place_ordered_pins {file} {
+    global block micron
+    set order [pin_order_read $file]
+    lassign [dict get $order shape] depth width
+    set pins [pin_order_pins $order]
+
+    # The file names every signal port of the design, and nothing else
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} { dict set ports [$bterm getName] 1 }
+    }
+    set named {}
+    set unknown {}
+    foreach pin $pins {
+        set port [lindex $pin 0]
+        dict set named $port 1
+        if {![dict exists $ports $port]} { lappend unknown $port }
+    }
+    set missing [lmap port [dict keys $ports] { expr {[dict exists $named $port] ? [continue] : $port} }]
+    if {[llength $unknown]} { error "floorplan: $file names ports that the design lacks ([llength $unknown]): [lrange $unknown 0 9]" }
+    if {[llength $missing]} { error "floorplan: $file misses ports of the design ([llength $missing]): [lrange [lsort $missing] 0 9]" }
+
+    # Each side's layer, its tracks across the side, and the pins' clearance
+    set die [$block getDieArea]
+    set origin [dict create west [$die yMin] east [$die yMin] south [$die xMin] north [$die xMin]]
+    set length [dict create west [$die dy] east [$die dy] south [$die dx] north [$die dx]]
+    set half_depth [expr {$depth / 2.0}]
+    set centre [dict create \
+        west [list [expr {[$die xMin] / double($micron) + $half_depth}] {}] \
+        east [list [expr {[$die xMax] / double($micron) - $half_depth}] {}] \
+        south [list {} [expr {[$die yMin] / double($micron) + $half_depth}]] \
+        north [list {} [expr {[$die yMax] / double($micron) - $half_depth}]]]
+    set tracks {}
+    set faults {}
+    foreach side {west east south north} {
+        set setting [expr {$side in {west east} ? "PIN_LAYER_HORIZONTAL" : "PIN_LAYER_VERTICAL"}]
+        set layer [[ord::get_db_tech] findLayer $::env($setting)]
+        set grid [$block findTrackGrid $layer]
+        set positions [expr {$side in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+        set pitch [expr {[lindex $positions 1] - [lindex $positions 0]}]
+        dict set tracks $side [dict create layer $::env($setting) pitch $pitch spacing [$layer getSpacing] \
+            positions [lsort -integer -unique $positions]]
+    }
+    set width_dbu [expr {round($width * $micron)}]
+    set depth_dbu [expr {round($depth * $micron)}]
+    foreach side {west east south north} {
+        set grid [dict get $tracks $side]
+        set previous ""
+        foreach pin [pin_order_side $pins $side] {
+            lassign $pin port - layer position
+            set at [expr {[dict get $origin $side] + round($position * $micron)}]
+            set along [expr {$at - [dict get $origin $side]}]
+            if {$layer ne [dict get $grid layer]} { lappend faults "$port on $layer, not [dict get $grid layer] of the $side side" }
+            if {[lsearch -sorted -integer [dict get $grid positions] $at] < 0} { lappend faults [format "%s at %.3f is off the %s tracks" $port $position $layer] }
+            if {$along - $width_dbu / 2 < $depth_dbu || $along + $width_dbu / 2 > [dict get $length $side] - $depth_dbu} {
+                lappend faults [format "%s at %.3f is off the %s side or in its corner" $port $position $side]
+            }
+            if {$previous ne ""} {
+                lassign $previous other before
+                if {$at - $before < 2 * [dict get $grid pitch] || $at - $before - $width_dbu < [dict get $grid spacing]} {
+                    lappend faults [format "%s and %s are %.3f um apart, less than two %s tracks" $other $port [expr {($at - $before) / double($micron)}] $layer]
+                }
+            }
+            set previous [list $port $at]
+        }
+    }
+    if {[llength $faults]} { error "floorplan: $file places pins where they cannot stand ([llength $faults]): [join [lrange $faults 0 9] {; }]" }
+
+    # Place them, fixed
+    foreach pin $pins {
+        lassign $pin port side layer position
+        lassign [dict get $centre $side] x y
+        set at [expr {[dict get $origin $side] / double($micron) + $position}]
+        if {$x eq ""} { set x $at } else { set y $at }
+        set size [expr {$side in {west east} ? [list $depth $width] : [list $width $depth]}]
+        place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
+    }
+    foreach side {west east south north} {
+        set placed [pin_order_side $pins $side]
+        puts [format "floorplan: %3d pins on the %-5s side from %.3f to %.3f um, in the order of %s" \
+            [llength $placed] $side [lindex $placed 0 3] [lindex $placed end 3] $file]
+    }
+}
+place_ordered_pins $::env(PIN_ORDER)
 
 # Build the power grid
 source flow/pdn.tcl
