@@ -1,63 +1,427 @@
 Integration notes
 =================
 
-This page is for you if you place ``cal_tracker`` in the radio's chip. The ports, registers
-and ring commands are in *cal_tracker interface*, and the behaviour behind them is in
-*cal_tracker specification*.
+``cal_tracker`` is a flat hard block of 231.876 x 118.26 um in ASAP7, with 65,730 standard cells
+(run 004) and ten SRAMs, three asynchronous clocks and eight scan chains. This page is for you if you place
+the block in the radio's chip. The ports, registers and ring commands are in *cal_tracker
+interface*, and the behaviour behind them is in *cal_tracker specification*.
+
+The figures on this page come from run 004, whose layout passes the whole sign-off, or from
+``make views`` on the final database of run 004, marked "run 004 views". They stand until the
+closure run replaces run 004. Figures that rest on the kit's SRAM models are marked as estimates,
+for the reasons given under Estimates.
+
+Instantiation
+-------------
+
+You instantiate the module ``cal_tracker`` from the views listed under Hand-off views. The block
+is built with ``FMA_COUNT`` set to 1, and the views hold that build. The ports are listed in
+*cal_tracker interface*, Ports, and their places in *Pin order*. The west pins (``cap_*``) and the
+east pins (``corr_*``) lie on M4, and the north pins (``ring_*``) and the south pins (clocks,
+resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) lie on M5.
+
+Hold ``scan_en`` and ``test_mode`` low in functional operation. Only the scan chains drive
+``scan_out``, so you can leave it open in a chip without scan.
 
 Front end
 ---------
 
-The reference tap must be taken after the front end's correction bank. The block then
-measures the response of the uncorrected chain, and every correction word it sends is
-absolute: load it in place of the chain's entry. The word is sent at most 1,024 core
-cycles after the last sample of its visit, and its ``corr_time`` is the visit time plus
-the configured ``apply_offset``. Choose ``apply_offset`` so that the apply time lies after
-the word arrives.
+The reference tap must be taken after the front end's correction bank. The block then measures
+the response of the uncorrected chain, and every correction word it sends is absolute, so load
+it in place of the chain's entry. The word is sent at most 1,024 core cycles after the last sample
+of its visit, and its ``corr_time`` is the visit time plus the configured ``apply_offset``. Choose
+``apply_offset`` so that the apply time lies after the word arrives.
 
-Visits may be offered back to back at the dwell rate of one per 1.25 us. A visit strobe
-that finds both capture slots full is dropped and counted in the ``dropped`` register.
+Visits may be offered back to back at the dwell rate of one per 1.25 us. A visit strobe that finds
+both capture slots full is dropped and counted in the ``dropped`` register.
 
-Clocks and resets
------------------
+Clocks
+------
 
-The three clocks are asynchronous to each other, and every crossing is synchronized inside
-the block. At power-up, assert all three resets together while every clock runs, each for
-at least its minimum length from the reset chapter of *cal_tracker specification*. After that each reset
-may be asserted alone. A reset of the sample or core domain drops the visits in flight,
-and the first correction after it comes from a visit that opens after it. A core reset
-does not stop the configuration ring.
+.. list-table::
+   :header-rows: 1
 
-Port timing
------------
+   * - Clock
+     - Frequency
+     - Source
+     - Mean register arrival, slow / fast (ps, run 004)
+   * - ``clk_core``
+     - 850 MHz
+     - chip PLL
+     - 301 / 175
+   * - ``clk_sample``
+     - 491.52 MHz
+     - front end, and the clock of the west and east ports
+     - 222 / 129
+   * - ``clk_ring``
+     - 100 MHz
+     - configuration ring, and the clock of the north ports
+     - 238 / 137
+
+The three clocks are asynchronous to each other, and every crossing is synchronized inside the
+block. Each clock has a separate tree inside the block, from its pin on the south edge, with at
+most 350 ps of insertion delay. The timing model gives the spread of each tree as clock tree paths
+at its clock pin, so a chip tree balanced on the model allows for it.
+
+Resets
+------
+
+Each clock domain has a separate reset port, active low. The block synchronizes the assertion and
+the release of each reset to the clock of its domain, so you can drive the ports asynchronously.
+At power-up, assert all three resets together while every clock runs, each for at least the
+minimum time below. After that you can assert any reset alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Sample domain
+     - Core domain
+     - Ring domain
+   * - ``rst_sample_n``
+     - 4 ``clk_sample`` cycles (8.14 ns)
+     - control registers cleared, sample counter and dropped count set to zero
+     - visits in flight dropped and chain-valid bits cleared, configuration kept
+     - none
+   * - ``rst_core_n``
+     - 6 ``clk_core`` cycles (7.06 ns)
+     - visits in flight dropped, sample counter and dropped count kept
+     - control registers and chain-valid bits cleared, configuration copy at its reset values
+       until the ring node sends it again within 24 ring cycles
+     - ring passes through, and status reads and readbacks are answered with status 0x84 until
+       the core is ready again
+   * - ``rst_ring_n``
+     - 4 ``clk_ring`` cycles (40 ns)
+     - none
+     - no abort, configuration copy back to its reset values
+     - ring pass-through stopped while asserted, configuration registers back to their reset
+       values
+
+A shorter low pulse may be seen or missed, and a pulse that is seen has the full effect. A reset
+of the sample or the core domain brings both of them through the crossing handshake. After the
+last of the two resets rises, the west port accepts visits again within 16 sample cycles once the
+filter is idle. ``corr_valid`` stays low until both domains run again, and the first correction
+after a reset comes from a visit that opened after it. A ring reset stops nothing in the capture
+path. The SRAMs are never cleared. *cal_tracker specification*, Resets, gives the handshake and
+each cycle count.
+
+In test mode (``test_mode`` high) the port resets bypass the synchronizers and reach the reset
+trees directly, so that the tester resets the scan flops from the ports.
+
+Port budgets
+------------
+
+The port delays count from the mean clock arrival at the block's registers, not from the clock
+pin. The constraints drive the inputs with a ``BUFx2_ASAP7_75t_R`` and load the outputs with
+4 fF. Setup uncertainty is 35 ps on ``clk_core``, 60 ps on ``clk_sample`` and 300 ps on
+``clk_ring``, and hold uncertainty is 10 ps. The derate is 0.95 early and 1.05 late, and 0.90 and
+1.10 on the SRAMs. The slack columns give the worst path of each group with the written
+constraints, the netlist and the SPEF (run 004 views).
+
+Functional mode (``constraints/func.sdc``):
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay (ns)
-     - Output delay (ns)
-   * - west, ``cap_*``
+     - Input delay, min / max (ns)
+     - Output delay, min / max (ns)
+     - Setup slack, slow (ps)
+     - Hold slack, fast (ps)
+   * - ``cap_*``
      - ``clk_sample``
-     - 0.10 min, 0.90 max
+     - 0.10 / 0.90
      -
-   * - east, ``corr_*``
+     - 901.0
+     - 60.2
+   * - ``corr_*``
      - ``clk_sample``
      -
-     - 0.05 min, 1.10 max
-   * - north, ``ring_*``
+     - 0.05 / 1.10
+     - 640.8
+     - 80.3
+   * - ``ring_in_*``
      - ``clk_ring``
-     - 0 min, 4.0 max
-     - 0 min, 4.0 max
+     - 0 / 4.0
+     -
+     - 5,485.1
+     - 19.3
+   * - ``ring_out_*``
+     - ``clk_ring``
+     -
+     - 0 / 4.0
+     - 5,466.9
+     - 30.8
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - ``clk_core``
+     - 0 / 0.2
+     - 0 / 0.2
+     - 637.6 in, 516.9 out, all scan ports
+     - 25.6 in, 35.7 out, all scan ports
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk_sample``
+     - 0 / 0.4
+     - 0 / 0.4
+     -
+     -
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_ring``
+     - 0 / 2.0
+     - 0 / 2.0
+     -
+     -
+   * - ``rst_*``
+     - clock of its domain
+     - 0, and at most 1.176 from the port with the clock latency ignored
+     -
+     - 1,012.7
+     - not checked
 
-The delays count from the mean clock arrival at the block's registers, with a BUFx2 driver
-and a 4 fF load at each port.
+A reset port reaches only the first stage of its synchronizer, so it has no hold check in this
+mode. Paths between ``clk_core`` and each other clock are bounded to 1.176 ns with the clock
+latency ignored and have no hold check, because they pass synchronizers or are read behind
+synchronized Gray pointers and toggles. No path runs between ``clk_sample`` and ``clk_ring``.
+
+Scan shift mode (``constraints/shift.sdc``), with all clocks at 10 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min / max (ns)
+     - Output delay, min / max (ns)
+     - Setup slack, slow (ps)
+     - Hold slack, fast (ps)
+   * - ``scan_in``
+     - clock of its chain
+     - 0 / 2.0
+     -
+     - 7,492.9
+     - 25.6
+   * - ``scan_out``
+     - clock of its chain
+     -
+     - 0 / 2.0
+     - 7,491.6
+     - 35.7
+   * - ``rst_*``
+     - clock of its domain
+     - 0 / 2.0
+     -
+     - 7,003.4
+     - 16.2
+   * - ``cap_*``, ``corr_*``, ``ring_*``
+     - as in functional mode
+     - as in functional mode
+     - as in functional mode
+     - 5,466.9 or more
+     - 19.3 or more
+
+In shift mode the resets keep their hold check, because they reach the reset trees directly. The
+bound between the clocks is 10 ns.
+
+Power
+-----
+
+The block has one supply net of each kind, ``VDD`` and ``VSS``. Its grid ends in a mesh on M8 and
+M9 that carries power alone, and the LEF gives the straps of that mesh as pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps of each net (run 004)
+     - Width (um)
+     - Pitch (um)
+     - Centres of the first straps (um)
+   * - M9, vertical
+     - 21, from y = 2.151 to the top of the core
+     - 1.6
+     - 10.8
+     - ``VSS`` at x = 4.16, ``VDD`` at x = 7.36
+   * - M8, horizontal
+     - 11, across the core
+     - 1.6
+     - 10.8
+     - ``VSS`` at y = 4.16, ``VDD`` at y = 7.36
+
+Connect the chip's grid to each M9 strap of both nets, either with chip M9 straps on the same
+tracks, which overlap the block's, or with vias from the layer above. The block's M8 straps are
+already joined to its M9 straps. Chip signals that cross the block on M8 or M9 must keep clear of
+the straps.
+
+The power of the block is 68.0 mW at the typical corner and 0.7 V (run 004, estimate), or about
+97 mA on each rail. The SRAMs take 58.8 mW of it, their Liberty power plus the specification's
+2 mW for each capture macro and 4 mW for each state macro, and the standard cells take 9.2 mW.
+The activity comes from the testbench run ``workload`` on the final netlist, which offers two
+sweeps of 64 chains at the dwell rate (128 visits in 163 us) with the clocks at their functional
+periods.
+
+At that power the static drop inside the block is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop (run 004, estimate)
+     - Worst place
+   * - ``VDD``
+     - 0.96% (6.71 mV)
+     - SRAM clock buffer at (42.66, 114.21) um
+   * - ``VSS``
+     - 0.72% (5.05 mV)
+     - feedback capture macro ``u_cap_ram.g_slot[1].g_half[1].u_fb``
+
+These figures assume each M9 strap held at the supply along its length. The specification
+allows 2% on each rail in all, so the chip's grid may drop at most 1.04% (7.3 mV) on ``VDD`` and
+1.28% (8.9 mV) on ``VSS`` up to the block's M9 straps. If the chip feeds the straps at a few
+points only, the drop along the straps counts in the chip's share.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use inside the block
+     - Wire, run 004 (mm)
+     - Left to the chip
+   * - M1
+     - cell pins, supply rails
+     - 0
+     - nothing
+   * - M2, M3
+     - signals, supply rails on M2
+     - 74.5, 148.3
+     - nothing
+   * - M4, M5
+     - signals, clocks, pins, supply straps on M5
+     - 108.7, 92.7
+     - nothing but the pins
+   * - M6, M7
+     - signals, clocks, supply straps
+     - 67.7, 33.9
+     - nothing
+   * - M8, M9
+     - supply mesh alone
+     - 0
+     - the space between the straps
+
+The LEF blocks M1 to M7 over the whole block but a spacing of 0.024 um round each signal pin, so
+that a chip wire can land on the pin from outside the edge.
 
 Test
 ----
 
-Hold ``scan_en`` and ``test_mode`` low in functional operation. In test mode the port resets
-bypass the reset synchronizers. The eight scan chains are stitched in the layout, one bit of
-``scan_in`` and ``scan_out`` each: six in the core domain, one in the sample domain and one in
-the ring domain. Shift runs at 100 MHz on every clock port.
+The eight scan chains were stitched in the layout by location. Each runs from one bit of
+``scan_in`` to the same bit of ``scan_out`` and stays in one clock domain. The scan flops give
+only an inverted output, so a chain with an odd number of flops inverts the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in``, ``scan_out`` bit)
+     - Clock
+     - Flops (run 004)
+     - Data at ``scan_out``
+   * - 0, 1, 2, 4, 5
+     - ``clk_core``
+     - 1,211 each
+     - inverted
+   * - 3
+     - ``clk_core``
+     - 1,212
+     - true
+   * - 6
+     - ``clk_sample``
+     - 677
+     - inverted
+   * - 7
+     - ``clk_ring``
+     - 1,300
+     - true
+
+To shift, hold ``test_mode`` and ``scan_en`` high and run all three clocks at 100 MHz. The scan
+shift simulation of run 004 passed on all eight chains of the routed netlist.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final layout in ``build/final`` into ``build/views``,
+reads each one back and writes the comparison into ``build/views/readback.txt``. It takes the
+final layout as it stands and does not rebuild it, so run ``make final`` first. It takes about a
+minute, and it fails on any mismatch and on any check that cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Read back against
+     - Result (run 004 views)
+   * - GDS
+     - ``cal_tracker.gds``
+     - the GDS that sign-off checks
+     - equal
+   * - LEF abstract
+     - ``cal_tracker.lef``
+     - the final DEF: die size, pin names, layer and place of each signal pin, and the M8 and M9
+       straps of ``VDD`` and ``VSS``
+     - equal, 236 pins
+   * - timing model, functional mode
+     - ``cal_tracker_slow.lib``, ``cal_tracker_fast.lib``
+     - flat timing of the final layout with the same constraints, as required times at 122
+       inputs and arrival times at 104 outputs, rise and fall, early and late
+     - within 0.75 ps slow and 0.56 ps fast
+   * - netlist
+     - ``cal_tracker.v`` without fill and taps, ``cal_tracker_physical.v`` with them
+     - the instances of the final database, and the final netlist
+     - 65,740 instances with the SRAMs, 331,242 fill and tap cells, equal
+   * - SPEF
+     - ``cal_tracker_slow.spef``, ``cal_tracker_fast.spef``
+     - the final extraction, and its annotation of the netlist
+     - equal, 69 drivers without parasitics, none of which drives a load
+   * - SDC
+     - ``cal_tracker_func_slow.sdc``, ``_func_fast``, ``_shift_slow``, ``_shift_fast``
+     - timing with the netlist and SPEF, against the project's constraints on the final database,
+       as worst setup and hold slack of the design, of each port group and of each pair of clocks
+     - equal in all 17 groups
+
+The extraction rules hold one model, so both SPEF files hold the same extraction. The written
+constraints are numeric and source no script. Each port budget is written as a delay from the
+clock pin of the register that lies nearest the mean clock arrival at that corner
+(``-reference_pin``), so there is one file for each mode and corner, and these files serve only
+with the netlist.
+
+Use the timing model with propagated clocks, because with ideal clocks the timer takes the
+block's insertion delay off again. Apply the block's derate of 0.95 early and 1.05 late to the
+model. Its clock-to-output arcs leave the derate to you, and its setup and hold arcs hold it
+already. The model was written without drivers at the ports, so the driver that the chip puts at
+each input counts once. Time the scan shift mode with the netlist, the SPEF and the shift
+constraints, because the model is of the functional mode alone.
+
+The readback leaves out:
+
+- the contents of the GDS beyond the copy, which were not compared with the LEF
+- the reset ports of the model, which it times against their clocks where the functional
+  constraints bound them to 1.176 ns from the port, so constrain them so at the chip
+- the model's tables away from the point of the constraints (no driver, 4 fF), its clock pins
+  and its pin capacitances
+- the single endpoints of the written constraints, beyond the worst slack of each group
+
+The SPEF is the flow's extraction. Sign-off extracts the layout again, with other via
+resistances, and in run 004 it read 56.1 ps of setup slack at the slow corner, where the views
+give 44.2 ps, and 7.6 ps of hold slack at the fast corner, where the views give 8.1 ps.
+
+Estimates
+---------
+
+The kit's SRAMs are placeholders. Their Liberty is typical only and serves both corners, with the
+derate of 0.90 and 1.10, and they have no layout, so their cells are empty in the GDS. The power,
+the static drop and the timing of paths into and out of the SRAMs are therefore estimates, and
+the chip's DRC and LVS see the SRAMs as empty cells. The port arcs of the timing model start and
+end at registers, so they do not rest on the SRAM models.
