@@ -98,3 +98,6 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # reads the data only after the synchronized toggle has changed.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# Sample and ring
+# Give clk_sample and clk_ring no bound in either direction, because no path runs between them.

@@ -52,6 +52,8 @@ set_output_delay {*}$ring_edge -max 2000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[7]}]
 
 # Resets
+# Keep the port resets timed with their hold checks, because test mode sends them past the reset
+# synchronizers to the reset trees.
 set_input_delay {*}$core_edge -max 2000 [get_ports rst_core_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_core_n]
 set_input_delay {*}$sample_edge -max 2000 [get_ports rst_sample_n]
@@ -80,3 +82,5 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_c
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# Give clk_sample and clk_ring no bound in either direction, because no path runs between them.
