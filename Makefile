@@ -45,7 +45,7 @@ $(BUILD)/synth/$(DESIGN_NAME).v: $(BUILD)/synth/inputs.sha
 	@cat $(BUILD)/synth/reports/cells_by_unit.txt
 
 # Floorplan, scan flops and power grid
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/libraries.tcl
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/libraries.tcl flow/pin_order.tcl $(PIN_ORDER)
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN_NAME).v FORCE
 	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),$(FLOORPLAN_VARS))
@@ -107,7 +107,7 @@ $(BUILD)/cts/$(DESIGN_NAME).odb: $(BUILD)/cts/inputs.sha
 	$(call stage_picture,$(BUILD)/cts)
 
 # Global route, repair on its wires, detailed route
-ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl $(ROUTED_REPAIR_HOOK)
+ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/extract.tcl $(ROUTED_REPAIR_HOOK)
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$< $(ROUTE_SCRIPTS) $(FUNC_SDC),$(ROUTE_VARS))
@@ -124,7 +124,7 @@ $(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
 	$(call stage_picture,$(BUILD)/route)
 
 # Route again the nets of the router's last markers
-ECO_SCRIPTS = flow/eco.tcl flow/clock_taps.tcl flow/clock_arrival.tcl flow/corners.tcl $(SKEW_SCHEDULE)
+ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl flow/clock_taps.tcl flow/clock_arrival.tcl flow/corners.tcl $(SKEW_SCHEDULE)
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$< $(BUILD)/route/drc.rpt $(ECO_SCRIPTS) $(FUNC_SDC),$(ECO_VARS))
@@ -137,7 +137,7 @@ $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
 	@grep -E '^eco:' $(BUILD)/eco/eco.log
 
 # Fill, final views and the GDS
-FINAL_SCRIPTS = flow/final.tcl flow/corners.tcl
+FINAL_SCRIPTS = flow/final.tcl flow/corners.tcl flow/extract.tcl
 
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$< $(FINAL_SCRIPTS) $(FUNC_SDC),$(FINAL_VARS))
@@ -199,6 +199,12 @@ check_floorplan: $(CHECK_DEF)
 	PLACED_DEF=$< FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN_NAME).def \
 	  openroad -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
 
+# The pin order page, generated from the pin order file alone; check_floorplan holds the page to it
+.PHONY: pin_order_doc
+pin_order_doc:
+	tclsh flow/pin_order.tcl $(PIN_ORDER) > doc/pin_order.rst.new || { rm -f doc/pin_order.rst.new; exit 1; }
+	mv doc/pin_order.rst.new doc/pin_order.rst
+
 picture: $(BUILD)/place/$(DESIGN_NAME).def
 	PICTURE_DEF=$< PICTURE_FILE=$(BUILD)/place/$(DESIGN_NAME).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
@@ -224,3 +230,29 @@ check:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 FORCE:
+
+# Sign-off of the whole design: every stage to the GDS, the sign-off command in full, then the project's own
+# checks on the final layout and the hand-off views, one line a check. SIGNOFF_ARGS=--record keeps the figures.
+SIGNOFF_CHECKS = clock_check hold_area slvt_share scan_sim xprop check_floorplan exceptions views
+SIGNOFF_LOGS = $(BUILD)/signoff/logs
+
+.PHONY: signoff
+signoff: $(BUILD)/final/$(DESIGN_NAME).gds
+	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
+	echo "signoff: running the sign-off command, log in $(SIGNOFF_LOGS)/signoff.log"; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN_NAME) \
+	  > $(SIGNOFF_LOGS)/signoff.log 2>&1; status=$$?; \
+	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff.log | tail -1); \
+	if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]; then echo "signoff: PASS sign-off command, $$verdict"; \
+	else echo "signoff: FAIL sign-off command, $${verdict:-no verdict}"; grep -E '^FAIL' $(SIGNOFF_LOGS)/signoff.log; failed=1; fi; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v \
+	      CHECK_DEF=$(BUILD)/final/$(DESIGN_NAME).def > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	    echo "signoff: PASS $$check"; \
+	  else echo "signoff: FAIL $$check, log in $(SIGNOFF_LOGS)/$$check.log"; failed=1; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "signoff: every check passes"; else echo "signoff: a check fails"; exit 1; fi
+
+include flow/exceptions.mk
+include flow/picture.mk
+include flow/views.mk

@@ -40,19 +40,33 @@ stand in ``flow/settings.mk``. The tools that run each step are listed in ``tool
      - picture of the placed layout
    * - ``make cts``
      - ``build/cts/cal_tracker.odb``, ``.def``
-     - clock trees, SRAM clock taps, setup and hold repair, timing summary
+     - clock trees, SRAM clock branches, setup and hold repair, timing summary
    * - ``make route``
      - ``build/route/cal_tracker.odb``, ``.def``
      - global route, repair on its wires, detailed route, timing summary
    * - ``make eco``
      - ``build/eco/cal_tracker.odb``, ``.def``
-     - the nets of the router's last markers routed again
+     - SRAM clock branches tuned on the extracted wires, the nets of the router's last markers
+       routed again
    * - ``make final``
      - ``build/final/cal_tracker.gds``, ``.def``, ``.v``, ``.spef``
      - fill, extraction, final netlist and the merged GDS
    * - ``make checks``
      - ``build/final/skew_schedule_achieved.txt``
      - the clock schedule, hold buffer area and SLVT share on the final layout
+   * - ``make exceptions``
+     - ``build/final/exceptions.txt``
+     - every timing exception of both modes with the endpoints it covers, by crossing
+   * - ``make views``
+     - ``build/views/``
+     - the hand-off views of the final layout, each read back once
+   * - ``make layout_picture``
+     - ``build/final/cal_tracker_layout.png``
+     - the final layout with its macros named and its cells coloured by unit
+   * - ``make signoff``
+     - ``build/signoff/``
+     - every stage to the GDS, the sign-off command in full, then every check of the final layout
+       and the views, one line a check
 
 Outline
 -------
@@ -108,29 +122,16 @@ registers and the capture control, and the correlator fills the middle of the di
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Edge
-     - Place
-   * - ``cap_*``
-     - west
-     - between the two capture rows
-   * - ``corr_*``
-     - east
-     - north half, above the state macros
-   * - ``ring_*``
-     - north
-     - within 12 um of the west edge of ``u_macro0``, the boundary of correlator and filter
-   * - ``clk_*``
-     - south
-     - within 3 um of the middle
-   * - ``rst_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - south
-     - between the capture macros and the middle
-
-Horizontal pins are on M4 and vertical pins on M5.
+Every port is placed where ``flow/pin_order.txt`` puts it. The file gives each interface its
+side, layer, first position, spacing and bit order, with the reason for its place, and *Pin
+order* lists every pin that it places. The capture buses stand on the west edge between the two
+capture rows, each bus next to its own row and rising with the bit as the macros' write data pins
+do. The correction word stands on the east edge above the state macros in the order of its bits,
+the ring ports on the north edge at the ring frame, and the clocks, resets, scan and test ports on
+the south edge, each reset beside its clock near the middle. West and east pins are on M4, north
+and south pins on M5, all on tracks and two tracks apart. The floorplan stops when the file misses
+a port or names one that the design lacks, and ``make check_floorplan`` holds every placed pin to
+its place and order, and the committed page to the file (``make pin_order_doc`` writes it again).
 
 Power grid
 ----------
@@ -267,8 +268,7 @@ Skew schedule
 ~~~~~~~~~~~~~
 
 The schedule stands in ``flow/skew_schedule.tcl``. Each group names its clock, its clock pins, its
-planned offset from the mean register arrival and its reason. Offsets are early only. Buffers can
-only add delay, so an early group is fed from a net of the tree nearer the root.
+planned offset from the mean register arrival and its reason. Offsets are early only.
 
 .. list-table::
    :header-rows: 1
@@ -299,14 +299,21 @@ The correlator's accumulators launch and capture their own loop, so an offset wo
 nothing, and they have none. No group is late, so the insertion limit binds the bulk latency of
 the trees alone.
 
-After the trees are built, every SRAM clock pin gets a buffer of its own, placed 2 um off the
-macro's pin edge. The script picks the tree net whose arrival near the pin, plus the wire to the
-buffer and the buffer itself, comes nearest the pin's target, and measures the result. It moves
-each tap up to four times, keeps the best one, and then picks the buffer's size from ``BUFx2`` to
-``BUFx12`` for the arrival nearest the target, because the taps come in steps of 20 to 40 ps. The
-buffers and their nets are then kept from repair. ``make clock_check`` measures every group on
-the routed layout and writes the achieved arrivals beside the plan into
-``build/final/skew_schedule_achieved.txt``.
+After the trees are built, the SRAM clock pins of each clock are hung on a branch of their own,
+split off at the clock port ahead of the register tree. A trunk buffer stands at the port, a
+cluster buffer amid each group of pins within 60 um of each other (each capture row, and the
+two state macros), and a leaf buffer 2 um off each pin's macro edge. ``BUFx2`` delay stages in
+front of a leaf add about 17 ps each, and the script adds or takes them out until each pin is
+within a stage of its target, then picks the leaf's size from ``BUFx2`` to ``BUFx12`` for the
+arrival nearest the target. Where a clock's branch cannot reach its target even with the
+largest leaves, the register tree of that clock starts later, behind delay stages between its
+port and its root: the capture write clocks reach the far capture macros no sooner than about
+205 ps, so the ``clk_sample`` register tree starts four stages after its port. The branch cells
+and their nets are then kept from repair. The routing ECO measures every pin again on the
+extracted wires and tunes the stages and leaf sizes of a pin that misses by more than 10 ps.
+``make clock_check`` measures every group on the routed layout and writes the achieved arrivals
+beside the plan into ``build/final/skew_schedule_achieved.txt``, and *Skew schedule* lists them
+for the closure run.
 
 Stages after placement
 ----------------------
@@ -317,7 +324,7 @@ Stages after placement
    * - Stage
      - Steps
    * - ``cts``
-     - trees, SRAM clock taps, the constraints read again against the built trees, slew and setup
+     - trees, SRAM clock branches, the constraints read again against the built trees, slew and setup
        repair, hold repair at both corners with a margin of 10 ps, detailed placement, and then
        hold repair of the scan shift mode in a session of its own
    * - ``route``
@@ -326,8 +333,9 @@ Stages after placement
        setup and of hold (margin 15 ps) on the extracted wires with a new detailed route of what
        changed, antenna check
    * - ``eco``
-     - the wires of every signal net named in the router's last markers taken off, incremental
-       global route, and a detailed route of those nets around the wires that stay
+     - the SRAM clock branches tuned on the extracted wires where a pin misses its arrival by over
+       10 ps, then the wires of every signal net named in the router's last markers taken off,
+       incremental global route, and a detailed route of those nets around the wires that stay
    * - ``final``
      - fill cells, supply connections, a check of the routing markers, extraction, reports, the
        final DEF, netlist and SPEF, and the GDS
@@ -342,8 +350,11 @@ check finds nothing to repair.
 
 Every stage writes ``timing_summary.txt`` with the worst setup and hold slack of both modes at
 both corners, and the worst paths of each in ``timing_MODE_CORNER.txt``. The ``cts`` stage takes
-its wires from the placement, the later ones from extraction. Every stage also writes a picture
-of its DEF.
+its wires from the placement, the later ones from extraction. The extracted wires are written as
+SPEF and read back for every corner, because extraction alone leaves the timer with the wires it
+had before. On the same routed database the flow's timing then agrees with sign-off's within
+0.5 ps on hold and reads setup about 12 ps worse, because its extraction gives the nets 5 to 10%
+more capacitance. Every stage also writes a picture of its DEF.
 
 The capture macros' pins are 24 nm squares on M4 at the macro's edge. A pin that lies right on an
 M5 track gets its via stacked in place, and all the pins of one edge then crowd onto the same M5
@@ -375,8 +386,19 @@ a check and ends with the counts.
        buffer is LVT
 
 ``make -k checks`` runs all three even when one fails, and ``CHECK_DB=FILE`` runs them on another
-database. The clock check extracts the wires itself unless ``CHECK_SPEF=FILE`` names parasitics to
-read, such as the slow corner's SPEF of a sign-off run. Use sign-off's, because the
-place-and-route tool's own extraction reads the clock trees about 100 ps early. Never override a
+database. The clock check reads the final stage's SPEF, or the parasitics that ``CHECK_SPEF=FILE``
+names, such as the slow corner's SPEF of a sign-off run. Never override a
 stage's input, such as ``SKEW_SCHEDULE``, on the command line of a check, because make then
 rebuilds the layout from that stage on.
+
+Sign-off
+--------
+
+``make signoff`` builds every stage that is out of date, the routing ECO included, runs the
+sign-off command on the whole design, and then runs on the final layout the clock check, the
+hold buffer area, the SLVT share, the scan shift simulation of the final netlist, the four-state
+reset simulation, the floorplan check of the final DEF, the exception report and the views. It
+prints one line a check, keeps each check's log in ``build/signoff/logs/``, and fails when any
+check fails. From an empty ``build/`` it takes about 80 minutes on four threads, most of it in the
+sign-off command. ``SIGNOFF_ARGS=--record`` writes the sign-off figures into
+``runs/signoff.csv``.
