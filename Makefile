@@ -195,8 +195,10 @@ early: $(BUILD)/place/$(DESIGN_NAME).def
 # A DEF of your own can be checked with CHECK_DEF=FILE.
 CHECK_DEF ?= $(BUILD)/place/$(DESIGN_NAME).def
 
+CHECK_ROUTED ?= 0
+
 check_floorplan: $(CHECK_DEF)
-	PLACED_DEF=$< FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN_NAME).def \
+	PLACED_DEF=$< FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN_NAME).def CHECK_ROUTED=$(CHECK_ROUTED) \
 	  openroad -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
 
 # The pin order page, generated from the pin order file alone; check_floorplan holds the page to it
@@ -247,7 +249,7 @@ signoff: $(BUILD)/final/$(DESIGN_NAME).gds
 	else echo "signoff: FAIL sign-off command, $${verdict:-no verdict}"; grep -E '^FAIL' $(SIGNOFF_LOGS)/signoff.log; failed=1; fi; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v \
-	      CHECK_DEF=$(BUILD)/final/$(DESIGN_NAME).def > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	      CHECK_DEF=$(BUILD)/final/$(DESIGN_NAME).def CHECK_ROUTED=1 > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
 	    echo "signoff: PASS $$check"; \
 	  else echo "signoff: FAIL $$check, log in $(SIGNOFF_LOGS)/$$check.log"; failed=1; fi; \
 	done; \

@@ -248,7 +248,9 @@ foreach key [array names used] {
 result "logic density" [expr {$worst <= $::env(LOGIC_DENSITY_LIMIT)}] \
     [format "densest window %.0f%% at %s, limit %.0f%%" [expr {100 * $worst}] $worst_at [expr {100 * $::env(LOGIC_DENSITY_LIMIT)}]]
 
-# Routing layers: signals up to M7, supply alone on M8 and M9
+# Routing layers: signals up to M7, supply alone on M8 and M9. CHECK_ROUTED=1 checks a routed DEF,
+# whose signal wires must stay on their layers, where a placed DEF must have none.
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
 set faults {}
 foreach setting {SIGNAL_LAYERS CLOCK_LAYERS} {
     set top [lindex [split $::env($setting) -] end]
@@ -268,9 +270,23 @@ foreach net [$block getNets] {
             if {$special} { set supply_layers($layer) 1 } elseif {$layer in {M8 M9}} { lappend faults "[$net getName] on $layer" }
         }
     }
-    if {!$special} {
+    if {!$special && !$routed} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { lappend faults "[$net getName] is routed before the router" }
+    }
+}
+
+# Keep the routed signal wires of a final DEF on the signal and clock layers
+if {$routed} {
+    set top [tcl::mathfunc::max {*}[lmap setting {SIGNAL_LAYERS CLOCK_LAYERS} { string range [lindex [split $::env($setting) -] end] 1 end }]]
+    set channel [open $::env(PLACED_DEF)]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nNETS [0-9]+ ;(.*)\nEND NETS} $text -> nets]} { lappend faults "no NETS section in the routed DEF" } else {
+        set wire_layers {}
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) M([0-9]+)} $nets] { dict set wire_layers $layer 1 }
+        if {![dict size $wire_layers]} { lappend faults "no routed signal wire in the routed DEF" }
+        foreach layer [dict keys $wire_layers] { if {$layer > $top} { lappend faults "signal wires on M$layer" } }
     }
 }
 foreach bterm [$block getBTerms] {
