@@ -413,8 +413,8 @@ The readback leaves out:
   and its pin capacitances
 - the single endpoints of the written constraints, beyond the worst slack of each group
 
-The SPEF is the flow's extraction. Sign-off extracts the layout again, with other via
-resistances, and in run 004 it read 56.1 ps of setup slack at the slow corner, where the views
+The SPEF is the flow's extraction. Sign-off extracts the layout again with an engine of its own,
+which gives the nets 5 to 10% less capacitance, and in run 004 it read 56.1 ps of setup slack at the slow corner, where the views
 give 44.2 ps, and 7.6 ps of hold slack at the fast corner, where the views give 8.1 ps.
 
 Estimates
