@@ -107,4 +107,4 @@ Not run
 -------
 
 The sign-off command did not run on this layout. Pin order, exceptions and the closure run's
-figures are in run 006.
+figures are in run 007.

@@ -2,3 +2,6 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 002-first-placement,2026-12-23,6a2cc24,place,72.5,0.0,-10.6,0,,16065,74047
 003-first-route,2026-12-23,3c01982,final,60.7,0.0,21.5,0,490,15675,76142
 004-grid-taps-eco,2026-12-23,635c13f,final,56.1,0.0,7.6,0,0,14792,65730
+005-timer-wires-clock-branches,2026-12-23,d0b59f9,final (flow timing only),43.1,0.0,17.1,0,,14887,
+006-first-clean-signoff,2026-12-23,c759028,final,56.1,0.0,11.1,0,0,14755,65446
+007-closure-release,2026-12-23,6f0be5b,final,56.1,0.0,11.1,0,0,14755,65446
