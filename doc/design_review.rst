@@ -43,8 +43,11 @@ it.
    * - DR-4
      - Leaf buffers only add delay, so early groups push the rest of the tree past 350 ps.
      - high
-     - Early groups tap the tree nearer the root. Offsets are planned at 130 ps or less.
-     - clock tree of run 003 and the clock check on the routed database
+     - Early groups hang on a branch of their own split off at the clock port, with delay
+       stages at each pin, and a register tree that its branch cannot lead starts later.
+       Offsets are planned at 130 ps or less.
+     - clock check of run 007, all 18 offsets within 10 ps of plan and insertion at most
+       282 ps
    * - DR-5
      - FP32 time differences lose exactness and go negative across the 2^32 wrap.
      - medium
@@ -80,7 +83,7 @@ it.
        their own loop.
      - medium
      - The correlator has no scheduled offset.
-     - skew schedule of run 003
+     - skew schedule of run 007
    * - R2-1
      - A new chain 90 degrees from the initial phase measures I = 0, Q = 1. The in-phase
        update drives the gain to zero, and the quadrature row is then zero, so the chain

@@ -228,10 +228,17 @@ line for each check and ends with the counts:
      - no cell lies within 1 um of a macro, and both gaps between capture pairs are blocked
    * - pin sides
      - every port lies on its edge and in its stretch
+   * - pin order
+     - every port stands on the side, layer and place that ``flow/pin_order.txt`` gives, within
+       5 nm, in the file's order
+   * - pin order page
+     - *Pin order* is what the generator writes from the file as it stands
    * - logic density
      - no 10 um window outside the macros is over 60% full
    * - routing layers
-     - signal and clock layers end at M7, the supply mesh is on M8 and M9, and nothing else is there
+     - signal and clock layers end at M7, the supply mesh is on M8 and M9, and nothing else is
+       there. A placed DEF has no signal wires, and with ``CHECK_ROUTED=1`` (as ``make signoff``
+       sets for the final DEF) every routed signal wire lies on M7 or below
    * - scan chains
      - eight chains run from ``scan_in`` to ``scan_out``, each in one domain, together holding
        every scan flop, and none ends on a synchronizer's first stage
@@ -307,8 +314,8 @@ front of a leaf add about 17 ps each, and the script adds or takes them out unti
 within a stage of its target, then picks the leaf's size from ``BUFx2`` to ``BUFx12`` for the
 arrival nearest the target. Where a clock's branch cannot reach its target even with the
 largest leaves, the register tree of that clock starts later, behind delay stages between its
-port and its root: the capture write clocks reach the far capture macros no sooner than about
-205 ps, so the ``clk_sample`` register tree starts four stages after its port. The branch cells
+port and its root. With the pin placer's pin order (run 005) the ``clk_sample`` tree needed four
+such stages, and with the committed pin order (run 007) it needed none. The branch cells
 and their nets are then kept from repair. The routing ECO measures every pin again on the
 extracted wires and tunes the stages and leaf sizes of a pin that misses by more than 10 ps.
 ``make clock_check`` measures every group on the routed layout and writes the achieved arrivals
@@ -399,6 +406,6 @@ sign-off command on the whole design, and then runs on the final layout the cloc
 hold buffer area, the SLVT share, the scan shift simulation of the final netlist, the four-state
 reset simulation, the floorplan check of the final DEF, the exception report and the views. It
 prints one line a check, keeps each check's log in ``build/signoff/logs/``, and fails when any
-check fails. From an empty ``build/`` it takes about 80 minutes on four threads, most of it in the
+check fails. From an empty ``build/`` it takes about 70 minutes on four threads, most of it in the
 sign-off command. ``SIGNOFF_ARGS=--record`` writes the sign-off figures into
 ``runs/signoff.csv``.

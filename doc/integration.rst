@@ -1,15 +1,14 @@
 Integration notes
 =================
 
-``cal_tracker`` is a flat hard block of 231.876 x 118.26 um in ASAP7, with 65,730 standard cells
-(run 004) and ten SRAMs, three asynchronous clocks and eight scan chains. This page is for you if you place
-the block in the radio's chip. The ports, registers and ring commands are in *cal_tracker
+``cal_tracker`` is a flat hard block of 231.876 x 118.26 um in ASAP7, with 65,446 standard cells
+(run 007) and ten SRAMs, three asynchronous clocks and eight scan chains. This page is for you if
+you place the block in the radio's chip. The ports, registers and ring commands are in *cal_tracker
 interface*, and the behaviour behind them is in *cal_tracker specification*.
 
-The figures on this page come from run 004, whose layout passes the whole sign-off, or from
-``make views`` on the final database of run 004, marked "run 004 views". They stand until the
-closure run replaces run 004. Figures that rest on the kit's SRAM models are marked as estimates,
-for the reasons given under Estimates.
+The figures on this page come from run 007, whose layout passes the whole sign-off, or from
+``make views`` on the final database of run 007, marked "run 007 views". Figures that rest on the
+kit's SRAM models are marked as estimates, for the reasons given under Estimates.
 
 Instantiation
 -------------
@@ -44,19 +43,19 @@ Clocks
    * - Clock
      - Frequency
      - Source
-     - Mean register arrival, slow / fast (ps, run 004)
+     - Mean register arrival, slow / fast (ps, run 007)
    * - ``clk_core``
      - 850 MHz
      - chip PLL
-     - 301 / 175
+     - 266 / 155
    * - ``clk_sample``
      - 491.52 MHz
      - front end, and the clock of the west and east ports
-     - 222 / 129
+     - 227 / 132
    * - ``clk_ring``
      - 100 MHz
      - configuration ring, and the clock of the north ports
-     - 238 / 137
+     - 243 / 140
 
 The three clocks are asynchronous to each other, and every crossing is synchronized inside the
 block. Each clock has a separate tree inside the block, from its pin on the south edge, with at
@@ -117,7 +116,7 @@ pin. The constraints drive the inputs with a ``BUFx2_ASAP7_75t_R`` and load the 
 4 fF. Setup uncertainty is 35 ps on ``clk_core``, 60 ps on ``clk_sample`` and 300 ps on
 ``clk_ring``, and hold uncertainty is 10 ps. The derate is 0.95 early and 1.05 late, and 0.90 and
 1.10 on the SRAMs. The slack columns give the worst path of each group with the written
-constraints, the netlist and the SPEF (run 004 views).
+constraints, the netlist and the SPEF (run 007 views).
 
 Functional mode (``constraints/func.sdc``):
 
@@ -134,32 +133,32 @@ Functional mode (``constraints/func.sdc``):
      - ``clk_sample``
      - 0.10 / 0.90
      -
-     - 901.0
-     - 60.2
+     - 863.7
+     - 76.8
    * - ``corr_*``
      - ``clk_sample``
      -
      - 0.05 / 1.10
-     - 640.8
-     - 80.3
+     - 623.8
+     - 80.4
    * - ``ring_in_*``
      - ``clk_ring``
      - 0 / 4.0
      -
-     - 5,485.1
-     - 19.3
+     - 5,477.2
+     - 24.5
    * - ``ring_out_*``
      - ``clk_ring``
      -
      - 0 / 4.0
-     - 5,466.9
-     - 30.8
+     - 5,429.2
+     - 38.7
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``clk_core``
      - 0 / 0.2
      - 0 / 0.2
-     - 637.6 in, 516.9 out, all scan ports
-     - 25.6 in, 35.7 out, all scan ports
+     - 675.9 in, 547.4 out, all scan ports
+     - 26.4 in, 65.1 out, all scan ports
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_sample``
      - 0 / 0.4
@@ -176,7 +175,7 @@ Functional mode (``constraints/func.sdc``):
      - clock of its domain
      - 0, and at most 1.176 from the port with the clock latency ignored
      -
-     - 1,012.7
+     - 1,014.5
      - not checked
 
 A reset port reaches only the first stage of its synchronizer, so it has no hold check in this
@@ -199,26 +198,26 @@ Scan shift mode (``constraints/shift.sdc``), with all clocks at 10 ns:
      - clock of its chain
      - 0 / 2.0
      -
-     - 7,492.9
-     - 25.6
+     - 7,490.4
+     - 26.4
    * - ``scan_out``
      - clock of its chain
      -
      - 0 / 2.0
-     - 7,491.6
-     - 35.7
+     - 7,465.1
+     - 65.1
    * - ``rst_*``
      - clock of its domain
      - 0 / 2.0
      -
-     - 7,003.4
-     - 16.2
+     - 6,992.7
+     - 12.5
    * - ``cap_*``, ``corr_*``, ``ring_*``
      - as in functional mode
      - as in functional mode
      - as in functional mode
-     - 5,466.9 or more
-     - 19.3 or more
+     - 5,429.2 or more
+     - 24.5 or more
 
 In shift mode the resets keep their hold check, because they reach the reset trees directly. The
 bound between the clocks is 10 ns.
@@ -233,7 +232,7 @@ M9 that carries power alone, and the LEF gives the straps of that mesh as pins.
    :header-rows: 1
 
    * - Layer
-     - Straps of each net (run 004)
+     - Straps of each net (run 007)
      - Width (um)
      - Pitch (um)
      - Centres of the first straps (um)
@@ -253,7 +252,7 @@ tracks, which overlap the block's, or with vias from the layer above. The block'
 already joined to its M9 straps. Chip signals that cross the block on M8 or M9 must keep clear of
 the straps.
 
-The power of the block is 68.0 mW at the typical corner and 0.7 V (run 004, estimate), or about
+The power of the block is 68.0 mW at the typical corner and 0.7 V (run 007, estimate), or about
 97 mA on each rail. The SRAMs take 58.8 mW of it, their Liberty power plus the specification's
 2 mW for each capture macro and 4 mW for each state macro, and the standard cells take 9.2 mW.
 The activity comes from the testbench run ``workload`` on the final netlist, which offers two
@@ -266,19 +265,19 @@ At that power the static drop inside the block is:
    :header-rows: 1
 
    * - Rail
-     - Drop (run 004, estimate)
+     - Drop (run 007, estimate)
      - Worst place
    * - ``VDD``
-     - 0.96% (6.71 mV)
-     - SRAM clock buffer at (42.66, 114.21) um
+     - 0.87% (6.07 mV)
+     - SRAM clock buffer ``sram_cluster_buffer_clk_core_0`` at (42.82, 114.21) um
    * - ``VSS``
-     - 0.72% (5.05 mV)
+     - 0.72% (5.04 mV)
      - feedback capture macro ``u_cap_ram.g_slot[1].g_half[1].u_fb``
 
 These figures assume each M9 strap held at the supply along its length. The specification
-allows 2% on each rail in all, so the chip's grid may drop at most 1.04% (7.3 mV) on ``VDD`` and
-1.28% (8.9 mV) on ``VSS`` up to the block's M9 straps. If the chip feeds the straps at a few
-points only, the drop along the straps counts in the chip's share.
+allows 2% on each rail in all, so with the drops of run 007 the chip's grid may drop at most 1.13%
+(7.9 mV) on ``VDD`` and 1.28% (9.0 mV) on ``VSS`` up to the block's M9 straps. If the chip feeds
+the straps at a few points only, the drop along the straps counts in the chip's share.
 
 Routing layers
 --------------
@@ -288,7 +287,7 @@ Routing layers
 
    * - Layers
      - Use inside the block
-     - Wire, run 004 (mm)
+     - Wire, run 007 (mm)
      - Left to the chip
    * - M1
      - cell pins, supply rails
@@ -296,15 +295,15 @@ Routing layers
      - nothing
    * - M2, M3
      - signals, supply rails on M2
-     - 74.5, 148.3
+     - 79.9, 141.6
      - nothing
    * - M4, M5
      - signals, clocks, pins, supply straps on M5
-     - 108.7, 92.7
+     - 113.5, 87.0
      - nothing but the pins
    * - M6, M7
      - signals, clocks, supply straps
-     - 67.7, 33.9
+     - 68.5, 29.8
      - nothing
    * - M8, M9
      - supply mesh alone
@@ -326,7 +325,7 @@ only an inverted output, so a chain with an odd number of flops inverts the data
 
    * - Chain (``scan_in``, ``scan_out`` bit)
      - Clock
-     - Flops (run 004)
+     - Flops (run 007)
      - Data at ``scan_out``
    * - 0, 1, 2, 4, 5
      - ``clk_core``
@@ -346,7 +345,7 @@ only an inverted output, so a chain with an odd number of flops inverts the data
      - true
 
 To shift, hold ``test_mode`` and ``scan_en`` high and run all three clocks at 100 MHz. The scan
-shift simulation of run 004 passed on all eight chains of the routed netlist.
+shift simulation of run 007 passed on all eight chains of the routed netlist.
 
 Hand-off views
 --------------
@@ -362,7 +361,7 @@ minute, and it fails on any mismatch and on any check that cannot run.
    * - View
      - Files
      - Read back against
-     - Result (run 004 views)
+     - Result (run 007 views)
    * - GDS
      - ``cal_tracker.gds``
      - the GDS that sign-off checks
@@ -376,11 +375,11 @@ minute, and it fails on any mismatch and on any check that cannot run.
      - ``cal_tracker_slow.lib``, ``cal_tracker_fast.lib``
      - flat timing of the final layout with the same constraints, as required times at 122
        inputs and arrival times at 104 outputs, rise and fall, early and late
-     - within 0.75 ps slow and 0.56 ps fast
+     - within 0.62 ps slow and 0.63 ps fast
    * - netlist
      - ``cal_tracker.v`` without fill and taps, ``cal_tracker_physical.v`` with them
      - the instances of the final database, and the final netlist
-     - 65,740 instances with the SRAMs, 331,242 fill and tap cells, equal
+     - 65,456 instances with the SRAMs, 332,459 fill and tap cells, equal
    * - SPEF
      - ``cal_tracker_slow.spef``, ``cal_tracker_fast.spef``
      - the final extraction, and its annotation of the netlist
@@ -414,8 +413,9 @@ The readback leaves out:
 - the single endpoints of the written constraints, beyond the worst slack of each group
 
 The SPEF is the flow's extraction. Sign-off extracts the layout again with an engine of its own,
-which gives the nets 5 to 10% less capacitance, and in run 004 it read 56.1 ps of setup slack at the slow corner, where the views
-give 44.2 ps, and 7.6 ps of hold slack at the fast corner, where the views give 8.1 ps.
+which gives the nets 5 to 10% less capacitance. In run 007 it read 56.1 ps of setup slack at the
+slow corner, where the views give 48.1 ps, and 11.9 ps of hold slack at the fast corner in
+functional mode and 11.1 ps in shift mode, where the views give 13.5 ps and 12.5 ps.
 
 Estimates
 ---------
