@@ -4,6 +4,7 @@
     "rtl/ekf_pkg.sv",
     "rtl/ring_pkg.sv",
     "rtl/cal_clock_gate.sv",
+    "rtl/cal_gate_check.sv",
     "rtl/cal_link_state.sv",
     "rtl/cal_reset_ctrl.sv",
     "rtl/cal_reset_sync.sv",

@@ -123,6 +123,7 @@ module cal_tracker #(
     .wr_fb       (wr_fb),
     .wr_ref      (wr_ref),
     .rd_clk      (clk_core),
+    .test_en     (scan_en),
     .rd_fb_en    (rd_fb_en),
     .rd_fb_slot  (rd_fb_slot),
     .rd_fb_addr  (rd_fb_addr),
@@ -213,12 +214,13 @@ module cal_tracker #(
   logic [511:0] ram_rdata;
 
   state_ram u_state_ram (
-    .clk   (clk_core),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata)
+    .clk     (clk_core),
+    .test_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (ram_wdata),
+    .rdata   (ram_rdata)
   );
 
   // Filter

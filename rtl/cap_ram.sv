@@ -9,6 +9,7 @@ module cap_ram (
   input  logic [63:0] wr_ref,
 
   input  logic        rd_clk,
+  input  logic        test_en,
   input  logic        rd_fb_en,
   input  logic        rd_fb_slot,
   input  logic [7:0]  rd_fb_addr,
@@ -37,9 +38,51 @@ module cap_ram (
       assign read_fb  = rd_fb_en && (rd_fb_slot == 1'(s)) && (rd_fb_addr[7] == 1'(h));
       assign read_ref = rd_ref_en && (rd_ref_slot == 1'(s)) && (rd_ref_addr[7] == 1'(h));
 
+      // Each clock pin has its own gate, opened by the signal that drives its macro's enable,
+      // so that an idle macro sees no clock edge. The gate and the macro sample the same access
+      // at the same edge, and in scan shift the test enable opens every gate.
+      logic fb_wclk;
+      logic fb_rclk;
+      logic ref_wclk;
+      logic ref_rclk;
+
+      cal_clock_gate #(.STRONG(1'b1)) u_fb_wgate (
+        .clk        (wr_clk),
+        .enable     (write),
+        .test_enable(test_en),
+        .gclk       (fb_wclk)
+      );
+
+      cal_clock_gate #(.STRONG(1'b1)) u_fb_rgate (
+        .clk        (rd_clk),
+        .enable     (read_fb),
+        .test_enable(test_en),
+        .gclk       (fb_rclk)
+      );
+
+      cal_clock_gate #(.STRONG(1'b1)) u_ref_wgate (
+        .clk        (wr_clk),
+        .enable     (write),
+        .test_enable(test_en),
+        .gclk       (ref_wclk)
+      );
+
+      cal_clock_gate #(.STRONG(1'b1)) u_ref_rgate (
+        .clk        (rd_clk),
+        .enable     (read_ref),
+        .test_enable(test_en),
+        .gclk       (ref_rclk)
+      );
+
+      // Each gate is open in exactly the cycles in which its macro is accessed
+      cal_gate_check u_fb_wcheck (.clk(wr_clk), .gclk(fb_wclk), .access(write), .test_enable(test_en));
+      cal_gate_check u_fb_rcheck (.clk(rd_clk), .gclk(fb_rclk), .access(read_fb), .test_enable(test_en));
+      cal_gate_check u_ref_wcheck (.clk(wr_clk), .gclk(ref_wclk), .access(write), .test_enable(test_en));
+      cal_gate_check u_ref_rcheck (.clk(rd_clk), .gclk(ref_rclk), .access(read_ref), .test_enable(test_en));
+
       fakeregfile_128x64 u_fb (
-        .wclk     (wr_clk),
-        .rclk     (rd_clk),
+        .wclk     (fb_wclk),
+        .rclk     (fb_rclk),
         .wen_in   (write),
         .ren_in   (read_fb),
         .waddr_in (wr_addr[6:0]),
@@ -50,8 +93,8 @@ module cap_ram (
       );
 
       fakeregfile_128x64 u_ref (
-        .wclk     (wr_clk),
-        .rclk     (rd_clk),
+        .wclk     (ref_wclk),
+        .rclk     (ref_rclk),
         .wen_in   (write),
         .ren_in   (read_ref),
         .waddr_in (wr_addr[6:0]),

@@ -45,7 +45,7 @@ python3 "$here/chains.py" "$netlist" --out "$work/chains.hex" || {
 echo "scan: building the netlist simulation"
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  "$work"/cells/*.v tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/*.sv "$netlist" "$here/scan_shift_tb.sv" \
+  "$work"/cells/*.v tb/cells/ICGx1_ASAP7_75t_R.sv tests/cells/*.sv tb/macros/*.sv "$netlist" "$here/scan_shift_tb.sv" \
   -Mdir "$work/obj" > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; echo "0 passed, 1 failed"; exit 1; }
 echo "scan: shifting"
 "$work/obj/Vscan_shift_tb" +chains="$work/chains.hex" 2>&1 | tee "$work/run.log" | grep --line-buffered -v '^- '

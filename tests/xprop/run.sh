@@ -15,7 +15,7 @@ fi
 mkdir -p "$work"
 
 echo "xprop: simulating the RTL in four states from an unknown start"
-$XPROP_SIM $RTL_FILES tb/cells/*.sv tb/macros/*.sv "$here/xprop_tb.sv" > "$work/run.log" 2>&1
+$XPROP_SIM $RTL_FILES tb/cells/*.sv tests/cells/*.sv tb/macros/*.sv "$here/xprop_tb.sv" > "$work/run.log" 2>&1
 status=$?
 grep -E '^xprop:|passed, .* failed$' "$work/run.log"
 if [ $status -ne 0 ] || ! tail -1 "$work/run.log" | grep -q '^[0-9]* passed, 0 failed$'; then

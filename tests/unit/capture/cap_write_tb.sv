@@ -82,6 +82,7 @@ module cap_write_tb;
     .wr_fb      (wr_fb),
     .wr_ref     (wr_ref),
     .rd_clk     (clk_core),
+    .test_en    (1'b0),
     .rd_fb_en   (rd_fb_en),
     .rd_fb_slot (rd_slot),
     .rd_fb_addr (rd_addr),

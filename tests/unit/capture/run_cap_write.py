@@ -21,7 +21,9 @@ SOURCES = [
     "rtl/cap_ram.sv",
     "rtl/cal_sync.sv",
     "rtl/cal_clock_gate.sv",
+    "rtl/cal_gate_check.sv",
     "tb/cells/ICGx1_ASAP7_75t_R.sv",
+    "tests/cells/ICG_strong_ASAP7_75t_L.sv",
     "tb/macros/fakeregfile_128x64.sv",
 ]
 

@@ -8,8 +8,9 @@ cases="$root/tests/cases/corr/cases.hex"
 mkdir -p "$build"
 
 # wrappers with their macro and cell models
-sources="$root/rtl/cal_sync.sv $root/rtl/cal_clock_gate.sv $root/rtl/cap_ram.sv"
+sources="$root/rtl/cal_sync.sv $root/rtl/cal_clock_gate.sv $root/rtl/cal_gate_check.sv $root/rtl/cap_ram.sv"
 sources="$sources $root/tb/macros/fakeregfile_128x64.sv $root/tb/cells/ICGx1_ASAP7_75t_R.sv"
+sources="$sources $root/tests/cells/ICG_strong_ASAP7_75t_L.sv"
 
 # corrupt one expected value on request
 if [ "$1" = "--bad-expected" ]; then
