@@ -6,6 +6,17 @@ synth = "build/synth/cal_tracker.v"
 def = "build/final/cal_tracker.def"
 gds = "build/final/cal_tracker.gds"
 
+# Power of the workload run, release 1.1 target: the SRAM clock gates let through only the edges
+# of accessed macros (the specification, section "Floorplan, clocks and power")
+[[goal]]
+figure = "power_mw"
+max = 45
+
+# A held-open SRAM clock gate changes no output, so the wrappers' gate check must catch it
+[[fault]]
+patch = "tests/faults/sram_gate_open.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
