@@ -8,6 +8,9 @@ SIM_TOOL   = poppy
 # Four-state simulation of the reset testbench for make xprop
 xprop_sim = $(SIM_TOOL) sim --top xprop_tb --threads 1
 
+# Simulation of the testbench with edge counters on the SRAM clock gates for make gate_share
+gate_share_sim = $(SIM_TOOL) sim --top cal_tracker_tb --threads $(THREADS)
+
 # Synthesis of the RTL into $(SYNTH_DIR)
 synth_run = $(SYNTH_TOOL) tools/synth.tcl
 
@@ -58,6 +61,9 @@ comma = ,
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 # Keep the parasitics of a layout with router markers, so that its timing can still be read.
 export EXTRACT_TOOL_ARGS = -allow_connection_faults
+# Let the routing ECO's hold repair mend only the ends that miss its margin, without the padding that
+# the repair otherwise adds at every end that meets it narrowly.
+export ECO_HOLD_TOOL_ARGS = -hold_missed_only
 export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
 
 # A detailed route that ends with markers still saves its database: $(call route_unclosed,LOG)
