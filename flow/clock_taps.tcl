@@ -24,10 +24,30 @@ proc pin_place {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Delay stages of an SRAM clock branch, from the leaf buffer's input up to its cluster net
+# Clock gate that drives an SRAM clock pin alone
+proc sram_clock_gate {iterm} {
+    set net [$iterm getNet]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$net eq "NULL"} { error "clock branch: $name is not connected" }
+    set drivers {}
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { lappend drivers [$other getInst] } }
+    set gate [lindex $drivers 0]
+    if {[llength $drivers] != 1 || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        error "clock branch: $name is not driven by a clock gate of its own"
+    }
+    return $gate
+}
+
+# Clock input of a branch's leaf, a clock gate or a buffer
+proc leaf_input {leaf} {
+    if {[string match ICG* [[$leaf getMaster] getName]]} { return [$leaf findITerm CLK] }
+    $leaf findITerm A
+}
+
+# Delay stages of an SRAM clock branch, from the leaf's clock input up to its cluster net
 proc branch_stages {leaf} {
     set stages {}
-    set net [[$leaf findITerm A] getNet]
+    set net [[leaf_input $leaf] getNet]
     while {1} {
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
@@ -38,10 +58,10 @@ proc branch_stages {leaf} {
     return $stages
 }
 
-# Put a delay stage in front of a leaf buffer, beside it, and return the nets that change
+# Put a delay stage in front of a leaf, beside it, and return the nets that change
 proc add_stage {leaf master} {
     global block
-    set input [$leaf findITerm A]
+    set input [leaf_input $leaf]
     set net [$input getNet]
     set index [incr ::branch_index]
     set stage [odb::dbInst_create $block $master sram_delay_buffer_$index]
@@ -60,10 +80,10 @@ proc add_stage {leaf master} {
     list [$net getName] [$output getName]
 }
 
-# Take out the delay stage next to a leaf buffer, and return the net that changes
+# Take out the delay stage next to a leaf, and return the net that changes
 proc remove_stage {leaf} {
     set stage [lindex [branch_stages $leaf] 0]
-    set input [$leaf findITerm A]
+    set input [leaf_input $leaf]
     set output [$input getNet]
     set net [[$stage findITerm A] getNet]
     foreach object [list $net $output $leaf $stage] { $object setDoNotTouch 0 }
@@ -114,7 +134,7 @@ proc tune_stages {targets leaves tolerance master fallback} {
     lsort -unique $nets
 }
 
-# Size each leaf buffer for the arrival nearest its target, and return the leaves that changed
+# Size each leaf for the arrival nearest its target, and return the leaves that changed
 proc size_leaves {targets leaves sizes} {
     set errors {}
     set original {}

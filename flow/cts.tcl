@@ -9,6 +9,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set dir $::env(STAGE_DIR)
+source flow/clock_taps.tcl
 
 # Estimate clock wires as M5, where the tree runs, and not with the platform's figure for thin layers
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -17,20 +18,21 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 unset_case_analysis [get_ports scan_en]
 set_max_fanout $::env(SCAN_EN_FANOUT) [current_design]
 
-# Take the SRAM clock pins off the clock ports, so that the tree builder balances the registers alone.
-# They are hung on the built tree below, each at its scheduled arrival.
+# Take the SRAM clock gates off the clock ports, so that the tree builder balances the registers alone.
+# Each gate drives one SRAM clock pin and is hung on the built tree below, so that its pin meets its
+# scheduled arrival.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        lappend macro_pins [list $iterm [lindex [$net getBTerms] 0]]
-        $iterm disconnect
+        set gate [sram_clock_gate $iterm]
+        set clock_pin [$gate findITerm CLK]
+        lappend macro_pins [list $iterm [lindex [[$clock_pin getNet] getBTerms] 0] $gate]
+        $clock_pin disconnect
     }
 }
-puts "cts: [llength $macro_pins] SRAM clock pins held back from the tree builder"
+puts "cts: [llength $macro_pins] SRAM clock gates held back from the tree builder"
 
 # Build one tree a clock
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) {*}$::env(CTS_TOOL_ARGS)
@@ -41,12 +43,10 @@ read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-source flow/clock_taps.tcl
-
-# Hang the SRAM clock pins of each clock on an early branch of their own, split off at the port ahead of the
-# register tree: a trunk buffer at the port, a cluster buffer amid each group of pins, and a leaf buffer at each
-# pin. Delay stages in front of the leaf then bring each pin to its scheduled arrival, since taps on the register
-# tree's nets could not make the far capture macros early enough.
+# Hang the SRAM clock gates of each clock on an early branch of their own, split off at the port ahead of the
+# register tree: a trunk buffer at the port, a cluster buffer amid each group of pins, and each pin's own clock
+# gate beside it as the leaf. Delay stages in front of the gate then bring each pin to its scheduled arrival,
+# since taps on the register tree's nets could not make the far capture macros early enough.
 proc estimate_wires {} { estimate_parasitics -placement }
 proc new_buffer {name net_name master input x y} {
     global block micron
@@ -76,22 +76,22 @@ foreach clock {clk_core clk_sample} {
     # Group the pins that lie within the cluster radius of a group's first pin
     set clusters {}
     foreach entry $macro_pins {
-        lassign $entry iterm pin_port
+        lassign $entry iterm pin_port gate
         if {[$pin_port getName] ne $clock} continue
         lassign [pin_place $iterm] x y
         set joined 0
         for {set k 0} {$k < [llength $clusters]} {incr k} {
             lassign [lindex $clusters $k 0] x0 y0
             if {abs($x - $x0) + abs($y - $y0) <= $radius} {
-                lset clusters $k [concat [lindex $clusters $k] [list [list $x $y $iterm]]]
+                lset clusters $k [concat [lindex $clusters $k] [list [list $x $y $iterm $gate]]]
                 set joined 1
                 break
             }
         }
-        if {!$joined} { lappend clusters [list [list $x $y] [list $x $y $iterm]] }
+        if {!$joined} { lappend clusters [list [list $x $y] [list $x $y $iterm $gate]] }
     }
 
-    # Put a cluster buffer amid each group, and a leaf buffer 2 um off each pin's macro edge
+    # Put a cluster buffer amid each group, and move each pin's gate 2 um off its macro edge
     set k 0
     foreach cluster $clusters {
         set members [lrange $cluster 1 end]
@@ -101,21 +101,20 @@ foreach clock {clk_core clk_sample} {
         puts [format "cts: %s SRAM cluster %d, %d pins, buffer at %.1f %.1f um" $clock $k [llength $members] \
             [expr {$x / $micron}] [expr {$y / $micron}]]
         foreach member $members {
-            lassign $member x y iterm
+            lassign $member x y iterm gate
             set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             set edge [[$iterm getInst] getBBox]
             set side [expr {abs($x - [$edge xMin]) < abs($x - [$edge xMax]) ? -1 : 1}]
-            set index [incr ::branch_index]
-            set leaf [new_buffer sram_clock_buffer_$index sram_clock_$index $::env(CTS_SRAM_BUFFER) [[$buffer findITerm Y] getNet] \
-                [expr {$x + 2 * $micron * $side}] $y]
-            $iterm connect [[$leaf findITerm Y] getNet]
-            dict set leaves $name $leaf
+            [$gate findITerm CLK] connect [[$buffer findITerm Y] getNet]
+            $gate setLocation [expr {round($x + 2 * $micron * $side)}] [expr {round($y)}]
+            $gate setPlacementStatus PLACED
+            dict set leaves $name $gate
         }
         incr k
     }
 }
 foreach inst [$block getInsts] {
-    if {[string match sram_* [$inst getName]]} {
+    if {[string match sram_* [$inst getName]] || $inst in [dict values $leaves]} {
         $inst setDoNotTouch 1
         foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 } }
     }
@@ -140,10 +139,12 @@ proc set_targets {} {
 set_targets
 
 # Start the register tree of a clock later, by delay stages between its port and its root, where the SRAM branch
-# with its fastest leaves still arrives after its target. One stage more leaves room to tune the branch later.
+# with its fastest gates still arrives after its target. One stage more leaves room to tune the branch later.
 set stage [[ord::get_db] findMaster $::env(CTS_DELAY_STAGE)]
-set fastest [[ord::get_db] findMaster [lindex $::env(CTS_SRAM_BUFFER_SIZES) end]]
+set fastest [[ord::get_db] findMaster [lindex $::env(CTS_SRAM_GATE_SIZES) end]]
+set instantiated {}
 dict for {name leaf} $leaves {
+    dict set instantiated $name [$leaf getMaster]
     $leaf setDoNotTouch 0
     $leaf swapMaster $fastest
 }
@@ -155,7 +156,7 @@ dict for {name target} $targets {
     if {![dict exists $excess $clock] || $late > [dict get $excess $clock]} { dict set excess $clock $late }
 }
 dict for {name leaf} $leaves {
-    $leaf swapMaster [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+    $leaf swapMaster [dict get $instantiated $name]
     $leaf setDoNotTouch 1
 }
 dict for {clock late} $excess {
@@ -191,7 +192,7 @@ for {set round 1} {$round <= $::env(CTS_BRANCH_ROUNDS)} {incr round} {
     estimate_wires
     if {![llength $nets]} break
 }
-size_leaves $targets $leaves $::env(CTS_SRAM_BUFFER_SIZES)
+size_leaves $targets $leaves $::env(CTS_SRAM_GATE_SIZES)
 detailed_placement
 estimate_wires
 dict for {name leaf} $leaves {

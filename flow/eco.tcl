@@ -57,16 +57,17 @@ proc cell_nets {insts} {
     return $names
 }
 
-# Find the SRAM clock leaf buffers and the pin that each drives
+# Find the clock gate of each SRAM clock pin, and the last delay stage's number
 set leaves {}
 set ::branch_index 0
 foreach inst [$block getInsts] {
-    if {[regexp {^sram_(clock|delay)_buffer_([0-9]+)$} [$inst getName]]} {
+    if {[regexp {^sram_delay_buffer_([0-9]+)$} [$inst getName]]} {
         set ::branch_index [expr {max($::branch_index, [lindex [split [$inst getName] _] end])}]
     }
-    if {![string match sram_clock_buffer_* [$inst getName]]} continue
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { dict set leaves "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $inst }
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        dict set leaves "[$inst getName]/[[$iterm getMTerm] getName]" [sram_clock_gate $iterm]
     }
 }
 puts "eco: [dict size $leaves] SRAM clock branches"
@@ -75,7 +76,7 @@ puts "eco: [dict size $leaves] SRAM clock branches"
 proc estimate_wires {} {}
 
 # Tune each SRAM clock branch that misses its scheduled arrival by more than the tolerance, with delay stages
-# and the leaf buffer's size, and route the changed nets
+# and the gate's size, and route the changed nets
 set drc_report $::env(ROUTE_DRC)
 set stage [[ord::get_db] findMaster $::env(CTS_DELAY_STAGE)]
 for {set round 1} {$round <= $::env(ECO_TAP_ROUNDS)} {incr round} {
@@ -97,7 +98,7 @@ for {set round 1} {$round <= $::env(ECO_TAP_ROUNDS)} {incr round} {
     if {![dict size $missed]} break
     reroute {
         set names [tune_stages $targets $missed $::env(CTS_TAP_TOLERANCE) $stage $::env(CTS_STAGE_DELAY)]
-        set changed [size_leaves $targets $missed $::env(CTS_SRAM_BUFFER_SIZES)]
+        set changed [size_leaves $targets $missed $::env(CTS_SRAM_GATE_SIZES)]
         foreach leaf $changed { $leaf setPlacementStatus PLACED }
         foreach name $names {
             set net [$block findNet $name]
@@ -119,6 +120,34 @@ dict for {name leaf} $leaves {
         [llength [branch_stages $leaf]] [[$leaf getMaster] getName]]
 }
 
+# Repair hold on the extracted wires after the clock edits, with the routed stage's margin, since a tuned
+# branch moves the SRAM pins' arrivals against their data, and check setup after it
+proc report_slack {when} {
+    foreach {check side} {setup max hold min} {
+        foreach corner {slow fast} {
+            lappend figures [format "%s %s %.1f ps" $check $corner [worst_slack -$side -corner $corner]]
+        }
+    }
+    puts "eco: $when, [join $figures {, }]"
+}
+time_routed_wires
+report_slack "before hold repair"
+set cells {}
+foreach inst [$block getInsts] { dict set cells [$inst getName] [[$inst getMaster] getName] }
+reroute {
+    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$::env(ECO_HOLD_TOOL_ARGS)
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [dict get $cells $name] ne [[$inst getMaster] getName]} { lappend changed $inst }
+    }
+    puts "eco: hold repair added or resized [llength $changed] cells"
+    cell_nets $changed
+}
+set drc_report $dir/drc.rpt
+time_routed_wires
+report_slack "after hold repair"
+
 # Collect the signal nets of the router's last markers
 proc marker_nets {report} {
     global block
@@ -137,7 +166,7 @@ proc marker_nets {report} {
 }
 
 # Take the wires of those nets off and route them again, around the wires that stay
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $::env(ECO_MARKER_ROUNDS)} {incr round} {
     lassign [marker_nets $drc_report] markers names
     puts "eco: $markers router markers on [llength $names] signal nets"
     if {!$markers} break

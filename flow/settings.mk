@@ -74,9 +74,9 @@ export CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW     = 60
 export SKEW_SCHEDULE    = flow/skew_schedule.tcl
-export CTS_SRAM_BUFFER  = BUFx4_ASAP7_75t_L
-export CTS_SRAM_BUFFER_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
-                          BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Each SRAM clock pin's own gate is the leaf of its branch, sized only among the single-stage gates,
+# slowest first, because the DC sizes need 85 to 92 ps of enable setup.
+export CTS_SRAM_GATE_SIZES = ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 # SRAM clock pins within 60 um of a group's first pin share a cluster buffer: the capture rows and the state
 # macros then form one group each.
 export CTS_SRAM_CLUSTER_RADIUS = 60
@@ -85,7 +85,7 @@ export CTS_STAGE_DELAY  = 17
 export CTS_BRANCH_ROUNDS = 6
 export CTS_TAP_TOLERANCE = 5
 export HOLD_MARGIN      = 10
-CTS_VARS                = CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_SRAM_BUFFER CTS_SRAM_BUFFER_SIZES \
+CTS_VARS                = CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_SRAM_GATE_SIZES \
                           CTS_SRAM_CLUSTER_RADIUS CTS_DELAY_STAGE CTS_STAGE_DELAY CTS_BRANCH_ROUNDS CTS_TAP_TOLERANCE CTS_TOOL_ARGS HOLD_MARGIN SETUP_MARGIN FAST_LIBS SIGNAL_LAYERS \
                           CLOCK_LAYERS SCAN_EN_FANOUT
 
@@ -101,8 +101,10 @@ ROUTE_VARS              = SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER SETUP_MARG
 # Tune an SRAM clock branch on the routed wires when it misses its arrival by more than 10 ps
 export ECO_TAP_TOLERANCE = 10
 export ECO_TAP_ROUNDS    = 3
-ECO_VARS                = SIGNAL_LAYERS CLOCK_LAYERS ECO_TAP_TOLERANCE ECO_TAP_ROUNDS CTS_DELAY_STAGE CTS_STAGE_DELAY \
-                          CTS_SRAM_BUFFER_SIZES EXTRACT_TOOL_ARGS
+# Route the nets of the router's markers again, round by round, until none are left
+export ECO_MARKER_ROUNDS = 6
+ECO_VARS                = SIGNAL_LAYERS CLOCK_LAYERS ECO_TAP_TOLERANCE ECO_TAP_ROUNDS ECO_MARKER_ROUNDS CTS_DELAY_STAGE \
+                          CTS_STAGE_DELAY CTS_SRAM_GATE_SIZES EXTRACT_TOOL_ARGS ROUTED_HOLD_MARGIN ECO_HOLD_TOOL_ARGS
 
 # Final views
 # Fill after routing takes plain fillers alone, because decap cells can break spacing to the wires.
