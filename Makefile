@@ -223,6 +223,11 @@ scan_sim: $(SCAN_NETLIST)
 xprop:
 	XPROP_DIR=$(BUILD)/xprop XPROP_SIM="$(xprop_sim)" sh tests/xprop/run.sh
 
+# Share of clock edges that each SRAM clock gate lets through in the workload run
+.PHONY: gate_share
+gate_share:
+	GATE_SHARE_DIR=$(BUILD)/power GATE_SHARE_SIM="$(gate_share_sim)" sh tests/power/run.sh
+
 check:
 	@passed=0; failed=0; \
 	for test in tests/unit/*/run.sh; do \
