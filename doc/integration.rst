@@ -374,8 +374,9 @@ minute, and it fails on any mismatch and on any check that cannot run.
    * - timing model, functional mode
      - ``cal_tracker_slow.lib``, ``cal_tracker_fast.lib``
      - flat timing of the final layout with the same constraints, as required times at 122
-       inputs and arrival times at 104 outputs, rise and fall, early and late
-     - within 0.62 ps slow and 0.63 ps fast
+       inputs and arrival times at 104 outputs, rise and fall, early and late, and the setup arcs
+       of the three reset ports against flat timing without their bound
+     - within 0.62 ps slow and 0.63 ps fast, resets within 0.004 ps
    * - netlist
      - ``cal_tracker.v`` without fill and taps, ``cal_tracker_physical.v`` with them
      - the instances of the final database, and the final netlist
@@ -403,11 +404,36 @@ already. The model was written without drivers at the ports, so the driver that 
 each input counts once. Time the scan shift mode with the netlist, the SPEF and the shift
 constraints, because the model is of the functional mode alone.
 
+Each reset port has a setup arc to the clock of its domain, which ends at the first flop of its
+reset synchronizer, and no hold arc. The functional constraints drop hold at the reset ports,
+because a reset is asynchronous and reaches only that flop, so flat timing has no hold check there
+either, and the readback names the missing hold arc of each port. Like every setup arc of the
+model, a reset arc counts from the block's clock pin and holds the clock arrival at the flop. The
+block's own bound of 1.176 ns from the port, with the clock latency ignored, cannot be written as
+an arc, so the readback compares the reset arcs with flat timing without that bound. If you bound
+the resets at the chip with ``set_max_delay -ignore_clock_latency``, take the flop's clock arrival
+off your bound, because the model otherwise reads the block's part of the path shorter by that
+arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Clock arrival at the first synchronizer flop, slow / fast (ps, run 007 views)
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 223.3 / 134.8
+   * - ``rst_sample_n``
+     - ``clk_sample``
+     - 194.7 / 115.7
+   * - ``rst_ring_n``
+     - ``clk_ring``
+     - 216.0 / 127.9
+
 The readback leaves out:
 
 - the contents of the GDS beyond the copy, which were not compared with the LEF
-- the reset ports of the model, which it times against their clocks where the functional
-  constraints bound them to 1.176 ns from the port, so constrain them so at the chip
 - the model's tables away from the point of the constraints (no driver, 4 fF), its clock pins
   and its pin capacitances
 - the single endpoints of the written constraints, beyond the worst slack of each group

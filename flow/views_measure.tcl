@@ -56,6 +56,19 @@ proc port_times {name} {
     return $times
 }
 
+# Checks that the paths from an input port end in on one side, as {role clock} pairs. The end of
+# a delay bound is given the role "bound", and an end without a clock the clock "none".
+proc port_checks {name side} {
+    set checks {}
+    foreach end [sta::find_timing_paths -from [get_ports $name] -path_delay $side \
+                     -group_path_count 1000 -endpoint_path_count 1] {
+        set clock [get_property $end endpoint_clock]
+        set role [expr {[$end is_check] ? [$end check_role] : "bound"}]
+        lappend checks [list $role [expr {$clock eq "" ? "none" : [get_name $clock]}]]
+    }
+    return [lsort -unique $checks]
+}
+
 # Parasitics that the timer lacks, as a count of driver pins
 proc unannotated_drivers {} {
     with_output_to_variable text { report_parasitic_annotation }
