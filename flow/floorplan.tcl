@@ -23,17 +23,22 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core for the target utilization, twice as wide as tall
+# Size the core for the target utilization, twice as wide as tall, unless the settings hold an outline
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(SITE)]
     if {$site ne "NULL"} break
 }
 set row_height [expr {[$site getHeight] / double($micron)}]
 set site_width [expr {[$site getWidth] / double($micron)}]
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set rows [expr {int(round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height))}]
+if {$::env(CORE_ROWS) ne ""} {
+    set rows $::env(CORE_ROWS)
+    set sites $::env(CORE_SITES)
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
+    set rows [expr {int(round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height))}]
+    set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set margin $::env(CORE_MARGIN)
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows), utilization %.1f%%" \

@@ -39,6 +39,11 @@ SYNTH_VARS             = SYNTH_VT SYNTH_DONT_USE SYNTH_UNITS SYNTH_LIBS MACRO_LI
 export CORE_UTILIZATION = 0.54
 export CORE_ASPECT      = 2.0
 export CORE_MARGIN      = 2.16
+# Hold the outline of release 1.0, sized at its RTL freeze for 54% utilization, because the chip has
+# placed the block by it: 4,214 sites by 422 rows, a core of 227.56 x 113.94 um. Empty, the core is
+# sized by CORE_UTILIZATION and CORE_ASPECT.
+export CORE_SITES       = 4214
+export CORE_ROWS        = 422
 export SITE             = asap7sc7p5t
 export CAPTURE_CHANNEL  = 10.0
 export STATE_CHANNEL    = 15.0
@@ -52,7 +57,7 @@ export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
 # Side, layer, order and position of every port, placed by the floorplan and held by check_floorplan
 export PIN_ORDER        = flow/pin_order.txt
-FLOORPLAN_VARS          = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE CAPTURE_CHANNEL STATE_CHANNEL \
+FLOORPLAN_VARS          = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_SITES CORE_ROWS SITE CAPTURE_CHANNEL STATE_CHANNEL \
                           MACRO_HALO MACRO_ROW_HALO_X TAP_CELL TAP_DISTANCE LOGIC_DENSITY_LIMIT FEEDBACK_MACROS \
                           PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TECH_LEF CELL_LEFS MACRO_LEFS
 
