@@ -9,7 +9,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export RTL_FILES
 
 .PHONY: synth floorplan place cts route eco final timing equiv early check check_floorplan picture \
-        clock_check hold_area slvt_share checks FORCE
+        clock_check hold_area slvt_share gate_enable checks FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(DESIGN_NAME).v
@@ -180,6 +180,14 @@ slvt_share: $(CHECK_DB)
 
 checks: clock_check hold_area slvt_share
 
+# Setup and hold at the enables of the SRAM clock gates, by group, in both modes at both corners
+gate_enable: $(CHECK_DB)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  CHECK_DB=$< CHECK_SPEF=$(CHECK_SPEF) GATE_SDC=constraints/$$mode.sdc GATE_CORNER=$$corner \
+	    $(call pnr_run,flow/gate_enable.tcl,$(BUILD)/final/gate_enable_$${mode}_$$corner.log) || status=1; \
+	  grep -E '^gate_enable:' $(BUILD)/final/gate_enable_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
 # Timing of the placed design in each mode at the slow corner
 timing: $(BUILD)/place/$(DESIGN_NAME).odb
 	@for mode in func shift; do \
@@ -240,7 +248,7 @@ FORCE:
 
 # Sign-off of the whole design: every stage to the GDS, the sign-off command in full, then the project's own
 # checks on the final layout and the hand-off views, one line a check. SIGNOFF_ARGS=--record keeps the figures.
-SIGNOFF_CHECKS = clock_check hold_area slvt_share scan_sim xprop check_floorplan exceptions views
+SIGNOFF_CHECKS = clock_check gate_enable hold_area slvt_share scan_sim xprop check_floorplan exceptions views
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 
 .PHONY: signoff
