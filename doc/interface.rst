@@ -117,7 +117,8 @@ Ports
      - ``scan_en``
      - 1
      - in
-     - scan shift enable
+     - scan shift enable, and test enable of every clock gate, the SRAM clock gates
+       included
    * - south
      -
      - ``test_mode``
@@ -260,6 +261,16 @@ middle of a visit. The status registers 0x14 to 0x17 are answered with the statu
      - 0
      - word 0 to 15 of the record read back, zero until the first readback after a ring
        reset
+
+Memories
+--------
+
+The ten SRAM macros (eight ``fakeregfile_128x64`` for capture, two ``fakeram7_64x256`` for
+the chain records) have no port of their own. Each macro clock pin is gated by that macro's
+access, so in normal operation a macro sees a clock edge only in a cycle in which it is
+written or read, and in scan shift (``scan_en`` high) it sees every edge, as the registers
+do. Between accesses a macro keeps its read data. The macros hold no reset state, and no
+reset clears them.
 
 Requests that meet
 ------------------

@@ -267,7 +267,8 @@ capture macros sit in two rows of four at the west end (feedback north, referenc
 the correlator fills the middle, and the filter and the two state macros take the east part,
 with the state macros on the south edge facing each other across the register-file entries
 of the record. The outline follows from 54% utilization of the scan netlist's cells and
-macros over the core, as given under RTL freeze below. The derivation, the pin sides, the
+macros over the core at the first RTL freeze, as given under RTL freeze below, and is held
+since. The derivation, the pin sides, the
 macro orientations and the power grid (rails on M1 and M2, straps on M5 to M7, and a mesh on
 M8 and M9 that carries power alone) are given in *Physical design flow*.
 
@@ -300,6 +301,17 @@ first product stage, not the register-file read, as the worst core path. The cor
 no offset, because its accumulators launch and capture their own loop. Port registers stay
 within 30 ps of the mean arrival.
 
+Each SRAM clock pin has its own integrated clock gate (ICGx4), opened by the signal that drives
+its macro's enable and by ``scan_en``, so that an idle macro sees no clock edge. The gate is
+the last cell of its pin's early branch and sits beside the pin, and the offsets above are
+measured at the macro pins, after the gate. Its clock pin is early by the group's offset plus
+the gate's own delay, 95 to 140 ps for the capture gates and 135 to 180 ps for the state
+gates, so the enable of each gate comes straight from a register of its requester with little
+logic, and its setup and hold are timed in both modes at both corners.
+
+Power is measured on the testbench's ``workload`` run. It must be at most 45 mW, of which the
+fixed macro power takes 24 mW (2 mW for each capture macro and 4 mW for each state macro).
+
 Every flop is a scan flop, and in test mode the port resets bypass the reset synchronizers. Eight chains are stitched
 by location after global placement: six in the core domain, one in the sample domain and
 one in the ring domain, each on one bit of ``scan_in`` and ``scan_out``.
@@ -307,21 +319,29 @@ one in the ring domain, each on one bit of ``scan_in`` and ``scan_out``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``02f658d``, the last change to ``rtl/`` and ``ucode/``. Its scan
+The RTL was first frozen at commit ``02f658d``. It is frozen again at commit ``04fc31e``, the
+last change to ``rtl/`` and ``ucode/``, which adds the 18 SRAM clock gates and their checks,
+because the workload power of release 1.0 (68.0 mW, run 007) was mostly clock edges on idle
+macros. The outline below is the one of the first freeze, which the floorplan holds. The scan
 netlist, as the floorplan stage measures it with every flop counted as its scan twin, is:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - ``02f658d``
+     - ``04fc31e``
    * - standard cells
      - 56,138 cells, 8,640.8 um\ :sup:`2`
+     - 56,904 cells, 8,718.1 um\ :sup:`2`
    * - macros
      - 10, 5,359.4 um\ :sup:`2`
-   * - core at 54% utilization
-     - 227.56 x 113.94 um (422 rows)
+     - 10, 5,359.4 um\ :sup:`2`
+   * - core, 4,214 sites by 422 rows
+     - 227.56 x 113.94 um, 54.0% used
+     - 227.56 x 113.94 um, 54.3% used
    * - die, with a margin of 2.16 um
+     - 231.88 x 118.26 um
      - 231.88 x 118.26 um
 
 A later change to the RTL needs a reason from a report, a review or a failing test, which its

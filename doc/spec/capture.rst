@@ -165,6 +165,15 @@ is ``scan_en``. The input registers, the
 counters, the pointers and the descriptor registers are on the ungated clock. The input,
 held sample, write data and descriptor registers have no reset.
 
+Each clock pin of the eight capture macros has a gate of its own in ``cap_ram``, so that a
+macro sees a clock edge only in a cycle in which it is accessed. The write clock gate of a
+macro is enabled by that macro's write enable, and each read clock gate by its macro's read
+enable, so the gate and the macro sample the same access at the same edge. In scan shift
+``scan_en`` opens every gate. The gates are the strong single-stage size (ICGx4), because
+they replace the last buffer of the macros' early clock branches. A check in ``cap_ram``
+asserts, on both edges of the ungated clock, that each gate is open in exactly the cycles in
+which its macro is accessed.
+
 Ports
 ~~~~~
 
@@ -220,7 +229,8 @@ Memory models
 
 The project's simulation models of the two macros follow the pins of their LEF views. A
 write stores the bits whose mask bit is set, and a read returns the stored word one cycle
-after the clock edge. A port whose enable is low keeps its read data. The models make the
+after the clock edge. A port whose enable is low keeps its read data, and so does a port whose
+clock is gated. No consumer relies on read data changing without a read. The models make the
 four-state simulation show misuse:
 
 .. list-table::

@@ -449,6 +449,12 @@ takes a visit and for one when it writes back, so a request waits at most one cy
 cycles after the grant ``rb_data`` and ``rb_valid`` (the chain's valid bit at that time)
 are loaded and ``rb_ack`` is toggled to equal ``rb_req``. They hold until the next request.
 
+``state_ram`` gives the clock pin of each of its two macros a gate of its own (ICGx4), enabled
+by the chip enable that starts a record read, a write-back or a readback, so the macros see a
+clock edge only in those cycles, a few a visit. ``scan_en`` opens both gates in scan shift. A
+check in ``state_ram`` asserts, on both edges of the ungated clock, that each gate is open in
+exactly the cycles in which the chip enable is asserted.
+
 Ports
 ~~~~~
 

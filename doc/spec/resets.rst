@@ -162,7 +162,8 @@ the reset of its domain is asserted. The gate latches its enable while the clock
 a flop behind it receives its first clock edge with reset one edge after the synchronized
 reset rises, the same edge as an ungated flop. Gates in front of flops with no reset are not
 forced, because a forced load could overwrite a correction word that the other domain is
-still reading.
+still reading. The gates of the SRAM clock pins are not forced either, because the macros hold
+no reset state.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
