@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who were
 given only the requirements and the plan. Each finding below comes with the case that
-showed it. A second reading of the plan later added the cases R2-1 to R2-6. The fix of
-each is part of the specification, and the last column names the test or run that covers
-it.
+showed it. A second reading of the plan later added the cases R2-1 to R2-6, and the plan of
+SRAM clock gating for release 1.1 added DG-1 to DG-3. The fix of each is part of the
+specification, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,31 @@ it.
      - A free-running 48-bit sample counter gives the epoch in every descriptor. A sample
        reset clears the chain-valid bits.
      - filter unit test (old epoch) and the capture unit test (epoch field)
+   * - DG-1
+     - A gate that keeps a weak size is up to 100 ps slower than the leaf buffer it replaces,
+       so the register tree must start later and ``clk_core`` insertion passes 350 ps. The
+       enable window was not given per group, and the DC sizes need 85 to 92 ps of enable
+       setup.
+     - medium
+     - The wrappers instantiate the strong single-stage ``ICGx4``, the flow sizes a gate only
+       among ``ICGx3`` to ``ICGx5``, and the plan gives the enable window of each group and
+       ``clk_core`` insertion near 300 ps.
+     - the clock check (insertion and the 18 offsets) and ``make gate_enable`` (enable slack
+       by group in both modes at both corners) in run 008, with sign-off's timing
+   * - DG-2
+     - A gate enable tied high, or a test enable on ``test_mode``, changes no output, so every
+       bench run, equivalence and timing pass while the power saving is lost.
+     - medium
+     - A check beside each gate in ``cap_ram`` and ``state_ram`` asserts, on the ungated clock,
+       that the gate is open in exactly the cycles in which its macro is accessed. Sign-off
+       bounds the workload power at 45 mW.
+     - the gate checks in every bench run and the capture and correlator unit tests, sign-off's
+       planted fault ``sram_gate_open`` (read gates held open, every bench run fails), and the
+       power goal in run 008
+   * - DG-3
+     - The gates enter the RTL, so synthesis, placement and the chain stitching change, and the
+       chains and hand-off netlist of release 1.0 cannot stay as they are.
+     - low
+     - Release 1.1 is a new RTL freeze and a full rebuild. The outline, macro placement, pin
+       order, plan of eight chains, crossings, locked limits and testbench stay.
+     - the release run of 1.1 from a clean clone, with the floorplan check

@@ -88,6 +88,11 @@ whole RTL gave about 68,000 cells and 10,140 um\ :sup:`2` once the flops are sca
 core is 239.4 x 119.9 um and the die 243.7 x 124.2 um. ``make floorplan`` prints the figures of
 each run.
 
+Since release 1.1 the outline is held at that of release 1.0, 4,214 sites by 422 rows (a core of
+227.56 x 113.94 um and a die of 231.88 x 118.26 um), because the chip places the block by it.
+``CORE_SITES`` and ``CORE_ROWS`` give it. The gated RTL fills it to 54.3%, and sized by the
+formula it would have grown to a die of 27,568 um\ :sup:`2`, over the limit of 27,430.
+
 Macros
 ------
 
@@ -306,18 +311,24 @@ The correlator's accumulators launch and capture their own loop, so an offset wo
 nothing, and they have none. No group is late, so the insertion limit binds the bulk latency of
 the trees alone.
 
-After the trees are built, the SRAM clock pins of each clock are hung on a branch of their own,
-split off at the clock port ahead of the register tree. A trunk buffer stands at the port, a
-cluster buffer amid each group of pins within 60 um of each other (each capture row, and the
-two state macros), and a leaf buffer 2 um off each pin's macro edge. ``BUFx2`` delay stages in
-front of a leaf add about 17 ps each, and the script adds or takes them out until each pin is
-within a stage of its target, then picks the leaf's size from ``BUFx2`` to ``BUFx12`` for the
-arrival nearest the target. Where a clock's branch cannot reach its target even with the
-largest leaves, the register tree of that clock starts later, behind delay stages between its
+Each SRAM clock pin is driven by its own clock gate from the RTL. Before the trees are built,
+the gates' clock pins are taken off the clock ports, so that the tree builder balances the
+registers alone. After the trees are built, the gates of each clock are hung on a branch of
+their own, split off at the clock port ahead of the register tree. A trunk buffer stands at the
+port, a cluster buffer amid each group of pins within 60 um of each other (each capture row, and
+the two state macros), and each gate is moved 2 um off its pin's macro edge as the branch's
+leaf. ``BUFx2`` delay stages in front of a gate add about 17 ps each, and the script adds or
+takes them out until each pin is within a stage of its target, then picks the gate's size from
+``ICGx3`` to ``ICGx5`` for the arrival nearest the target. Only the single-stage sizes are
+allowed, because the DC sizes need 85 to 92 ps of enable setup. Where a clock's branch cannot reach its target even with the
+fastest gates, the register tree of that clock starts later, behind delay stages between its
 port and its root. With the pin placer's pin order (run 005) the ``clk_sample`` tree needed four
 such stages, and with the committed pin order (run 007) it needed none. The branch cells
 and their nets are then kept from repair. The routing ECO measures every pin again on the
-extracted wires and tunes the stages and leaf sizes of a pin that misses by more than 10 ps.
+extracted wires and tunes the stages and gate sizes of a pin that misses by more than 10 ps.
+``make gate_enable`` gives the worst setup and hold slack at the gates' enables, by group, in
+both modes at both corners, and ``make gate_share`` the share of clock edges that each gate lets
+through in the testbench's ``workload`` run.
 ``make clock_check`` measures every group on the routed layout and writes the achieved arrivals
 beside the plan into ``build/final/skew_schedule_achieved.txt``, and *Skew schedule* lists them
 for the closure run.
@@ -341,8 +352,10 @@ Stages after placement
        changed, antenna check
    * - ``eco``
      - the SRAM clock branches tuned on the extracted wires where a pin misses its arrival by over
-       10 ps, then the wires of every signal net named in the router's last markers taken off,
-       incremental global route, and a detailed route of those nets around the wires that stay
+       10 ps, hold repair on the extracted wires with the routed stage's margin of 15 ps (only at
+       the ends that miss it) with the worst setup and hold at both corners reported before and
+       after, then up to six rounds in which the wires of every signal net named in the router's
+       last markers are taken off and those nets routed again around the wires that stay
    * - ``final``
      - fill cells, supply connections, a check of the routing markers, extraction, reports, the
        final DEF, netlist and SPEF, and the GDS
@@ -403,7 +416,7 @@ Sign-off
 
 ``make signoff`` builds every stage that is out of date, the routing ECO included, runs the
 sign-off command on the whole design, and then runs on the final layout the clock check, the
-hold buffer area, the SLVT share, the scan shift simulation of the final netlist, the four-state
+enable timing of the SRAM clock gates, the hold buffer area, the SLVT share, the scan shift simulation of the final netlist, the four-state
 reset simulation, the floorplan check of the final DEF, the exception report and the views. It
 prints one line a check, keeps each check's log in ``build/signoff/logs/``, and fails when any
 check fails. From an empty ``build/`` it takes about 70 minutes on four threads, most of it in the
