@@ -11,12 +11,14 @@ set micron [$block getDbUnitsPerMicron]
 set dir $::env(STAGE_DIR)
 source flow/clock_taps.tcl
 
-# Time on the extracted wires, with the constraints read again on them
+# Time on the extracted wires, with the constraints read again on them and the scan enable free, as in
+# the routed stage, so that hold repair covers the shift paths too
 source flow/extract.tcl
 proc time_routed_wires {} {
     global dir
     extract_for_timing $dir/eco.spef
     read_sdc $::env(FUNC_SDC)
+    unset_case_analysis [get_ports scan_en]
 }
 
 # Route again the nets that the edits return, with every other cell locked in place around the legalization

@@ -220,8 +220,15 @@ close $report
 # Buffer every input at its pin, so that no port wire reaches logic directly
 buffer_ports -inputs
 
-# Place again for timing, with the chains in
+# Place again for timing, with the chains in. A partial blockage keeps the configuration registers'
+# column of the ring node below the core's density during this placement, because the trees and hold
+# buffers add 10 to 15 points there afterwards.
+lassign $::env(PLACE_SPARSE_REGION) x0 y0 x1 y1
+set sparse [odb::dbBlockage_create $block [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
+    [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]]
+$sparse setMaxDensity $::env(PLACE_SPARSE_DENSITY)
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
+odb::dbBlockage_destroy $sparse
 
 # Repair slew, capacitance and fanout, then setup
 estimate_parasitics -placement

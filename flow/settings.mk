@@ -63,6 +63,10 @@ FLOORPLAN_VARS          = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_SITES CO
 
 # Placement
 export PLACE_DENSITY    = 0.50
+# Region in um (x0 y0 x1 y1) and the density in percent that its partial blockage allows in the timing-driven
+# placement: the ring node's configuration registers, which reached 63% in a 10 um window after routing
+export PLACE_SPARSE_REGION  = 120 30 145 95
+export PLACE_SPARSE_DENSITY = 40
 export PLACE_VT_BARRED  = *_ASAP7_75t_SL
 export SCAN_CHAINS      = clk_core:6 clk_sample:1 clk_ring:1
 export ASYNC_INPUTS     = rst_core_n rst_sample_n rst_ring_n
@@ -70,7 +74,7 @@ export SCAN_EN_FANOUT   = 24
 export SIGNAL_LAYERS    = M2-M7
 export CLOCK_LAYERS     = M4-M7
 export SETUP_MARGIN     = 0
-PLACE_VARS              = PLACE_DENSITY PLACE_VT_BARRED SCAN_CHAINS ASYNC_INPUTS SCAN_EN_FANOUT SIGNAL_LAYERS \
+PLACE_VARS              = PLACE_DENSITY PLACE_SPARSE_REGION PLACE_SPARSE_DENSITY PLACE_VT_BARRED SCAN_CHAINS ASYNC_INPUTS SCAN_EN_FANOUT SIGNAL_LAYERS \
                           CLOCK_LAYERS SETUP_MARGIN
 
 # Clock trees
