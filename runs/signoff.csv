@@ -1,16 +1,16 @@
 name,figure,value
 cal_tracker,bench_latency_cycles,887
 cal_tracker,bench_visit_cycles,891
-cal_tracker,cell_area_um2,9395.73
+cal_tracker,cell_area_um2,9492.82
 cal_tracker,core_area_um2,25927.7
 cal_tracker,die_area_um2,27421.7
 cal_tracker,excepted_endpoints,5620
 cal_tracker,exceptions,22
-cal_tracker,hold_slack_ns,0.011091
+cal_tracker,hold_slack_ns,0.009908
 cal_tracker,max_delays_ns,11.176
 cal_tracker,period_ns,1.17647
-cal_tracker,power_mw,67.9586
-cal_tracker,setup_slack_ns,0.056139
-cal_tracker,synth_cells,56138
-cal_tracker,timed_endpoints,39585
-cal_tracker,wire_length_um,520401
+cal_tracker,power_mw,36.7235
+cal_tracker,setup_slack_ns,0.051621
+cal_tracker,synth_cells,56904
+cal_tracker,timed_endpoints,39621
+cal_tracker,wire_length_um,536160
