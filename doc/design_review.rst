@@ -137,7 +137,7 @@ specification, and the last column names the test or run that covers it.
        among ``ICGx3`` to ``ICGx5``, and the plan gives the enable window of each group and
        ``clk_core`` insertion near 300 ps.
      - the clock check (insertion and the 18 offsets) and ``make gate_enable`` (enable slack
-       by group in both modes at both corners) in run 008, with sign-off's timing
+       by group in both modes at both corners) in runs 008 and 009, with sign-off's timing
    * - DG-2
      - A gate enable tied high, or a test enable on ``test_mode``, changes no output, so every
        bench run, equivalence and timing pass while the power saving is lost.
@@ -147,11 +147,11 @@ specification, and the last column names the test or run that covers it.
        bounds the workload power at 45 mW.
      - the gate checks in every bench run and the capture and correlator unit tests, sign-off's
        planted fault ``sram_gate_open`` (read gates held open, every bench run fails), and the
-       power goal in run 008
+       power goal in runs 008 and 009
    * - DG-3
      - The gates enter the RTL, so synthesis, placement and the chain stitching change, and the
        chains and hand-off netlist of release 1.0 cannot stay as they are.
      - low
      - Release 1.1 is a new RTL freeze and a full rebuild. The outline, macro placement, pin
        order, plan of eight chains, crossings, locked limits and testbench stay.
-     - the release run of 1.1 from a clean clone, with the floorplan check
+     - run 009, the release run of 1.1 from a clean clone, with the floorplan check

@@ -120,8 +120,12 @@ between the state macros holds the register-file entries of the record. The two 
 stand back to back with 2 um between them, which is covered by a hard placement blockage because
 no pin is reached there. Rows stop 3 um short of each macro's sides and 1 um short of its top
 and bottom. That keeps cells, and the rails' vias up to M5, away from the pin edges, where the
-pins' M4 wires turn up to M5. The global placer's target density of 0.55
-keeps every logic region below the 60% limit. The band between the capture rows holds the input
+pins' M4 wires turn up to M5. The global placer's target density is 0.50, and it cannot go below
+0.47, the cells' share of the free area. The trees and hold repair add 10 to 15 points in the
+ring node's column of configuration registers, so a partial blockage lets at most 40% of that
+column (120 to 145 um by 30 to 95 um, ``PLACE_SPARSE_REGION``) fill during the timing-driven
+placement and is removed after it. That keeps every 10 um window at or below the 60% limit after
+routing (59.6% at most in run 009). The band between the capture rows holds the input
 registers and the capture control, and the correlator fills the middle of the die.
 
 Pins

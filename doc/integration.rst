@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-``cal_tracker`` is a flat hard block of 231.876 x 118.26 um in ASAP7, with 65,446 standard cells
-(run 007) and ten SRAMs, three asynchronous clocks and eight scan chains. This page is for you if
+``cal_tracker`` is a flat hard block of 231.876 x 118.26 um in ASAP7, with 66,631 standard cells
+(run 009) and ten SRAMs, three asynchronous clocks and eight scan chains. This page is for you if
 you place the block in the radio's chip. The ports, registers and ring commands are in *cal_tracker
 interface*, and the behaviour behind them is in *cal_tracker specification*.
 
-The figures on this page come from run 007, whose layout passes the whole sign-off, or from
-``make views`` on the final database of run 007, marked "run 007 views". Figures that rest on the
+The figures on this page come from run 009, the release run of 1.1, whose layout passes the whole
+sign-off, or from ``make views`` on the final database of run 009, marked "run 009 views". Figures that rest on the
 kit's SRAM models are marked as estimates, for the reasons given under Estimates.
 
 Instantiation
@@ -43,24 +43,30 @@ Clocks
    * - Clock
      - Frequency
      - Source
-     - Mean register arrival, slow / fast (ps, run 007)
+     - Mean register arrival, slow / fast (ps, run 009)
    * - ``clk_core``
      - 850 MHz
      - chip PLL
-     - 266 / 155
+     - 308 / 176
    * - ``clk_sample``
      - 491.52 MHz
      - front end, and the clock of the west and east ports
-     - 227 / 132
+     - 263 / 152
    * - ``clk_ring``
      - 100 MHz
      - configuration ring, and the clock of the north ports
-     - 243 / 140
+     - 226 / 129
 
 The three clocks are asynchronous to each other, and every crossing is synchronized inside the
 block. Each clock has a separate tree inside the block, from its pin on the south edge, with at
 most 350 ps of insertion delay. The timing model gives the spread of each tree as clock tree paths
 at its clock pin, so a chip tree balanced on the model allows for it.
+
+The ten SRAMs are clocked early, on branches of their own that leave each clock pin ahead of the
+register tree (*Skew schedule*). Since release 1.1 the last cell of each branch is a clock gate
+that lets an edge through only when its macro is accessed, and in scan shift whenever
+``scan_en`` is high. The gates change no cycle at the ports. They do change the current that the
+block draws from cycle to cycle, which the power figures below average over the workload run.
 
 Resets
 ------
@@ -116,7 +122,7 @@ pin. The constraints drive the inputs with a ``BUFx2_ASAP7_75t_R`` and load the 
 4 fF. Setup uncertainty is 35 ps on ``clk_core``, 60 ps on ``clk_sample`` and 300 ps on
 ``clk_ring``, and hold uncertainty is 10 ps. The derate is 0.95 early and 1.05 late, and 0.90 and
 1.10 on the SRAMs. The slack columns give the worst path of each group with the written
-constraints, the netlist and the SPEF (run 007 views).
+constraints, the netlist and the SPEF (run 009 views).
 
 Functional mode (``constraints/func.sdc``):
 
@@ -133,32 +139,32 @@ Functional mode (``constraints/func.sdc``):
      - ``clk_sample``
      - 0.10 / 0.90
      -
-     - 863.7
-     - 76.8
+     - 850.7
+     - 80.4
    * - ``corr_*``
      - ``clk_sample``
      -
      - 0.05 / 1.10
-     - 623.8
-     - 80.4
+     - 616.3
+     - 89.0
    * - ``ring_in_*``
      - ``clk_ring``
      - 0 / 4.0
      -
-     - 5,477.2
-     - 24.5
+     - 5,466.9
+     - 20.5
    * - ``ring_out_*``
      - ``clk_ring``
      -
      - 0 / 4.0
-     - 5,429.2
-     - 38.7
+     - 5,489.4
+     - 30.2
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``clk_core``
      - 0 / 0.2
      - 0 / 0.2
-     - 675.9 in, 547.4 out, all scan ports
-     - 26.4 in, 65.1 out, all scan ports
+     - 673.4 in, 588.8 out, all scan ports
+     - 19.5 in, 66.3 out, all scan ports
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_sample``
      - 0 / 0.4
@@ -175,7 +181,7 @@ Functional mode (``constraints/func.sdc``):
      - clock of its domain
      - 0, and at most 1.176 from the port with the clock latency ignored
      -
-     - 1,014.5
+     - 1,000.9
      - not checked
 
 A reset port reaches only the first stage of its synchronizer, so it has no hold check in this
@@ -198,26 +204,26 @@ Scan shift mode (``constraints/shift.sdc``), with all clocks at 10 ns:
      - clock of its chain
      - 0 / 2.0
      -
-     - 7,490.4
-     - 26.4
+     - 7,486.5
+     - 19.5
    * - ``scan_out``
      - clock of its chain
      -
      - 0 / 2.0
-     - 7,465.1
-     - 65.1
+     - 7,457.7
+     - 66.3
    * - ``rst_*``
      - clock of its domain
      - 0 / 2.0
      -
-     - 6,992.7
-     - 12.5
+     - 6,969.1
+     - 10.2
    * - ``cap_*``, ``corr_*``, ``ring_*``
      - as in functional mode
      - as in functional mode
      - as in functional mode
-     - 5,429.2 or more
-     - 24.5 or more
+     - 5,466.9 or more
+     - 20.5 or more
 
 In shift mode the resets keep their hold check, because they reach the reset trees directly. The
 bound between the clocks is 10 ns.
@@ -232,7 +238,7 @@ M9 that carries power alone, and the LEF gives the straps of that mesh as pins.
    :header-rows: 1
 
    * - Layer
-     - Straps of each net (run 007)
+     - Straps of each net (run 009)
      - Width (um)
      - Pitch (um)
      - Centres of the first straps (um)
@@ -252,9 +258,10 @@ tracks, which overlap the block's, or with vias from the layer above. The block'
 already joined to its M9 straps. Chip signals that cross the block on M8 or M9 must keep clear of
 the straps.
 
-The power of the block is 68.0 mW at the typical corner and 0.7 V (run 007, estimate), or about
-97 mA on each rail. The SRAMs take 58.8 mW of it, their Liberty power plus the specification's
-2 mW for each capture macro and 4 mW for each state macro, and the standard cells take 9.2 mW.
+The power of the block is 36.7 mW at the typical corner and 0.7 V (run 009, estimate), or about
+52 mA on each rail, against 68.0 mW in release 1.0. The SRAMs take 27.5 mW of it, their Liberty
+power (3.5 mW, since their clocks are gated) plus the specification's 2 mW for each capture macro
+and 4 mW for each state macro, and the standard cells take 9.2 mW.
 The activity comes from the testbench run ``workload`` on the final netlist, which offers two
 sweeps of 64 chains at the dwell rate (128 visits in 163 us) with the clocks at their functional
 periods.
@@ -265,18 +272,18 @@ At that power the static drop inside the block is:
    :header-rows: 1
 
    * - Rail
-     - Drop (run 007, estimate)
+     - Drop (run 009, estimate)
      - Worst place
    * - ``VDD``
-     - 0.87% (6.07 mV)
+     - 0.57% (3.98 mV)
      - SRAM clock buffer ``sram_cluster_buffer_clk_core_0`` at (42.82, 114.21) um
    * - ``VSS``
-     - 0.72% (5.04 mV)
-     - feedback capture macro ``u_cap_ram.g_slot[1].g_half[1].u_fb``
+     - 0.32% (2.27 mV)
+     - SRAM clock buffer ``sram_cluster_buffer_clk_core_0`` at (42.82, 114.48) um
 
 These figures assume each M9 strap held at the supply along its length. The specification
-allows 2% on each rail in all, so with the drops of run 007 the chip's grid may drop at most 1.13%
-(7.9 mV) on ``VDD`` and 1.28% (9.0 mV) on ``VSS`` up to the block's M9 straps. If the chip feeds
+allows 2% on each rail in all, so with the drops of run 009 the chip's grid may drop at most 1.43%
+(10.0 mV) on ``VDD`` and 1.68% (11.7 mV) on ``VSS`` up to the block's M9 straps. If the chip feeds
 the straps at a few points only, the drop along the straps counts in the chip's share.
 
 Routing layers
@@ -287,7 +294,7 @@ Routing layers
 
    * - Layers
      - Use inside the block
-     - Wire, run 007 (mm)
+     - Wire, run 009 (mm)
      - Left to the chip
    * - M1
      - cell pins, supply rails
@@ -295,15 +302,15 @@ Routing layers
      - nothing
    * - M2, M3
      - signals, supply rails on M2
-     - 79.9, 141.6
+     - 80.5, 142.2
      - nothing
    * - M4, M5
      - signals, clocks, pins, supply straps on M5
-     - 113.5, 87.0
+     - 118.7, 87.6
      - nothing but the pins
    * - M6, M7
      - signals, clocks, supply straps
-     - 68.5, 29.8
+     - 74.6, 32.6
      - nothing
    * - M8, M9
      - supply mesh alone
@@ -325,7 +332,7 @@ only an inverted output, so a chain with an odd number of flops inverts the data
 
    * - Chain (``scan_in``, ``scan_out`` bit)
      - Clock
-     - Flops (run 007)
+     - Flops (run 009)
      - Data at ``scan_out``
    * - 0, 1, 2, 4, 5
      - ``clk_core``
@@ -345,7 +352,7 @@ only an inverted output, so a chain with an odd number of flops inverts the data
      - true
 
 To shift, hold ``test_mode`` and ``scan_en`` high and run all three clocks at 100 MHz. The scan
-shift simulation of run 007 passed on all eight chains of the routed netlist.
+shift simulation of run 009 passed on all eight chains of the routed netlist.
 
 Hand-off views
 --------------
@@ -361,7 +368,7 @@ minute, and it fails on any mismatch and on any check that cannot run.
    * - View
      - Files
      - Read back against
-     - Result (run 007 views)
+     - Result (run 009 views)
    * - GDS
      - ``cal_tracker.gds``
      - the GDS that sign-off checks
@@ -376,15 +383,15 @@ minute, and it fails on any mismatch and on any check that cannot run.
      - flat timing of the final layout with the same constraints, as required times at 122
        inputs and arrival times at 104 outputs, rise and fall, early and late, and the setup arcs
        of the three reset ports against flat timing without their bound
-     - within 0.62 ps slow and 0.63 ps fast, resets within 0.004 ps
+     - within 0.76 ps slow and 0.37 ps fast, resets within 0.005 ps
    * - netlist
      - ``cal_tracker.v`` without fill and taps, ``cal_tracker_physical.v`` with them
      - the instances of the final database, and the final netlist
-     - 65,456 instances with the SRAMs, 332,459 fill and tap cells, equal
+     - 66,641 instances with the SRAMs, 330,354 fill and tap cells, equal
    * - SPEF
      - ``cal_tracker_slow.spef``, ``cal_tracker_fast.spef``
      - the final extraction, and its annotation of the netlist
-     - equal, 69 drivers without parasitics, none of which drives a load
+     - equal, 77 drivers without parasitics, none of which drives a load
    * - SDC
      - ``cal_tracker_func_slow.sdc``, ``_func_fast``, ``_shift_slow``, ``_shift_fast``
      - timing with the netlist and SPEF, against the project's constraints on the final database,
@@ -420,16 +427,16 @@ arrival.
 
    * - Reset
      - Clock
-     - Clock arrival at the first synchronizer flop, slow / fast (ps, run 007 views)
+     - Early clock arrival at the first synchronizer flop, slow / fast (ps, run 009, final SPEF)
    * - ``rst_core_n``
      - ``clk_core``
-     - 223.3 / 134.8
+     - 279.1 / 162.5
    * - ``rst_sample_n``
      - ``clk_sample``
-     - 194.7 / 115.7
+     - 244.4 / 141.6
    * - ``rst_ring_n``
      - ``clk_ring``
-     - 216.0 / 127.9
+     - 208.6 / 119.1
 
 The readback leaves out:
 
@@ -439,9 +446,9 @@ The readback leaves out:
 - the single endpoints of the written constraints, beyond the worst slack of each group
 
 The SPEF is the flow's extraction. Sign-off extracts the layout again with an engine of its own,
-which gives the nets 5 to 10% less capacitance. In run 007 it read 56.1 ps of setup slack at the
-slow corner, where the views give 48.1 ps, and 11.9 ps of hold slack at the fast corner in
-functional mode and 11.1 ps in shift mode, where the views give 13.5 ps and 12.5 ps.
+which gives the nets 5 to 10% less capacitance. In run 009 it read 51.6 ps of setup slack at the
+slow corner, where the views give 38.2 ps, and 16.2 ps of hold slack at the fast corner in
+functional mode and 9.9 ps in shift mode, where the views give 17.1 ps and 10.2 ps.
 
 Estimates
 ---------
