@@ -196,8 +196,8 @@ Skew schedule
 """
     text += paragraph(f"""The SRAM paths of ``cal_tracker`` are closed with scheduled clock skew. Each group that
         the clock script builds hangs on a branch of its clock that splits off at the port ahead of the register
-        tree, with delay stages and a sized leaf buffer at each pin, so that its clock arrives early by the planned
-        offset. A balanced group stays on the balanced tree. An offset is measured from the mean arrival at the registers of the same clock that
+        tree, with delay stages and, as the leaf at each pin, the pin's own clock gate, sized so that its clock
+        arrives early by the planned offset. The offsets are measured at the macro pins, behind the gates. A balanced group stays on the balanced tree. An offset is measured from the mean arrival at the registers of the same clock that
         are outside the schedule. The achieved figures are from run {run}, measured by ``make clock_check`` at the
         slow corner, midway between the early and the late arrival, on the final layout's parasitics. You
         regenerate this page with ``{command}`` after the clock check of a new run.""")
