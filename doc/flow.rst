@@ -423,6 +423,6 @@ sign-off command on the whole design, and then runs on the final layout the cloc
 enable timing of the SRAM clock gates, the hold buffer area, the SLVT share, the scan shift simulation of the final netlist, the four-state
 reset simulation, the floorplan check of the final DEF, the exception report and the views. It
 prints one line a check, keeps each check's log in ``build/signoff/logs/``, and fails when any
-check fails. From an empty ``build/`` it takes about 70 minutes on four threads, most of it in the
+check fails. From an empty ``build/`` it took 47 minutes on four threads in run 009, most of it in the
 sign-off command. ``SIGNOFF_ARGS=--record`` writes the sign-off figures into
 ``runs/signoff.csv``.
