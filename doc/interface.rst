@@ -141,7 +141,7 @@ Configuration registers
 Every register is 32 bits wide and is written and read over the configuration ring.
 Registers marked FP32 hold an IEEE binary32 value. A write takes effect for the first
 visit that the filter starts after the write has crossed to the core, and never in the
-middle of a visit. The status registers 0x14 to 0x17 are answered with the status byte
+middle of a visit. The status registers 0x14 to 0x17 and 0x1B are answered with the status byte
 0x84 until the first status snapshot has arrived from the core.
 
 .. list-table::
@@ -221,7 +221,7 @@ middle of a visit. The status registers 0x14 to 0x17 are answered with the statu
      - ``control``
      - read, write
      - 0x00000001
-     - bit 0: first-visit acquisition on, bits 31:1 read as zero
+     - bit 0: first-visit acquisition on, bit 1: outlier gate off, bits 31:2 read as zero
    * - 0x14
      - ``dropped``
      - read
@@ -255,6 +255,11 @@ middle of a visit. The status registers 0x14 to 0x17 are answered with the statu
      - bit 0: readback data ready, bit 1: chain valid at the readback, bit 2: readback
        pending. Ready and pending both low after a request mean that a core reset cut
        the request off, and you must request again.
+   * - 0x1B
+     - ``rejected``
+     - read
+     - 0
+     - count of visits that the outlier gate rejected, modulo 2^32
    * - 0x20 to 0x2F
      - ``readback_word``
      - read

@@ -5,9 +5,10 @@ Filter
 visit. It reads the chain's record from ``state_ram``, starts the correlator at the
 predicted delay, predicts the state to the visit time while the correlator runs, and after
 ``corr_done`` applies three scalar measurements, computes the correction for the apply
-time, writes the record back and sends the correction word to ``corr_out``. Every value
-of the filter is FP32 as defined in the arithmetic chapter, except the times, which are
-32-bit integers.
+time, writes the record back and sends the correction word to ``corr_out``. An outlier gate
+decides at the end of the visit whether the new record and the correction are kept. Every
+value of the filter is FP32 as defined in the arithmetic chapter, except the times, which
+are 32-bit integers.
 
 The state is x = (g, phi, tau, w): gain, phase in radians, delay in sample periods and
 phase drift in radians per sample period. P is its 4 x 4 covariance, of which the record
@@ -62,6 +63,12 @@ sine/cosine unit, whose input range has margin beyond pi.
    * - C_gate
      - 1/9, the inverse of the delay step gate
      - 0x3DE38E39
+   * - C_prompt
+     - 32, the limit of the prompt rows' normalized innovation
+     - 0x42000000
+   * - C_check
+     - 0.375, the relative limit of the check of an acquired chain
+     - 0x3EC00000
 
 The configuration names below are the registers of the interface document. A visit uses
 the copy of them that the engine takes when it starts the visit.
@@ -302,6 +309,208 @@ the delay update (the wrapped phase of the prediction when the measurement was s
    * - ``corr_delay``
      - to_fixed(-tau, 8, 16 bits)
 
+Outlier gate
+~~~~~~~~~~~~
+
+A measurement that does not describe the chain, because the chain's delay lies beyond the
+capture window or the feedback path glitched, would move the state and send a wrong word
+that the correction bank applies for a whole sweep. The outlier gate compares each
+measured visit with what the record predicts and rejects the visit when they disagree. A
+visit is measured when the chain does not restart and both powers are at or above
+``power_floor``. The gate never acts on a restart, an acquisition or a visit below the
+floor.
+
+Each chain has a state beside its valid bit in ``ekf_chain_valid``:
+
+.. list-table:: Chain states
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Set by
+   * - acquired
+     - 0
+     - a restart that wrote its record back, with acquisition on or off
+   * - confirmed
+     - 1
+     - a measured visit that was kept
+   * - suspect
+     - 2
+     - a measured visit that was rejected while the valid bit stayed set
+
+The code is 0 whenever the valid bit is clear, because reset, ``abort``, a restart and
+every cleared valid bit clear it with the bit. A visit below the floor on a valid chain
+leaves the code as it is.
+
+Both tests are formed from values that the updates compute anyway, and the engine decides
+at the end of the visit. The updates of a rejected visit run in full and are discarded, so
+a rejection takes as long as the update path.
+
+Test of a confirmed or suspect chain. The sequential normalized innovation of the two
+prompt rows is
+
+.. math::
+
+   n = [[y_Q\,y_Q]\,i_Q + [[y_I\,y_I]\,i_I]]
+
+Here yI is the in-phase innovation at the predicted state and iI is recip1(S) of the
+in-phase update, yQ is the quadrature innovation after the in-phase update has moved it
+and iQ is recip1(S) of the quadrature update, each S taken after its max with
+``innov_min``. To rounding, n equals the normalized innovation of both prompt rows
+together at the predicted state. The delay row is not in n. The visit is outside the gate
+when C_prompt < n.
+
+A visit on which the delay step test raised p22 is exempt from this test, so it runs as
+if the gate were off. Raised means that p22 < [yD [yD C_gate] + (-``r_delay``)] with the
+p22 of the prediction. A genuine delay step of a carrier away from the band centre turns
+the prompt, and raising p22 covers only the phase direction of that turn. The residual in
+the gain direction gives n near 112 at the delay step of the numeric run of the top-level
+testbench, so the step would otherwise be rejected.
+
+A glitch that turns the response's phase also moves the delay innovation through the cross
+term, so the delay step test can raise p22 on a bad visit too. The exemption therefore ends
+at the step bound C_step, and an exempt visit with C_step < n' is rejected like any other.
+The engine forms n' = [[n C_gate] C_check] and compares it with C_prompt, because every
+operand code is taken, so C_step = C_prompt / (C_gate C_check), which is 768 to rounding.
+
+Check of an acquired chain. An acquisition leaves the initial covariance in P, so a test
+built on P passes almost any visit after it. The visit after an acquisition is instead
+compared with the acquired response, carried over the interval. While the correlator
+runs, the engine forms the limit L from the predicted gain g, the predicted p13 and the
+interval d of the prediction:
+
+.. math::
+
+   v = [[g\,g]\,[d\,p_{13} + [d\,q_{phase}]] + [[d\,q_{gain} + r_{prompt}]\,1 + r_{prompt}]]
+
+   L = [[g\,g]\,C_{check} + [v\,C_{prompt}]]
+
+After the measurement it forms c = [yQ yQ + [yI yI]] with both innovations at the predicted
+state. The visit is outside the check when L < c. The variance v counts the prompt noise
+of both visits and the growth of the gain and phase variances over the interval. The term
+C_check g^2 admits a relative error of the acquired response of up to 0.61, the square root
+of C_check, because a first visit is correlated at ``init_delay`` and not at the chain's
+delay.
+
+.. list-table:: Outcome of a measured visit
+   :header-rows: 1
+
+   * - State before
+     - Test
+     - Outcome
+     - State after
+   * - acquired
+     - c <= L
+     - kept
+     - confirmed
+   * - acquired
+     - L < c
+     - rejected, valid bit cleared
+     - code 0
+   * - confirmed or suspect
+     - n <= C_prompt, or p22 raised and n' <= C_prompt
+     - kept
+     - confirmed
+   * - confirmed
+     - C_prompt < n, and p22 not raised or C_prompt < n'
+     - rejected, valid bit kept
+     - suspect
+   * - suspect
+     - C_prompt < n, and p22 not raised or C_prompt < n'
+     - rejected, valid bit cleared
+     - code 0
+
+The four comparisons follow the less-than rule of the variance floor. A NaN in n or c
+therefore never rejects a visit, and the check for bad values then clears the valid bit.
+
+A rejected visit writes nothing back, so the record and its times stay, and the valid bit
+stays unless the table clears it. It sends no correction, so the correction bank keeps the
+chain's previous word, and it adds one to ``rejected``. The next visit of a chain that
+stays valid predicts over both intervals, exactly as if the rejected visit had been missed.
+A chain whose valid bit was cleared restarts on its next visit at ``init_delay`` and
+acquires there. Two rejections in a row are therefore taken as a genuine change of the
+chain, and the third visit acquires it.
+
+Bit 1 of ``control`` turns the gate off. Every measured visit is then kept, and the
+records, valid bits and correction words equal those of an engine without the gate, bit
+for bit. The chain states still follow the tables above, so the gate works from the next
+visit when you turn it on again.
+
+Note that with acquisition off the first visit's updates start from ``init_phase``, and an initial phase 0.8 rad or more
+from the chain's phase makes the young chain fail the gate and restart again and again.
+Keep acquisition on, or the initial phase within about 0.3 rad, when the gate is on.
+
+Limits of the gate
+~~~~~~~~~~~~~~~~~~
+
+C_prompt and C_check are set from the model's test values on the runs of the top-level
+testbench, taken with the gate off, so that no visit with a good measurement is rejected.
+C_prompt must also exceed 27.6, at which a false rejection under Gaussian noise becomes as
+rare as one in 10^6 visits (exp(-C_prompt/2) for two degrees of freedom). At 32 it is one in
+9 x 10^6.
+
+.. list-table:: Test values of the testbench runs, gate off
+   :header-rows: 1
+
+   * - Run
+     - Visits
+     - Largest n, good visit not exempt
+     - Largest (c - C_prompt v)/g^2, good visit after an acquisition
+     - Bad visits
+   * - ``capture``
+     - 17
+     - 0.00
+     - 0.006
+     - none
+   * - ``numeric``
+     - 37
+     - 5.69
+     - 0.041
+     - 0.843 (chain 3, delay beyond the window), 24.9 (chain 2, after an acquisition of
+       such a visit)
+   * - ``wrap``
+     - 66
+     - 5.34
+     - 0.012
+     - none
+   * - ``saturation``
+     - 16
+     - 10.92
+     - 0.075
+     - none
+   * - ``workload``
+     - 128
+     - none measured
+     - 0.160
+     - none
+   * - ``ring``
+     - 36
+     - 0.69
+     - 0.017
+     - none
+   * - ``reset_ring``
+     - 63
+     - 28.86
+     - 0.204
+     - none
+
+The runs ``reset_sample``, ``reset_core``, ``reset_min`` and ``full`` measure no visit on a
+valid chain. The largest good n is 28.86 (``reset_ring``, chain 13, a young chain after a
+rough acquisition), so C_prompt is 32. The largest good relative check value is 0.204, the
+smallest bad one is 0.843, and a first visit at twice the gain and 60 degrees gives 0.75.
+C_check is 0.375, near the geometric mean of 0.204 and 0.75.
+
+The step bound separates genuine delay steps from bad visits that raise p22. The numeric
+run's delay step from 0.3 to 0.9 sample gives n = 112. In probes of the model on tracked
+chains, delay steps of 0.6 sample on a centred carrier gave n from 21 to 35, and bad visits
+on which p22 was raised (a glitch of twice the gain at 60 degrees, a delay beyond the
+window, a phase step of 90 degrees) gave n from 1,447 to 23,874. C_step = 768 lies about
+seven times above the largest genuine step and about twice below the smallest bad visit. With the gate on, the numeric
+run rejects exactly two visits: chain 3's visit with its delay beyond the window, and
+chain 2's next visit after it acquired such a visit. No other visit of these runs is
+rejected, and the delay step visits of the numeric run are exempt and equal those of the
+gate off.
+
 Outcome of a visit
 ~~~~~~~~~~~~~~~~~~
 
@@ -331,13 +540,20 @@ exponent is all ones (infinite or NaN).
      - none (the old record stays)
      - clear
      - no
+   * - rejected by the outlier gate
+     - none (the old record stays)
+     - as the gate's outcome table gives
+     - no
    * - ``abort`` during the visit
      - none
      - all 64 clear
      - no
 
 A chain whose valid bit is clear restarts on its next visit and acquires there when
-acquisition is on. ``visits`` counts the corrections sent.
+acquisition is on. ``visits`` counts the corrections sent and ``rejected`` the visits that
+the gate rejected, both modulo 2^32 and cleared by ``rst_core``. A rejection is counted
+one cycle after the end of its visit, unless ``abort`` is high in the last cycle of the
+visit.
 
 Engine
 ~~~~~~
@@ -347,10 +563,12 @@ load from ``state_ram`` in one cycle. The written record takes words 0 to 13 fro
 the two time words from the descriptor, so registers 14 and 15 serve as temporaries once
 the interval and the age are formed. Registers 16 to 31 are temporaries, and registers 26
 and 27 hold gi and gq at the end. Constants and the configuration copy are read-only
-operands. A microsequence of 358 instructions drives ``FMA_COUNT``
+operands. A microsequence of 398 instructions drives ``FMA_COUNT``
 FMAs, the sine/cosine unit, the reciprocal seed, the two converters, ``fp_misc`` and an
 integer unit. The integer unit forms the interval, the apply time and the age test, and
-compares the powers with ``power_floor`` with the same rule as the variance floor.
+compares the powers with ``power_floor`` with the same rule as the variance floor. It
+forms the three flags of the outlier gate (p22 raised, n outside, c outside) with the same
+compare, and the sequencer reads them with the chain's state when the sequence ends.
 
 The microsequence is written as an assembly listing, ``ucode/ekf_program.asm``, and the ROM
 ``ekf_program`` is generated from it by ``python3 ucode/assemble.py``. You must change the
@@ -363,16 +581,19 @@ stage cannot serve in its position.
 
    * - Part
      - Runs
-   * - restart test, prediction or initial state, terms at the predicted state
+   * - restart test, prediction and the limit L, or the initial state, then the terms at
+       the predicted state
      - while the correlator runs
-   * - wait for ``corr_done``, conversions, power test
+   * - wait for ``corr_done``, conversions of the powers and the prompt and derivative
+       correlations, power test
      - every visit
-   * - measurement, delay step test, in-phase, quadrature and delay updates
-     - visits that are not acquisitions
-   * - conversions, acquisition, delay update
+   * - cross-term conversions, measurement, both gate tests, delay step test, in-phase,
+       quadrature and delay updates, correction
+     - visits that are not acquisitions, scheduled together
+   * - conversions, acquisition, delay update, then the correction
      - acquisitions
-   * - correction, variance floor of the delay update, phase wrap
-     - after the delay update, or at once when the power is below the floor
+   * - correction
+     - visits below the power floor
 
 The issue stage holds the next ``FMA_COUNT`` instructions and issues, in program order,
 as many of them as are ready, and stops at the first that is not. An instruction is ready
@@ -410,31 +631,51 @@ The register file, the operand registers of each lane, the configuration copy an
 readback register are clocked through ``cal_clock_gate``, with the enable forced high
 while ``rst_core`` is asserted.
 
-.. list-table:: Measured cycles, unit testbench, 104 visits
+The sequence after the power test of a measured visit is scheduled as one block, so the
+updates, the gate tests and the correction overlap. Each path is measured in the unit
+testbench from ``visit_take`` to the first cycle in which ``engine_idle`` is high again,
+which is the cycle of ``out_valid`` when a correction is sent. Visits held by a full
+correction FIFO are left out.
+
+.. list-table:: Busy cycles by path, unit testbench, largest
    :header-rows: 1
 
-   * - ``FMA_COUNT``
-     - ``visit_take`` to ``out_valid``, largest
-     - ``corr_done`` to ``out_valid``, largest
-   * - 1
-     - 870
-     - 343
-   * - 2
-     - 828
-     - 302
-   * - 3
-     - 819
-     - 293
+   * - Path
+     - ``FMA_COUNT`` 1
+     - 2
+     - 3
+   * - three updates, kept (also exempt, gate off, restart with acquisition off, check passed)
+     - 812
+     - 794
+     - 790
+   * - rejection, second rejection, rejection past the step bound, check of an acquired chain failed
+     - 811
+     - 793
+     - 789
+   * - acquisition
+     - 788
+     - 775
+     - 773
+   * - below the power floor
+     - 619
+     - 617
+     - 617
+   * - below the power floor on a restart
+     - 620
+     - 618
+     - 618
 
-All three stay within the busy time of 875 cycles. The largest values come from visits
-that run the three updates. An acquisition or a visit below the power floor is shorter.
+Every path stays within the busy time of 875 cycles at every ``FMA_COUNT``. From
+``corr_done`` to ``out_valid`` the largest values are 285, 267 and 263 cycles. Scheduled by
+hand and without the gate, the three updates took 870, 829 and 820 cycles, which left 5
+cycles at ``FMA_COUNT`` 1 for the gate's eight added operations after ``corr_done``.
 
 Abort and reset
 ~~~~~~~~~~~~~~~
 
 ``rst_core`` and ``abort`` stop the sequence at the next edge, drop every operation in
-flight (the units are reset with the engine), clear all 64 chain-valid bits and return the
-engine to idle with no write-back and no correction. A write-back or ``out_valid`` in the
+flight (the units are reset with the engine), clear all 64 chain-valid bits and chain
+states and return the engine to idle with no write-back and no correction. A write-back or ``out_valid`` in the
 cycle in which ``abort`` rises is suppressed. ``engine_idle`` is high from the cycle after
 the abort is first seen. While ``abort`` is high the engine takes no visit. A readback is
 served during an abort, and returns a valid bit of zero.
@@ -513,7 +754,7 @@ Ports
      - 1, 1, 512
      - out
      - readback answer
-   * - ``chain_valid``, ``visits``, ``dropped``, ``engine_idle``
-     - 64, 32, 16, 1
+   * - ``chain_valid``, ``visits``, ``rejected``, ``dropped``, ``engine_idle``
+     - 64, 32, 32, 16, 1
      - out
      - status for the ring registers and the reset logic

@@ -78,8 +78,8 @@ Ports
      - out
      - core
      - configuration copy, from flops
-   * - ``dropped``, ``visits``, ``chain_valid``
-     - 16, 32, 64
+   * - ``dropped``, ``visits``, ``chain_valid``, ``rejected``
+     - 16, 32, 64, 32
      - in
      - core
      - status from the filter
@@ -96,7 +96,8 @@ Ports
 
 The node address is the parameter ``NODE_ADDRESS`` (0xCA), which the top does not
 override. ``cfg`` holds register *n* (0x01 to 0x13) in bits 32\ *n* - 1 to 32\ *n* - 32.
-Bits 607:577 are zero, because ``control`` keeps bit 0 only.
+Bits 607:578 are zero, because ``control`` keeps bits 1:0 only. Bit 576 is the
+acquisition bit and bit 577 turns the outlier gate off.
 
 Packet pipeline
 ~~~~~~~~~~~~~~~
@@ -136,7 +137,7 @@ Registers
 ~~~~~~~~~
 
 Each of the registers 0x01 to 0x12 is clocked through its own ``cal_clock_gate``, whose
-enable is the write of that register or ``rst_ring``. ``control`` is a single flop. The
+enable is the write of that register or ``rst_ring``. ``control`` is two plain flops. The
 status copy and the readback words have no reset, and each bank has a gate that opens only
 when the handshake loads it. A flag, cleared by ``rst_ring``, marks each bank once it has
 been loaded. The status registers answer 0x84 until their flag is set, and the words read
@@ -162,11 +163,11 @@ gate or a select that follows from the synchronized level.
    * - configuration
      - when a register has changed, the core is up and no write can land for eight cycles
      - on the rising request, takes the copy and raises done
-     - 577 bits, ring to core
+     - 578 bits, ring to core
    * - status
      - continuously, as soon as the previous one has ended
      - on the rising request, takes the snapshot and raises done
-     - 112 bits and two flags, core to ring
+     - 144 bits and two flags, core to ring
    * - readback
      - on an accepted write to 0x18
      - passes the request to the filter, raises done when it answers
@@ -202,11 +203,11 @@ ring registers whenever the configuration handshake is idle and the dirty flag i
 Status snapshot
 """""""""""""""
 
-The core side takes ``dropped``, ``visits``, ``chain_valid`` and ``copy_valid`` together
+The core side takes ``dropped``, ``visits``, ``chain_valid``, ``rejected`` and ``copy_valid`` together
 on each rising status request, and holds them. The answer carries a flag that is clear
 when the request rose during ``rst_core``, in which case nothing was taken. The ring side
 loads the snapshot and the flag when done rises, and starts the next request once done has
-fallen, about every six ring cycles. A read of 0x14 to 0x17 is served when ``core_ready``
+fallen, about every six ring cycles. A read of 0x14 to 0x17 or 0x1B is served when ``core_ready``
 is seen high, a snapshot has been loaded since the ring reset, and the last one was taken
 outside a core reset. Otherwise it is answered 0x84.
 

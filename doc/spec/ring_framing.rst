@@ -56,11 +56,11 @@ You send every packet with the status byte set to 0x00.
    * - 0x81
      - unknown command
    * - 0x82
-     - no register at this address (0x1A to 0x1F, 0x30 to 0xFF)
+     - no register at this address (0x1A, 0x1C to 0x1F, 0x30 to 0xFF)
    * - 0x83
      - write to a read-only register
    * - 0x84
-     - core not ready: a read of 0x14 to 0x17 or a write to 0x18 while the core domain is
+     - core not ready: a read of 0x14 to 0x17 or 0x1B or a write to 0x18 while the core domain is
        in reset or aborted
    * - 0x85
      - readback busy: a write to 0x18 while a readback is in progress
@@ -88,7 +88,7 @@ Registers
 ~~~~~~~~~
 
 The registers are those of the configuration register table. Bits that the table does not
-define are read as zero and ignored on a write. ``control`` keeps bit 0 only, and
+define are read as zero and ignored on a write. ``control`` keeps bits 1:0, and
 ``readback_chain`` keeps bits 5:0.
 
 .. list-table::
@@ -103,7 +103,7 @@ define are read as zero and ignored on a write. ``control`` keeps bit 0 only, an
    * - 0x01 to 0x13
      - the ring register
      - stored, then copied to the core (see below)
-   * - 0x14 to 0x17
+   * - 0x14 to 0x17, 0x1B
      - the last status taken from the core, or 0x84
      - 0x83
    * - 0x18
@@ -158,15 +158,15 @@ starts after that. After a core reset the node sends the whole configuration aga
 24 cycles after ``core_ready`` rises, and visits that start before then use the reset
 values.
 
-A read of 0x14 to 0x17 returns a snapshot of the core status taken at most 12
-``clk_ring`` cycles before the register address byte was sampled. The four status
+A read of 0x14 to 0x17 or 0x1B returns a snapshot of the core status taken at most 12
+``clk_ring`` cycles before the register address byte was sampled. The five status
 registers come from the same snapshot, so ``chain_valid_lo`` and ``chain_valid_hi``
-always agree.
+always agree, and ``rejected`` belongs to the same visits as ``visits``.
 
-A read of 0x14 to 0x17 or a write to 0x18 is answered 0x84 while the node sees
+A read of 0x14 to 0x17 or 0x1B or a write to 0x18 is answered 0x84 while the node sees
 ``core_ready`` low, which is from at most 3 ``clk_ring`` cycles after it falls until at
 most 3 cycles after it rises (resets chapter). A core reset shorter than one ``clk_ring``
-cycle may pass unseen. A read of 0x14 to 0x17 is also answered 0x84 when the last
+cycle may pass unseen. A read of 0x14 to 0x17 or 0x1B is also answered 0x84 when the last
 snapshot was asked for during ``rst_core``, and during the first 5 cycles after a ring
 reset. Every other request is served during a core reset as usual, and the ring passes
 through.
