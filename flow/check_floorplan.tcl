@@ -371,8 +371,14 @@ foreach entry $::env(SCAN_CHAINS) {
     lassign [split $entry :] clock count
     dict incr expected $clock $count
 }
+# Spare flops, named with SPARE_PREFIX where the layout has spares, stand on no chain and are counted apart
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
 set scan_flops 0
-foreach inst $cells { if {[$inst findITerm SI] ne "NULL"} { incr scan_flops } }
+set spare_flops 0
+foreach inst $cells {
+    if {[$inst findITerm SI] eq "NULL"} continue
+    if {$spare_prefix ne "" && [string match $spare_prefix* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
+}
 set faults {}
 set domains {}
 set chained 0
@@ -406,7 +412,8 @@ for {set index 0} {$index < 8} {incr index} {
 }
 if {$domains ne $expected} { lappend faults "chains per clock $domains, expected $expected" }
 if {$chained != $scan_flops} { lappend faults "$chained of $scan_flops scan flops are on a chain" }
-result "scan chains" [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "8 chains, $chained flops, each in one clock domain, none ending on a synchronizer"}]
+set spares [expr {$spare_flops ? ", $spare_flops spare flops apart" : ""}]
+result "scan chains" [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "8 chains, $chained flops, each in one clock domain, none ending on a synchronizer$spares"}]
 
 puts "$passed passed, $failed failed"
 if {$failed} { exit 1 }

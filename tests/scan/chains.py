@@ -117,12 +117,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--out", required=True, help="chain table for the testbench")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of spare flops, which stand on no chain")
     arguments = parser.parse_args()
 
     print("scan: reading %s" % arguments.netlist)
     cells, drivers, aliases = read_netlist(arguments.netlist)
     scan_flops = {name for name, (cell, _pins) in cells.items() if kind(cell) == "flop"}
-    print("scan: %d instances, %d scan flops" % (len(cells), len(scan_flops)))
+    spares = {name for name in scan_flops if arguments.spare_prefix and name.startswith(arguments.spare_prefix)}
+    scan_flops -= spares
+    print("scan: %d instances, %d scan flops%s" % (len(cells), len(scan_flops), ", %d spare flops apart" % len(spares) if spares else ""))
 
     # trace every chain
     failed = 0

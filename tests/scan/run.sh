@@ -36,7 +36,7 @@ grep -v -E '^ *(FILLER|FILLERxp5|TAPCELL|DECAPx[0-9]+)_ASAP7_75t_[A-Z]+ [^ ]+ \(
 netlist=$work/netlist.v
 
 # Trace the chains in the netlist
-python3 "$here/chains.py" "$netlist" --out "$work/chains.hex" || {
+python3 "$here/chains.py" "$netlist" --out "$work/chains.hex" ${SPARE_PREFIX:+--spare-prefix "$SPARE_PREFIX"} || {
   echo "0 passed, 1 failed"
   exit 1
 }
