@@ -68,3 +68,62 @@ export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
 
 # A detailed route that ends with markers still saves its database: $(call route_unclosed,LOG)
 route_unclosed = grep -q 'DRT-9910' $(1)
+
+# Functional ECO: synthesis of the patched RTL with the operators built as the base's synthesis built them
+eco_synth_run = $(SYNTH_TOOL) tools/eco_synth.tcl
+
+# Points whose function differs between the base's and the patched synthesized netlists, or that the
+# comparison leaves open, register by register, in DIR/points.txt, with the netlists in DIR/in:
+# $(call compare_points,DIR). Every point is listed, which the search for points gives only with
+# registers paired by name, so the netlists come with stand-ins for the registers that only one has.
+ECO_COMPARE_SECONDS = 1200
+
+define compare_points
+	@printf '%s\n' \
+	  "input_paths: ['in/base.v', 'in/patched.v']" \
+	  "verilog_design1_top: $(DESIGN_NAME)" \
+	  "verilog_design2_top: $(DESIGN_NAME)" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+	  "mode: strict" \
+	  "clock: [clk_core, clk_sample, clk_ring]" \
+	  "control_rule: off" \
+	  "search: points" \
+	  "max_reported_differences: 1000000" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(ECO_COMPARE_SECONDS)" \
+	  "report_json: report.json" \
+	  "log_file: compare.log" > $(1)/job.yaml
+	cd $$(realpath $(1)) && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; echo $$? > status.txt; }
+	python3 tools/compare_points.py $(1)/report.json $(1)/status.txt > $(1)/points.txt
+endef
+
+# Equivalence of the functional ECO's final netlist with the patched RTL's synthesized netlist, register by
+# register, with scan_en held low and the scan outputs taken off both netlists. It stands in for
+# sign-off's equivalence where that leaves points undecided (signoff/pending).
+ECO_EQUIV_DIR = $(BUILD)/functional_eco/equiv
+
+.PHONY: eco_equiv
+eco_equiv: $(ECO_EQUIV_DIR)/result.txt
+
+$(ECO_EQUIV_DIR)/result.txt: $(BUILD)/functional_eco/final/$(DESIGN_NAME)_logic.v $(BUILD)/eco_synth/$(DESIGN_NAME).v
+	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
+	tclsh flow/drop_port.tcl scan_out $< $(ECO_EQUIV_DIR)/in/final.v
+	tclsh flow/drop_port.tcl scan_out $(BUILD)/eco_synth/$(DESIGN_NAME).v $(ECO_EQUIV_DIR)/in/synth.v
+	cp -r $(BUILD)/eco_synth/stages $(ECO_EQUIV_DIR)/in/stages
+	@printf '%s\n' \
+	  "input_paths: ['in/synth.v', 'in/final.v']" \
+	  "verilog_design1_top: $(DESIGN_NAME)" \
+	  "verilog_design2_top: $(DESIGN_NAME)" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+	  "mode: replace" \
+	  "clock: [clk_core, clk_sample, clk_ring]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: report.json" \
+	  "log_file: equiv.log" > $(ECO_EQUIV_DIR)/job.yaml
+	@echo "equivalence: proving the ECO's final netlist against the patched RTL's synthesis"
+	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; echo "exit $$status" > result.txt; exit $$status
