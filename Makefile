@@ -292,7 +292,7 @@ base_def: $(BUILD)/final/$(DESIGN_NAME).gds
 ECO_SIGNOFF_LOGS = $(BUILD)/functional_eco/signoff
 
 signoff: base_def
-	@$(MAKE) --no-print-directory functional_eco || { echo "signoff: FAIL functional ECO"; exit 1; }
+	@$(MAKE) --no-print-directory functional_eco THREADS=$(ECO_THREADS) || { echo "signoff: FAIL functional ECO"; exit 1; }
 	@mkdir -p $(ECO_SIGNOFF_LOGS); failed=0; \
 	echo "signoff: running the sign-off command on the ECO, log in $(ECO_SIGNOFF_LOGS)/signoff.log"; \
 	signoff run signoff/$(DESIGN_NAME)_eco.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) \
@@ -301,6 +301,8 @@ signoff: base_def
 	if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]; then echo "signoff: PASS sign-off command, $$verdict"; \
 	else echo "signoff: FAIL sign-off command, $${verdict:-no verdict}"; grep -E '^FAIL' $(ECO_SIGNOFF_LOGS)/signoff.log; failed=1; fi; \
 	$(MAKE) --no-print-directory eco_checks || failed=1; \
+	if $(MAKE) --no-print-directory eco_equiv > $(ECO_SIGNOFF_LOGS)/eco_equiv.log 2>&1; then echo "signoff: PASS eco_equiv"; \
+	else echo "signoff: FAIL eco_equiv, log in $(ECO_SIGNOFF_LOGS)/eco_equiv.log"; failed=1; fi; \
 	if $(MAKE) --no-print-directory views VIEWS_FINAL=$(BUILD)/functional_eco/final/$(DESIGN_NAME) \
 	    > $(ECO_SIGNOFF_LOGS)/views.log 2>&1; then echo "signoff: PASS views"; \
 	else echo "signoff: FAIL views, log in $(ECO_SIGNOFF_LOGS)/views.log"; failed=1; fi; \

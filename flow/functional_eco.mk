@@ -1,5 +1,8 @@
 # cal_tracker functional ECO
 
+# Threads of the ECO's steps, fixed so that its layout repeats exactly; the base's stages keep THREADS
+ECO_THREADS ?= 8
+
 # Patch and folders
 ECO_PATCH      ?= eco/outlier_gate.patch
 ECO_SOURCES     = rtl ucode model tb tests

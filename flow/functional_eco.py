@@ -530,7 +530,8 @@ def except_command(arguments):
     groups = [("registers that the patch adds, each on a leaf of its domain's tree", names(arguments.added)),
               ("registers that the patch removes", names(arguments.removed)),
               ("base cells that the patch leaves without a load, swept", names(arguments.swept)),
-              ("spare flops, on no clock tree and no chain", sorted(name for name in names(arguments.spares) if "sdf" in name.lower())),
+              ("spare flops, on no clock tree and no chain, by their prefix",
+               ["%s*_sdfh_*" % os.environ["SPARE_PREFIX"]] if any("sdf" in name.lower() for name in names(arguments.spares)) else []),
               ("base cells that the legalizer moved", sorted({name for path in arguments.moved for name in names(path)}))]
     lines = ["except = ["]
     for reason, members in groups:
