@@ -98,8 +98,9 @@ define compare_points
 endef
 
 # Equivalence of the functional ECO's final netlist with the patched RTL's synthesized netlist, register by
-# register, with scan_en held low and the scan outputs taken off both netlists. It stands in for
-# sign-off's equivalence where that leaves points undecided (signoff/pending).
+# register, with scan_en held low and the scan outputs taken off both netlists. It repeats sign-off's
+# equivalence with the team's checker, which also proved the points that sign-off left undecided on
+# the trial patch of run 010.
 ECO_EQUIV_DIR = $(BUILD)/functional_eco/equiv
 
 .PHONY: eco_equiv
