@@ -415,10 +415,68 @@ names, such as the slow corner's SPEF of a sign-off run. Never override a
 stage's input, such as ``SKEW_SCHEDULE``, on the command line of a check, because make then
 rebuilds the layout from that stage on.
 
+Functional ECO
+--------------
+
+Release 1.2 is made as a functional ECO on the final database of release 1.1, as a change to a
+block that is already in the chip. The sources in ``rtl/``, ``ucode/``, ``model/``, ``tb/`` and
+``tests/`` stay as release 1.1 froze them, so that ``make`` rebuilds the base. Every change to them is
+one patch, ``eco/outlier_gate.patch``, and ``make functional_eco`` takes it to a layout in
+``build/functional_eco/`` in these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+   * - ``eco_patched``
+     - copies the sources to ``build/patched/``, applies the patch, and writes the copy's
+       ``design.json`` with its paths and the testbench's case folder (``CASE_ROOT``)
+   * - ``eco_synth``
+     - synthesizes the base again, which must give its netlist byte for byte, to learn how it
+       built each operator, then synthesizes the patched RTL with the operators built alike
+   * - ``eco_compare``
+     - compares the two synthesized netlists register by register with the equivalence checker
+       and lists the points whose next state differs
+   * - ``netlist``
+     - copies the fan-in cone of each changed point from the patched netlist into the base
+       database (new cells and nets take the prefix ``eco_``), adds the new registers as scan
+       flops, reconnects the changed pins and sweeps every base cell left without a load
+   * - ``place``
+     - places the new cells in free sites near their cones with every base cell locked, hangs each
+       new register on a leaf of its clock's tree within 5 um of the leaf's sinks, spreads the
+       new logic with the global placer for its routes, keeps every 10 um window at or below 59%,
+       ties the new registers to leaves of the ``scan_en`` tree and stitches each into its
+       domain's chain behind the nearest flop
+   * - ``spares``
+     - places a spare group in the emptiest window of each 20 um tile that has room
+   * - ``repair``
+     - repairs setup and hold on the placement's estimate with every base cell held
+   * - ``route``
+     - routes the changed nets incrementally, repairs on the extracted wires with the routed
+       stage's margins, and routes the repair's cells
+   * - ``final``
+     - fills and writes the database, DEF, both netlists, SPEF and GDS
+
+The copied sequence ROM is a wide cone between a few registers. Placed at the middle of its
+registers it crowded the routes beyond repair (8% of the die over capacity), so the place step
+runs the global placer on the new cells alone, with every other cell held, at a target density
+of ``ECO_PLACE_DENSITY`` and with cells swollen where the global routes crowd.
+
+A spare group holds two NAND2, two NOR2, two inverters, an AO22 and two scan flops, and a tie-low
+cell that holds all their inputs, scan inputs and clocks low. Outputs are open, ``dont_touch`` is
+set, and every name starts with ``spare_``. They are on no chain. The floorplan check and the scan shift simulation count flops
+with that prefix apart, and fail on any other flop that is on no chain.
+
+``signoff/cal_tracker_eco.toml`` signs the ECO off. It includes the locked limits of the block
+unchanged, reads the patched design's ``design.json``, and holds the layout to the base with
+``[frozen]``: ports, pins, pin order, outline, placement and clock tree must stay, except for the
+added registers and the swept cells, which ``make eco_except`` lists from the netlist step.
+
 Sign-off
 --------
 
-``make signoff`` builds every stage that is out of date, the routing ECO included, runs the
+``make signoff_base`` builds every stage that is out of date, the routing ECO included, runs the
 sign-off command on the whole design, and then runs on the final layout the clock check, the
 enable timing of the SRAM clock gates, the hold buffer area, the SLVT share, the scan shift simulation of the final netlist, the four-state
 reset simulation, the floorplan check of the final DEF, the exception report and the views. It

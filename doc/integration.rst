@@ -34,6 +34,17 @@ of its visit, and its ``corr_time`` is the visit time plus the configured ``appl
 Visits may be offered back to back at the dwell rate of one per 1.25 us. A visit strobe that finds
 both capture slots full is dropped and counted in the ``dropped`` register.
 
+From release 1.2 the filter has an outlier gate (*cal_tracker specification*, Filter, Outlier
+gate). A visit whose measurement disagrees with the chain's record is rejected. A rejected visit
+sends no correction word, so ``corr_valid`` does not pulse for it and the correction bank keeps
+the chain's previous word, which is the right word to keep. The ``visits`` register counts only
+the words sent, and ``rejected`` (register 0x1B) counts the rejected visits. After two rejections in a row, or a rejected first visit after an acquisition, the
+chain's valid bit is cleared and its next visit acquires it again, so a genuine change of the
+chain (a new gain or phase) costs two visits without a word and is followed from the third.
+Bit 1 of ``control`` turns the gate off, and the block then answers exactly as release 1.1.
+It resets to 0, so software that writes 1 to ``control`` to keep acquisition on keeps the gate
+on too.
+
 Clocks
 ------
 

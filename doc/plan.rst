@@ -347,6 +347,11 @@ netlist, as the floorplan stage measures it with every flop counted as its scan 
 A later change to the RTL needs a reason from a report, a review or a failing test, which its
 commit message gives.
 
+Release 1.2 leaves ``rtl/`` and ``ucode/`` at ``04fc31e``, so that ``make`` rebuilds the layout of
+release 1.1, and adds the outlier gate as a functional ECO. Its RTL is that of ``04fc31e`` with
+``eco/outlier_gate.patch`` applied, for the reason given in the review table (DR-2 and DE-1 to
+DE-8). The patched RTL synthesizes to 57,722 cells, 818 more than the base.
+
 Visit flow
 ----------
 
