@@ -33,9 +33,11 @@ units = {
     "u_reset": ("reset synchronizers", 0xff9da7),
 }
 colours = {unit: colour for unit, (_, colour) in units.items()}
-colours.update(top=0xbab0ac, clock=0x000000, macro=0xf0f0f0, die=0x000000, label=0x000000)
+colours.update(top=0xbab0ac, eco=0xd62790, spare=0x17becf, clock=0x000000, macro=0xf0f0f0, die=0x000000, label=0x000000)
 physical_only = re.compile(r"(FILLER|TAPCELL|DECAP)")
 clock_buffer = re.compile(r"(clkbuf_|sram_clock_)")
+eco_cell = re.compile(r"eco_")
+spare_cell = re.compile(r"spare_")
 macro_masters = macros.split()
 
 picture = pya.Layout()
@@ -53,7 +55,14 @@ for inst in top.each_inst():
         placed_macros.append((name, inst.bbox()))
         continue
     unit = name.split(".")[0]
-    group = "clock" if clock_buffer.match(name) else unit if unit in units else "top"
+    if clock_buffer.match(name):
+        group = "clock"
+    elif eco_cell.match(name):
+        group = "eco"
+    elif spare_cell.match(name):
+        group = "spare"
+    else:
+        group = unit if unit in units else "top"
     canvas.shapes(layers[group]).insert(inst.bbox())
     counts[group] += 1
 print(f"picture: {sum(counts.values())} cells, {len(placed_macros)} macros")
@@ -86,6 +95,10 @@ canvas.shapes(layers["die"]).insert(pya.DBox(die).to_itype(picture.dbu))
 entries = [(unit, f"{unit}, {purpose} ({counts[unit]:,})") for unit, (purpose, _) in units.items()]
 entries.append(("top", f"top level and repair buffers ({counts['top']:,})"))
 entries.append(("clock", f"clock tree buffers ({counts['clock']:,})"))
+if counts["eco"]:
+    entries.append(("eco", f"functional ECO's copied logic ({counts['eco']:,})"))
+if counts["spare"]:
+    entries.append(("spare", f"spare cells ({counts['spare']:,})"))
 entries.append(("macro", f"SRAM macros ({len(placed_macros)})"))
 columns = 3
 column_width = die.width() / columns
@@ -104,7 +117,7 @@ view.clear_layers()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-font", "2")
-for group in [*units, "top", "macro", "clock", "die", "label"]:
+for group in [*units, "top", "eco", "spare", "macro", "clock", "die", "label"]:
     properties = pya.LayerPropertiesNode()
     properties.source = f"{numbers[group]}/0@1"
     properties.fill_color = colours[group]
