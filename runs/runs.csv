@@ -7,3 +7,5 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 007-closure-release,2026-12-23,6f0be5b,final,56.1,0.0,11.1,0,0,14755,65446
 008-gated-sram-clocks,2026-12-23,8884f72,final,50.5,0.0,9.4,0,0,14874,66543
 009-release-1-1,2026-12-24,588a17e,final,51.6,0.0,9.9,0,0,14852,66631
+010-functional-eco,2026-12-24,509b0bd,final (functional ECO; flow timing only),0.8,0.0,15.1,17,0,15245,69881
+011-release-1-2,2026-12-24,509b0bd,final (functional ECO),32.6,0.0,9.9,17,0,15245,69881

@@ -14,3 +14,19 @@ cal_tracker,setup_slack_ns,0.051621
 cal_tracker,synth_cells,56904
 cal_tracker,timed_endpoints,39621
 cal_tracker,wire_length_um,536160
+cal_tracker_eco,bench_latency_cycles,828
+cal_tracker_eco,bench_outlier_error_ratio,0.5037
+cal_tracker_eco,bench_visit_cycles,887
+cal_tracker_eco,cell_area_um2,9885.21
+cal_tracker_eco,core_area_um2,25927.7
+cal_tracker_eco,die_area_um2,27421.7
+cal_tracker_eco,excepted_endpoints,5752
+cal_tracker_eco,exceptions,22
+cal_tracker_eco,hold_slack_ns,0.009935
+cal_tracker_eco,max_delays_ns,11.176
+cal_tracker_eco,period_ns,1.17647
+cal_tracker_eco,power_mw,37.0669
+cal_tracker_eco,setup_slack_ns,0.03263
+cal_tracker_eco,synth_cells,57722
+cal_tracker_eco,timed_endpoints,40557
+cal_tracker_eco,wire_length_um,610983
