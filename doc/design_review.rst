@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who were
 given only the requirements and the plan. Each finding below comes with the case that
-showed it. A second reading of the plan later added the cases R2-1 to R2-6, and the plan of
-SRAM clock gating for release 1.1 added DG-1 to DG-3. The fix of each is part of the
-specification, and the last column names the test or run that covers it.
+showed it. A second reading of the plan later added the cases R2-1 to R2-6, the plan of SRAM
+clock gating for release 1.1 added DG-1 to DG-3, and the plan of the outlier gate for release 1.2
+added DE-1 to DE-8. DE-2a was found in the model while the gate was built. The fix of each is part
+of the specification, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +30,10 @@ specification, and the last column names the test or run that covers it.
      - high
      - Power floor, least innovation variance, saturating converters, old record kept and
        chain-valid bit cleared on any non-finite result, clamped integer delay.
-     - bench run ``numeric`` and the filter unit test. After a visit with the delay beyond
-       the window the gain estimate is left far off and recovers over several visits, not at
-       the next good one (open).
+     - bench run ``numeric`` and the filter unit test. The remainder, a gain estimate left far
+       off after a visit with the delay beyond the window, is closed by the outlier gate of
+       release 1.2 (DE-1 to DE-3): such a visit is rejected, and bench run ``outlier`` holds the
+       next good words to their bars in run 011.
    * - DR-3
      - An off-centre carrier makes the prompt rotate with delay error, so the delay update
        is biased.
@@ -155,3 +157,84 @@ specification, and the last column names the test or run that covers it.
      - Release 1.1 is a new RTL freeze and a full rebuild. The outline, macro placement, pin
        order, plan of eight chains, crossings, locked limits and testbench stay.
      - run 009, the release run of 1.1 from a clean clone, with the floorplan check
+   * - DE-1
+     - A glitch that scales a chain's first visit by 2 at 60 degrees is acquired, and P keeps
+       the initial covariance, so the next good visit passes a gate built on P and the update
+       lands 131% off. A bad visit right after an acquisition fails such a gate and a
+       re-acquisition from it sends the same wrong word as release 1.1.
+     - high
+     - Three chain states beside the valid bit. The visit after an acquisition is compared with
+       the acquired response, with a variance from ``r_prompt`` and the prediction, and on a
+       mismatch it is rejected and the valid bit is cleared.
+     - bench run ``outlier`` (bad first visit, bad visit after an acquisition, held to their
+       bars), the filter unit test (check of an acquired chain passed and failed), run 011
+   * - DE-2
+     - The numeric run's genuine delay step on a carrier 60 MHz off centre leaves a residual in
+       the gain direction that no prompt variance covers, so a plain gate rejects it and the
+       chain is acquired again at the old delay.
+     - high
+     - A visit on which the delay step test raised p22 is exempt from the gate. The thresholds
+       come from the model's normalized innovations of the bench's runs (filter chapter, Limits
+       of the gate).
+     - bench run ``numeric`` with the gate, whose delay step visits equal release 1.1's
+       (listed differences in run 011), and the filter unit test (delay step, exempt)
+   * - DE-2a
+     - A glitch that turns the response's phase also moves the delay innovation, so the delay
+       step test raises p22 on bad visits too: in the model, half of the bad visits of twice the
+       gain at 60 degrees on tracked chains were exempt, the next word was 84% off, and a phase
+       step of 90 degrees was followed as without a gate.
+     - high
+     - The exemption ends at a step bound of 768 on the normalized innovation, seven times the
+       numeric run's genuine step (112) and half the smallest bad visit that raised p22 (1,447).
+     - bench run ``outlier`` (phase step of 90 degrees held to its bar) and the filter unit test
+       (rejection past the step bound)
+   * - DE-3
+     - At ``FMA_COUNT`` 1 a joint test of both prompt rows takes 22 to 28 issue slots against
+       about 15 idle ones, so the longest visit reaches about 883 cycles, and a failure that
+       acquires in the same visit must redo the conversions, 900 to 926 cycles. After a phase
+       step of the shared LO, back-to-back visits pass 1,024 cycles of latency by the fifth.
+     - high
+     - The sequential form of the test, no acquisition in the visit that fails, and the
+       sequence after the power test rescheduled as one block: the longest path is 812 cycles
+       at ``FMA_COUNT`` 1 against the busy time of 875. DR-7's bound is unchanged.
+     - the filter unit test's table of every path, and the back-to-back stretch of bench run
+       ``outlier`` with rejections and restarts (at most 828 cycles of latency and 887 a visit over every run), run 011
+   * - DE-4
+     - The plan put the fixed RTL in ``rtl/``, regenerated the locked cases in place and added
+       ``[frozen]`` to the block's own configuration, against the rule that an ECO leaves the
+       frozen design as it is.
+     - medium
+     - The base stays as released. One patch in ``eco/`` holds every change to RTL, listing,
+       ROM, model, testbench and cases and is applied to a copy under ``build/``. The ECO has
+       its own configuration, which includes the locked limits of the block unchanged.
+     - run 011, the release run of 1.2 with the lock check, and its base DEF equal to run 009's
+   * - DE-5
+     - The gate's words go into the in-phase update near word 90 of 358, so every inserted
+       word moves the later words and the jump targets, and the ROM patch cannot be small.
+     - medium
+     - A replaced ROM, because a block at the free addresses from 359 needs 157 words where 153
+       are free, and its jumps cost cycles. The patch was counted at its first synthesis and
+       the free area around the sequencer checked before the layout work.
+     - run 011, with the patch size and its placement
+   * - DE-6
+     - Spare flops on no chain fail the project's scan check, and a spare group of about
+       1.2 um2 in the densest 10 um window (59.6%) takes it over the floorplan check's 60%.
+     - medium
+     - Spares under the prefix ``spare_``, which the scan checks count apart, inputs and clocks
+       tied, each group in the emptiest 10 um window of its tile, and every new cell placed to
+       keep each window at or below 60%.
+     - the floorplan check and the scan simulation on the ECO's final layout in run 011
+   * - DE-7
+     - ``control`` resets to 1 with bits 31:1 reading zero, so software that writes 1 would
+       clear a gate-on bit, and the ring run probes 0x1A as an unused address.
+     - medium
+     - Bit 1 of ``control`` turns the gate off and resets to 0. ``rejected`` is register 0x1B.
+     - bench run ``ring`` with the gate, whose changed answers run 011 lists, and bench run
+       ``outlier`` (``control`` bit 1 set mid-run, ``rejected`` read back)
+   * - DE-8
+     - With the base cells locked, a resize by timing repair is legalized by moving the cell,
+       and the frozen placement check counts the move.
+     - low
+     - Repair inserts buffers and resizes new cells. A base cell that must change size keeps
+       its place, and any that moves is listed under ``except`` with its reason.
+     - the frozen check of run 011

@@ -1,13 +1,17 @@
 Integration notes
 =================
 
-``cal_tracker`` is a flat hard block of 231.876 x 118.26 um in ASAP7, with 66,631 standard cells
-(run 009) and ten SRAMs, three asynchronous clocks and eight scan chains. This page is for you if
+``cal_tracker`` is a flat hard block of 231.876 x 118.26 um in ASAP7, with 69,881 standard cells
+(run 011) and ten SRAMs, three asynchronous clocks and eight scan chains. This page is for you if
 you place the block in the radio's chip. The ports, registers and ring commands are in *cal_tracker
 interface*, and the behaviour behind them is in *cal_tracker specification*.
 
-The figures on this page come from run 009, the release run of 1.1, whose layout passes the whole
-sign-off, or from ``make views`` on the final database of run 009, marked "run 009 views". Figures that rest on the
+The figures on this page come from run 011, the release run of 1.2, whose layout is the
+functional ECO of the outlier gate on release 1.1's layout, or from ``make views`` on the final
+database of run 011, marked "run 011 views". Figures marked run 009 are release 1.1's and were
+not measured again on the ECO's layout: the port budget slacks, the supply straps (which the ECO
+leaves as they are), the power parts and wire by layer, the fast-corner clock arrivals and the
+reset synchronizers' clock arrivals. The power and drop of run 011 are given where they differ. Figures that rest on the
 kit's SRAM models are marked as estimates, for the reasons given under Estimates.
 
 Instantiation
@@ -38,9 +42,10 @@ From release 1.2 the filter has an outlier gate (*cal_tracker specification*, Fi
 gate). A visit whose measurement disagrees with the chain's record is rejected. A rejected visit
 sends no correction word, so ``corr_valid`` does not pulse for it and the correction bank keeps
 the chain's previous word, which is the right word to keep. The ``visits`` register counts only
-the words sent, and ``rejected`` (register 0x1B) counts the rejected visits. After two rejections in a row, or a rejected first visit after an acquisition, the
-chain's valid bit is cleared and its next visit acquires it again, so a genuine change of the
-chain (a new gain or phase) costs two visits without a word and is followed from the third.
+the words sent, and ``rejected`` (register 0x1B) counts the rejected visits. After two
+rejections in a row, or a rejected first visit after an acquisition, the chain's valid bit is
+cleared and its next visit acquires it again, so a genuine change of the chain (a new gain or
+phase) costs two visits without a word and is followed from the third.
 Bit 1 of ``control`` turns the gate off, and the block then answers exactly as release 1.1.
 It resets to 0, so software that writes 1 to ``control`` to keep acquisition on keeps the gate
 on too.
@@ -67,6 +72,10 @@ Clocks
      - 100 MHz
      - configuration ring, and the clock of the north ports
      - 226 / 129
+
+The ECO of release 1.2 moved the slow-corner means to 313, 264 and 229 ps (clock check of run
+011), because new wires add coupling to the filter's clock trunks. The fast-corner means above
+are run 009's and were not measured again.
 
 The three clocks are asynchronous to each other, and every crossing is synchronized inside the
 block. Each clock has a separate tree inside the block, from its pin on the south edge, with at
@@ -269,10 +278,11 @@ tracks, which overlap the block's, or with vias from the layer above. The block'
 already joined to its M9 straps. Chip signals that cross the block on M8 or M9 must keep clear of
 the straps.
 
-The power of the block is 36.7 mW at the typical corner and 0.7 V (run 009, estimate), or about
-52 mA on each rail, against 68.0 mW in release 1.0. The SRAMs take 27.5 mW of it, their Liberty
-power (3.5 mW, since their clocks are gated) plus the specification's 2 mW for each capture macro
-and 4 mW for each state macro, and the standard cells take 9.2 mW.
+The power of the block is 37.1 mW at the typical corner and 0.7 V (run 011, estimate), or about
+53 mA on each rail, against 36.7 mW in release 1.1 and 68.0 mW in release 1.0. The SRAMs take
+27.5 mW of it, their Liberty power (3.5 mW, since their clocks are gated) plus the
+specification's 2 mW for each capture macro and 4 mW for each state macro, and the standard cells
+take 9.6 mW.
 The activity comes from the testbench run ``workload`` on the final netlist, which offers two
 sweeps of 64 chains at the dwell rate (128 visits in 163 us) with the clocks at their functional
 periods.
@@ -283,7 +293,7 @@ At that power the static drop inside the block is:
    :header-rows: 1
 
    * - Rail
-     - Drop (run 009, estimate)
+     - Drop (run 011, estimate)
      - Worst place
    * - ``VDD``
      - 0.57% (3.98 mV)
@@ -293,7 +303,7 @@ At that power the static drop inside the block is:
      - SRAM clock buffer ``sram_cluster_buffer_clk_core_0`` at (42.82, 114.48) um
 
 These figures assume each M9 strap held at the supply along its length. The specification
-allows 2% on each rail in all, so with the drops of run 009 the chip's grid may drop at most 1.43%
+allows 2% on each rail in all, so with the drops of run 011 the chip's grid may drop at most 1.43%
 (10.0 mV) on ``VDD`` and 1.68% (11.7 mV) on ``VSS`` up to the block's M9 straps. If the chip feeds
 the straps at a few points only, the drop along the straps counts in the chip's share.
 
@@ -343,27 +353,48 @@ only an inverted output, so a chain with an odd number of flops inverts the data
 
    * - Chain (``scan_in``, ``scan_out`` bit)
      - Clock
-     - Flops (run 009)
+     - Flops (run 011)
      - Data at ``scan_out``
-   * - 0, 1, 2, 4, 5
+   * - 0
      - ``clk_core``
-     - 1,211 each
+     - 1,227
+     - inverted
+   * - 1
+     - ``clk_core``
+     - 1,217
+     - inverted
+   * - 2
+     - ``clk_core``
+     - 1,367
      - inverted
    * - 3
      - ``clk_core``
-     - 1,212
-     - true
+     - 1,229
+     - inverted
+   * - 4
+     - ``clk_core``
+     - 1,217
+     - inverted
+   * - 5
+     - ``clk_core``
+     - 1,211
+     - inverted
    * - 6
      - ``clk_sample``
      - 677
      - inverted
    * - 7
      - ``clk_ring``
-     - 1,300
-     - true
+     - 1,333
+     - inverted
 
 To shift, hold ``test_mode`` and ``scan_en`` high and run all three clocks at 100 MHz. The scan
-shift simulation of run 009 passed on all eight chains of the routed netlist.
+shift simulation of run 011 passed on all eight chains of the routed netlist.
+
+The ECO of release 1.2 stitched each of its new registers into its domain's chain behind the
+nearest flop of that domain, so the chains are longer than in release 1.1, as the table gives. It
+also placed spare groups for a later metal-only change, listed in *Spare cells*. Their flops,
+named ``spare_*``, are on no chain and no clock tree, and their inputs and clocks are tied low.
 
 Hand-off views
 --------------
@@ -379,7 +410,7 @@ minute, and it fails on any mismatch and on any check that cannot run.
    * - View
      - Files
      - Read back against
-     - Result (run 009 views)
+     - Result (run 011 views)
    * - GDS
      - ``cal_tracker.gds``
      - the GDS that sign-off checks
@@ -394,15 +425,16 @@ minute, and it fails on any mismatch and on any check that cannot run.
      - flat timing of the final layout with the same constraints, as required times at 122
        inputs and arrival times at 104 outputs, rise and fall, early and late, and the setup arcs
        of the three reset ports against flat timing without their bound
-     - within 0.76 ps slow and 0.37 ps fast, resets within 0.005 ps
+     - within 0.73 ps slow and 0.40 ps fast, resets within 0.005 ps
    * - netlist
      - ``cal_tracker.v`` without fill and taps, ``cal_tracker_physical.v`` with them
      - the instances of the final database, and the final netlist
-     - 66,641 instances with the SRAMs, 330,354 fill and tap cells, equal
+     - 69,891 instances with the SRAMs, 317,012 fill and tap cells, equal
    * - SPEF
      - ``cal_tracker_slow.spef``, ``cal_tracker_fast.spef``
      - the final extraction, and its annotation of the netlist
-     - equal, 77 drivers without parasitics, none of which drives a load
+     - equal, 464 drivers without parasitics, none of which drives a load (most of them
+       spare cells' open outputs)
    * - SDC
      - ``cal_tracker_func_slow.sdc``, ``_func_fast``, ``_shift_slow``, ``_shift_fast``
      - timing with the netlist and SPEF, against the project's constraints on the final database,

@@ -8,51 +8,62 @@ delay, runs one step of a four-state extended Kalman filter (gain, phase, delay,
 drift) for that chain in FP32, and sends an absolute correction word to the front end.
 One visit is processed per 1.25 us dwell.
 
-<img src="runs/009-release-1-1-layout.png" alt="Final layout, run 009" width="1000">
+<img src="runs/011-release-1-2-layout.png" alt="Final layout, run 011" width="1000">
 
 ## Releases
 
 | Release | Commit built | Run | Verdict | Record |
 |---|---|---|---|---|
 | 1.0 | `6f0be5b` | 007 | `SIGNOFF PASS` (28 checks), every project check passes | `0fcd12e`, declared in `5b8b3bd` |
-| 1.1 | `588a17e` | 009 | `SIGNOFF PASS` (30 checks), every project check passes | `bab1b81`, declared in the commit that adds this row |
+| 1.1 | `588a17e` | 009 | `SIGNOFF PASS` (30 checks), every project check passes | `bab1b81`, declared in `82cdee1` |
+| 1.2 | `509b0bd` | 011 | `SIGNOFF PASS` for `cal_tracker_eco` (29 checks), base DEF equal to run 009's, every project check passes | `7eed1dc`, declared in the commit that adds this row |
 
-Release 1.1 gates the clock pin of each of the ten SRAMs with its own macro's access, which
-takes the workload power from 67.96 to 36.72 mW, and keeps every target of release 1.0. It is
-the layout of run 009, built by `make signoff` from a clean clone of commit `588a17e` with an
-empty `build/`. The RTL is frozen again at commit `04fc31e` (the specification's RTL freeze gives
-the reason). Every figure below comes from run 009 (`runs/009-release-1-1.rst`, the last row of
-`runs/runs.csv`, and `runs/signoff.csv`), unless it names another run.
+Release 1.2 adds an outlier gate to the filter. A visit whose measurement disagrees with the
+chain's record is rejected, so the correction bank keeps the chain's previous word instead of a
+wrong one, and two rejections in a row restart the chain. It was made as a functional ECO on the
+signed-off layout of release 1.1, which stays in the chip's database: the frozen sources stay as
+they are, one patch (`eco/outlier_gate.patch`) holds every change to RTL, microcode, model,
+testbench and cases, and the ECO stage (`make functional_eco`, *Physical design flow*, Functional
+ECO) edits release 1.1's final database. Release 1.2 is the layout of run 011, built by `make
+signoff SIGNOFF_ARGS=--record` from a clean clone of commit `509b0bd` with an empty `build/`. Every
+figure below comes from run 011 (`runs/011-release-1-2.rst`, the last row of `runs/runs.csv`, and
+`runs/signoff.csv`), unless it names another run.
 
 To rebuild a release, clone the repository, check out the commit below and run `make signoff`
-with an empty `build/`. For release 1.0 that is `git checkout 5b8b3bd`, which builds the layout
-of `6f0be5b` and holds its recorded figures, and for release 1.1 `git checkout 588a17e`, whose
-`runs/signoff.csv` already holds the figures that run 009 compared against. `make signoff`
-builds every stage to the GDS, runs the sign-off command and every project check, and prints one
-line a check (47 minutes on four threads in run 009). `make views`
-writes the hand-off views into `build/views/`. No tag marks a release; the table above does.
+with an empty `build/`. For release 1.0 that is `git checkout 5b8b3bd`, which builds the layout of
+`6f0be5b` and holds its recorded figures. For release 1.1 it is `git checkout 588a17e`. Later
+commits keep that sign-off of the base as `make signoff_base`, which was not run after run 009.
+For release 1.2 it is `git checkout 7eed1dc`, which holds the figures that run 011 recorded. Its
+flow, settings, patch and configuration are those of `509b0bd`, but for a documentation target and
+a removed pending row under which nothing failed. Run 011 was built from `509b0bd`, not from
+`7eed1dc`. `make signoff` rebuilds release 1.1's layout, checks that
+its final DEF equals run 009's, runs the ECO on it, runs the sign-off command on the ECO's
+configuration (`signoff/cal_tracker_eco.toml`) and every project check on the ECO's layout, and
+prints one line a check (75 minutes in run 011). `make views` writes the hand-off views into
+`build/views/`. No tag marks a release; the table above does.
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 (run 007) | Release 1.1 (run 009) |
-|---|---|---|---|
-| last capture sample to `corr_valid` | at most 1,024 core cycles | 887 | 887 |
-| core cycles per visit, back to back | at most 1,062 | 891 | 891 |
-| power, workload run | at most 45 mW (release 1.1) | 67.96 mW | 36.72 mW |
-| synthesized size | about 50,000 cells, ceiling 100,000 | 56,138 cells | 56,904 cells |
-| die area | at most 27,430 um2 | 27,422 um2 | 27,422 um2 (231.88 x 118.26 um) |
-| setup slack, both modes, slow corner | met | +56.1 ps | +51.6 ps |
-| hold slack, both modes, fast corner | met | +11.1 ps | +9.9 ps |
-| clock skew; port registers to the mean | 80 ps; 30 ps | 26.2 ps; 10.0 ps | 23.6 ps; 8.6 ps |
-| insertion delay per domain | at most 350 ps | 282, 232, 248 ps | 324, 265, 233 ps |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | 18 of 18, all within 10 ps | 18 of 18, all within 8 ps |
-| hold buffers | under 10% of cell area | 2.73% | 2.77% |
-| SLVT cells | at most 25% | 0.00% | 4.57% |
-| static IR drop | 2% per rail | 0.87% VDD, 0.72% VSS | 0.57% VDD, 0.32% VSS |
-| DRC, LVS, routing | clean | 0 markers, clean, 0 markers | 0 markers, clean, 0 markers |
-| coverage | 90% of lines and branches | 98.5%, 98.1% | 98.5%, 98.1% |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 |
-| outline, macro placement, pin order | as release 1.0 | | the same (floorplan check) |
+| Target | Limit | Release 1.0 (run 007) | Release 1.1 (run 009) | Release 1.2 (run 011) |
+|---|---|---|---|---|
+| last capture sample to `corr_valid` | at most 1,024 core cycles | 887 | 887 | 828 |
+| core cycles per visit, back to back | at most 1,062 | 891 | 891 | 887 |
+| power, workload run | at most 45 mW (release 1.1) | 67.96 mW | 36.72 mW | 37.07 mW |
+| synthesized size | about 50,000 cells, ceiling 100,000 | 56,138 cells | 56,904 cells | 57,722 cells |
+| die area | at most 27,430 um2 | 27,422 um2 | 27,422 um2 (231.88 x 118.26 um) | 27,422 um2 (231.88 x 118.26 um) |
+| setup slack, both modes, slow corner | met | +56.1 ps | +51.6 ps | +32.6 ps |
+| hold slack, both modes, fast corner | met | +11.1 ps | +9.9 ps | +9.9 ps |
+| clock skew; port registers to the mean | 80 ps; 30 ps | 26.2 ps; 10.0 ps | 23.6 ps; 8.6 ps | 34.9 ps; 16.0 ps |
+| insertion delay per domain | at most 350 ps | 282, 232, 248 ps | 324, 265, 233 ps | 337.7, 267.4, 239.6 ps |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | 18 of 18, all within 10 ps | 18 of 18, all within 8 ps | 18 of 18, all within 6 ps |
+| hold buffers | under 10% of cell area | 2.73% | 2.77% | 2.73% |
+| SLVT cells | at most 25% | 0.00% | 4.57% | 4.14% |
+| static IR drop | 2% per rail | 0.87% VDD, 0.72% VSS | 0.57% VDD, 0.32% VSS | 0.57% VDD, 0.32% VSS |
+| DRC, LVS, routing | clean | 0 markers, clean, 0 markers | 0 markers, clean, 0 markers | 0 markers, clean, 0 markers |
+| coverage | 90% of lines and branches | 98.5%, 98.1% | 98.5%, 98.1% | 98.6%, 98.2% |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 |
+| outline, macro placement, pin order | as release 1.0 | | the same (floorplan check) | the same (floorplan check, frozen check) |
+| outlier gate, largest error against its bar | at most 1 (release 1.2) | | | 0.504 |
 
 The latency and visit figures are those of the testbench in sign-off's gate-level simulation of
 the final netlist, which has no cell or wire delays, so it checks the netlist's cycles and not
@@ -65,14 +76,14 @@ The power is sign-off's figure for the testbench's `workload` run (two sweeps of
 the dwell rate) at the typical corner. Sign-off records only the total, so the parts of release
 1.0 come from its power check on the layout rebuilt from `5b8b3bd`, whose total equals run 007's.
 
-| Figure (mW) | Release 1.0 | Release 1.1 |
-|---|---|---|
-| `power_mw` | 67.96 | 36.72 |
-| `macro_power_mw` | 58.78 | 27.49 |
-| `clock_power_mw` | 1.80 | 1.81 |
-| `sequential_power_mw` | 3.30 | 3.31 |
-| `combinational_power_mw` | 4.07 | 4.11 |
-| `leakage_power_mw` | 1.31 | 1.34 |
+| Figure (mW) | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| `power_mw` | 67.96 | 36.72 | 37.07 |
+| `macro_power_mw` | 58.78 | 27.49 | 27.50 |
+| `clock_power_mw` | 1.80 | 1.81 | 1.87 |
+| `sequential_power_mw` | 3.30 | 3.31 | 3.49 |
+| `combinational_power_mw` | 4.07 | 4.11 | 4.21 |
+| `leakage_power_mw` | 1.31 | 1.34 | 1.33 |
 
 Of the macro power, 24 mW is the specification's fixed figure (2 mW for each capture macro and
 4 mW for each state macro). The rest is the kit's Liberty power of the fake SRAMs, almost all of
@@ -80,6 +91,52 @@ it clock transitions, so the SRAM figures are estimates. In the workload run the
 gates let 10.2% of the edges through, the capture read gates 5.9% and the state gates 0.18%
 (`make gate_share`), half the plan's 21% and 12% for the capture gates, because each macro word
 holds two samples and is written and read once for both.
+
+## Outlier gate
+
+The gate and its thresholds are specified in the filter chapter of the specification, Outlier
+gate and Limits of the gate. The testbench's `outlier` run holds the bars below on the design's
+own correction words, and prints the largest ratio of error to bar as `outlier_error_ratio` (goal
+at most 1 in `signoff/cal_tracker_eco.toml`). The figures are gain errors of the correction word
+from the case generator's model, which the design's words match bit for bit. With the gate held
+off, as in release 1.1, the same run misses every bar but the last by the ratio given.
+
+| Case | Bar | Gate off, worst ratio to the bar | Release 1.2 |
+|---|---|---|---|
+| one bad visit on a confirmed chain | next good word within 1% of the word sent when the bad visit is missed | 52 | 0.0000 in 4 trials |
+| bad first visit | within 6.42% (error of the numeric run's first acquisition) by the second good visit, no other wrong word | 64 | 3.24% and 0.63% |
+| bad visit right after an acquisition | no word from it, next good one within 6.42% | 34, and 2 wrong words | 0.30% and 0.58% |
+| gain step of 3 dB | within 6.42% by the third visit after the step | 2.66 | at most 2.55% |
+| phase step of 90 degrees | within 6.42% by the third visit after the step | 20.4 | at most 2.98% |
+| two bad visits in a row | next good word within 6.42% | 10.6 | 2.09% and 0.63% |
+| the numeric run's delay step | release 1.1's words exactly | 0 | exactly, 12 of 12 |
+
+Every path of the filter's sequence fits the busy time of 875 core cycles at `FMA_COUNT` 1, the
+longest in 812 (unit testbench), against 870 in release 1.1, because the sequence after the power
+test was rescheduled as one block. With bit 1 of `control` set, every run of release 1.1 gives its
+release 1.1 outputs bit for bit in the model. The regenerated cases of the existing runs differ
+from release 1.1's only in two rejected visits of the `numeric` run (and the two restarts and
+ring anchors that follow them) and in the `ring` run's answers at `control` and 0x1B, as
+`model/compare_cases.py` lists.
+
+## ECO
+
+| Figure | Release 1.2 (run 011) |
+|---|---|
+| synthesized cells, base and patched | 56,904 and 57,722 (+818: `u_ekf_engine` +1,155, `u_ring_node` +92, `u_corr_engine` -421) |
+| points whose next state differs | 485 |
+| gates copied, registers added, removed | 6,404, 235, 1 |
+| base cells swept | 4,473, most of them the old sequence ROM |
+| cells added, removed, resized, moved (frozen check) | 7,724, 4,474, 0, 0 |
+| nets rerouted (frozen check) | 19,743 |
+| spare groups | 43 (430 cells), in 47 of 63 tiles of 20 um; 4 tiles had no window with room |
+| routed repair | 79 hold buffers; setup slow -7.4 to +1.1 ps, hold fast -5.2 to +15.1 ps (flow timer) |
+| ECO run time | about 28 minutes on eight threads, 25 of them in routing |
+
+The ECO replaces the sequence ROM, because a block at the free addresses from 359 would need 157
+words where 153 are free (DE-5). The global placer spread the copied logic for its routes with
+every base cell locked (run 010), so no base cell moved or changed size. The spare cells are
+listed in *Spare cells* for a later metal-only change.
 
 ## Size
 
@@ -109,52 +166,67 @@ cells, fill and taps left out, because of repair buffers and the clock trees.
 
 ## Status
 
-Closed: specification, review table (DR-1 to DR-10, R2-1 to R2-6, DG-1 to DG-3), reference model,
-RTL (frozen at `04fc31e`), self-checking testbench (eleven runs, locked since release 1.0, also
-at gate level on the synthesized and final netlists), unit tests, the SRAM clock gates with a
-check of each gate against its macro's access in every simulation, constraints of both modes
-with every exception accounted for by crossing (`make exceptions`), the committed pin order
-(`flow/pin_order.txt`, `doc/pin_order.rst`), the flow to a routed GDS with a routing ECO stage
-that tunes the SRAM clock branches and repairs hold after them, the clock schedule (all 18 SRAM
-clock offsets, measured at the macro pins behind the gates), enable timing of the gates by group
-(`make gate_enable`), the flow's timing agreeing with sign-off's on hold, scan shift simulation
-of the routed netlist (8 of 8 chains), four-state reset simulation (7 of 7), the hand-off views
-with their read-back (reset ports included), and `make signoff` from a clean clone.
-`signoff/pending` is empty.
+Closed: specification, review table (DR-1 to DR-10, R2-1 to R2-6, DG-1 to DG-3, DE-1 to DE-8 and
+DE-2a), reference model, RTL (frozen at `04fc31e`, with the ECO's patch for release 1.2),
+self-checking testbench (eleven runs locked since release 1.0, and the patched copy with the
+`outlier` run, also at gate level on the synthesized and final netlists), unit tests of the base
+and of the patched sources, the SRAM clock gates with their checks, constraints of both modes with
+every exception accounted for by crossing (`make exceptions`), the committed pin order, the flow
+to a routed GDS with a routing ECO stage, the clock schedule (all 18 SRAM clock offsets), enable
+timing of the gates by group (`make gate_enable`), scan shift simulation of the routed netlist (8
+of 8 chains), four-state reset simulation (7 of 7), the functional ECO on release 1.1's database
+with spare cells (`make functional_eco`), the hand-off views with their read-back, and `make
+signoff` from a clean clone. `signoff/pending` is empty.
 
 Open and known weaknesses:
 
+- `clk_core` insertion grew in the ECO from 323.6 to 337.7 ps (limit 350), and its skew
+  among unscheduled sinks from 23.6 to 37.9 ps, although no clock cell moved or changed. The
+  new wires around the filter's register file add coupling to its gated clock trunks (3 fF, about
+  35%, on each), and the router took a longer path for the trunk `clknet_leaf_1_clk_core` (17.3
+  to 24.0 fF), so its subtree arrives up to 17 ps later (run 010). Holding the clock wires as
+  special wires while the changed nets are routed, and splicing those routes back, is the next
+  step; it was not tried.
 - The flow's extraction gives the nets 5 to 10% more capacitance than sign-off's, so the flow
-  reads setup about 10 ps worse than sign-off on the same layout. Vias' resistance, coupling
-  reach and exact pricing were tried and change nothing (run 005).
-- After a visit whose delay lies beyond the capture window, a chain's gain estimate recovers
-  over several visits, not at the next good one (no sign-off check measures it).
+  reads setup about 10 ps worse than sign-off on the same layout (run 005).
+- The outlier gate's restart bar holds for chains whose delay is near `init_delay` (the outlier
+  run's chains lie within 0.15 sample). A chain at 0.5 sample acquires at about 21% with nothing
+  wrong. With acquisition off, a chain whose phase lies 0.8 rad or more from `init_phase` fails
+  the gate after each restart (filter chapter, Outlier gate). The bars hold the gain; the delay is
+  held only by the bit-exact comparison.
+- C_prompt is 32 against a largest good normalized innovation of 28.86 in the existing runs, a
+  margin of 11%.
 - The SRAMs are the kit's fake ones: typical-only Liberty, no layout. Their timing, power and
   drop are estimates, and the GDS holds their cells empty.
-- The routing ECO can take a delay stage out of an SRAM clock branch, but no run has needed it,
-  so that path is untried on a routed database. In runs 008 and 009 every branch was within
-  10 ps of its target on the routed wires, so the ECO's hold repair after its clock edits had
-  nothing to mend and is exercised only in that trivial case.
+- The routing ECO of the base flow can take a delay stage out of an SRAM clock branch, but no run
+  has needed it, and its hold repair after clock edits has had nothing to mend (runs 008, 009).
 - The timing model's clock-to-output arcs leave the block's derate to the chip. Its reset ports
-  have setup arcs only, and a chip-level reset bound must take the first synchronizer flop's
-  clock arrival off (*Integration notes*, Hand-off views).
-- The densest 10 um window of logic after routing is at the floorplan check's 60% limit, kept
-  there by a partial blockage over the ring node's configuration registers during placement
-  (run 008). A larger design change may need that region moved.
+  have setup arcs only (*Integration notes*, Hand-off views).
+- The densest 10 um window of logic is at 59.6%, against the floorplan check's 60%, in release
+  1.1's own layout. The ECO kept its new cells to 59% or less, and four 20 um tiles had no window
+  with room for a spare group.
+- Sign-off's mutant check rebuilds the RTL through Yosys, whose written netlist turns a variable
+  part-select write (`state[chain*2 +: 2] <=`) into a negative base that Verilator reads as 0. The
+  chain-state register is therefore written one chain at a time in a generate loop.
 
 ## Use
 
-`make check` runs the unit tests, and `.ci/run` runs everything that CI checks. The flow's
+`make check` runs the unit tests, `make eco_check` those of the patched sources, and `.ci/run`
+runs everything that CI checks. The flow's
 targets are described in `doc/flow.rst`: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `eco` and `final`, the checks `make equiv`, `early`, `check_floorplan`, `clock_check`,
 `gate_enable`, `hold_area`, `slvt_share`, `exceptions`, `scan_sim`, `xprop` and `gate_share`,
-`make views`, `make layout_picture`, and `make signoff` for all of them. Build results go to
-`build/`.
+`make views`, `make layout_picture`, and `make signoff` for all of them. The functional ECO's
+targets are `make eco_patched`, `eco_synth`, `eco_compare`, `functional_eco`, `eco_checks`,
+`eco_equiv`, `eco_except` and `spares_doc`, and `make signoff_base` signs release 1.1's layout off
+with the block's own configuration. Build results go to `build/`.
 
 The project needs the machine's sign-off command, `signoff`, which judges every result
 (`signoff run signoff/cal_tracker.toml`; the locked limits are
 `signoff/cal_tracker.limits.toml`, and the project's configuration adds the 45 mW power goal and
-a planted fault that holds SRAM clock gates open). The tools that run synthesis, layout,
+a planted fault that holds SRAM clock gates open). Release 1.2 is signed off with
+`signoff/cal_tracker_eco.toml`, which includes the locked `signoff/cal_tracker_eco.limits.toml`
+(the block's limits unchanged) and adds `[frozen]`, the power goal and the outlier gate's goal. The tools that run synthesis, layout,
 simulation and equivalence, their versions and which step each runs are listed in
 `tools/README.rst`. Verilator, OpenROAD and KLayout come from the machine's open tools.
 
@@ -166,7 +238,8 @@ simulation and equivalence, their versions and which step each runs are listed i
 | `doc/interface.rst` | ports, registers, memories and ring commands |
 | `doc/integration.rst` | integration notes: instantiation, clocks, resets, port budgets, supplies, scan, views |
 | `doc/pin_order.rst` | every pin by side, in order, with layer and position (generated) |
-| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved in run 009 (generated) |
+| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved in run 011 (generated) |
+| `doc/spares.rst` | the spare cell groups of the functional ECO and their places (generated) |
 | `doc/flow.rst` | the physical design flow and its checks |
 | `doc/design_review.rst` | review table and the runs that cover each finding |
 
@@ -180,5 +253,6 @@ simulation and equivalence, their versions and which step each runs are listed i
 | `model/` | bit-exact reference model and the testbench case generator |
 | `tb/`, `tests/` | top-level testbench, unit tests, scan, four-state and gate share checks, planted faults, generated cases |
 | `constraints/`, `flow/`, `tools/` | SDC per mode, layout scripts and settings, tool commands |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of the block and of the ECO, locked limits, pending items |
+| `eco/` | the functional ECO's one patch to the frozen sources |
 | `runs/` | run table and records |
