@@ -484,3 +484,9 @@ prints one line a check, keeps each check's log in ``build/signoff/logs/``, and 
 check fails. From an empty ``build/`` it took 47 minutes on four threads in run 009, most of it in the
 sign-off command. ``SIGNOFF_ARGS=--record`` writes the sign-off figures into
 ``runs/signoff.csv``.
+
+``make signoff`` signs release 1.2 off. It builds the base as above, checks that its final DEF
+equals run 009's (``runs/009-final-def.sha256``), runs the functional ECO, the sign-off command on
+``signoff/cal_tracker_eco.toml``, the same project checks on the ECO's layout (logs in
+``build/functional_eco/checks/logs/``), the ECO's equivalence proof and the views. From an empty
+``build/`` it took 75 minutes in run 011.
