@@ -128,3 +128,33 @@ $(ECO_EQUIV_DIR)/result.txt: $(BUILD)/functional_eco/final/$(DESIGN_NAME)_logic.
 	@echo "equivalence: proving the ECO's final netlist against the patched RTL's synthesis"
 	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; echo "exit $$status" > result.txt; exit $$status
+
+# Equivalence of two netlists of the same RTL, register by register, with scan_en held low and the scan
+# outputs taken off both: $(REFERENCE_NETLIST) against $(BUILD)/synth. The fold of a patch into the sources
+# is proved so, the folded RTL's synthesis against the synthesis of the patched copy that a release built.
+NETLIST_EQUIV_DIR = $(BUILD)/netlist_equiv
+
+.PHONY: netlist_equiv
+netlist_equiv: $(BUILD)/synth/$(DESIGN_NAME).v
+	@test -f "$(REFERENCE_NETLIST)" || { echo "equivalence: no reference netlist '$(REFERENCE_NETLIST)'"; exit 1; }
+	@rm -rf $(NETLIST_EQUIV_DIR) && mkdir -p $(NETLIST_EQUIV_DIR)/in
+	tclsh flow/drop_port.tcl scan_out $(REFERENCE_NETLIST) $(NETLIST_EQUIV_DIR)/in/reference.v
+	tclsh flow/drop_port.tcl scan_out $< $(NETLIST_EQUIV_DIR)/in/synth.v
+	cp -r $(BUILD)/synth/stages $(NETLIST_EQUIV_DIR)/in/stages
+	@printf '%s\n' \
+	  "input_paths: ['in/reference.v', 'in/synth.v']" \
+	  "verilog_design1_top: $(DESIGN_NAME)" \
+	  "verilog_design2_top: $(DESIGN_NAME)" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+	  "mode: replace" \
+	  "clock: [clk_core, clk_sample, clk_ring]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: report.json" \
+	  "log_file: equiv.log" > $(NETLIST_EQUIV_DIR)/job.yaml
+	@echo "equivalence: proving $< against $(REFERENCE_NETLIST)"
+	cd $$(realpath $(NETLIST_EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; echo "exit $$status" > result.txt; exit $$status
