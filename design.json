@@ -109,7 +109,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_min",
-      "+test=full"
+      "+test=full",
+      "+test=outlier"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3,8 +3,9 @@
 # Threads of the ECO's steps, fixed so that its layout repeats exactly; the base's stages keep THREADS
 ECO_THREADS ?= 8
 
-# Patch and folders
-ECO_PATCH      ?= eco/outlier_gate.patch
+# Patch, its sign-off configuration and folders: a change names both (make functional_eco ECO_PATCH=FILE)
+ECO_PATCH      ?=
+ECO_CONFIG     ?=
 ECO_SOURCES     = rtl ucode model tb tests
 PATCHED         = $(BUILD)/patched
 ECO_SYNTH       = $(BUILD)/eco_synth
@@ -62,7 +63,7 @@ functional_eco: $(ECO_DIR)/final/$(DESIGN_NAME).gds
 
 # Patched sources
 $(PATCHED)/inputs.sha: FORCE
-	@test -f $(ECO_PATCH) || { echo "eco: no patch $(ECO_PATCH)"; exit 1; }
+	@test -f "$(ECO_PATCH)" || { echo "eco: no patch '$(ECO_PATCH)', give ECO_PATCH=FILE"; exit 1; }
 	$(call stamp,$(ECO_PATCH) design.json $(shell find $(ECO_SOURCES) -type f | LC_ALL=C sort),ECO_PATCH)
 
 $(PATCHED)/design.json: $(PATCHED)/inputs.sha
@@ -175,7 +176,7 @@ $(ECO_DIR)/final/$(DESIGN_NAME).gds: $(ECO_DIR)/final/$(DESIGN_NAME).odb flow/gd
 # The frozen check's exceptions in the ECO's configuration, from the lists of the layout steps
 .PHONY: eco_except
 eco_except: $(ECO_DIR)/final/$(DESIGN_NAME).odb
-	python3 flow/functional_eco.py except --toml signoff/$(DESIGN_NAME)_eco.toml --added $(ECO_DIR)/netlist/added.txt \
+	python3 flow/functional_eco.py except --toml $(ECO_CONFIG) --added $(ECO_DIR)/netlist/added.txt \
 	  --removed $(ECO_DIR)/netlist/removed.txt --swept $(ECO_DIR)/netlist/swept.txt --spares $(ECO_DIR)/spares/spares.txt \
 	  --moved $(ECO_DIR)/repair/moved.txt $(ECO_DIR)/route/moved.txt
 
@@ -191,16 +192,17 @@ eco_checks:
 	  if $(MAKE) --no-print-directory $$check BUILD=$(ECO_CHECKS_DIR) CHECK_DB=$(ECO_DIR)/final/$(DESIGN_NAME).odb \
 	      CHECK_SPEF=$(ECO_DIR)/final/$(DESIGN_NAME).spef SCAN_NETLIST=$(ECO_DIR)/final/$(DESIGN_NAME).v \
 	      CHECK_DEF=$(ECO_DIR)/final/$(DESIGN_NAME).def CHECK_ROUTED=1 RTL_FILES="$(ECO_RTL_FILES)" \
-	      EXCEPTIONS_CROSSINGS=signoff/$(DESIGN_NAME)_eco.toml > $(ECO_CHECKS_DIR)/logs/$$check.log 2>&1; then \
+	      EXCEPTIONS_CROSSINGS=$(ECO_CONFIG) > $(ECO_CHECKS_DIR)/logs/$$check.log 2>&1; then \
 	    echo "eco: PASS $$check"; \
 	  else echo "eco: FAIL $$check, log in $(ECO_CHECKS_DIR)/logs/$$check.log"; failed=1; fi; \
 	done; exit $$failed
 
 # Sign-off of the ECO's layout: the sign-off command with the ECO's configuration, then the checks above
 eco_signoff: $(ECO_DIR)/final/$(DESIGN_NAME).gds
+	@test -f "$(ECO_CONFIG)" || { echo "eco: no configuration '$(ECO_CONFIG)', give ECO_CONFIG=FILE"; exit 1; }
 	@mkdir -p $(ECO_DIR)/signoff
 	@echo "eco: running the sign-off command, log in $(ECO_DIR)/signoff/signoff.log"
-	@signoff run signoff/$(DESIGN_NAME)_eco.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) \
-	  --out $(ECO_DIR)/signoff/$(DESIGN_NAME)_eco > $(ECO_DIR)/signoff/signoff.log 2>&1; status=$$?; \
+	@signoff run $(ECO_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) \
+	  --out $(ECO_DIR)/signoff/$(basename $(notdir $(ECO_CONFIG))) > $(ECO_DIR)/signoff/signoff.log 2>&1; status=$$?; \
 	  grep -E '^SIGNOFF ' $(ECO_DIR)/signoff/signoff.log | tail -1; grep -E '^(FAIL|ERROR)' $(ECO_DIR)/signoff/signoff.log; \
 	  $(MAKE) --no-print-directory eco_checks || status=1; exit $$status

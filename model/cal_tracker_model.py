@@ -33,7 +33,9 @@ class CalTrackerModel:
         self.ring = ring.Registers()
         self.records = [None] * CHAINS
         self.valid = [False] * CHAINS
+        self.chain_state = [None] * CHAINS
         self.visits = 0
+        self.rejected = 0
         self.dropped_count = 0
         self.dropped_reported = 0
         self.core_up = True
@@ -48,7 +50,7 @@ class CalTrackerModel:
 
     def status(self):
         chain_valid = sum(1 << c for c in range(CHAINS) if self.valid[c])
-        return ring.status_data(self.dropped_reported, self.visits, chain_valid)
+        return ring.status_data(self.dropped_reported, self.visits, chain_valid, self.rejected)
 
     def answer(self, packet):
         """Reply to one ring packet of eight bytes; a readback completes at once."""
@@ -71,10 +73,12 @@ class CalTrackerModel:
         """Effects of a reset on what the ports show later."""
         if core or sample:
             self.valid = [False] * CHAINS
+            self.chain_state = [None] * CHAINS
         if sample:
             self.dropped_count = 0
         if core:
             self.visits = 0
+            self.rejected = 0
             self.dropped_reported = 0
             self.ring.abort_readback()
         if ring_domain:
@@ -92,20 +96,24 @@ class CalTrackerModel:
     def process(self, chain, time, epoch, fb, ref):
         """One committed visit; returns the filter's outcome with the correlator inputs."""
         record = self.records[chain] if self.valid[chain] else None
+        chain_state = self.chain_state[chain] if self.valid[chain] else None
         delay_int, delay_frac = ekf.delay_for_correlator(record, self.config)
         accumulators = corr.correlate(fb, ref, delay_int, delay_frac)
         descriptor = {"chain": chain, "time": time & MASK32, "epoch": epoch & MASK32,
                       "dropped": self.dropped_count}
         trace = {}
-        outcome = ekf.process_visit(record, descriptor, accumulators, self.config, trace)
+        outcome = ekf.process_visit(record, descriptor, accumulators, self.config, trace, chain_state)
         self.dropped_reported = self.dropped_count
         if outcome["wrote_back"]:
             self.records[chain] = list(outcome["record_words"])
         self.valid[chain] = outcome["chain_valid_after"]
+        self.chain_state[chain] = outcome["chain_state_after"]
+        if outcome["rejected"]:
+            self.rejected = (self.rejected + 1) & MASK32
         if outcome["correction"] is not None:
             self.visits += 1
         result = dict(outcome)
         result.update({"delay_int": delay_int, "delay_frac": delay_frac,
                        "accumulators": accumulators, "restart": trace.get("restart"),
-                       "low_power": trace.get("low")})
+                       "low_power": trace.get("low"), "trace": trace})
         return result

@@ -14,6 +14,14 @@ C_LO = 0xB43BBD2E
 C_PI = 0x40490FDA
 C_FRAC = 0x37800000
 C_GATE = 0x3DE38E39
+C_PROMPT_LIMIT = 0x42000000
+C_CHECK_LIMIT = 0x3EC00000
+
+# chain states beside the valid bit
+ACQUIRED = "acquired"
+CONFIRMED = "confirmed"
+SUSPECT = "suspect"
+CHAIN_STATES = (ACQUIRED, CONFIRMED, SUSPECT)
 
 DELAY_MIN = -32 << 16
 DELAY_MAX = (32 << 16) - 1
@@ -132,7 +140,7 @@ def dot(row, gain):
     return fma(h2, gain[2], fma(h1, gain[1], mul(h0, gain[0])))
 
 
-def scalar_update(state, row, innovation, noise, config, gains=None):
+def scalar_update(state, row, innovation, noise, config, gains=None, terms=None):
     """One row H = (h0, h1, h2, 0); returns the phase before wrapping."""
     p = Covariance(state)
     h0, h1, h2 = row
@@ -140,6 +148,8 @@ def scalar_update(state, row, innovation, noise, config, gains=None):
     s = fma(h2, u[2], fma(h1, u[1], fma(h0, u[0], noise)))
     s, _, _ = fp32.misc(fp32.MISC_MAX, s, config["innov_min"])
     inverse = recip(s, steps=1)
+    if terms is not None:
+        terms["inverse"] = inverse
     k = [mul(u[j], inverse) for j in range(4)]
     if gains is not None:
         gains.extend(k)
@@ -158,10 +168,15 @@ def acc_value(word):
     return fp32.from_int_bits(word)
 
 
-def process_visit(record_words, descriptor, accumulators, config, trace=None):
+def process_visit(record_words, descriptor, accumulators, config, trace=None, chain_state=None):
     """One visit of the filter; see the filter chapter of the specification."""
     if trace is None:
         trace = {}
+    if (record_words is None) != (chain_state is None):
+        raise ValueError("chain_state must be None exactly when the chain is invalid")
+    if chain_state is not None and chain_state not in CHAIN_STATES:
+        raise ValueError("unknown chain state %r" % (chain_state,))
+    gate_on = not config["control"] & 2
     time = descriptor["time"] & MASK32
     epoch = descriptor["epoch"] & MASK32
 
@@ -192,6 +207,14 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None):
         p[1, 3] = n13
         for i, name in enumerate(("q_gain", "q_phase", "q_delay", "q_drift")):
             p[i, i] = fma(config[name], d, p[i, i])
+
+        # limit of the check of an acquired chain, formed while the correlator runs
+        phase_growth = fma(d, p[1, 3], mul(d, config["q_phase"]))
+        noise = fma(fma(d, config["q_gain"], config["r_prompt"]), fp32.ONE, config["r_prompt"])
+        gain_square = mul(state[GAIN], state[GAIN])
+        variance = fma(gain_square, phase_growth, noise)
+        check_limit = fma(gain_square, C_CHECK_LIMIT, mul(variance, C_PROMPT_LIMIT))
+        trace["check_variance"] = variance
     trace["predicted"] = list(state)
 
     # terms at the predicted state
@@ -209,6 +232,10 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None):
     low = fp32.less(er, config["power_floor"]) or fp32.less(ed, config["power_floor"])
     trace["low"] = low
     phase_unwrapped = state[PHASE]
+    check_beyond = False
+    prompt_beyond = False
+    raised = False
+    steep = False
     if not low:
         inverse_er = recip(er)
         inverse_ed = recip(ed)
@@ -237,15 +264,33 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None):
         if not acquire:
             # take up a delay step that the predicted delay variance cannot explain
             needed = fma(y_d, mul(y_d, C_GATE), neg(config["r_delay"]))
+            raised = fp32.less(p[2, 2], needed)
             p[2, 2], _, _ = fp32.misc(fp32.MISC_MAX, p[2, 2], needed)
+
+            # prompt innovation against the acquired response
+            square_i = mul(y_i, y_i)
+            check = fma(y_q, y_q, square_i)
+            if not restart:
+                check_beyond = fp32.less(check_limit, check)
+                trace["check"] = (check, check_limit)
+
+            # sequential normalized innovation of the two prompt rows
             row_q = (sine, gc, h_q2)
             gains = []
-            scalar_update(state, (cosine, neg(gs), h_i2), y_i, config["r_prompt"], config, gains)
+            terms = {}
+            scalar_update(state, (cosine, neg(gs), h_i2), y_i, config["r_prompt"], config, gains, terms)
+            normalized = mul(square_i, terms["inverse"])
             trace["after_i"] = list(state)
             y_d = fma(neg(dot(row_d, gains)), y_i, y_d)
             y_q = fma(neg(dot(row_q, gains)), y_i, y_q)
             gains = []
-            scalar_update(state, row_q, y_q, config["r_prompt"], config, gains)
+            scalar_update(state, row_q, y_q, config["r_prompt"], config, gains, terms)
+            normalized = fma(mul(y_q, y_q), terms["inverse"], normalized)
+            prompt_beyond = fp32.less(C_PROMPT_LIMIT, normalized)
+            steep = fp32.less(C_PROMPT_LIMIT, mul(mul(normalized, C_GATE), C_CHECK_LIMIT))
+            trace["normalized"] = normalized
+            trace["raised"] = raised
+            trace["steep"] = steep
             trace["after_q"] = list(state)
             y_d = fma(neg(dot(row_d, gains)), y_q, y_d)
             trace["y_i"], trace["y_q"] = y_i, y_q
@@ -268,11 +313,30 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None):
         "time": (time + apply_offset) & MASK32,
     }
 
+    # gate decision
+    rejected = False
+    if gate_on and not restart and not low:
+        if chain_state == ACQUIRED:
+            rejected = check_beyond
+        else:
+            rejected = prompt_beyond and (not raised or steep)
+    trace["rejected"] = rejected
+    if rejected:
+        kept = chain_state == CONFIRMED
+        return {"record_words": None, "chain_valid_after": kept, "correction": None,
+                "wrote_back": False, "rejected": True, "chain_state_after": SUSPECT if kept else None}
+
     # outcome
     bad = not all(fp32.is_finite(v) for v in state + [gain_i, gain_q])
     if bad or (low and restart):
         return {"record_words": None, "chain_valid_after": False, "correction": None,
-                "wrote_back": False}
+                "wrote_back": False, "rejected": False, "chain_state_after": None}
+    if restart:
+        state_after = ACQUIRED
+    elif low:
+        state_after = chain_state
+    else:
+        state_after = CONFIRMED
     record = state + [time, epoch]
     return {"record_words": record, "chain_valid_after": True, "correction": correction,
-            "wrote_back": True}
+            "wrote_back": True, "rejected": False, "chain_state_after": state_after}

@@ -31,12 +31,13 @@ VISIT_WORDS = 40
 EXPECT_WORDS = 12
 RESET_WORDS = 8
 RUN_WORDS = 32
-MAX_VISITS = 320
+MAX_VISITS = 512
 MAX_RESETS = 128
 
 RUN_VISITS, RUN_RESETS, RUN_RING_PACKETS = 0, 1, 2
 RUN_TABLE, RUN_WATCHDOG_US, RUN_FLAGS, RUN_DRAIN_US, RUN_RESET_NS = 4, 5, 6, 7, 8
 RUN_CORE_SCALE, RUN_POWER_ON, RUN_TEST_MODE_NS = 9, 10, 11
+RUN_BARS, RUN_LATENCY_LIMIT, RUN_VISIT_LIMIT = 12, 13, 14
 FLAG_VISIT_CYCLES = 1
 
 V_CHAIN, V_TIME, V_START_MODE, V_START_ARG, V_GAP, V_LEAD = 0, 1, 2, 3, 4, 5
@@ -47,7 +48,8 @@ T_DELAY, T_TAPS, T_NOISE_SHIFT, T_NOISE_SEED = 0, 1, 9, 10
 START_GAP, START_AFTER_RESET, START_AFTER_RING = 0, 1, 2
 
 E_CLASS, E_GAIN_I, E_GAIN_Q, E_DELAY, E_CHAIN, E_TIME = 0, 1, 2, 3, 4, 5
-E_ALT_GAIN_I, E_ALT_GAIN_Q, E_ALT_DELAY, E_HAS_ALT, E_DEADLINE = 6, 7, 8, 9, 10
+E_ALT_GAIN_I, E_ALT_GAIN_Q, E_ALT_DELAY, E_HAS_ALT, E_DEADLINE, E_FLAGS = 6, 7, 8, 9, 10, 11
+EXPECT_TIMED = 1
 CLASS_NONE, CLASS_MUST, CLASS_MAYBE, CLASS_ABORTED = 0, 1, 2, 3
 
 R_DOMAINS, R_ANCHOR, R_VISIT, R_OFFSET, R_LENGTH = 0, 1, 2, 3, 4
@@ -62,6 +64,12 @@ P_MODE, P_VALUE_A, P_VALUE_B, P_STATUS_ALT = 28, 29, 30, 31
 RING_AFTER_PREVIOUS, RING_AFTER_OPEN, RING_AFTER_LAST, RING_AFTER_RESET, RING_AFTER_WORDS = 0, 1, 2, 3, 4
 VALUE_BYTES, VALUE_RANGE, VALUE_EITHER = 0, 1, 2
 
+BAR_WORDS = 8
+MAX_BARS = 64
+B_VISIT, B_GAIN_I, B_GAIN_Q, B_DELAY, B_GAIN_PPM, B_DELAY_LSB, B_KIND, B_GROUP = range(8)
+BAR_MUST_SEND, BAR_EXACT, BAR_NO_WORD = 1, 2, 4
+UNCHECKED_DELAY = 0xFFFFFFFF
+
 # least reset lengths in cycles of the own clock (core, sample, ring)
 MINIMUM_RESET = (6, 4, 4)
 
@@ -70,6 +78,21 @@ RECOVERY_CYCLES = 16
 
 NO_INVALID = 0xFFFFFFFF
 MASK32 = 0xFFFFFFFF
+
+
+class GateOffModel(top.CalTrackerModel):
+    """The block with bit 1 of control forced, which behaves as release 1.1."""
+
+    @property
+    def config(self):
+        values = dict(super().config)
+        values["control"] |= 2
+        return values
+
+
+# model that the runs are generated with, and the cases saved so far
+MODEL = top.CalTrackerModel
+BUILT = []
 
 
 # signal synthesis, mirrored bit for bit by the testbench
@@ -210,6 +233,9 @@ class Visit:
         self.deadline = 0
         self.apply_time = None
         self.note = options.get("note", "")
+        self.timed = options.get("timed", False)
+        self.rejected = False
+        self.state_before = None
 
     def words(self):
         result = [0] * VISIT_WORDS
@@ -238,15 +264,67 @@ class Visit:
         return self.gap + strobe + self.count + holes + tail
 
 
+class Bar:
+    """A correction word held to a reference word within a relative gain error and a delay error."""
+
+    def __init__(self, visit, reference, group, gain, delay_lsb, kind):
+        self.visit = visit
+        self.reference = reference
+        self.group = group
+        self.gain = gain
+        self.delay_lsb = delay_lsb
+        self.kind = kind
+        self.model_ratio = None
+
+    def errors(self, word):
+        gain_error = abs(word_gain(word) - word_gain(self.reference)) / abs(word_gain(self.reference))
+        delay_error = abs(signed16(word["delay"]) - signed16(self.reference["delay"]))
+        return gain_error, delay_error
+
+    def ratio(self, word):
+        if self.kind & BAR_EXACT:
+            same = all(word[key] == self.reference[key] for key in ("gain_i", "gain_q", "delay"))
+            return 0.0 if same else 999.0
+        gain_error, delay_error = self.errors(word)
+        if self.gain_ppm() == 0:
+            ratio = 0.0 if gain_error == 0 else 999.0
+        else:
+            ratio = gain_error / (self.gain_ppm() * 1e-6)
+        if self.delay_lsb is not None:
+            ratio = max(ratio, delay_error / self.delay_lsb)
+        return min(ratio, 999.0)
+
+    def gain_ppm(self):
+        return 0 if self.gain is None else int(math.floor(self.gain * 1e6))
+
+    def words(self):
+        reference = self.reference or {"gain_i": 0, "gain_q": 0, "delay": 0}
+        result = [0] * BAR_WORDS
+        result[B_VISIT] = self.visit
+        result[B_GAIN_I] = reference["gain_i"]
+        result[B_GAIN_Q] = reference["gain_q"]
+        result[B_DELAY] = reference["delay"]
+        result[B_GAIN_PPM] = self.gain_ppm()
+        result[B_DELAY_LSB] = UNCHECKED_DELAY if self.delay_lsb is None else self.delay_lsb
+        result[B_KIND] = self.kind
+        result[B_GROUP] = BAR_GROUPS.index(self.group)
+        return result
+
+
 class Case:
     def __init__(self, name, seed, table):
         self.name = name
         self.rng = random.Random(seed)
         self.table = table
-        self.model = top.CalTrackerModel()
+        self.model = MODEL()
         self.visits = []
         self.resets = []
         self.packets = []
+        self.packet_visits = []
+        self.bars = []
+        self.missed = []
+        self.latency_limit = 0
+        self.visit_limit = 0
         self.flags = 0
         self.watchdog_us = 0
         self.drain_us = 4
@@ -284,8 +362,10 @@ class Case:
         if fate == top.FATE_COMMITTED and process:
             fb_samples = fb.samples(self.table, offset, SAMPLES)
             ref_samples = ref.samples(self.table, offset, SAMPLES)
+            visit.state_before = self.chain_view(chain_index)
             result = self.model.process(chain_index, time, 0, fb_samples, ref_samples)
             visit.expected = result["correction"]
+            visit.rejected = result.get("rejected", False)
             if result["correction"] is None:
                 visit.klass = CLASS_NONE
             elif visit.klass is None:
@@ -294,6 +374,41 @@ class Case:
             visit.klass = CLASS_NONE
         self.visits.append(visit)
         return visit
+
+    def chain_view(self, chain_index):
+        """What the model holds of a chain: valid bit, record and chain state."""
+        model = self.model
+        record = model.records[chain_index]
+        state = getattr(model, "chain_state", [None] * len(model.valid))[chain_index]
+        return (model.valid[chain_index], tuple(record) if record else None, state)
+
+    def shadow(self, model_class=None):
+        """A copy of the model as it stands, optionally as another model class."""
+        copied = copy.deepcopy(self.model)
+        if model_class is not None:
+            copied.__class__ = model_class
+        return copied
+
+    def replay(self, model, visit):
+        """Correction that a visit sends when another model processes its samples."""
+        fb_samples = visit.fb.samples(self.table, visit.offset, SAMPLES)
+        ref_samples = visit.ref.samples(self.table, visit.offset, SAMPLES)
+        return model.process(visit.chain, visit.time, 0, fb_samples, ref_samples)["correction"]
+
+    def bar(self, visit, reference, group, gain=None, delay_lsb=None, kind=0):
+        """Hold the correction word of a visit to a reference word, and check the model against it."""
+        bar = Bar(self.visits.index(visit), reference, group, gain, delay_lsb, kind)
+        word = visit.expected
+        if kind & BAR_NO_WORD and word is not None:
+            self.missed.append("visit %d of bar %s sends a word" % (bar.visit, group))
+        elif kind & BAR_MUST_SEND and word is None:
+            self.missed.append("visit %d of bar %s sends no word" % (bar.visit, group))
+        if word is not None and not kind & BAR_NO_WORD:
+            bar.model_ratio = bar.ratio(word)
+            if bar.model_ratio > 1.0:
+                self.missed.append("bar %s at visit %d has a ratio of %.3f" % (group, bar.visit, bar.model_ratio))
+        self.bars.append(bar)
+        return bar
 
     # resets
 
@@ -332,6 +447,7 @@ class Case:
         if lenient:
             record[P_STATUS_ALT] |= 0x200
         self.packets.append(record)
+        self.packet_visits.append(len(self.visits))
         return len(self.packets) - 1
 
     def read(self, register, either=None, value_range=None, status_alt=None, lenient=False, **anchor):
@@ -431,6 +547,7 @@ class Case:
             words[E_ALT_DELAY] = visit.alternative["delay"]
             words[E_HAS_ALT] = 1
         words[E_DEADLINE] = visit.deadline
+        words[E_FLAGS] = EXPECT_TIMED if visit.timed else 0
         return words
 
     def save(self, root):
@@ -454,6 +571,9 @@ class Case:
         if self.power_on:
             run[RUN_POWER_ON] = self.power_on[0] | (self.power_on[1] << 8) | (self.power_on[2] << 16)
         run[RUN_TEST_MODE_NS] = self.test_mode_ns
+        run[RUN_BARS] = len(self.bars)
+        run[RUN_LATENCY_LIMIT] = self.latency_limit
+        run[RUN_VISIT_LIMIT] = self.visit_limit
         write_hex(os.path.join(folder, "run.hex"), run, "run header")
         write_hex(os.path.join(folder, "table.hex"),
                   [((i & 0xFFFF) << 16) | (q & 0xFFFF) for i, q in self.table], "reference table")
@@ -472,6 +592,11 @@ class Case:
         for packet in self.packets:
             ring_words += packet
         write_hex(os.path.join(folder, "ring.hex"), ring_words or [0], "ring packets and replies")
+        if self.bars:
+            assert len(self.bars) <= MAX_BARS
+            write_hex(os.path.join(folder, "bars.hex"), [word for bar in self.bars for word in bar.words()],
+                      "bars on correction words")
+        BUILT.append(self)
         if not self.resets:
             self.check_capture()
         musts = sum(1 for v in self.visits if v.klass == CLASS_MUST)
@@ -519,6 +644,28 @@ def signed16(word):
     return word - 0x10000 if word & 0x8000 else word
 
 
+def word_gain(word):
+    return complex(signed16(word["gain_i"]), signed16(word["gain_q"])) / (1 << 14)
+
+
+def ideal_word(case, chain, visit):
+    """Correction word that exactly undoes a chain at the apply time of a visit."""
+    gain = 1 / chain.response(visit.physical_time + case.model.config["apply_offset"])
+    return {"gain_i": saturate16(int(round(gain.real * (1 << 14)))) & 0xFFFF,
+            "gain_q": saturate16(int(round(gain.imag * (1 << 14)))) & 0xFFFF,
+            "delay": saturate16(int(round(-chain.delay * 256))) & 0xFFFF}
+
+
+def word_error(case, chain, visit):
+    """Relative gain error of the model's correction of a visit against the ideal one."""
+    ideal = 1 / chain.response(visit.physical_time + case.model.config["apply_offset"])
+    return abs(word_gain(visit.expected) - ideal) / abs(ideal)
+
+
+# bar groups, in the order of their numbers in bars.hex
+BAR_GROUPS = ["missed", "first", "after_acquisition", "gain_step", "phase_step", "delay_step", "two_bad"]
+
+
 # runs
 
 def run_capture(root):
@@ -549,6 +696,44 @@ def run_capture(root):
 
 def run_numeric(root):
     """Numeric guards, the off-centre carrier and first-visit acquisition."""
+    case, chains, step_visits = build_numeric()
+
+    # check that the delay step keeps the trajectory of release 1.1
+    if MODEL is not GateOffModel:
+        old_case, _, old_steps = build_numeric(GateOffModel)
+        for visit, old in zip(step_visits, old_steps):
+            assert visit.expected == old.expected, "numeric: delay step visit %d left the release 1.1 trajectory" % (
+                case.visits.index(visit))
+        print("  delay step: %d visits equal release 1.1" % len(step_visits))
+    case.save(root)
+    tracking_report(case, chains)
+
+
+def first_acquisition_error():
+    """Gain error of the first acquisition of the numeric run, which bounds a good restart."""
+    case, chains, _ = build_numeric()
+    first = {}
+    for visit in case.visits:
+        if visit.expected is not None and visit.chain not in first:
+            first[visit.chain] = visit
+    errors = {chain: word_error(case, chains[chain], visit) for chain, visit in first.items() if not visit.note}
+    print("  numeric run, first acquisitions: %s" % ", ".join(
+        "chain %d %.4f" % item for item in sorted(errors.items())))
+    return errors[0]
+
+
+def build_numeric(model_class=None):
+    global MODEL
+    if model_class is not None:
+        saved_model, MODEL = MODEL, model_class
+    try:
+        return numeric_case()
+    finally:
+        if model_class is not None:
+            MODEL = saved_model
+
+
+def numeric_case():
     centred = band_limited_table(2, 200, 0, 4000, TABLE_SIZE // 2)
     offset_carrier = band_limited_table(3, 100, 60, 4000, TABLE_SIZE // 2)
     case = Case("numeric", 12, centred + offset_carrier)
@@ -595,13 +780,14 @@ def run_numeric(root):
 
     # off-centre carrier with a delay step
     carrier = Chain(1.2, -2.0, 0.3, 0.0)
+    step_visits = []
     for visit in range(12):
         if visit == 6:
             carrier.delay = 0.9
-        case.offer(4, carrier, gap=20 if visit else 300, offset=high_region(), noise_shift=10,
-                   start_mode=START_GAP if visit else START_AFTER_RING, start_arg=len(case.packets) - 1)
-    case.save(root)
-    tracking_report(case, {**dict(enumerate(chains)), **clamped, 4: carrier})
+        step_visits.append(case.offer(4, carrier, gap=20 if visit else 300, offset=high_region(), noise_shift=10,
+                                      start_mode=START_GAP if visit else START_AFTER_RING,
+                                      start_arg=len(case.packets) - 1))
+    return case, {**dict(enumerate(chains)), **clamped, 4: carrier}, step_visits
 
 
 def run_wrap(root):
@@ -862,6 +1048,14 @@ def run_ring(root):
     event = case.reset(DOMAIN_CORE, ANCHOR_RING, len(case.packets) - 1, 6, (30, 0, 0))
     case.read(0x19, anchor=RING_AFTER_RESET, arg=event, offset=40, either=(0, 3))
     read_record(case, 22)
+
+    # rejected count, and the gate-off bit of control alone
+    case.read(ring.REJECTED)
+    case.write(ring.REJECTED, 0xFFFFFFFF)
+    case.write(0x13, 0x00000002)
+    case.read(0x13)
+    case.write(0x13, 0x00000001)
+    case.read(0x13)
     case.drain_us = 6
     case.save(root)
 
@@ -981,6 +1175,238 @@ def run_full(root):
     case.save(root)
 
 
+def glitched(chain):
+    """The same chain seen through a feedback path that scaled it by 2 at 60 degrees."""
+    return Chain(chain.gain * 2.0, chain.phase + math.pi / 3, chain.delay, chain.drift)
+
+
+def beyond_window(chain):
+    """The same chain with its delay far beyond the capture window."""
+    return Chain(chain.gain, chain.phase, 200.0, chain.drift)
+
+
+def run_outlier(root):
+    """Bad visits, genuine steps, resets and the gate switched off, held to the bars of the gate."""
+    bar_error = first_acquisition_error()
+    centred = band_limited_table(7, 200, 0, 4000, TABLE_SIZE // 2)
+    offset_carrier = band_limited_table(8, 100, 60, 4000, TABLE_SIZE // 2)
+    case = Case("outlier", 61, centred + offset_carrier)
+    case.packets_seen = 0
+    gate_off = MODEL is GateOffModel
+    low_region = lambda: case.rng.randrange(64, TABLE_SIZE // 2 - SAMPLES - 64)
+    high_region = lambda: TABLE_SIZE // 2 + case.rng.randrange(64, TABLE_SIZE // 2 - SAMPLES - 64)
+    chains = [random_chain(case.rng) for _ in range(64)]
+    for chain in chains:
+        chain.delay *= 0.25
+    figures = {group: [] for group in BAR_GROUPS}
+
+    # Each visit waits for the ring packets before it, so that every read sees the visits before it alone
+    def visit(chain_index, chain=None, **options):
+        options.setdefault("gap", 30)
+        if "offset" not in options:
+            options["offset"] = low_region()
+        if "start_mode" not in options and case.packets_seen < len(case.packets):
+            options.update(start_mode=START_AFTER_RING, start_arg=len(case.packets) - 1)
+        case.packets_seen = len(case.packets)
+        return case.offer(chain_index, chain or chains[chain_index], **options)
+
+    # Check that each path is reached, which release 1.1 (the gate forced off) never does
+    def expect(visit_record, rejected=None, valid=None, state=None):
+        if gate_off:
+            return
+        view = case.chain_view(visit_record.chain)
+        index = case.visits.index(visit_record)
+        if rejected is not None:
+            assert visit_record.rejected == rejected, "outlier: visit %d rejected %s" % (index, visit_record.rejected)
+        if valid is not None:
+            assert view[0] == valid, "outlier: chain %d valid %s after visit %d" % (visit_record.chain, view[0], index)
+        if state is not None:
+            assert view[2] == state, "outlier: chain %d is %s after visit %d" % (visit_record.chain, view[2], index)
+
+    def acquisition_bar(visit_record, group, kind=BAR_MUST_SEND):
+        chain = chains[visit_record.chain]
+        if visit_record.expected is not None:
+            figures[group].append(word_error(case, chain, visit_record))
+        return case.bar(visit_record, ideal_word(case, chain, visit_record), group, gain=bar_error, kind=kind)
+
+    def confirmed(chain_index, count=3):
+        for _ in range(count):
+            last = visit(chain_index)
+        expect(last, rejected=False, state="confirmed")
+        return last
+
+    def read_rejected(after):
+        case.read(ring.REJECTED, anchor=RING_AFTER_LAST, arg=case.visits.index(after), offset=150)
+
+    # the plan's two kinds of bad measurement, taken in turn
+    bad_kinds = [(glitched, "glitch"), (beyond_window, "delay beyond the window")]
+
+    # one bad visit on a confirmed chain, held to the word of the same visit with the bad one missed
+    for trial, chain_index in enumerate((1, 14, 15, 27)):
+        make_bad, name = bad_kinds[trial % 2]
+        confirmed(chain_index)
+        missed = case.shadow()
+        visit(chain_index, make_bad(chains[chain_index]), note="%s on a confirmed chain" % name)
+        good = visit(chain_index, note="first good visit after a bad one")
+        reference = case.replay(missed, good)
+        bar = case.bar(good, reference, "missed", gain=0.01, delay_lsb=1, kind=BAR_MUST_SEND)
+        if good.expected is not None:
+            figures["missed"].append(bar.errors(good.expected)[0])
+        visit(chain_index)
+    read_rejected(case.visits[-1])
+
+    # two bad visits in a row, taken as a genuine change
+    for trial, chain_index in enumerate((2, 24)):
+        confirmed(chain_index)
+        for count in range(2):
+            make_bad, name = bad_kinds[(trial + count) % 2]
+            visit(chain_index, make_bad(chains[chain_index]), note="%s, bad visit %d of 2" % (name, count + 1))
+        acquisition_bar(visit(chain_index, note="first good visit after two bad ones"), "two_bad")
+        visit(chain_index)
+
+    # a bad first visit, and no wrong word but its own up to the second good visit
+    for trial, chain_index in enumerate((3, 4)):
+        make_bad, name = bad_kinds[trial % 2]
+        visit(chain_index, make_bad(chains[chain_index]), note="%s on the first visit" % name)
+        acquisition_bar(visit(chain_index, note="first good visit after a bad acquisition"), "first", kind=0)
+        acquisition_bar(visit(chain_index, note="second good visit after a bad acquisition"), "first")
+        visit(chain_index)
+
+    # a bad visit right after an acquisition
+    for trial, chain_index in enumerate((5, 6)):
+        make_bad, name = bad_kinds[trial % 2]
+        visit(chain_index)
+        bad = visit(chain_index, make_bad(chains[chain_index]), note="%s right after an acquisition" % name)
+        case.bar(bad, None, "after_acquisition", kind=BAR_NO_WORD)
+        acquisition_bar(visit(chain_index, note="first good visit after the bad one"), "after_acquisition")
+        visit(chain_index)
+    read_rejected(case.visits[-1])
+
+    # genuine steps of 3 dB and of 90 degrees on confirmed chains
+    for chain_index, group in ((7, "gain_step"), (25, "gain_step"), (8, "phase_step"), (26, "phase_step")):
+        confirmed(chain_index, 4)
+        if group == "gain_step":
+            chains[chain_index].gain *= 10 ** (3 / 20)
+        else:
+            chains[chain_index].phase += math.pi / 2
+        for count in range(4):
+            after = visit(chain_index, note="%s, visit %d after it" % (group.replace("_", " "), count + 1))
+            if count >= 2:
+                acquisition_bar(after, group)
+
+    # the off-centre carrier's delay step keeps the trajectory of release 1.1
+    carrier = Chain(1.2, -2.0, 0.3, 0.0)
+    old = case.shadow(GateOffModel)
+    for count in range(12):
+        if count == 6:
+            carrier.delay = 0.9
+        step = visit(13, carrier, offset=high_region(), noise_shift=10, note="delay step" if count == 6 else "")
+        case.bar(step, case.replay(old, step), "delay_step", kind=BAR_EXACT | BAR_MUST_SEND)
+    read_rejected(case.visits[-1])
+
+    # The paths of the gate below take a bad visit that scales the feedback by 2, which no
+    # confirmed chain takes for a delay step, so that each path is reached whatever the draw.
+    def scaled(chain):
+        return Chain(chain.gain * 2.0, chain.phase, chain.delay, chain.drift)
+
+    # a visit below the power floor on a suspect chain
+    confirmed(9)
+    expect(visit(9, scaled(chains[9]), note="makes the chain suspect"), rejected=True, state="suspect")
+    low = visit(9, ref_gain=0.0, note="below the power floor on a suspect chain")
+    expect(low, rejected=False, valid=True)
+    expect(visit(9), rejected=False)
+    visit(9)
+    read_rejected(case.visits[-1])
+
+    # an abort (sample reset) and a core reset while a chain is suspect
+    for chain_index, domain in ((10, DOMAIN_SAMPLE), (11, DOMAIN_CORE)):
+        confirmed(chain_index)
+        bad = visit(chain_index, scaled(chains[chain_index]), note="makes the chain suspect")
+        expect(bad, rejected=True, state="suspect")
+        event = case.reset(domain, ANCHOR_LAST, case.visits.index(bad), 1200)
+        case.read(ring.REJECTED, anchor=RING_AFTER_RESET, arg=event, offset=40)
+        after = visit(chain_index, gap=RECOVERY_CYCLES + 8, note="first visit after the reset")
+        expect(after, rejected=False, state="acquired")
+        expect(visit(chain_index), rejected=False, state="confirmed")
+        read_rejected(case.visits[-1])
+
+    # the gate turned off by control bit 1 in mid-run, then on again
+    confirmed(12)
+    case.configure("control", 3, **case.after_words())
+    case.read(0x13)
+    bad = visit(12, scaled(chains[12]), note="bad visit with the gate off")
+    expect(bad, rejected=False)
+    visit(12)
+    visit(12)
+    case.configure("control", 1, **case.after_words())
+    case.read(0x13)
+    bad = visit(12, scaled(chains[12]), note="bad visit with the gate on again")
+    expect(bad, rejected=True, state="suspect")
+    visit(12)
+    read_rejected(case.visits[-1])
+
+    # back to back: rejections and restarts at the offered rate
+    stretch = list(range(16, 24))
+    plan = [set(), set(), {16, 18, 20, 22}, {16, 18}, set(), {16}, set()]
+    first_timed = len(case.visits)
+    for bad_chains in plan:
+        for chain_index in stretch:
+            chain = scaled(chains[chain_index]) if chain_index in bad_chains else chains[chain_index]
+            visit(chain_index, chain, gap=0, timed=True)
+    timed = case.visits[first_timed:]
+    rejections = sum(1 for v in timed if v.rejected)
+    restarts = sum(1 for v in timed if not v.state_before[0])
+    assert gate_off or (rejections == 7 and restarts == 11), "outlier: stretch has %d rejections, %d restarts" % (
+        rejections, restarts)
+    case.latency_limit = 1024
+    case.visit_limit = 1062
+    case.flags |= FLAG_VISIT_CYCLES
+    read_rejected(case.visits[-1])
+    case.read(0x15)
+
+    # Every chain keeps its own state while the other chains write theirs. The sweeps leave each
+    # chain in a state other than the one that the visit before it wrote, so a state written to
+    # the wrong chain changes a later word.
+    event = case.reset(DOMAIN_CORE, ANCHOR_RING, len(case.packets) - 1, 20)
+    case.packets_seen = len(case.packets)
+    for chain_index in range(64):
+        start = {"start_mode": START_AFTER_RESET, "start_arg": event, "gap": RECOVERY_CYCLES + 8} if (
+            chain_index == 0) else {"gap": 0}
+        expect(visit(chain_index, note="acquisition of the sweep over every chain", **start), state="acquired")
+    for pair in range(32):
+        expect(visit(2 * pair, gap=0), rejected=False, state="confirmed")
+        bad = visit(2 * pair + 1, scaled(chains[2 * pair + 1]), gap=0,
+                    note="bad visit after an acquisition, after a visit that confirmed another chain")
+        expect(bad, rejected=True, valid=False)
+    for pair in range(32):
+        expect(visit(2 * pair + 1, gap=0), rejected=False, state="acquired")
+        bad = visit(2 * pair, scaled(chains[2 * pair]), gap=0,
+                    note="bad visit on a confirmed chain, after an acquisition of another chain")
+        expect(bad, rejected=True, valid=True, state="suspect")
+    for pair in range(32):
+        expect(visit(2 * pair, gap=0), rejected=False, state="confirmed")
+    read_rejected(case.visits[-1])
+    case.write(ring.REJECTED, 0x12345678)
+    case.read(ring.REJECTED)
+
+    # report the bars with the model's figures
+    print("  bar of a restart: gain error of the first acquisition of the numeric run, %.4f" % bar_error)
+    for group in BAR_GROUPS:
+        held = [bar for bar in case.bars if bar.group == group]
+        ratios = [bar.model_ratio for bar in held if bar.model_ratio is not None]
+        print("  bar %-17s %2d words, largest ratio %.3f%s" % (
+            group, len(held), max(ratios) if ratios else 0.0,
+            ", gain errors %s" % " ".join("%.4f" % e for e in figures[group]) if figures[group] else ""))
+    print("  stretch: %d visits back to back, %d rejected, %d restarts" % (len(timed), rejections, restarts))
+    print("  %d visits rejected in all, rejected count %d at the end" % (
+        sum(1 for v in case.visits if v.rejected), case.model.rejected))
+    case.drain_us = 6
+    case.save(root)
+    for message in case.missed:
+        print("  model misses a bar: %s" % message)
+    assert gate_off or not case.missed, "outlier: the model misses %d bars" % len(case.missed)
+
+
 RUNS = {
     "capture": run_capture,
     "numeric": run_numeric,
@@ -993,14 +1419,19 @@ RUNS = {
     "ring": run_ring,
     "reset_ring": run_reset_ring,
     "full": run_full,
+    "outlier": run_outlier,
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases", help="case folder")
+    parser.add_argument("--gate-off", action="store_true", help="force bit 1 of control, as release 1.1 runs")
     parser.add_argument("runs", nargs="*", help="runs to generate (default: all)")
     arguments = parser.parse_args()
+    global MODEL
+    if arguments.gate_off:
+        MODEL = GateOffModel
     for name in arguments.runs or RUNS:
         print("generating %s" % name)
         RUNS[name](arguments.out)

@@ -36,7 +36,9 @@ CONFIG_NAMES = [
     "var_floor", "apply_offset", "control",
 ]
 
-CONFIG_MASK = [0xFFFFFFFF] * 18 + [0x00000001]
+CONFIG_MASK = [0xFFFFFFFF] * 18 + [0x00000003]
+
+REJECTED = 0x1B
 
 
 def read_packet(register, node=NODE_ADDRESS):
@@ -68,7 +70,7 @@ def register_kind(register):
         return "id"
     if 0x01 <= register <= 0x13:
         return "config"
-    if 0x14 <= register <= 0x17:
+    if 0x14 <= register <= 0x17 or register == REJECTED:
         return "status"
     if register == 0x18:
         return "chain"
@@ -79,9 +81,19 @@ def register_kind(register):
     return None
 
 
-def status_data(dropped, visits, chain_valid):
+def status_data(dropped, visits, chain_valid, rejected=0):
     """Pack the core status as the node's copy holds it."""
-    return (dropped & 0xFFFF) | ((visits & 0xFFFFFFFF) << 16) | ((chain_valid & (2**64 - 1)) << 48)
+    return ((dropped & 0xFFFF) | ((visits & 0xFFFFFFFF) << 16) | ((chain_valid & (2**64 - 1)) << 48)
+            | ((rejected & 0xFFFFFFFF) << 112))
+
+
+def status_field(status, register):
+    """Return the value of status register 0x14 to 0x17 or 0x1B in a packed status."""
+    if register == 0x14:
+        return status & 0xFFFF
+    if register == REJECTED:
+        return (status >> 112) & 0xFFFFFFFF
+    return (status >> (16 + 32 * (register - 0x15))) & 0xFFFFFFFF
 
 
 @dataclass
@@ -155,10 +167,7 @@ class RingNode:
         if kind == "config":
             return self.config[register - 1]
         if kind == "status":
-            if register == 0x14:
-                return self.status_copy & 0xFFFF
-            shift = 16 + 32 * (register - 0x15)
-            return (self.status_copy >> shift) & 0xFFFFFFFF
+            return status_field(self.status_copy, register)
         if kind == "chain":
             return self.rb_chain
         if kind == "rb_status":
@@ -416,9 +425,7 @@ class Registers:
         if kind == "config":
             return self.config[register - 1]
         if kind == "status":
-            if register == 0x14:
-                return status & 0xFFFF
-            return (status >> (16 + 32 * (register - 0x15))) & 0xFFFFFFFF
+            return status_field(status, register)
         if kind == "chain":
             return self.rb_chain
         if kind == "rb_status":

@@ -239,6 +239,7 @@ module cal_tracker #(
   logic [511:0] rb_data;
   logic [63:0]  chain_valid;
   logic [31:0]  visits;
+  logic [31:0]  rejected;
   logic [15:0]  dropped;
 
   ekf_engine #(
@@ -279,6 +280,7 @@ module cal_tracker #(
     .rb_data         (rb_data),
     .chain_valid     (chain_valid),
     .visits          (visits),
+    .rejected        (rejected),
     .dropped         (dropped),
     .engine_idle     (engine_idle)
   );
@@ -324,6 +326,7 @@ module cal_tracker #(
     .dropped        (dropped),
     .visits         (visits),
     .chain_valid    (chain_valid),
+    .rejected       (rejected),
     .rb_req         (rb_req),
     .rb_chain       (rb_chain),
     .rb_ack         (rb_ack),

@@ -12,12 +12,14 @@ module ekf_config (
   output logic [1023:0]  operands,
   output logic [31:0]    init_delay,
   output logic [31:0]    var_floor,
-  output logic           acquire
+  output logic           acquire,
+  output logic           gate_off
 );
 
   // Registers 0x01 to 0x12 are words, 0x13 is the control register
   logic [575:0] words;
   logic control_acquire;
+  logic control_gate_off;
   logic clock_words;
 
   cal_clock_gate gate_words (
@@ -30,6 +32,7 @@ module ekf_config (
   always_ff @(posedge clock_words) begin
     words <= cfg[575:0];
     control_acquire <= cfg[576];
+    control_gate_off <= cfg[577];
   end
 
   // Operand codes 32 to 63
@@ -48,10 +51,13 @@ module ekf_config (
     operands[27*32 +: 32] = visit_epoch;
     operands[28*32 +: 32] = corr_delay;
     operands[29*32 +: 32] = 32'h3DE38E39;
+    operands[30*32 +: 32] = 32'h42000000;
+    operands[31*32 +: 32] = 32'h3EC00000;
   end
 
   assign init_delay = words[2*32 +: 32];
   assign var_floor = words[16*32 +: 32];
   assign acquire = control_acquire;
+  assign gate_off = control_gate_off;
 
 endmodule

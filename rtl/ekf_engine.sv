@@ -47,6 +47,7 @@ module ekf_engine
   output logic [511:0]  rb_data,
   output logic [63:0]   chain_valid,
   output logic [31:0]   visits,
+  output logic [31:0]   rejected,
   output logic [15:0]   dropped,
   output logic          engine_idle
 );
@@ -63,6 +64,7 @@ module ekf_engine
   logic [31:0] init_delay;
   logic [31:0] var_floor;
   logic acquire_enable;
+  logic gate_off;
   logic config_load;
   logic record_load;
   logic floor_pulse;
@@ -71,8 +73,14 @@ module ekf_engine
   logic acc_ready;
   logic restart;
   logic low;
+  logic raised;
+  logic outside;
+  logic mismatch;
+  logic steep;
   logic valid_write;
   logic valid_value;
+  logic [1:0] state_value;
+  logic [127:0] chain_state;
   logic ram_read;
   logic ram_write;
   logic [5:0] chain;
@@ -149,8 +157,10 @@ module ekf_engine
     .visit_dropped  (visit_dropped),
     .visit_take     (visit_take),
     .chain_valid    (chain_valid),
+    .chain_state    (chain_state),
     .valid_write    (valid_write),
     .valid_value    (valid_value),
+    .state_value    (state_value),
     .config_load    (config_load),
     .init_delay     (init_delay),
     .registers      (registers),
@@ -168,6 +178,11 @@ module ekf_engine
     .end_pulse      (end_pulse),
     .restart        (restart),
     .low            (low),
+    .raised         (raised),
+    .outside        (outside),
+    .mismatch       (mismatch),
+    .steep          (steep),
+    .gate_off       (gate_off),
     .result_valid   (aux_write_valid && aux_write_dest[5]),
     .result_dest    (aux_write_dest[1:0]),
     .result_data    (aux_data),
@@ -183,6 +198,7 @@ module ekf_engine
     .out_delay      (out_delay),
     .out_time       (out_time),
     .visits         (visits),
+    .rejected       (rejected),
     .dropped        (dropped),
     .engine_idle    (engine_idle)
   );
@@ -195,7 +211,9 @@ module ekf_engine
     .write      (valid_write),
     .write_chain(chain),
     .write_value(valid_value),
-    .valid      (chain_valid)
+    .write_state(state_value),
+    .valid      (chain_valid),
+    .state      (chain_state)
   );
 
   ekf_config configuration (
@@ -210,7 +228,8 @@ module ekf_engine
     .operands   (operands),
     .init_delay (init_delay),
     .var_floor  (var_floor),
-    .acquire    (acquire_enable)
+    .acquire    (acquire_enable),
+    .gate_off   (gate_off)
   );
 
   ekf_state_port state_port (
@@ -278,7 +297,11 @@ module ekf_engine
     .floor_pulse     (floor_pulse),
     .end_pulse       (end_pulse),
     .restart         (restart),
-    .low             (low)
+    .low             (low),
+    .raised          (raised),
+    .outside         (outside),
+    .mismatch        (mismatch),
+    .steep           (steep)
   );
 
   // Result ports: one for each FMA, then the shared one

@@ -37,7 +37,11 @@ module ekf_issue
   output logic                            floor_pulse,
   output logic                            end_pulse,
   output logic                            restart,
-  output logic                            low
+  output logic                            low,
+  output logic                            raised,
+  output logic                            outside,
+  output logic                            mismatch,
+  output logic                            steep
 );
 
   localparam int SHORT_LATENCY = FROM_INT_LATENCY > TO_FIXED_LATENCY ? FROM_INT_LATENCY : TO_FIXED_LATENCY;
@@ -429,8 +433,31 @@ module ekf_issue
       low <= 1'b0;
     end else if (schedule[0].valid && schedule[0].flag == FLAG_RESTART) begin
       restart <= integer_flag;
-    end else if (schedule[0].valid && schedule[0].flag == FLAG_LOW) begin
+    end else if (schedule[0].valid && schedule[0].flag == FLAG_LOW && schedule[0].dest == FLAG_POWER_LOW) begin
       low <= low | integer_flag;
+    end
+  end
+
+  // Gate flags, from compares that name them in the destination field
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      raised <= 1'b0;
+      outside <= 1'b0;
+      mismatch <= 1'b0;
+      steep <= 1'b0;
+    end else if (schedule[0].valid && schedule[0].flag == FLAG_LOW) begin
+      if (schedule[0].dest == GATE_RAISED) begin
+        raised <= integer_flag;
+      end
+      if (schedule[0].dest == GATE_OUTSIDE) begin
+        outside <= integer_flag;
+      end
+      if (schedule[0].dest == GATE_MISMATCH) begin
+        mismatch <= integer_flag;
+      end
+      if (schedule[0].dest == GATE_STEEP) begin
+        steep <= integer_flag;
+      end
     end
   end
 

@@ -56,6 +56,8 @@ module ekf_operands
       K_TWO_PI_LOW: return operands[(K_TWO_PI_LOW - 6'd32)*32 +: 32];
       K_FRAC: return operands[(K_FRAC - 6'd32)*32 +: 32];
       K_GATE: return operands[(K_GATE - 6'd32)*32 +: 32];
+      K_PROMPT_LIMIT: return operands[(K_PROMPT_LIMIT - 6'd32)*32 +: 32];
+      K_CHECK_LIMIT: return operands[(K_CHECK_LIMIT - 6'd32)*32 +: 32];
       C_Q_GAIN: return operands[(C_Q_GAIN - 6'd32)*32 +: 32];
       C_Q_PHASE: return operands[(C_Q_PHASE - 6'd32)*32 +: 32];
       C_Q_DELAY: return operands[(C_Q_DELAY - 6'd32)*32 +: 32];
@@ -74,6 +76,7 @@ module ekf_operands
       V_TIME: return operands[(V_TIME - 6'd32)*32 +: 32];
       V_EPOCH: return operands[(V_EPOCH - 6'd32)*32 +: 32];
       V_CORR_DELAY: return operands[(V_CORR_DELAY - 6'd32)*32 +: 32];
+      K_PROMPT_LIMIT: return operands[(K_PROMPT_LIMIT - 6'd32)*32 +: 32];
       default: return registers[code[4:0]*32 +: 32];
     endcase
   endfunction
@@ -164,7 +167,8 @@ module ekf_operands
       if (!rst && lane_valid[j]) begin
         assert (!code[0][5]);
         assert (!code[1][5] || code[1] == K_ONE || code[1] == K_INV_TWO_PI || code[1] == K_TWO_PI_HIGH
-                || code[1] == K_TWO_PI_LOW || code[1] == K_FRAC || code[1] == K_GATE || (code[1] >= C_Q_GAIN && code[1] <= C_Q_DRIFT));
+                || code[1] == K_TWO_PI_LOW || code[1] == K_FRAC || code[1] == K_GATE || (code[1] >= C_Q_GAIN && code[1] <= C_Q_DRIFT)
+                || code[1] == K_PROMPT_LIMIT || code[1] == K_CHECK_LIMIT);
         assert (!code[2][5] || code[2] == K_NEG_ZERO || code[2] == K_ONE || code[2] == C_R_PROMPT
                 || code[2] == C_R_DELAY);
       end
@@ -213,7 +217,8 @@ module ekf_operands
 
   always_ff @(posedge clk) begin
     if (!rst && aux_valid) begin
-      assert (!aux_op.a[5] || aux_op.a == K_ZERO || aux_op.a == C_APPLY_OFFSET || aux_op.a >= V_TIME
+      assert (!aux_op.a[5] || aux_op.a == K_ZERO || aux_op.a == C_APPLY_OFFSET
+              || (aux_op.a >= V_TIME && aux_op.a <= V_CORR_DELAY) || aux_op.a == K_PROMPT_LIMIT
               || (aux_op.a >= C_INIT_GAIN && aux_op.a <= C_INIT_VAR_DRIFT));
       assert (!aux_op.b[5] || aux_op.b == K_ZERO || aux_op.b == K_PI || aux_op.b == C_POWER_FLOOR
               || aux_op.b == C_INNOV_MIN || aux_op.b == C_APPLY_OFFSET);

@@ -121,6 +121,20 @@ package ekf_pkg;
   localparam logic [5:0] V_EPOCH = 6'd59;
   localparam logic [5:0] V_CORR_DELAY = 6'd60;
   localparam logic [5:0] K_GATE = 6'd61;
+  localparam logic [5:0] K_PROMPT_LIMIT = 6'd62;
+  localparam logic [5:0] K_CHECK_LIMIT = 6'd63;
+
+  // Flags of an INT_LESS compare, named by its destination field
+  localparam logic [5:0] FLAG_POWER_LOW = 6'd0;
+  localparam logic [5:0] GATE_RAISED = 6'd1;
+  localparam logic [5:0] GATE_OUTSIDE = 6'd2;
+  localparam logic [5:0] GATE_MISMATCH = 6'd3;
+  localparam logic [5:0] GATE_STEEP = 6'd4;
+
+  // Chain states beside the valid bit
+  localparam logic [1:0] CHAIN_ACQUIRED = 2'd0;
+  localparam logic [1:0] CHAIN_CONFIRMED = 2'd1;
+  localparam logic [1:0] CHAIN_SUSPECT = 2'd2;
 
   // Output word destinations
   localparam logic [5:0] O_GAIN_I = 6'd32;

@@ -15,8 +15,10 @@ module ekf_sequencer
   input  logic [15:0]   visit_dropped,
   output logic          visit_take,
   input  logic [63:0]   chain_valid,
+  input  logic [127:0]  chain_state,
   output logic          valid_write,
   output logic          valid_value,
+  output logic [1:0]    state_value,
   output logic          config_load,
   input  logic [31:0]   init_delay,
   input  logic [1023:0] registers,
@@ -34,6 +36,11 @@ module ekf_sequencer
   input  logic          end_pulse,
   input  logic          restart,
   input  logic          low,
+  input  logic          raised,
+  input  logic          outside,
+  input  logic          mismatch,
+  input  logic          steep,
+  input  logic          gate_off,
   input  logic          result_valid,
   input  logic [1:0]    result_dest,
   input  logic [31:0]   result_data,
@@ -49,6 +56,7 @@ module ekf_sequencer
   output logic [15:0]   out_delay,
   output logic [31:0]   out_time,
   output logic [31:0]   visits,
+  output logic [31:0]   rejected,
   output logic [15:0]   dropped,
   output logic          engine_idle
 );
@@ -69,6 +77,9 @@ module ekf_sequencer
   state_t state;
   logic [3:0] wait_count;
   logic was_valid;
+  logic [1:0] was_state;
+  logic reject;
+  logic rejecting;
   logic sent;
   logic bad;
   logic keep;
@@ -92,11 +103,35 @@ module ekf_sequencer
     bad = bad || registers[R_GAIN_Q*32 + 23 +: 8] == 8'hFF;
   end
 
-  // Drop the record of a restart without power, and every non-finite one
-  assign keep = !bad && !(restart && low);
+  // Reject a measured visit that the gate of its chain state does not pass
+  always_comb begin
+    if (restart || low || gate_off) begin
+      reject = 1'b0;
+    end else if (was_state == CHAIN_ACQUIRED) begin
+      reject = mismatch;
+    end else begin
+      reject = outside && (!raised || steep);
+    end
+  end
+
+  // Drop the record of a restart without power, of a rejection, and every non-finite one
+  assign keep = !bad && !(restart && low) && !reject;
   assign valid_write = state == FINISH;
-  assign valid_value = keep;
+  assign valid_value = keep || (reject && was_state == CHAIN_CONFIRMED);
   assign ram_write = state == FINISH && keep && !abort;
+
+  // Next chain state, cleared with the valid bit
+  always_comb begin
+    if (reject) begin
+      state_value = was_state == CHAIN_CONFIRMED ? CHAIN_SUSPECT : CHAIN_ACQUIRED;
+    end else if (!keep || restart) begin
+      state_value = CHAIN_ACQUIRED;
+    end else if (low) begin
+      state_value = was_state;
+    end else begin
+      state_value = CHAIN_CONFIRMED;
+    end
+  end
 
   // Clamp the correlator delay to [-32, 32) sample periods
   always_comb begin
@@ -182,6 +217,7 @@ module ekf_sequencer
       time_word <= visit_time;
       epoch_word <= visit_epoch;
       was_valid <= chain_valid[visit_chain];
+      was_state <= chain_state[visit_chain*2 +: 2];
     end
     if (state == CONVERT && wait_count == 4'(TO_FIXED_LATENCY)) begin
       corr_delay_int <= clamped[23:16];
@@ -202,16 +238,22 @@ module ekf_sequencer
     end
   end
 
-  // Count a sent correction one cycle later, to keep the abort out of the counter's carry
+  // Count a sent correction or a rejection one cycle later, to keep the abort out of the counters' carry
   always_ff @(posedge clk) begin
     if (rst) begin
       sent <= 1'b0;
       visits <= '0;
+      rejecting <= 1'b0;
+      rejected <= '0;
       dropped <= '0;
     end else begin
       sent <= out_valid;
       if (sent) begin
         visits <= visits + 32'd1;
+      end
+      rejecting <= state == FINISH && reject && !abort;
+      if (rejecting) begin
+        rejected <= rejected + 32'd1;
       end
       if (visit_take) begin
         dropped <= visit_dropped;

@@ -7,17 +7,18 @@ module ring_core_port
   input  logic         rst,
   input  logic         scan_en,
   input  logic         cfg_req,
-  input  logic [576:0] config_bits,
+  input  logic [577:0] config_bits,
   output logic         cfg_done,
   output logic [607:0] cfg,
   input  logic         status_req,
   output logic         status_done,
   output logic         status_ok,
   output logic         status_copy_valid,
-  output logic [111:0] status_data,
+  output logic [143:0] status_data,
   input  logic [15:0]  dropped,
   input  logic [31:0]  visits,
   input  logic [63:0]  chain_valid,
+  input  logic [31:0]  rejected,
   input  logic         rb_req_ring,
   input  logic [5:0]   rb_chain_ring,
   output logic         rb_done,
@@ -30,7 +31,7 @@ module ring_core_port
   logic         cfg_req_last;
   logic         cfg_take;
   logic         cfg_gclk;
-  logic [576:0] copy;
+  logic [577:0] copy;
   logic         copy_valid;
   logic         status_req_last;
   logic         status_rise;
@@ -75,7 +76,7 @@ module ring_core_port
     end
   end
 
-  assign cfg = {31'd0, copy};
+  assign cfg = {30'd0, copy};
 
   // Snapshot the status, and flag a request that rose during reset
   assign status_rise = status_req && !status_req_last;
@@ -94,7 +95,7 @@ module ring_core_port
   );
 
   always_ff @(posedge status_gclk) begin
-    status_data <= {chain_valid, visits, dropped};
+    status_data <= {rejected, chain_valid, visits, dropped};
     status_copy_valid <= copy_valid;
   end
 

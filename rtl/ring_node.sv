@@ -17,6 +17,7 @@ module ring_node #(
   input  logic [15:0]  dropped,
   input  logic [31:0]  visits,
   input  logic [63:0]  chain_valid,
+  input  logic [31:0]  rejected,
   output logic         rb_req,
   output logic [5:0]   rb_chain,
   input  logic         rb_ack,
@@ -32,7 +33,7 @@ module ring_node #(
   logic [31:0]  write_data;
   logic [2:0]   write_code;
   logic         packet_active;
-  logic [576:0] config_bits;
+  logic [577:0] config_bits;
   logic         core_up;
   logic         cfg_req_ring;
   logic         cfg_req_core;
@@ -44,7 +45,7 @@ module ring_node #(
   logic         status_done_ring;
   logic         status_ok;
   logic         status_copy_valid;
-  logic [111:0] status_data;
+  logic [143:0] status_data;
   logic         rb_req_ring;
   logic         rb_req_core;
   logic [5:0]   rb_chain_ring;
@@ -128,6 +129,7 @@ module ring_node #(
     .dropped          (dropped),
     .visits           (visits),
     .chain_valid      (chain_valid),
+    .rejected         (rejected),
     .rb_req_ring      (rb_req_core),
     .rb_chain_ring    (rb_chain_ring),
     .rb_done          (rb_done_core),

@@ -3,8 +3,8 @@
 package ring_pkg;
 
   // Reset values of registers 0x01 to 0x13, register n from bit 32(n - 1)
-  localparam logic [576:0] CONFIG_RESET = {
-    1'b1,
+  localparam logic [577:0] CONFIG_RESET = {
+    2'b01,
     32'h00001000, 32'h1E3CE508, 32'h3089705F, 32'h49742400,
     32'h3A83126F, 32'h38D1B717, 32'h1AF1C901, 32'h2B8CBCCC,
     32'h2EDBE6FF, 32'h2B8CBCCC, 32'h2B8CBCCC, 32'h3F800000,

@@ -15,14 +15,14 @@ module ring_regs
   output logic [2:0]   write_code,
   input  logic         packet_active,
   input  logic         core_up,
-  output logic [576:0] config_bits,
+  output logic [577:0] config_bits,
   output logic         cfg_req,
   input  logic         cfg_done,
   output logic         status_req,
   input  logic         status_done,
   input  logic         status_ok,
   input  logic         status_copy_valid,
-  input  logic [111:0] status_data,
+  input  logic [143:0] status_data,
   output logic         rb_req,
   output logic [5:0]   rb_chain,
   input  logic         rb_done,
@@ -32,7 +32,7 @@ module ring_regs
 );
 
   logic         write_accept;
-  logic         control;
+  logic [1:0]   control;
   logic [31:0]  config_word [19];
   logic [31:0]  word_data [16];
   logic         dirty;
@@ -40,7 +40,8 @@ module ring_regs
   logic         status_fresh;
   logic         status_good;
   logic         status_core_valid;
-  logic [111:0] status_copy;
+  logic [143:0] status_copy;
+  logic         status_register;
   logic         status_readable;
   logic         rb_idle;
   logic         rb_answered;
@@ -80,17 +81,17 @@ module ring_regs
     assign config_bits[32*index +: 32] = value;
   end
 
-  // Keep control bit 0 only
+  // Keep control bits 1:0 only
   always_ff @(posedge clk) begin
     if (rst) begin
-      control <= CONFIG_RESET[576];
+      control <= CONFIG_RESET[577:576];
     end else if (write_accept && (write_address == 8'h13)) begin
-      control <= write_data[0];
+      control <= write_data[1:0];
     end
   end
 
-  assign config_word[18] = {31'd0, control};
-  assign config_bits[576] = control;
+  assign config_word[18] = {30'd0, control};
+  assign config_bits[577:576] = control;
 
   // Send the configuration when no write can land before the core has taken it
   always_ff @(posedge clk) begin
@@ -217,15 +218,19 @@ module ring_regs
       read_data = {26'd0, rb_chain};
     end else if (read_address == 8'h19) begin
       read_data = {29'd0, rb_req || rb_answered, rb_chain_valid, rb_ready};
+    end else if (read_address == 8'h1B) begin
+      read_data = status_copy[143:112];
     end else if ((read_address[7:4] == 4'h2) && words_loaded) begin
       read_data = word_data[read_address[3:0]];
     end
   end
 
+  assign status_register = ((read_address >= 8'h14) && (read_address <= 8'h17)) || (read_address == 8'h1B);
+
   always_comb begin
-    if ((read_address > 8'h2F) || ((read_address > 8'h19) && (read_address < 8'h20))) begin
+    if ((read_address > 8'h2F) || ((read_address > 8'h19) && (read_address < 8'h20) && (read_address != 8'h1B))) begin
       read_code = CODE_NO_REGISTER;
-    end else if ((read_address >= 8'h14) && (read_address <= 8'h17) && !status_readable) begin
+    end else if (status_register && !status_readable) begin
       read_code = CODE_CORE_NOT_READY;
     end else begin
       read_code = CODE_DONE;
@@ -234,7 +239,7 @@ module ring_regs
 
   // Check a write against the register map
   always_comb begin
-    if ((write_address > 8'h2F) || ((write_address > 8'h19) && (write_address < 8'h20))) begin
+    if ((write_address > 8'h2F) || ((write_address > 8'h19) && (write_address < 8'h20) && (write_address != 8'h1B))) begin
       write_code = CODE_NO_REGISTER;
     end else if ((write_address == 8'h00) || (write_address >= 8'h19) ||
                  ((write_address >= 8'h14) && (write_address <= 8'h17))) begin

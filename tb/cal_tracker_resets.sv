@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Case files are read from CASE_ROOT, which a build from a copy of the sources overrides
+`ifndef CASE_ROOT
+`define CASE_ROOT "tests/cases/"
+`endif
+
 module cal_tracker_resets
   import cal_tracker_tb_pkg::*;
 (
@@ -36,7 +41,7 @@ module cal_tracker_resets
     load_error = 1'b0;
     reset_count = 0;
     if (!$value$plusargs("test=%s", case_dir)) case_dir = "none";
-    case_dir = {"tests/cases/", case_dir, "/"};
+    case_dir = {`CASE_ROOT, case_dir, "/"};
     fd = $fopen({case_dir, "resets.hex"}, "r");
     if (fd == 0) begin
       load_error = 1'b1;

@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Case files are read from CASE_ROOT, which a build from a copy of the sources overrides
+`ifndef CASE_ROOT
+`define CASE_ROOT "tests/cases/"
+`endif
+
 module cal_tracker_tb;
   import cal_tracker_tb_pkg::*;
 
@@ -14,12 +19,12 @@ module cal_tracker_tb;
     int fd;
     header_missing = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    fd = $fopen({"tests/cases/", test_name, "/run.hex"}, "r");
+    fd = $fopen({`CASE_ROOT, test_name, "/run.hex"}, "r");
     if (fd == 0) begin
       header_missing = 1'b1;
     end else begin
       $fclose(fd);
-      $readmemh({"tests/cases/", test_name, "/run.hex"}, run_words);
+      $readmemh({`CASE_ROOT, test_name, "/run.hex"}, run_words);
     end
   end
 
@@ -154,6 +159,11 @@ module cal_tracker_tb;
   int   latency_max;
   longint first_word_cycle;
   longint last_word_cycle;
+  int   first_word_visit;
+  int   last_word_visit;
+  int   timed_words;
+  int   bars_held;
+  real  bar_ratio_max;
   logic west_load_error;
   logic east_load_error;
   logic reset_load_error;
@@ -215,6 +225,11 @@ module cal_tracker_tb;
     .latency_max      (latency_max),
     .first_word_cycle (first_word_cycle),
     .last_word_cycle  (last_word_cycle),
+    .first_word_visit (first_word_visit),
+    .last_word_visit  (last_word_visit),
+    .timed_words      (timed_words),
+    .bars_held        (bars_held),
+    .bar_ratio_max    (bar_ratio_max),
     .load_error       (east_load_error)
   );
 
@@ -260,11 +275,13 @@ module cal_tracker_tb;
   initial begin
     int drain_us;
     int visit_cycles;
+    int visit_span;
     int errors;
+    int unsent;
     #2;
     $display("run %s: core period %0.5f ns", test_name, core_period_ns);
     if (header_missing || west_load_error || east_load_error || reset_load_error || ring_load_error) begin
-      finish(1'b0, $sformatf("ERROR case files of run '%s' missing under tests/cases", test_name));
+      finish(1'b0, $sformatf("ERROR case files of run '%s' missing under %s", test_name, `CASE_ROOT));
       wait (1'b0);
     end
     wait (power_on_done);
@@ -287,14 +304,35 @@ module cal_tracker_tb;
     disable fork;
 
     // figures
+    errors = east_errors + ring_errors;
     if (words_seen > 0) $display("FIGURE latency_cycles %0d", latency_max);
-    if ((run_words[RUN_FLAGS] & FLAG_VISIT_CYCLES) != 0 && words_seen > 1) begin
-      visit_cycles = int'((last_word_cycle - first_word_cycle + (words_seen - 1) / 2) / (words_seen - 1));
+    if (run_words[RUN_LATENCY_LIMIT] != 0 && latency_max > int'(run_words[RUN_LATENCY_LIMIT])) begin
+      $display("ERROR latency of %0d core cycles is over the bound of %0d", latency_max, run_words[RUN_LATENCY_LIMIT]);
+      errors++;
+    end
+
+    // Count the mean over visits, so that a rejected visit, which sends no word, still counts
+    visit_span = last_word_visit - first_word_visit;
+    if ((run_words[RUN_FLAGS] & FLAG_VISIT_CYCLES) != 0 && timed_words > 1) begin
+      visit_cycles = int'((last_word_cycle - first_word_cycle + visit_span / 2) / visit_span);
       $display("FIGURE visit_cycles %0d", visit_cycles);
+      $display("run %s: %0d timed corrections over %0d visits", test_name, timed_words, visit_span + 1);
+      if (run_words[RUN_VISIT_LIMIT] != 0 && visit_cycles > int'(run_words[RUN_VISIT_LIMIT])) begin
+        $display("ERROR %0d core cycles a visit is over the bound of %0d", visit_cycles, run_words[RUN_VISIT_LIMIT]);
+        errors++;
+      end
+    end
+
+    // bars
+    if (run_words[RUN_BARS] != 0) begin
+      unsent = east.bars_unsent();
+      if (unsent != 0) bar_ratio_max = 999.0;
+      errors += unsent;
+      $display("run %s: %0d of %0d bars held on a correction word", test_name, bars_held, run_words[RUN_BARS]);
+      $display("FIGURE outlier_error_ratio %0.4f", bar_ratio_max);
     end
 
     // verdict
-    errors = east_errors + ring_errors;
     if (musts_missing != 0) begin
       $display("ERROR east: %0d corrections missing at the end", musts_missing);
       errors++;

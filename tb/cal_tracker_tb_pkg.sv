@@ -6,7 +6,7 @@ package cal_tracker_tb_pkg;
 
   // case file sizes
   localparam int VISIT_WORDS = 40;
-  localparam int MAX_VISITS = 320;
+  localparam int MAX_VISITS = 512;
   localparam int EXPECT_WORDS = 12;
   localparam int TABLE_SIZE = 4096;
   localparam int MAX_RESETS = 128;
@@ -28,6 +28,9 @@ package cal_tracker_tb_pkg;
   localparam int RUN_CORE_SCALE = 9;
   localparam int RUN_POWER_ON = 10;
   localparam int RUN_TEST_MODE_NS = 11;
+  localparam int RUN_BARS = 12;
+  localparam int RUN_LATENCY_LIMIT = 13;
+  localparam int RUN_VISIT_LIMIT = 14;
 
   // run flags
   localparam int FLAG_VISIT_CYCLES = 1;
@@ -70,6 +73,28 @@ package cal_tracker_tb_pkg;
   localparam int E_ALT_DELAY = 8;
   localparam int E_HAS_ALT = 9;
   localparam int E_DEADLINE = 10;
+  localparam int E_FLAGS = 11;
+
+  // expectation flags
+  localparam int EXPECT_TIMED = 1;
+
+  // bar records: a correction word of one visit held to a reference word
+  localparam int BAR_WORDS = 8;
+  localparam int MAX_BARS = 64;
+  localparam int B_VISIT = 0;
+  localparam int B_GAIN_I = 1;
+  localparam int B_GAIN_Q = 2;
+  localparam int B_DELAY = 3;
+  localparam int B_GAIN_PPM = 4;
+  localparam int B_DELAY_LSB = 5;
+  localparam int B_KIND = 6;
+  localparam int B_GROUP = 7;
+
+  // bar kinds
+  localparam int BAR_MUST_SEND = 1;
+  localparam int BAR_EXACT = 2;
+  localparam int BAR_NO_WORD = 4;
+  localparam logic [31:0] DELAY_UNCHECKED = 32'hFFFFFFFF;
 
   // visit classes
   localparam int CLASS_NONE = 0;

@@ -17,27 +17,31 @@ READ_ONLY = ["K_ZERO", "K_NEG_ZERO", "K_ONE", "K_INV_TWO_PI", "K_TWO_PI_HIGH", "
              "K_FRAC", "C_INIT_GAIN", "C_INIT_PHASE", "C_INIT_DELAY", "C_INIT_DRIFT", "C_INIT_VAR_GAIN",
              "C_INIT_VAR_PHASE", "C_INIT_VAR_DELAY", "C_INIT_VAR_DRIFT", "C_Q_GAIN", "C_Q_PHASE",
              "C_Q_DELAY", "C_Q_DRIFT", "C_R_PROMPT", "C_R_DELAY", "C_POWER_FLOOR", "C_INNOV_MIN",
-             "C_VAR_FLOOR", "C_APPLY_OFFSET", "V_TIME", "V_EPOCH", "V_CORR_DELAY", "K_GATE"]
+             "C_VAR_FLOOR", "C_APPLY_OFFSET", "V_TIME", "V_EPOCH", "V_CORR_DELAY", "K_GATE", "K_PROMPT_LIMIT",
+             "K_CHECK_LIMIT"]
 OUTPUTS = ["O_GAIN_I", "O_GAIN_Q", "O_DELAY", "O_TIME"]
 
 # Read-only operands that the operand stage serves in each position
 FMA_FACTOR = {"K_ONE", "K_INV_TWO_PI", "K_TWO_PI_HIGH", "K_TWO_PI_LOW", "K_FRAC", "K_GATE",
-              "C_Q_GAIN", "C_Q_PHASE", "C_Q_DELAY", "C_Q_DRIFT"}
+              "C_Q_GAIN", "C_Q_PHASE", "C_Q_DELAY", "C_Q_DRIFT", "K_PROMPT_LIMIT", "K_CHECK_LIMIT"}
 FMA_ADDEND = {"K_NEG_ZERO", "K_ONE", "C_R_PROMPT", "C_R_DELAY"}
 UNIT_FIRST = {"K_ZERO", "C_APPLY_OFFSET", "V_TIME", "V_EPOCH", "V_CORR_DELAY", "C_INIT_GAIN",
               "C_INIT_PHASE", "C_INIT_DELAY", "C_INIT_DRIFT", "C_INIT_VAR_GAIN", "C_INIT_VAR_PHASE",
-              "C_INIT_VAR_DELAY", "C_INIT_VAR_DRIFT"}
+              "C_INIT_VAR_DELAY", "C_INIT_VAR_DRIFT", "K_PROMPT_LIMIT"}
 UNIT_SECOND = {"K_ZERO", "K_PI", "C_POWER_FLOOR", "C_INNOV_MIN", "C_APPLY_OFFSET"}
 
 MISC = {"round": "MISC_ROUND", "max": "MISC_MAX", "min": "MISC_MIN"}
 INTEGER = {"isub": "INT_SUB", "iadd": "INT_ADD", "mov": "INT_MOVE"}
 FLAGS = {"age": "INT_AGE", "flt": "INT_LESS"}
+GATE_FLAGS = {"flt.raised": "GATE_RAISED", "flt.outside": "GATE_OUTSIDE", "flt.mismatch": "GATE_MISMATCH",
+              "flt.steep": "GATE_STEEP"}
 FROM_INT = {"fromint.u": "FROM_UNSIGNED", "fromint.s": "FROM_SIGNED"}
 CONDITIONS = ("ALWAYS", "RESTART", "LOW", "ACQUIRE")
 OPERAND_COUNT = {"fma": 4, "sincos": 3, "polar": 4, "seed": 2, "fromint.acc": 2, "tofix": 4, "jump": 2,
                  "wait": 0, "floor": 0, "end": 0}
 OPERAND_COUNT.update({name: 3 for name in ("max", "min", "isub", "iadd")})
 OPERAND_COUNT.update({name: 2 for name in ("round", "mov", "age", "flt", "fromint.u", "fromint.s")})
+OPERAND_COUNT.update({name: 2 for name in GATE_FLAGS})
 
 HEADER = """// Filter microsequence, generated from %s by ucode/assemble.py
 
@@ -200,6 +204,12 @@ def encode(instruction, labels):
         a, negate[0] = source(args[0], line, UNIT_FIRST)
         b, negate[1] = source(args[1], line, UNIT_SECOND)
         function = FLAGS[op]
+    elif op in GATE_FLAGS:
+        kind = "KIND_INTEGER"
+        dest = GATE_FLAGS[op]
+        a, negate[0] = source(args[0], line, UNIT_FIRST)
+        b, negate[1] = source(args[1], line, UNIT_SECOND)
+        function = "INT_LESS"
     elif op == "jump":
         if args[0] not in CONDITIONS:
             raise ListingError("line %d: unknown condition %s" % (line, args[0]))

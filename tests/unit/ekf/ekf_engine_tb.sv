@@ -31,6 +31,13 @@ module ekf_engine_tb #(
   localparam int W_CORRECTION = 57;
   localparam int W_RESULT = 62;
   localparam int W_READBACK_DATA = 78;
+  localparam int W_STATE_AFTER = 94;
+  localparam int W_PATH = 95;
+  localparam int PATHS = 13;
+  localparam string PATH_NAMES [PATHS] = '{"updates", "rejection", "second rejection", "acquired check passed",
+                                          "acquired check rejected", "delay step, exempt", "gate off", "restart",
+                                          "acquisition", "below the floor", "below the floor on a restart",
+                                          "rejection past the step bound", "abort"};
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -66,6 +73,7 @@ module ekf_engine_tb #(
   logic [511:0] rb_data;
   logic [63:0] chain_valid;
   logic [31:0] visits;
+  logic [31:0] rejected;
   logic [15:0] dropped;
   logic engine_idle;
 
@@ -109,6 +117,7 @@ module ekf_engine_tb #(
     .rb_data        (rb_data),
     .chain_valid    (chain_valid),
     .visits         (visits),
+    .rejected       (rejected),
     .dropped        (dropped),
     .engine_idle    (engine_idle)
   );
@@ -136,9 +145,25 @@ module ekf_engine_tb #(
   int visits_expected;
   int done_cycle;
   int finish_max;
+  int corrupt_state;
+  int corrupt_rejected;
+  int busy_limit;
+  int rejected_expected;
+  int path_count [PATHS];
+  int path_max [PATHS];
+  int idle_cycle;
+  logic idle_before;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // Cycle in which the engine is idle again
+  always @(posedge clk) begin
+    idle_before <= engine_idle;
+    if (engine_idle && !idle_before) begin
+      idle_cycle <= cycle;
+    end
   end
 
   function automatic logic [63:0] word(int index, int offset);
@@ -189,11 +214,16 @@ module ekf_engine_tb #(
     int abort_at;
     int readback_at;
     int chain;
+    int path;
+    int busy;
+    logic [1:0] state_want;
+    logic valid_want;
     logic [511:0] memory_before;
     logic readback_done;
 
     errors = 0;
     chain = int'(word(index, W_CHAIN));
+    path = int'(word(index, W_PATH));
     abort_at = int'(word(index, W_ABORT));
     readback_at = word(index, W_READBACK) != 0 ? int'(word(index, W_READBACK_CYCLE)) : -1;
     if (word(index, W_OVERRIDE) != 0) begin
@@ -315,9 +345,33 @@ module ekf_engine_tb #(
     end
     if (abort_at > 0) begin
       check("valid bits", 512'(chain_valid), 512'(0), errors);
+      check("chain states", 512'(dut.valid_bits.state), 512'(0), errors);
     end else if (chain_valid[chain] !== word(index, W_VALID_AFTER)[0]) begin
       errors++;
       $display("  valid bit %b", chain_valid[chain]);
+    end
+
+    // Chain state and rejection count
+    valid_want = word(index, W_STATE_AFTER)[1:0] != 2'd3;
+    state_want = valid_want ? word(index, W_STATE_AFTER)[1:0] : 2'd0;
+    if (index == corrupt_state) begin
+      state_want = state_want ^ 2'd1;
+    end
+    if (abort_at == 0) begin
+      check("chain state", 512'(dut.valid_bits.state[chain*2 +: 2]), 512'(state_want), errors);
+    end
+    rejected_expected += int'(word(index, W_STATE_AFTER)[4]) + int'(index == corrupt_rejected);
+    check("rejected count", 512'(rejected), 512'(rejected_expected), errors);
+
+    // Busy cycles of the path, without backpressure on a correction
+    if (abort_at == 0 && (index % 3 != 1 || word(index, W_CORRECTION) == 0)) begin
+      busy = idle_cycle - take_cycle;
+      path_count[path]++;
+      path_max[path] = busy > path_max[path] ? busy : path_max[path];
+      if (busy > busy_limit) begin
+        errors++;
+        $display("  busy %0d cycles on the path %s, limit %0d", busy, PATH_NAMES[path], busy_limit);
+      end
     end
     if (errors == 0) begin
       passed++;
@@ -334,6 +388,20 @@ module ekf_engine_tb #(
     end
     if (!$value$plusargs("corrupt=%d", corrupt)) begin
       corrupt = -1;
+    end
+    if (!$value$plusargs("corrupt_state=%d", corrupt_state)) begin
+      corrupt_state = -1;
+    end
+    if (!$value$plusargs("corrupt_rejected=%d", corrupt_rejected)) begin
+      corrupt_rejected = -1;
+    end
+    if (!$value$plusargs("busy_limit=%d", busy_limit)) begin
+      busy_limit = 875;
+    end
+    rejected_expected = 0;
+    for (int p = 0; p < PATHS; p++) begin
+      path_count[p] = 0;
+      path_max[p] = 0;
     end
     $readmemh(path, cases);
     case_count = int'(cases[0]);
@@ -364,6 +432,9 @@ module ekf_engine_tb #(
     end
     $display("busy cycles from visit_take to out_valid: mean %0d, max %0d", busy_sum / (busy_count > 0 ? busy_count : 1), busy_max);
     $display("cycles from corr_done to out_valid: max %0d", finish_max);
+    for (int p = 0; p < PATHS - 1; p++) begin
+      $display("path %-30s %3d visits, largest %0d cycles from visit_take to idle", PATH_NAMES[p], path_count[p], path_max[p]);
+    end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -18,6 +18,12 @@ MASK32 = 0xFFFFFFFF
 MASK48 = (1 << 48) - 1
 CASE_WORDS = 96
 CHAINS = 64
+STATE_CODE = {ekf.ACQUIRED: 0, ekf.CONFIRMED: 1, ekf.SUSPECT: 2, None: 3}
+
+# sequence paths, numbered as in the testbench's cycle table
+PATHS = ["updates", "rejection", "second rejection", "acquired check passed", "acquired check rejected",
+         "delay step, exempt", "gate off", "restart", "acquisition", "below the floor",
+         "below the floor on a restart", "rejection past the step bound", "abort"]
 
 
 def f32(value):
@@ -83,10 +89,13 @@ def random_record(rng, converged=True):
 class Sequence:
     """Visit sequence with the engine's memory and valid bits, as the model sees them."""
 
-    def __init__(self, rng):
+    def __init__(self, rng, gate_off=False):
         self.rng = rng
+        self.gate_off = gate_off
         self.memory = [[rng.getrandbits(32) for _ in range(16)] for _ in range(CHAINS)]
         self.valid = [False] * CHAINS
+        self.chain_state = [None] * CHAINS
+        self.rejected = 0
         self.truth = {}
         self.cases = []
 
@@ -95,28 +104,60 @@ class Sequence:
         if override is not None:
             self.memory[chain] = list(override)
         record = list(self.memory[chain]) if self.valid[chain] else None
+        chain_state = self.chain_state[chain] if self.valid[chain] else None
         rb_chain, rb_cycle = readback if readback else (0, 0)
         rb_expect = list(self.memory[rb_chain])
         rb_valid = self.valid[rb_chain] and (not abort_at or rb_cycle + 5 < abort_at)
         descriptor = {"chain": chain, "time": time & MASK32, "epoch": epoch & MASK32}
         delay_int, delay_frac = ekf.delay_for_correlator(record, config)
+        trace = {}
+        if self.gate_off:
+            config = dict(config)
+            config["control"] |= 2
         if abort_at:
             result = {"record_words": None, "chain_valid_after": False, "correction": None,
-                      "wrote_back": False}
+                      "wrote_back": False, "rejected": False, "chain_state_after": None}
             self.valid = [False] * CHAINS
+            self.chain_state = [None] * CHAINS
+            path = "abort"
         else:
-            result = ekf.process_visit(record, descriptor, accs, config)
+            result = ekf.process_visit(record, descriptor, accs, config, trace, chain_state)
             if result["wrote_back"]:
                 self.memory[chain] = list(result["record_words"])
             self.valid[chain] = result["chain_valid_after"]
+            self.chain_state[chain] = result["chain_state_after"]
+            self.rejected += result["rejected"]
+            path = path_of(trace, result, chain_state, config)
         self.cases.append(dict(chain=chain, descriptor=descriptor, accs=accs, config=config, record=record,
                                override=override, abort_at=abort_at, result=result,
                                delay=(delay_int, delay_frac), readback=readback,
-                               rb_expect=rb_expect, rb_valid=rb_valid, note=note))
+                               rb_expect=rb_expect, rb_valid=rb_valid, note=note, path=path,
+                               state_before=chain_state))
         return result
 
     def state(self, chain):
         return self.memory[chain] if self.valid[chain] else None
+
+
+def path_of(trace, result, chain_state, config):
+    """Sequence path that a visit takes, for the cycle table."""
+    if trace["restart"]:
+        if trace["low"]:
+            return "below the floor on a restart"
+        return "acquisition" if config["control"] & 1 else "restart"
+    if trace["low"]:
+        return "below the floor"
+    if config["control"] & 2:
+        return "gate off"
+    if chain_state == ekf.ACQUIRED:
+        return "acquired check rejected" if result["rejected"] else "acquired check passed"
+    if result["rejected"] and trace["raised"]:
+        return "rejection past the step bound"
+    if result["rejected"]:
+        return "rejection" if chain_state == ekf.CONFIRMED else "second rejection"
+    if trace["raised"] and fp32.less(ekf.C_PROMPT_LIMIT, trace["normalized"]):
+        return "delay step, exempt"
+    return "updates"
 
 
 def encode(case):
@@ -145,19 +186,21 @@ def encode(case):
     record = result["record_words"] or [0] * 16
     words += list(record)
     words += case["rb_expect"]
+    words.append(STATE_CODE[result["chain_state_after"]] | (int(result["rejected"]) << 4))
+    words.append(PATHS.index(case["path"]))
     assert len(words) <= CASE_WORDS, len(words)
     words += [0] * (CASE_WORDS - len(words))
     return words
 
 
-def build(seed):
+def build(seed, gate_off=False):
     rng = random.Random(seed)
-    sequence = Sequence(rng)
+    sequence = Sequence(rng, gate_off)
     time = rng.getrandbits(32)
     epoch = rng.getrandbits(20)
     base = dict(ekf.CONFIG_RESET)
 
-    def measure(chain, truth_delay_error=None, power=1e11, carrier=0.0, noise=1e-3, config=None):
+    def measure(chain, truth_delay_error=None, power=1e11, carrier=0.0, noise=1e-3, config=None, glitch=(1.0, 0.0)):
         config = config or base
         record = sequence.state(chain)
         gain, phase, delay = sequence.truth.setdefault(
@@ -165,7 +208,18 @@ def build(seed):
         delay_int, delay_frac = ekf.delay_for_correlator(record, config)
         tau_c = delay_int + delay_frac / 65536.0
         error = delay - tau_c if truth_delay_error is None else truth_delay_error
-        return accumulators(rng, gain, phase, error, power, carrier, noise)
+        return accumulators(rng, gain * glitch[0], phase + glitch[1], error, power, carrier, noise)
+
+    def expect(chain, accs, config, path, note):
+        sequence.visit(chain, time, epoch, accs, config, note=note)
+        assert gate_off or sequence.cases[-1]["path"] == path, (note, sequence.cases[-1]["path"])
+        step()
+
+    def settle(chain, visits=4):
+        for _ in range(visits):
+            sequence.visit(chain, time, epoch, measure(chain), base, note="tracking")
+            step()
+        assert gate_off or sequence.cases[-1]["path"] == "updates", sequence.cases[-1]["path"]
 
     def step(dt=80000):
         nonlocal time, epoch
@@ -196,10 +250,12 @@ def build(seed):
     sequence.visit(11, time, epoch, measure(11, config=config), config, note="restart, acquisition off")
     step()
 
-    # ordinary visits with random records and tuned configurations
+    # ordinary visits with random records and tuned configurations, half of them with the gate off
     for index in range(24):
         chain = 20 + index % 8
         config = random_config(rng, "tuned")
+        if index % 2:
+            config["control"] |= 2
         if not sequence.valid[chain]:
             sequence.visit(chain, time, epoch, measure(chain, config=config), config, note="first visit")
             step()
@@ -307,6 +363,79 @@ def build(seed):
                    note="acquisition of a zero prompt")
     step()
 
+    # bad visits on a confirmed chain, alone and two in a row
+    bad = (2.0, math.pi / 3)
+    chain = 42
+    expect(chain, measure(chain), base, "acquisition", "first visit")
+    expect(chain, measure(chain), base, "acquired check passed", "after acquisition")
+    settle(chain)
+    expect(chain, measure(chain, glitch=bad), base, "rejection", "bad visit on a confirmed chain")
+    expect(chain, measure(chain), base, "updates", "good visit on a suspect chain")
+    expect(chain, measure(chain, glitch=bad), base, "rejection", "bad visit")
+    expect(chain, measure(chain, glitch=(1.0, math.pi / 2)), base, "second rejection", "second bad visit in a row")
+    expect(chain, measure(chain), base, "acquisition", "restart after two rejections")
+
+    # bad visit right after an acquisition, and a bad first visit
+    chain = 43
+    expect(chain, measure(chain), base, "acquisition", "first visit")
+    expect(chain, measure(chain, glitch=bad), base, "acquired check rejected", "bad visit after acquisition")
+    expect(chain, measure(chain), base, "acquisition", "restart")
+    expect(chain, measure(chain), base, "acquired check passed", "after acquisition")
+    chain = 44
+    expect(chain, measure(chain, glitch=bad), base, "acquisition", "bad first visit")
+    expect(chain, measure(chain), base, "acquired check rejected", "good visit after a bad acquisition")
+    expect(chain, measure(chain), base, "acquisition", "restart")
+    expect(chain, measure(chain), base, "acquired check passed", "after acquisition")
+
+    # visits below the floor keep a suspect or acquired chain's state
+    chain = 45
+    expect(chain, measure(chain), base, "acquisition", "first visit")
+    expect(chain, measure(chain), base, "acquired check passed", "after acquisition")
+    settle(chain)
+    expect(chain, measure(chain, glitch=bad), base, "rejection", "bad visit")
+    expect(chain, [0] * 8, base, "below the floor", "zero reference on a suspect chain")
+    expect(chain, measure(chain, glitch=bad), base, "second rejection", "bad visit after the floor")
+    chain = 46
+    expect(chain, measure(chain), base, "acquisition", "first visit")
+    expect(chain, [0] * 8, base, "below the floor", "zero reference on an acquired chain")
+    expect(chain, measure(chain, glitch=bad), base, "acquired check rejected", "bad visit after the floor")
+
+    # gate off: a bad visit is applied as in release 1.1
+    chain = 47
+    gate_off = dict(base)
+    gate_off["control"] = 3
+    expect(chain, measure(chain), base, "acquisition", "first visit")
+    expect(chain, measure(chain), base, "acquired check passed", "after acquisition")
+    settle(chain)
+    expect(chain, measure(chain, glitch=bad), base, "rejection", "bad visit, gate on")
+    expect(chain, measure(chain, glitch=bad), gate_off, "gate off", "bad visit, gate off")
+
+    # restart without acquisition leaves the chain acquired
+    chain = 48
+    no_acquisition = dict(base)
+    no_acquisition["control"] = 0
+    sequence.truth[chain] = (0.7, 0.2, 0.1)
+    expect(chain, measure(chain), no_acquisition, "restart", "restart, acquisition off")
+    expect(chain, measure(chain), no_acquisition, "acquired check passed", "after the restart")
+
+    # delay step on an off-centre carrier: raised delay variance, exempt from the gate
+    chain = 49
+    expect(chain, measure(chain, carrier=0.5), base, "acquisition", "first visit")
+    for _ in range(3):
+        sequence.visit(chain, time, epoch, measure(chain, carrier=0.5), base, note="tracking")
+        step()
+    expect(chain, measure(chain, truth_delay_error=0.4, carrier=0.5, glitch=(1.2, 0.0)), base, "delay step, exempt",
+           "delay step with a gain change")
+
+    # a glitch that turns the phase also raises the delay variance, and the step bound rejects it
+    chain = 50
+    expect(chain, measure(chain, carrier=0.5), base, "acquisition", "first visit")
+    for _ in range(3):
+        sequence.visit(chain, time, epoch, measure(chain, carrier=0.5), base, note="tracking")
+        step()
+    expect(chain, measure(chain, carrier=0.5, glitch=(1.0, math.pi / 2)), base, "rejection past the step bound",
+           "phase glitch with a raised delay variance")
+
     # readback during a visit and abort in each phase
     for abort_at in (0, 2, 3, 200, 560, 700):
         chain = rng.choice([0, 1, 2, 3])
@@ -325,9 +454,10 @@ def build(seed):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--gate-off", action="store_true", help="set bit 1 of control in every visit")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "ekf", "visits.hex"))
     arguments = parser.parse_args()
-    sequence = build(arguments.seed)
+    sequence = build(arguments.seed, arguments.gate_off)
     with open(arguments.out, "w") as handle:
         handle.write("%016x\n" % len(sequence.cases))
         for case in sequence.cases:
@@ -337,8 +467,8 @@ def main():
     with open(notes, "w") as handle:
         for index, case in enumerate(sequence.cases):
             result = case["result"]
-            handle.write("%3d chain %2d %-32s wrote %d valid %d correction %d\n" % (
-                index, case["chain"], case["note"], result["wrote_back"], result["chain_valid_after"],
+            handle.write("%3d chain %2d %-36s %-28s wrote %d valid %d correction %d\n" % (
+                index, case["chain"], case["note"], case["path"], result["wrote_back"], result["chain_valid_after"],
                 result["correction"] is not None))
     print("wrote %d visits to %s" % (len(sequence.cases), arguments.out))
 

@@ -76,7 +76,7 @@ def start(stim):
 def finish(stim):
     """Settle, then read every register and do one readback that must complete."""
     stim.idle(60)
-    for register in list(range(0x00, 0x1A)):
+    for register in list(range(0x00, 0x1A)) + [ring.REJECTED]:
         stim.read(register)
     stim.write(0x18, 0x2A)
     stim.idle(20)
@@ -95,14 +95,13 @@ def scenario_registers(stim):
         stim.write(register, random_word(stim))
     for register in range(0x01, 0x14):
         stim.read(register)
-    for register in [0x00, 0x14, 0x15, 0x16, 0x17, 0x19, 0x1A, 0x1F, 0x20, 0x2F, 0x30, 0x80]:
+    for register in [0x00, 0x14, 0x15, 0x16, 0x17, 0x19, 0x1A, 0x1B, 0x1C, 0x1F, 0x20, 0x2F, 0x30, 0x80]:
         stim.write(register, random_word(stim))
     for command in [0x00, 0x03, 0x81, 0xFF]:
         stim.packet([ring.NODE_ADDRESS, command, 0x01, 1, 2, 3, 4, 0])
-    stim.write(0x13, 0xFFFFFFFE)
-    stim.read(0x13)
-    stim.write(0x13, 0x00000001)
-    stim.read(0x13)
+    for value in (0xFFFFFFFE, 0xFFFFFFFF, 0x00000002, 0x00000001):
+        stim.write(0x13, value)
+        stim.read(0x13)
     for _ in range(20):
         stim.packet([FOREIGN] + [stim.random.getrandbits(8) for _ in range(7)])
     stim.packet([FOREIGN, 0x02, 0x01, 9, 9, 9, 9, 0])
@@ -149,9 +148,9 @@ def scenario_status(stim):
     for step in range(40):
         stim.status_step()
         stim.idle(stim.random.randrange(0, 15))
-        stim.read(0x14 + step % 4, gap=1)
+        stim.read((0x14, 0x15, 0x16, 0x17, ring.REJECTED)[step % 5], gap=1)
         if step % 5 == 0:
-            for register in range(0x14, 0x18):
+            for register in (0x14, 0x15, 0x16, 0x17, ring.REJECTED):
                 stim.read(register, gap=1)
     finish(stim)
 
@@ -181,6 +180,7 @@ def scenario_core_reset(stim):
         stim.write(stim.random.randrange(0x01, 0x14), random_word(stim))
         stim.idle(stim.random.randrange(0, 10))
         stim.read(0x16)
+        stim.read(ring.REJECTED)
         stim.write(0x18, stim.random.randrange(64))
         stim.idle(stim.random.randrange(0, 30))
     finish(stim)
@@ -297,7 +297,7 @@ def parse_log(path):
             cfg_changes.append((int(fields[1]), int(fields[2], 16)))
         elif fields[0] == "T":
             status_changes.append((int(fields[1]), ring.status_data(
-                int(fields[2], 16), int(fields[3], 16), int(fields[4], 16))))
+                int(fields[2], 16), int(fields[3], 16), int(fields[4], 16), int(fields[5], 16))))
         elif fields[0] == "R":
             core_resets.append((int(fields[1]), int(fields[2])))
         elif fields[0] == "U":
@@ -373,7 +373,7 @@ def check(log_path, corrupt=False, slow_filter=False):
                 if node.word != record_word(rb_chain, register - 0x20):
                     failures.append("edge %d: word %02x is %08x, chain %d" % (
                         cycle, register, node.word, rb_chain))
-            if 0x14 <= register <= 0x17:
+            if ring.register_kind(register) == "status":
                 age = status_age(status_changes, cycle, register, node.word)
                 if age is None:
                     failures.append("edge %d: status %02x value %08x was never held" % (
@@ -453,11 +453,7 @@ def status_age(status_changes, cycle, register, value):
     for position, (changed, data) in enumerate(history):
         if changed > cycle:
             break
-        if register == 0x14:
-            field_value = data & 0xFFFF
-        else:
-            field_value = (data >> (16 + 32 * (register - 0x15))) & 0xFFFFFFFF
-        if field_value != value:
+        if ring.status_field(data, register) != value:
             continue
         superseded = history[position + 1][0] if position + 1 < len(history) else cycle
         age = max(0, cycle - min(superseded, cycle))

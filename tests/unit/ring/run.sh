@@ -3,7 +3,7 @@
 set -u
 export PYTHONDONTWRITEBYTECODE=1
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/ring/unit"
+build="${BUILD_DIR:-$root/build/ring/unit}"
 mkdir -p "$build"
 corrupt=""
 if [ "${1:-}" = "--bad-expected" ]; then

@@ -19,6 +19,7 @@ module tb_ring_node;
   logic [15:0]  dropped = 16'd0;
   logic [31:0]  visits = 32'd0;
   logic [63:0]  chain_valid = 64'd0;
+  logic [31:0]  rejected = 32'd0;
   logic         rb_req;
   logic [5:0]   rb_chain;
   logic         rb_ack = 1'b0;
@@ -61,6 +62,7 @@ module tb_ring_node;
     .dropped       (dropped),
     .visits        (visits),
     .chain_valid   (chain_valid),
+    .rejected      (rejected),
     .rb_req        (rb_req),
     .rb_chain      (rb_chain),
     .rb_ack        (rb_ack),
@@ -173,6 +175,7 @@ module tb_ring_node;
       rb_ack <= 1'b0;
       ekf_busy <= 1'b0;
       visits <= 32'd0;
+      rejected <= 32'd0;
       chain_valid <= 64'd0;
     end else begin
       if (!ekf_busy && (rb_req != rb_ack)) begin
@@ -189,6 +192,7 @@ module tb_ring_node;
       if (status_steps_done != status_steps) begin
         status_steps_done = status_steps;
         visits <= visits + 32'd1;
+        rejected <= rejected * 32'd3 + 32'd1;
         dropped <= dropped + 16'd7;
         chain_valid <= {chain_valid[62:0], chain_valid[63]} ^ (64'h1 << (visits[5:0]));
       end
@@ -203,9 +207,9 @@ module tb_ring_node;
   end
 
   // Log each change of the core status
-  always @(dropped or visits or chain_valid) begin
+  always @(dropped or visits or chain_valid or rejected) begin
     if (log_file != 0) begin
-      $fwrite(log_file, "T %0d %h %h %h\n", cycle, dropped, visits, chain_valid);
+      $fwrite(log_file, "T %0d %h %h %h %h\n", cycle, dropped, visits, chain_valid, rejected);
     end
   end
 

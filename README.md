@@ -21,25 +21,28 @@ One visit is processed per 1.25 us dwell.
 Release 1.2 adds an outlier gate to the filter. A visit whose measurement disagrees with the
 chain's record is rejected, so the correction bank keeps the chain's previous word instead of a
 wrong one, and two rejections in a row restart the chain. It was made as a functional ECO on the
-signed-off layout of release 1.1, which stays in the chip's database: the frozen sources stay as
-they are, one patch (`eco/outlier_gate.patch`) holds every change to RTL, microcode, model,
-testbench and cases, and the ECO stage (`make functional_eco`, *Physical design flow*, Functional
-ECO) edits release 1.1's final database. Release 1.2 is the layout of run 011, built by `make
-signoff SIGNOFF_ARGS=--record` from a clean clone of commit `509b0bd` with an empty `build/`. Every
-figure below comes from run 011 (`runs/011-release-1-2.rst`, the last row of `runs/runs.csv`, and
-`runs/signoff.csv`), unless it names another run.
+signed-off layout of release 1.1 (*Physical design flow*, Functional ECO). Its patch is now folded
+into the sources, so `rtl/`, `ucode/`, `model/`, `tb/` and `tests/` hold release 1.2's function and
+the testbench runs twelve runs. Every folded file equals the patched copy that run 011 built, and
+the synthesis of the folded RTL is proved equal to run 011's synthesis of the patched RTL
+(`runs/012-fold.rst`). The functional ECO stage stays in the flow and takes its patch and its
+sign-off configuration as inputs (`make functional_eco ECO_PATCH=FILE ECO_CONFIG=FILE`). Every
+figure below comes from run 011 (`runs/011-release-1-2.rst`, the last rows of `runs/runs.csv`
+and `runs/signoff.csv`), unless it names another run.
 
 To rebuild a release, clone the repository, check out the commit below and run `make signoff`
 with an empty `build/`. For release 1.0 that is `git checkout 5b8b3bd`, which builds the layout of
-`6f0be5b` and holds its recorded figures. For release 1.1 it is `git checkout 588a17e`. Later
-commits keep that sign-off of the base as `make signoff_base`, which was not run after run 009.
-For release 1.2 it is `git checkout 7eed1dc`, which holds the figures that run 011 recorded. Its
-flow, settings, patch and configuration are those of `509b0bd`, but for a documentation target and
-a removed pending row under which nothing failed. Run 011 was built from `509b0bd`, not from
-`7eed1dc`. `make signoff` rebuilds release 1.1's layout, checks that
-its final DEF equals run 009's, runs the ECO on it, runs the sign-off command on the ECO's
-configuration (`signoff/cal_tracker_eco.toml`) and every project check on the ECO's layout, and
-prints one line a check (75 minutes in run 011). `make views` writes the hand-off views into
+`6f0be5b` and holds its recorded figures. For release 1.1 it is `git checkout 588a17e`. For
+release 1.2 it is `git checkout 7eed1dc`, whose flow, settings, patch and configuration are those
+of `509b0bd` that run 011 built: its `make signoff` rebuilds release 1.1's layout, checks that its
+final DEF equals run 009's, runs the ECO with the patch on it, runs the sign-off command on the
+ECO's configuration (`signoff/cal_tracker_eco.toml` of that commit) and every project check on
+the ECO's layout (75 minutes in run 011). The sign-off command's lock check compares the
+testbench, cases and limits files of the checkout with the lock that it reads, and that lock now
+holds release 1.2's testbench and cases and the limits of both speed grades. A checkout of 1.0 or
+1.1 therefore passes the lock check only against a lock made from its own `tb/`, `tests/cases/`
+and `signoff/*.limits.toml`, and a checkout of 1.2 only against one that holds its
+`signoff/cal_tracker_eco.limits.toml` beside them. `make views` writes the hand-off views into
 `build/views/`. No tag marks a release; the table above does.
 
 ## Targets and results
@@ -167,10 +170,8 @@ cells, fill and taps left out, because of repair buffers and the clock trees.
 ## Status
 
 Closed: specification, review table (DR-1 to DR-10, R2-1 to R2-6, DG-1 to DG-3, DE-1 to DE-8 and
-DE-2a), reference model, RTL (frozen at `04fc31e`, with the ECO's patch for release 1.2),
-self-checking testbench (eleven runs locked since release 1.0, and the patched copy with the
-`outlier` run, also at gate level on the synthesized and final netlists), unit tests of the base
-and of the patched sources, the SRAM clock gates with their checks, constraints of both modes with
+DE-2a), reference model, RTL (frozen at `04fc31e`, with release 1.2's patch folded in),
+self-checking testbench (release 1.2's twelve runs, locked), unit tests, the SRAM clock gates with their checks, constraints of both modes with
 every exception accounted for by crossing (`make exceptions`), the committed pin order, the flow
 to a routed GDS with a routing ECO stage, the clock schedule (all 18 SRAM clock offsets), enable
 timing of the gates by group (`make gate_enable`), scan shift simulation of the routed netlist (8
@@ -211,22 +212,21 @@ Open and known weaknesses:
 
 ## Use
 
-`make check` runs the unit tests, `make eco_check` those of the patched sources, and `.ci/run`
+`make check` runs the unit tests, and `.ci/run`
 runs everything that CI checks. The flow's
 targets are described in `doc/flow.rst`: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `eco` and `final`, the checks `make equiv`, `early`, `check_floorplan`, `clock_check`,
 `gate_enable`, `hold_area`, `slvt_share`, `exceptions`, `scan_sim`, `xprop` and `gate_share`,
 `make views`, `make layout_picture`, and `make signoff` for all of them. The functional ECO's
 targets are `make eco_patched`, `eco_synth`, `eco_compare`, `functional_eco`, `eco_checks`,
-`eco_equiv`, `eco_except` and `spares_doc`, and `make signoff_base` signs release 1.1's layout off
-with the block's own configuration. Build results go to `build/`.
+`eco_equiv`, `eco_except`, `eco_signoff`, `eco_check` and `spares_doc`, each with `ECO_PATCH` and
+`ECO_CONFIG` given. Build results go to `build/`.
 
 The project needs the machine's sign-off command, `signoff`, which judges every result
 (`signoff run signoff/cal_tracker.toml`; the locked limits are
 `signoff/cal_tracker.limits.toml`, and the project's configuration adds the 45 mW power goal and
-a planted fault that holds SRAM clock gates open). Release 1.2 is signed off with
-`signoff/cal_tracker_eco.toml`, which includes the locked `signoff/cal_tracker_eco.limits.toml`
-(the block's limits unchanged) and adds `[frozen]`, the power goal and the outlier gate's goal. The tools that run synthesis, layout,
+a planted fault that holds SRAM clock gates open). Release 1.2 was signed off with the ECO's
+configuration of its own commit. The tools that run synthesis, layout,
 simulation and equivalence, their versions and which step each runs are listed in
 `tools/README.rst`. Verilator, OpenROAD and KLayout come from the machine's open tools.
 
@@ -253,6 +253,5 @@ simulation and equivalence, their versions and which step each runs are listed i
 | `model/` | bit-exact reference model and the testbench case generator |
 | `tb/`, `tests/` | top-level testbench, unit tests, scan, four-state and gate share checks, planted faults, generated cases |
 | `constraints/`, `flow/`, `tools/` | SDC per mode, layout scripts and settings, tool commands |
-| `signoff/` | sign-off configurations of the block and of the ECO, locked limits, pending items |
-| `eco/` | the functional ECO's one patch to the frozen sources |
+| `signoff/` | sign-off configurations, locked limits, pending items |
 | `runs/` | run table and records |
