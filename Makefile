@@ -58,7 +58,7 @@ $(BUILD)/floorplan/$(DESIGN_NAME).odb: $(BUILD)/floorplan/inputs.sha
 	@grep -E '^(floorplan|scan|check):' $(BUILD)/floorplan/floorplan.log
 
 # Placement, scan stitching and repair
-PLACE_SCRIPTS = flow/place.tcl flow/libraries.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/libraries.tcl flow/path_classes.tcl
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$< $(PLACE_SCRIPTS) $(FUNC_SDC),$(PLACE_VARS))
@@ -69,6 +69,8 @@ $(BUILD)/place/$(DESIGN_NAME).odb: $(BUILD)/place/inputs.sha
 	  $(call pnr_run,flow/place.tcl,$(BUILD)/place/place.log) || { tail -20 $(BUILD)/place/place.log; exit 1; }
 	$(call constraints_matched,$(BUILD)/place/place.log)
 	@grep -E '^(place|scan|check):' $(BUILD)/place/place.log
+	@echo "place: ends by class before setup repair" && cat $(BUILD)/place/classes_before_repair.txt
+	@echo "place: ends by class after setup repair" && cat $(BUILD)/place/classes.txt
 
 $(BUILD)/place/$(DESIGN_NAME).v $(BUILD)/place/$(DESIGN_NAME).def: $(BUILD)/place/$(DESIGN_NAME).odb
 
@@ -76,7 +78,7 @@ $(BUILD)/place/$(DESIGN_NAME).v $(BUILD)/place/$(DESIGN_NAME).def: $(BUILD)/plac
 define stage_timing
 	@rm -f $(2)/timing_summary.txt
 	@for mode in func shift; do for corner in slow fast; do \
-	  TIMING_DB=$(1) TIMING_SDC=constraints/$$mode.sdc TIMING_CORNER=$$corner TIMING_PARASITICS=$(3) TIMING_TREE=1 \
+	  TIMING_DB=$(1) TIMING_SDC=constraints/$${mode}$(call grade_suffix,$(FLOW_GRADE)).sdc TIMING_CORNER=$$corner TIMING_PARASITICS=$(3) TIMING_TREE=1 \
 	  TIMING_REPORT=$(2)/timing_$${mode}_$$corner.txt \
 	    $(call pnr_run,flow/report_timing.tcl,$(2)/timing_$${mode}_$$corner.log) || exit 1; \
 	  grep '^timing:' $(2)/timing_$${mode}_$$corner.log | tee -a $(2)/timing_summary.txt; \
@@ -191,7 +193,7 @@ gate_enable: $(CHECK_DB)
 # Timing of the placed design in each mode at the slow corner
 timing: $(BUILD)/place/$(DESIGN_NAME).odb
 	@for mode in func shift; do \
-	  TIMING_DB=$< TIMING_SDC=constraints/$$mode.sdc TIMING_REPORT=$(BUILD)/place/timing_$$mode.txt \
+	  TIMING_DB=$< TIMING_SDC=constraints/$${mode}$(call grade_suffix,$(FLOW_GRADE)).sdc TIMING_REPORT=$(BUILD)/place/timing_$$mode.txt \
 	    $(call pnr_run,flow/report_timing.tcl,$(BUILD)/place/timing_$$mode.log) || exit 1; \
 	  grep '^timing:' $(BUILD)/place/timing_$$mode.log; \
 	done
@@ -236,8 +238,15 @@ xprop:
 gate_share:
 	GATE_SHARE_DIR=$(BUILD)/power GATE_SHARE_SIM="$(gate_share_sim)" sh tests/power/run.sh
 
+# Constraints and design file of the 1 GHz grade, generated from those of 850 MHz
+.PHONY: grades
+grades:
+	python3 flow/grades.py
+
 check:
 	@passed=0; failed=0; \
+	echo "unit: generated files of the speed grades"; \
+	if python3 flow/grades.py --check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	for test in tests/unit/*/run.sh; do \
 	  echo "unit: $$test"; \
 	  if sh $$test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \

@@ -3,7 +3,8 @@
 # Units are ps and fF, as in the ASAP7 libraries.
 
 # Clocks
-create_clock -name clk_core -period 1176.47 [get_ports clk_core]
+set core_period 1176.47
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_sample -period 2034.5 [get_ports clk_sample]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 
@@ -71,32 +72,32 @@ set_input_delay 0 -clock clk_sample [get_ports rst_sample_n]
 set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 # Bound each port reset to one core period and drop its hold check, because it is asynchronous
 # and reaches only the first stage of its reset synchronizer.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_sample_n rst_ring_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_sample_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_sample_n rst_ring_n}]
 
 # Sample to core
 # Bound the commit pointer, the visit descriptors and the correction FIFO read pointer to one core
 # period and drop hold, because they cross to an unrelated clock through synchronizers or are
 # qualified by the Gray pointers.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_core]
 
 # Core to sample
 # Bound the release pointer, the correction FIFO words and its write pointer to one core period and
 # drop hold, because the sample side reads them only behind synchronized Gray pointers.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sample]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sample]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sample]
 
 # Ring to core
 # Bound the configuration shadow and its toggle to one core period and drop hold, because the core
 # copies the shadow only after the synchronized toggle has changed.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # Core to ring
 # Bound the readback data and its toggle to one core period and drop hold, because the ring side
 # reads the data only after the synchronized toggle has changed.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # Sample and ring

@@ -4,8 +4,16 @@
 export DESIGN_NAME     = cal_tracker
 export THREADS         = 4
 export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
-export FUNC_SDC        = constraints/func.sdc
-export SHIFT_SDC       = constraints/shift.sdc
+
+# Speed grades: the layout closes at 1,000 MHz and is signed off at both grades. Each grade has its
+# constraints of both modes, named with its suffix (none for 850 MHz), and its sign-off configuration.
+GRADES                 = 1ghz 850
+FLOW_GRADE             = 1ghz
+grade_suffix           = $(if $(filter 850,$(1)),,_$(1))
+grade_sdc              = constraints/$(1)$(call grade_suffix,$(2)).sdc
+grade_config           = signoff/$(DESIGN_NAME)$(call grade_suffix,$(1)).toml
+export FUNC_SDC        = $(call grade_sdc,func,$(FLOW_GRADE))
+export SHIFT_SDC       = $(call grade_sdc,shift,$(FLOW_GRADE))
 
 # Libraries: $(call corner_libs,CORNER,FLAVOURS), with flavours L, R and SL
 LIB_DIR                = $(PLATFORM_DIR)/lib/NLDM
@@ -74,7 +82,9 @@ export SCAN_EN_FANOUT   = 24
 export SIGNAL_LAYERS    = M2-M7
 export CLOCK_LAYERS     = M4-M7
 export SETUP_MARGIN     = 0
-PLACE_VARS              = PLACE_DENSITY PLACE_SPARSE_REGION PLACE_SPARSE_DENSITY PLACE_VT_BARRED SCAN_CHAINS ASYNC_INPUTS SCAN_EN_FANOUT SIGNAL_LAYERS \
+# Setup ends under this slack (ps), 10% of the period, are counted by class at placement
+export CLASS_SLACK_LIMIT = 100
+PLACE_VARS              = CLASS_SLACK_LIMIT PLACE_DENSITY PLACE_SPARSE_REGION PLACE_SPARSE_DENSITY PLACE_VT_BARRED SCAN_CHAINS ASYNC_INPUTS SCAN_EN_FANOUT SIGNAL_LAYERS \
                           CLOCK_LAYERS SETUP_MARGIN
 
 # Clock trees

@@ -1,0 +1,21 @@
+include = ["signoff/cal_tracker_1ghz.limits.toml", "signoff/cal_tracker_block.toml"]
+design = "design_1ghz.json"
+
+# The 1,000 MHz grade, on the same layout as the 850 MHz grade
+[files]
+synth = "build/synth/cal_tracker.v"
+def = "build/final/cal_tracker.def"
+gds = "build/final/cal_tracker.gds"
+
+# Power of the workload run at this grade's clock, at most 45 mW
+[[goal]]
+figure = "power_mw"
+max = 45
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1ghz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_1ghz.sdc"]
