@@ -230,10 +230,14 @@ $sparse setMaxDensity $::env(PLACE_SPARSE_DENSITY)
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 odb::dbBlockage_destroy $sparse
 
-# Repair slew, capacitance and fanout, then setup
+# Repair slew, capacitance and fanout, then setup, and count the ends near or past the period by
+# class before and after the setup repair
+source flow/path_classes.tcl
 estimate_parasitics -placement
 repair_design
+report_path_classes $::env(STAGE_DIR)/classes_before_repair.txt $::env(CLASS_SLACK_LIMIT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+report_path_classes $::env(STAGE_DIR)/classes.txt $::env(CLASS_SLACK_LIMIT)
 
 # Legalize
 detailed_placement
