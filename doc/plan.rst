@@ -29,8 +29,8 @@ Clocks
      - Period (ns)
      - Drives
    * - ``clk_core``
-     - 850 MHz
-     - 1.17647
+     - 850 MHz or 1,000 MHz
+     - 1.17647 or 1.000
      - capture read, correlator, filter, correction FIFO write side, ring node core side
    * - ``clk_sample``
      - 491.52 MHz
@@ -41,7 +41,8 @@ Clocks
      - 10.0
      - configuration ring
 
-The three clocks are mutually asynchronous. In scan shift (mode ``shift``) every clock
+``clk_core`` has two speed grades, given under Speed grades below. The three clocks are
+mutually asynchronous. In scan shift (mode ``shift``) every clock
 port runs at 100 MHz. One sample is offered per ``clk_sample`` cycle at most, and the
 sample time counts ``clk_sample`` cycles.
 
@@ -315,6 +316,100 @@ fixed macro power takes 24 mW (2 mW for each capture macro and 4 mW for each sta
 Every flop is a scan flop, and in test mode the port resets bypass the reset synchronizers. Eight chains are stitched
 by location after global placement: six in the core domain, one in the sample domain and
 one in the ring domain, each on one bit of ``scan_in`` and ``scan_out``.
+
+Speed grades
+------------
+
+One RTL and one layout serve two grades of ``clk_core``, 850 MHz and 1,000 MHz. Parts are
+binned, not built twice. The layout is closed at 1,000 MHz and signed off at both grades,
+each with its own constraints of both modes and its own sign-off configuration. The sample
+and ring clocks, the ports and their budgets, the outline and the pin order are the same at
+both grades.
+
+Every cycle bound holds at both grades. The latency bound is 1,024 core cycles at both. The
+visit bound is the 1.25 us dwell in each grade's cycles, 1,062 at 850 MHz and 1,250 at
+1,000 MHz. The engine's busy time must stay within 875 cycles, which binds at 850 MHz,
+where the 512 samples of a visit take 885 core cycles to arrive. The filter runs on
+``clk_core`` alone, so its busy cycles are the same at both grades.
+
+.. list-table:: Cycle figures at both grades, ``FMA_COUNT`` 1
+   :header-rows: 1
+
+   * - Figure
+     - Bound (core cycles)
+     - 850 MHz
+     - 1,000 MHz
+   * - latency, last capture sample to ``corr_valid``, largest of the testbench runs
+     - 1,024
+     - 828 cycles (974 ns)
+     - 831 cycles (831 ns)
+   * - visit, back-to-back offer in the saturation run
+     - 1,062 at 850 MHz, 1,250 at 1,000 MHz
+     - 887 cycles
+     - 1,043 cycles
+   * - busy, ``visit_take`` to idle, longest path (unit testbench)
+     - 875
+     - 812 cycles (955 ns)
+     - 812 cycles (812 ns)
+
+The latency gains three cycles at 1,000 MHz because the crossings between ``clk_sample`` and
+``clk_core`` take the same number of sample cycles at both grades, which is more core cycles
+at the faster core clock.
+
+The review of the 1 GHz grade (DS-1) allowed the covariance loop one added cycle at most and
+asked for the busy table to be measured before the RTL freeze. The placement trial answered
+it without an added cycle. The RTL of release 1.2, synthesized for 1.000 ns (60,677 cells)
+and placed with scan, clock gates, 5% OCV and 35 ps of uncertainty on LVT and RVT cells
+alone, has no failing setup end at the slow corner, and its worst slack is +33.4 ps after
+placement repair. ``FMA_LATENCY`` therefore stays 4, and the microsequence, the busy table,
+the unit latencies and the pipeline tables of the unit chapters stay as in release 1.2. A
+retimed loop was also measured in the unit testbench, with a fifth FMA cycle and a register
+stage in the Farrow products. Its longest path took 853 busy cycles at ``FMA_COUNT`` 1,
+because the longest chain after ``corr_done`` holds 40 dependent steps, so it fits 875 with
+the sequence unchanged if routed timing ever needs it.
+
+The 2.0 netlist starts at 56.0% utilization on the held outline, against 54% for release
+1.0, because it is synthesized for 1.000 ns and carries the outlier gate of release 1.2.
+
+SLVT is planned by path class from the trial's setup ends within 100 ps of the period:
+
+.. list-table:: Path classes at placement, 1.000 ns, slow corner, LVT and RVT only
+   :header-rows: 1
+
+   * - Class
+     - Ends within 100 ps
+     - Worst slack before and after placement repair (ps)
+     - Worst path
+     - SLVT
+   * - FMA first stage
+     - 123
+     - +5.8, +61.0
+     - ``operand_stage.g_lane[0].late[1]`` to ``g_fma[0].fma.product_carry_r1[30]``
+     - first, if routed timing needs it
+   * - operand select
+     - 6
+     - +84.4, at least +33.4
+     - ``issue_stage.aux_op[36]`` to ``operand_stage.unit_a[24]``
+     - first, with the FMA first stage
+   * - interpolator
+     - 238
+     - +24.5, +41.0
+     - ``u_farrow_i.tap_b[10]`` to ``u_farrow_i.k3[18]``
+     - second, after the loop
+   * - sine/cosine
+     - 75
+     - +44.9, +40.7
+     - ``sincos.step[4]`` to ``sincos.z[8]``
+     - none
+   * - others
+     - 364
+     - +25.0, +33.7
+     - ``u_corr_engine.fb_interp[18]`` to ``u_prompt.product_iq[23]``
+     - none
+
+No class needs SLVT at placement. SLVT may go only on the two classes of the covariance loop
+(FMA first stage and operand select) and then on the interpolator, and only where routed
+timing at 1.000 ns needs it, within the limit of 25% of cells.
 
 RTL freeze
 ----------

@@ -665,7 +665,9 @@ correction FIFO are left out.
      - 618
      - 618
 
-Every path stays within the busy time of 875 cycles at every ``FMA_COUNT``. From
+Every path stays within the busy time of 875 cycles at every ``FMA_COUNT``. The engine runs
+on ``clk_core`` alone, so the table holds at both speed grades, and the bound binds at 850
+MHz. From
 ``corr_done`` to ``out_valid`` the largest values are 285, 267 and 263 cycles. Scheduled by
 hand and without the gate, the three updates took 870, 829 and 820 cycles, which left 5
 cycles at ``FMA_COUNT`` 1 for the gate's eight added operations after ``corr_done``.
