@@ -8,7 +8,7 @@ include tools/tools.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-.PHONY: synth floorplan place cts route eco final timing equiv early check check_floorplan picture \
+.PHONY: synth floorplan place cts spares route eco final timing equiv early check check_floorplan picture \
         clock_check hold_area slvt_share gate_enable checks FORCE
 .DELETE_ON_ERROR:
 
@@ -16,6 +16,7 @@ synth: $(BUILD)/synth/$(DESIGN_NAME).v
 floorplan: $(BUILD)/floorplan/$(DESIGN_NAME).odb
 place: $(BUILD)/place/$(DESIGN_NAME).odb
 cts: $(BUILD)/cts/$(DESIGN_NAME).odb
+spares: $(BUILD)/spares/$(DESIGN_NAME).odb
 route: $(BUILD)/route/$(DESIGN_NAME).odb
 eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 final: $(BUILD)/final/$(DESIGN_NAME).gds
@@ -36,12 +37,12 @@ endef
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(SYNTH_VARS))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(SYNTH_VARS))
 
 $(BUILD)/synth/$(DESIGN_NAME).v: $(BUILD)/synth/inputs.sha
 	@echo "synth: mapping $(DESIGN_NAME) on $(SYNTH_VT) flavours"
 	@rm -rf $(BUILD)/synth/stages
-	SYNTH_DIR=$(BUILD)/synth $(synth_run) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	FUNC_SDC=$(SYNTH_SDC) SYNTH_DIR=$(BUILD)/synth $(synth_run) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@cat $(BUILD)/synth/reports/cells_by_unit.txt
 
 # Floorplan, scan flops and power grid
@@ -108,16 +109,29 @@ $(BUILD)/cts/$(DESIGN_NAME).odb: $(BUILD)/cts/inputs.sha
 	$(call stage_timing,$@,$(BUILD)/cts,placement)
 	$(call stage_picture,$(BUILD)/cts)
 
+# Spare cell groups for later metal changes, placed with the tree built and before any wire
+SPARES_SCRIPTS = flow/spares.tcl flow/functional_eco_common.tcl flow/corners.tcl
+SPARES_VARS = RELIEVE_DENSITY SPARE_ROOM SPARE_PREFIX SPARE_TILE SPARE_TILE_SHARE SPARE_TIE SPARE_CELLS LOGIC_DENSITY_LIMIT ECO_DENSITY_MARGIN
+
+$(BUILD)/spares/inputs.sha: $(BUILD)/cts/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$< $(SPARES_SCRIPTS),$(SPARES_VARS))
+
+$(BUILD)/spares/$(DESIGN_NAME).odb: $(BUILD)/spares/inputs.sha
+	@echo "spares: spare cell groups"
+	STAGE_DIR=$(BUILD)/spares SPARES_DB=$(BUILD)/cts/$(DESIGN_NAME).odb \
+	  $(call pnr_run,flow/spares.tcl,$(BUILD)/spares/spares.log) || { tail -20 $(BUILD)/spares/spares.log; exit 1; }
+	@grep -E '^spares:' $(BUILD)/spares/spares.log
+
 # Global route, repair on its wires, detailed route
 ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/extract.tcl $(ROUTED_REPAIR_HOOK)
 
-$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN_NAME).odb FORCE
+$(BUILD)/route/inputs.sha: $(BUILD)/spares/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$< $(ROUTE_SCRIPTS) $(FUNC_SDC),$(ROUTE_VARS))
 
 $(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
 	@echo "route: global route, repair, detailed route"
 	@# A detailed route that ends with markers still saves its database, so that sign-off can count them
-	STAGE_DIR=$(BUILD)/route CTS_DB=$(BUILD)/cts/$(DESIGN_NAME).odb \
+	STAGE_DIR=$(BUILD)/route CTS_DB=$(BUILD)/spares/$(DESIGN_NAME).odb \
 	  $(call pnr_run,flow/route.tcl,$(BUILD)/route/route.log) || $(call route_unclosed,$(BUILD)/route/route.log) \
 	  || { tail -20 $(BUILD)/route/route.log; exit 1; }
 	$(call constraints_matched,$(BUILD)/route/route.log)
@@ -182,13 +196,24 @@ slvt_share: $(CHECK_DB)
 
 checks: clock_check hold_area slvt_share
 
+# Setup ends near the period by class on the final layout, at the slow corner of each grade
+.PHONY: path_classes
+path_classes: $(CHECK_DB)
+	@status=0; for grade in $(foreach grade,$(GRADES),'$(call grade_suffix,$(grade))'); do \
+	  CHECK_DB=$< CHECK_SPEF=$(CHECK_SPEF) CLASS_SDC=constraints/func$${grade}.sdc \
+	    CLASS_REPORT=$(dir $<)classes_func$${grade}.txt \
+	    $(call pnr_run,flow/report_classes.tcl,$(dir $<)classes_func$${grade}.log) || status=1; \
+	  grep '^classes:' $(dir $<)classes_func$${grade}.log && cat $(dir $<)classes_func$${grade}.txt || status=1; \
+	done; exit $$status
+
 # Setup and hold at the enables of the SRAM clock gates, by group, in both modes at both corners
 gate_enable: $(CHECK_DB)
-	@status=0; for mode in func shift; do for corner in slow fast; do \
-	  CHECK_DB=$< CHECK_SPEF=$(CHECK_SPEF) GATE_SDC=constraints/$$mode.sdc GATE_CORNER=$$corner \
-	    $(call pnr_run,flow/gate_enable.tcl,$(BUILD)/final/gate_enable_$${mode}_$$corner.log) || status=1; \
-	  grep -E '^gate_enable:' $(BUILD)/final/gate_enable_$${mode}_$$corner.log || status=1; \
-	done; done; exit $$status
+	@status=0; for grade in $(foreach grade,$(GRADES),'$(call grade_suffix,$(grade))'); do \
+	for mode in func shift; do for corner in slow fast; do \
+	  CHECK_DB=$< CHECK_SPEF=$(CHECK_SPEF) GATE_SDC=constraints/$${mode}$${grade}.sdc GATE_CORNER=$$corner \
+	    $(call pnr_run,flow/gate_enable.tcl,$(BUILD)/final/gate_enable_$${mode}$${grade}_$$corner.log) || status=1; \
+	  grep -E '^gate_enable:' $(BUILD)/final/gate_enable_$${mode}$${grade}_$$corner.log || status=1; \
+	done; done; done; exit $$status
 
 # Timing of the placed design in each mode at the slow corner
 timing: $(BUILD)/place/$(DESIGN_NAME).odb
@@ -265,20 +290,24 @@ eco_check: eco_patched
 
 FORCE:
 
-# Sign-off of the layout: every stage to the GDS, the sign-off command in full, then the project's own
-# checks on the final layout and the hand-off views, one line a check. SIGNOFF_ARGS=--record keeps the figures.
-SIGNOFF_CHECKS = clock_check gate_enable hold_area slvt_share scan_sim xprop check_floorplan exceptions views
+# Sign-off of the layout: every stage to the GDS, the sign-off command in full with the configuration of
+# each speed grade on the same DEF and GDS, then the project's own checks on the final layout and the
+# hand-off views, one line a check. Checks that depend on the clock run at both grades. SIGNOFF_ARGS=--record
+# keeps the figures.
+SIGNOFF_CHECKS = clock_check gate_enable hold_area slvt_share scan_sim xprop check_floorplan exceptions exceptions_850 views
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 
-.PHONY: signoff
+.PHONY: signoff exceptions_850
 signoff: $(BUILD)/final/$(DESIGN_NAME).gds
 	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
-	echo "signoff: running the sign-off command, log in $(SIGNOFF_LOGS)/signoff.log"; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN_NAME) \
-	  > $(SIGNOFF_LOGS)/signoff.log 2>&1; status=$$?; \
-	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff.log | tail -1); \
-	if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]; then echo "signoff: PASS sign-off command, $$verdict"; \
-	else echo "signoff: FAIL sign-off command, $${verdict:-no verdict}"; grep -E '^FAIL' $(SIGNOFF_LOGS)/signoff.log; failed=1; fi; \
+	for grade in $(GRADES); do \
+	  config=signoff/$(DESIGN_NAME)$$( [ $$grade = 850 ] || echo _$$grade ).toml; name=$$(basename $$config .toml); \
+	  echo "signoff: running the sign-off command on $$config, log in $(SIGNOFF_LOGS)/$$name.log"; \
+	  signoff run $$config -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$name > $(SIGNOFF_LOGS)/$$name.log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log | tail -1); \
+	  if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]; then echo "signoff: PASS $$name, $$verdict"; \
+	  else echo "signoff: FAIL $$name, $${verdict:-no verdict}"; grep -E '^FAIL' $(SIGNOFF_LOGS)/$$name.log; failed=1; fi; \
+	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v \
 	      CHECK_DEF=$(BUILD)/final/$(DESIGN_NAME).def CHECK_ROUTED=1 > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
@@ -286,6 +315,11 @@ signoff: $(BUILD)/final/$(DESIGN_NAME).gds
 	  else echo "signoff: FAIL $$check, log in $(SIGNOFF_LOGS)/$$check.log"; failed=1; fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "signoff: every check passes"; else echo "signoff: a check fails"; exit 1; fi
+
+# The exceptions of the 850 MHz grade's constraints, beside those of the flow's grade
+exceptions_850:
+	@$(MAKE) --no-print-directory exceptions EXCEPTIONS_MODES="func shift" EXCEPTIONS_SDC_DIR=constraints \
+	  EXCEPTIONS_REPORT=$(BUILD)/final/exceptions_850.txt
 
 include flow/exceptions.mk
 include flow/picture.mk

@@ -4,7 +4,7 @@ source flow/corners.tcl
 read_db $::env(PLACE_DB)
 read_sdc $::env(FUNC_SDC)
 source $::env(SET_RC_TCL)
-set_dont_use $::env(SYNTH_DONT_USE)
+set_dont_use [concat $::env(SYNTH_DONT_USE) $::env(REPAIR_VT_BARRED)]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

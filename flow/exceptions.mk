@@ -1,7 +1,7 @@
 # cal_tracker timing exceptions
 
 CHECK_DB ?= $(BUILD)/final/$(DESIGN_NAME).odb
-EXCEPTIONS_MODES ?= func shift
+EXCEPTIONS_MODES ?= func$(call grade_suffix,$(FLOW_GRADE)) shift$(call grade_suffix,$(FLOW_GRADE))
 EXCEPTIONS_SDC_DIR ?= constraints
 EXCEPTIONS_CROSSINGS ?= signoff/$(DESIGN_NAME).toml
 EXCEPTIONS_REPORT ?= $(BUILD)/final/exceptions.txt

@@ -30,8 +30,11 @@ proc report_path_classes {file limit} {
     set failing {}
     foreach end $ends {
         set path [$end path]
-        set pins {}
-        foreach pin [lreverse [$path pins]] { if {![$pin is_top_level_port] && ![string match ICG* [get_property [$pin instance] ref_name]]} { lappend pins $pin } }
+        # Keep the data path, from the launching register's clock pin on
+        set start [get_property $end startpoint]
+        set pins [lreverse [$path pins]]
+        set first [lsearch -exact $pins $start]
+        if {$first >= 0} { set pins [lrange $pins $first end] }
         set class [path_class [lindex $pins 0] [lindex $pins end]]
         set slack [sta::time_sta_ui [$end slack]]
         dict incr count $class

@@ -24,8 +24,8 @@ skew_schedule_doc:
 	python3 flow/skew_schedule_doc.py --run "$(RUN)" --schedule $(SKEW_SCHEDULE) --check-script flow/clock_check.tcl \
 	  --report $(BUILD)/final/skew_schedule_achieved.txt --log $(BUILD)/final/clock_check.log --out doc/skew_schedule.rst
 
-# Spare cells page from the spare list of the functional ECO: make spares_doc RUN=NAME
+# Spare cells page from the spare list of the base flow: make spares_doc RUN=NAME
 .PHONY: spares_doc
 spares_doc:
 	@test -n "$(RUN)" || { echo "spares_doc: name the run, as in RUN=011-release-1-2"; exit 1; }
-	python3 flow/spares_doc.py --run "$(RUN)" --spares $(BUILD)/functional_eco/spares/spares.txt --out doc/spares.rst
+	python3 flow/spares_doc.py --run "$(RUN)" --spares $(BUILD)/spares/spares.txt --out doc/spares.rst

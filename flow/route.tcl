@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-set_dont_use $::env(SYNTH_DONT_USE)
+set_dont_use [concat $::env(SYNTH_DONT_USE) $::env(REPAIR_VT_BARRED)]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 unset_case_analysis [get_ports scan_en]
 set_max_fanout $::env(SCAN_EN_FANOUT) [current_design]

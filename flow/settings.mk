@@ -14,6 +14,9 @@ grade_sdc              = constraints/$(1)$(call grade_suffix,$(2)).sdc
 grade_config           = signoff/$(DESIGN_NAME)$(call grade_suffix,$(1)).toml
 export FUNC_SDC        = $(call grade_sdc,func,$(FLOW_GRADE))
 export SHIFT_SDC       = $(call grade_sdc,shift,$(FLOW_GRADE))
+# Synthesis maps for the 850 MHz grade, which keeps the netlist small, and placement repairs the rest
+SYNTH_GRADE            = 850
+SYNTH_SDC              = $(call grade_sdc,func,$(SYNTH_GRADE))
 
 # Libraries: $(call corner_libs,CORNER,FLAVOURS), with flavours L, R and SL
 LIB_DIR                = $(PLATFORM_DIR)/lib/NLDM
@@ -76,6 +79,9 @@ export PLACE_DENSITY    = 0.50
 export PLACE_SPARSE_REGION  = 120 30 145 95
 export PLACE_SPARSE_DENSITY = 40
 export PLACE_VT_BARRED  = *_ASAP7_75t_SL
+# SLVT stays out of every repair: the placed classes close on LVT and RVT, and SLVT goes only where a
+# class needs it by plan
+export REPAIR_VT_BARRED = *_ASAP7_75t_SL
 export SCAN_CHAINS      = clk_core:6 clk_sample:1 clk_ring:1
 export ASYNC_INPUTS     = rst_core_n rst_sample_n rst_ring_n
 export SCAN_EN_FANOUT   = 24
@@ -104,7 +110,7 @@ export CTS_STAGE_DELAY  = 17
 export CTS_BRANCH_ROUNDS = 6
 export CTS_TAP_TOLERANCE = 5
 export HOLD_MARGIN      = 10
-CTS_VARS                = CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_SRAM_GATE_SIZES \
+CTS_VARS                = REPAIR_VT_BARRED CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_SRAM_GATE_SIZES \
                           CTS_SRAM_CLUSTER_RADIUS CTS_DELAY_STAGE CTS_STAGE_DELAY CTS_BRANCH_ROUNDS CTS_TAP_TOLERANCE CTS_TOOL_ARGS HOLD_MARGIN SETUP_MARGIN FAST_LIBS SIGNAL_LAYERS \
                           CLOCK_LAYERS SCAN_EN_FANOUT
 
@@ -113,7 +119,7 @@ export ROUTE_SETUP_LIMIT = 50
 # Repair hold after routing to 15 ps. Sign-off read the worst scan path's hold within 1 ps of the
 # repair's margin of 35 ps in run 003, while hold buffers took 11% of the cell area.
 export ROUTED_HOLD_MARGIN = 15
-ROUTE_VARS              = SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_LIMIT \
+ROUTE_VARS              = REPAIR_VT_BARRED SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_LIMIT \
                           ROUTED_HOLD_MARGIN EXTRACT_TOOL_ARGS SCAN_EN_FANOUT
 
 # Routing ECO
@@ -122,7 +128,7 @@ export ECO_TAP_TOLERANCE = 10
 export ECO_TAP_ROUNDS    = 3
 # Route the nets of the router's markers again, round by round, until none are left
 export ECO_MARKER_ROUNDS = 6
-ECO_VARS                = SIGNAL_LAYERS CLOCK_LAYERS ECO_TAP_TOLERANCE ECO_TAP_ROUNDS ECO_MARKER_ROUNDS CTS_DELAY_STAGE \
+ECO_VARS                = REPAIR_VT_BARRED SIGNAL_LAYERS CLOCK_LAYERS ECO_TAP_TOLERANCE ECO_TAP_ROUNDS ECO_MARKER_ROUNDS CTS_DELAY_STAGE \
                           CTS_STAGE_DELAY CTS_SRAM_GATE_SIZES EXTRACT_TOOL_ARGS ROUTED_HOLD_MARGIN ECO_HOLD_TOOL_ARGS
 
 # Final views

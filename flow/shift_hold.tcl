@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-set_dont_use $::env(SYNTH_DONT_USE)
+set_dont_use [concat $::env(SYNTH_DONT_USE) $::env(REPAIR_VT_BARRED)]
 estimate_parasitics -placement
 
 # Repair the shift paths that the functional mode leaves untimed, the port resets that bypass their

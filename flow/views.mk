@@ -4,12 +4,14 @@ VIEWS_DIR      = $(BUILD)/views
 VIEWS_WORK     = $(VIEWS_DIR)/work
 VIEWS_FINAL    = $(BUILD)/final/$(DESIGN_NAME)
 VIEWS_STEM     = $(VIEWS_DIR)/$(DESIGN_NAME)
-VIEWS_MODES    = func shift
+# Constraints of both modes at both grades; one timing model a corner serves both grades, because its
+# arcs do not depend on the period
+VIEWS_MODES    = func shift func_1ghz shift_1ghz
 VIEWS_CORNERS  = slow fast
 VIEWS_PAIRS    = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
 
 # Mode and corner of a pair such as func_slow: $(call views_mode,PAIR), $(call views_corner,PAIR)
-views_mode     = $(firstword $(subst _, ,$(1)))
+views_mode     = $(patsubst %_$(call views_corner,$(1)),%,$(1))
 views_corner   = $(lastword $(subst _, ,$(1)))
 
 VIEWS_SPEFS    = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef)
@@ -56,7 +58,7 @@ $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_WORK)/netlist.txt &: $(VIEWS_STAMP) fl
 	@grep '^views:' $(VIEWS_WORK)/views.log
 
 # Constraints of each mode at each corner, as the timer holds them
-$(VIEWS_STEM)_%.sdc $(VIEWS_WORK)/slack_%.txt: $(VIEWS_STAMP) $(FUNC_SDC) $(SHIFT_SDC) flow/views_sdc.tcl $(VIEWS_SCRIPTS)
+$(VIEWS_STEM)_%.sdc $(VIEWS_WORK)/slack_%.txt: $(VIEWS_STAMP) $(wildcard constraints/*.sdc) flow/views_sdc.tcl $(VIEWS_SCRIPTS)
 	@echo "views: constraints $*"
 	VIEWS_CORNER=$(call views_corner,$*) VIEWS_PROJECT_SDC=constraints/$(call views_mode,$*).sdc \
 	  VIEWS_DB=$(VIEWS_FINAL).odb VIEWS_SPEF=$(VIEWS_FINAL).spef VIEWS_SDC=$(VIEWS_STEM)_$*.sdc \
