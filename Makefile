@@ -59,7 +59,7 @@ $(BUILD)/floorplan/$(DESIGN_NAME).odb: $(BUILD)/floorplan/inputs.sha
 	@grep -E '^(floorplan|scan|check):' $(BUILD)/floorplan/floorplan.log
 
 # Placement, scan stitching and repair
-PLACE_SCRIPTS = flow/place.tcl flow/libraries.tcl flow/path_classes.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/libraries.tcl flow/path_classes.tcl flow/windows.tcl flow/functional_eco_common.tcl
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$< $(PLACE_SCRIPTS) $(FUNC_SDC),$(PLACE_VARS))
@@ -225,7 +225,7 @@ timing: $(BUILD)/place/$(DESIGN_NAME).odb
 
 # Checks
 early: $(BUILD)/place/$(DESIGN_NAME).def
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/early
+	signoff run $(call grade_config,$(FLOW_GRADE)) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
 # A DEF of your own can be checked with CHECK_DEF=FILE.
 CHECK_DEF ?= $(BUILD)/place/$(DESIGN_NAME).def

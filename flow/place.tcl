@@ -239,9 +239,12 @@ report_path_classes $::env(STAGE_DIR)/classes_before_repair.txt $::env(CLASS_SLA
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 report_path_classes $::env(STAGE_DIR)/classes.txt $::env(CLASS_SLACK_LIMIT)
 
-# Legalize
+# Legalize, and spread the repair's cells out of windows over the density limit
 detailed_placement
 optimize_mirroring
+source flow/functional_eco_common.tcl
+source flow/windows.tcl
+relieve_logic_windows $::env(PLACE_WINDOW_DENSITY) $::env(PLACE_WINDOW_ROOM)
 check_placement -verbose
 
 # Check the supplies, and the constraints with the test pins held as in the functional mode

@@ -90,7 +90,10 @@ export CLOCK_LAYERS     = M4-M7
 export SETUP_MARGIN     = 0
 # Setup ends under this slack (ps), 10% of the period, are counted by class at placement
 export CLASS_SLACK_LIMIT = 100
-PLACE_VARS              = CLASS_SLACK_LIMIT PLACE_DENSITY PLACE_SPARSE_REGION PLACE_SPARSE_DENSITY PLACE_VT_BARRED SCAN_CHAINS ASYNC_INPUTS SCAN_EN_FANOUT SIGNAL_LAYERS \
+# Placed logic windows are spread to this share, into windows that stay at or below the room
+export PLACE_WINDOW_DENSITY = 0.57
+export PLACE_WINDOW_ROOM    = 0.55
+PLACE_VARS              = PLACE_WINDOW_DENSITY PLACE_WINDOW_ROOM CLASS_SLACK_LIMIT PLACE_DENSITY PLACE_SPARSE_REGION PLACE_SPARSE_DENSITY PLACE_VT_BARRED SCAN_CHAINS ASYNC_INPUTS SCAN_EN_FANOUT SIGNAL_LAYERS \
                           CLOCK_LAYERS SETUP_MARGIN
 
 # Clock trees
