@@ -45,6 +45,21 @@ and `signoff/*.limits.toml`, and a checkout of 1.2 only against one that holds i
 `signoff/cal_tracker_eco.limits.toml` beside them. `make views` writes the hand-off views into
 `build/views/`. No tag marks a release; the table above does.
 
+## Release 2.0, in progress
+
+Release 2.0 is to be one layout signed off at 1,000 MHz (`signoff/cal_tracker_1ghz.toml`) and at
+850 MHz (`signoff/cal_tracker.toml`). Done so far: release 1.2's function folded into the sources
+(run 012), constraints of both modes and a design file for each grade (`make grades`), the flow
+closing at 1,000 MHz with synthesis for 850 MHz, and the placement trial (run 013). The trial found
+no class failing at 1.000 ns after placement repair, so the RTL is release 1.2's, unchanged. The
+first 1 GHz layout (run 013, layout B) passed every layout check of sign-off at 1 GHz, with setup
++42.5 ps, hold +7.8 ps and 37.73 mW, but its SLVT came from repair and one logic window reached 64%.
+Not done: a layout that meets the 60% window limit with SLVT by plan (layouts C and D of run 013
+did not; the placement spreading of `3f740b9` costs placed setup slack), the SRAM schedule for 1.000
+ns, the functional ECO's clock-wire hold on a 2.0 layout, the release run and the documents built
+from it. The locked `full` case fails at 1.000 ns because it was generated for 850 MHz, and is
+listed in `signoff/pending` (run 013). The figures below are release 1.2's.
+
 ## Targets and results
 
 | Target | Limit | Release 1.0 (run 007) | Release 1.1 (run 009) | Release 1.2 (run 011) |
@@ -217,7 +232,8 @@ runs everything that CI checks. The flow's
 targets are described in `doc/flow.rst`: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `eco` and `final`, the checks `make equiv`, `early`, `check_floorplan`, `clock_check`,
 `gate_enable`, `hold_area`, `slvt_share`, `exceptions`, `scan_sim`, `xprop` and `gate_share`,
-`make views`, `make layout_picture`, and `make signoff` for all of them. The functional ECO's
+`make views`, `make layout_picture`, `make path_classes`, `make grades`, and `make signoff`
+for all of them, at both grades. The functional ECO's
 targets are `make eco_patched`, `eco_synth`, `eco_compare`, `functional_eco`, `eco_checks`,
 `eco_equiv`, `eco_except`, `eco_signoff`, `eco_check` and `spares_doc`, each with `ECO_PATCH` and
 `ECO_CONFIG` given. Build results go to `build/`.
