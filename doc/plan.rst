@@ -368,8 +368,10 @@ stage in the Farrow products. Its longest path took 853 busy cycles at ``FMA_COU
 because the longest chain after ``corr_done`` holds 40 dependent steps, so it fits 875 with
 the sequence unchanged if routed timing ever needs it.
 
-The 2.0 netlist starts at 56.0% utilization on the held outline, against 54% for release
-1.0, because it is synthesized for 1.000 ns and carries the outlier gate of release 1.2.
+The 2.0 netlist is synthesized for 850 MHz and repaired for 1,000 MHz in placement, which keeps
+it at 57,962 cells. It starts at 54.9% utilization on the held outline, against 54% for release
+1.0, because it carries the outlier gate of release 1.2. Synthesized for 1.000 ns it would take
+60,677 cells and start at 56.0% (run 013).
 
 SLVT is planned by path class from the trial's setup ends within 100 ps of the period:
 
