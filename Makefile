@@ -110,8 +110,8 @@ $(BUILD)/cts/$(DESIGN_NAME).odb: $(BUILD)/cts/inputs.sha
 	$(call stage_picture,$(BUILD)/cts)
 
 # Spare cell groups for later metal changes, placed with the tree built and before any wire
-SPARES_SCRIPTS = flow/spares.tcl flow/functional_eco_common.tcl flow/corners.tcl
-SPARES_VARS = RELIEVE_DENSITY SPARE_ROOM SPARE_PREFIX SPARE_TILE SPARE_TILE_SHARE SPARE_TIE SPARE_CELLS LOGIC_DENSITY_LIMIT ECO_DENSITY_MARGIN
+SPARES_SCRIPTS = flow/spares.tcl flow/functional_eco_common.tcl flow/windows.tcl flow/corners.tcl $(FUNC_SDC)
+SPARES_VARS = RELIEVE_DENSITY SPARE_ROOM RELIEVE_REACH CLOCK_WIRE_LAYER SPARE_PREFIX SPARE_TILE SPARE_TILE_SHARE SPARE_TIE SPARE_CELLS LOGIC_DENSITY_LIMIT ECO_DENSITY_MARGIN
 
 $(BUILD)/spares/inputs.sha: $(BUILD)/cts/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$< $(SPARES_SCRIPTS),$(SPARES_VARS))
@@ -140,7 +140,7 @@ $(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
 	$(call stage_picture,$(BUILD)/route)
 
 # Route again the nets of the router's last markers
-ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl flow/clock_taps.tcl flow/clock_arrival.tcl flow/corners.tcl $(SKEW_SCHEDULE)
+ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl flow/functional_eco_common.tcl flow/windows.tcl flow/vt_recovery.tcl flow/clock_taps.tcl flow/clock_arrival.tcl flow/corners.tcl $(SKEW_SCHEDULE)
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$< $(BUILD)/route/drc.rpt $(ECO_SCRIPTS) $(FUNC_SDC),$(ECO_VARS))
@@ -205,6 +205,13 @@ path_classes: $(CHECK_DB)
 	    $(call pnr_run,flow/report_classes.tcl,$(dir $<)classes_func$${grade}.log) || status=1; \
 	  grep '^classes:' $(dir $<)classes_func$${grade}.log && cat $(dir $<)classes_func$${grade}.txt || status=1; \
 	done; exit $$status
+
+# SLVT cells by unit and class, with their leakage and the setup that they buy, at 1,000 MHz
+.PHONY: slvt_plan
+slvt_plan: $(CHECK_DB)
+	CHECK_DB=$< CHECK_SPEF=$(CHECK_SPEF) CLASS_SDC=$(FUNC_SDC) SLVT_REPORT=$(dir $<)slvt_plan.txt \
+	  $(call pnr_run,flow/slvt_plan.tcl,$(dir $<)slvt_plan.log); status=$$?; \
+	  grep '^slvt_plan:' $(dir $<)slvt_plan.log && cat $(dir $<)slvt_plan.txt || status=1; exit $$status
 
 # Setup and hold at the enables of the SRAM clock gates, by group, in both modes at both corners
 gate_enable: $(CHECK_DB)

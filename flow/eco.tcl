@@ -151,6 +151,28 @@ set drc_report $dir/drc.rpt
 time_routed_wires
 report_slack "after hold repair"
 
+# Spread the logic of windows that the routed repairs filled beyond the limit, less a margin for the
+# spares' use, into windows nearby that stay at or below the room, the cells with the most setup slack
+# first (mostly hold buffers on shift paths, which a longer wire only helps), and route their nets again
+source flow/functional_eco_common.tcl
+source flow/windows.tcl
+global_route -start_incremental
+set moved [relieve_logic_windows [expr {$::env(LOGIC_DENSITY_LIMIT) - $::env(ECO_DENSITY_MARGIN)}] \
+    $::env(ECO_WINDOW_ROOM) $::env(RELIEVE_REACH) eco]
+unwire [cell_nets $moved]
+global_route -end_incremental
+if {[llength $moved]} {
+    detailed_route -output_drc $dir/drc.rpt -verbose 1
+    set drc_report $dir/drc.rpt
+}
+time_routed_wires
+report_slack "after spreading"
+
+# Give SLVT back where the routed paths keep their margin without it
+source flow/vt_recovery.tcl
+recover_slvt $::env(SLVT_RECOVERY_MARGIN)
+report_slack "after SLVT recovery"
+
 # Collect the signal nets of the router's last markers
 proc marker_nets {report} {
     global block

@@ -41,9 +41,9 @@ export SPARE_PREFIX      = spare_
 export SPARE_TILE        = 20
 export SPARE_TILE_SHARE  = 0.6
 # Windows that take the cells spread out of a window over the limit stay at or below this share
-export SPARE_ROOM        = 0.55
-# Windows are spread to this share before the spares, so that routing's repair keeps them under the limit
-export RELIEVE_DENSITY   = 0.55
+export SPARE_ROOM        = 0.56
+# Windows are spread to this share before the spares; the routing ECO spreads what routing's repairs add
+export RELIEVE_DENSITY   = 0.58
 export SPARE_TIE         = TIELOx1_ASAP7_75t_R
 export SPARE_CELLS       = NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
                            INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R

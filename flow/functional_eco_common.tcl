@@ -277,9 +277,10 @@ proc place_in_window {inst key point} {
     return 1
 }
 
-# Move cells of the given ones out of the windows that they fill beyond a limit, each to the nearest
-# window with room under a second limit, then legalize them; returns the cells moved
-proc relieve_windows {movable limit room} {
+# Move cells of the given ones, in their order, out of the windows that they fill beyond a limit, each to
+# the nearest window with room under a second limit and within a reach in um, then legalize them; returns
+# the cells moved
+proc relieve_windows {movable limit room {reach 1e9}} {
     set free [window_free_areas]
     set used [window_used_areas]
     set over {}
@@ -300,7 +301,8 @@ proc relieve_windows {movable limit room} {
             list $other [expr {hypot(max($u0 - [lindex $point 0], 0, [lindex $point 0] - $u1), max($v0 - [lindex $point 1], 0, [lindex $point 1] - $v1))}]
         }]]
         foreach other $order {
-            set other [lindex $other 0]
+            lassign $other other distance
+            if {$distance > $reach} break
             if {[dict exists $over $other] || [dict_get $used $other] + $area > $room * [dict get $free $other]} continue
             if {![place_in_window $inst $other $point]} continue
             dict set used $key [expr {[dict get $used $key] - $area}]

@@ -244,7 +244,7 @@ detailed_placement
 optimize_mirroring
 source flow/functional_eco_common.tcl
 source flow/windows.tcl
-relieve_logic_windows $::env(PLACE_WINDOW_DENSITY) $::env(PLACE_WINDOW_ROOM)
+relieve_logic_windows $::env(PLACE_WINDOW_DENSITY) $::env(PLACE_WINDOW_ROOM) $::env(RELIEVE_REACH)
 check_placement -verbose
 
 # Check the supplies, and the constraints with the test pins held as in the functional mode

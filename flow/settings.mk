@@ -79,9 +79,11 @@ export PLACE_DENSITY    = 0.50
 export PLACE_SPARSE_REGION  = 120 30 145 95
 export PLACE_SPARSE_DENSITY = 40
 export PLACE_VT_BARRED  = *_ASAP7_75t_SL
-# SLVT stays out of every repair: the placed classes close on LVT and RVT, and SLVT goes only where a
-# class needs it by plan
-export REPAIR_VT_BARRED = *_ASAP7_75t_SL
+# The repairs after placement may take SLVT where a path misses, and the routing ECO gives it back to the
+# LVT twin of every cell whose worst path keeps this margin (ps) without it, so that SLVT stays only where
+# routed timing at 1.000 ns needs it
+export REPAIR_VT_BARRED =
+export SLVT_RECOVERY_MARGIN = 25
 export SCAN_CHAINS      = clk_core:6 clk_sample:1 clk_ring:1
 export ASYNC_INPUTS     = rst_core_n rst_sample_n rst_ring_n
 export SCAN_EN_FANOUT   = 24
@@ -90,10 +92,12 @@ export CLOCK_LAYERS     = M4-M7
 export SETUP_MARGIN     = 0
 # Setup ends under this slack (ps), 10% of the period, are counted by class at placement
 export CLASS_SLACK_LIMIT = 100
-# Placed logic windows are spread to this share, into windows that stay at or below the room
+# Placed logic windows are spread to this share, into windows that stay at or below the room. Every
+# spreading moves the cells with the most setup slack first, and no cell further than the reach (um).
 export PLACE_WINDOW_DENSITY = 0.57
 export PLACE_WINDOW_ROOM    = 0.55
-PLACE_VARS              = PLACE_WINDOW_DENSITY PLACE_WINDOW_ROOM CLASS_SLACK_LIMIT PLACE_DENSITY PLACE_SPARSE_REGION PLACE_SPARSE_DENSITY PLACE_VT_BARRED SCAN_CHAINS ASYNC_INPUTS SCAN_EN_FANOUT SIGNAL_LAYERS \
+export RELIEVE_REACH        = 15
+PLACE_VARS              = PLACE_WINDOW_DENSITY PLACE_WINDOW_ROOM RELIEVE_REACH CLASS_SLACK_LIMIT PLACE_DENSITY PLACE_SPARSE_REGION PLACE_SPARSE_DENSITY PLACE_VT_BARRED SCAN_CHAINS ASYNC_INPUTS SCAN_EN_FANOUT SIGNAL_LAYERS \
                           CLOCK_LAYERS SETUP_MARGIN
 
 # Clock trees
@@ -131,7 +135,10 @@ export ECO_TAP_TOLERANCE = 10
 export ECO_TAP_ROUNDS    = 3
 # Route the nets of the router's markers again, round by round, until none are left
 export ECO_MARKER_ROUNDS = 6
-ECO_VARS                = REPAIR_VT_BARRED SIGNAL_LAYERS CLOCK_LAYERS ECO_TAP_TOLERANCE ECO_TAP_ROUNDS ECO_MARKER_ROUNDS CTS_DELAY_STAGE \
+# Windows that the routed repairs fill beyond the density limit (less ECO_DENSITY_MARGIN) are spread into
+# windows that stay at or below this share
+export ECO_WINDOW_ROOM   = 0.57
+ECO_VARS                = REPAIR_VT_BARRED SLVT_RECOVERY_MARGIN ECO_WINDOW_ROOM RELIEVE_REACH LOGIC_DENSITY_LIMIT ECO_DENSITY_MARGIN SIGNAL_LAYERS CLOCK_LAYERS ECO_TAP_TOLERANCE ECO_TAP_ROUNDS ECO_MARKER_ROUNDS CTS_DELAY_STAGE \
                           CTS_STAGE_DELAY CTS_SRAM_GATE_SIZES EXTRACT_TOOL_ARGS ROUTED_HOLD_MARGIN ECO_HOLD_TOOL_ARGS
 
 # Final views

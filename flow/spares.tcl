@@ -31,22 +31,14 @@ set tile $::env(SPARE_TILE)
 
 # Spread the logic cells of windows over the limit into the nearest windows with room, since repair and
 # the clock trees add cells where placement packed them. Registers and clock cells stay, so that the tree
-# keeps its loads where it was built.
-set movable {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [is_filler $master] || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[$master isSequential] || [string match ICG* [$master getName]]} continue
-    set clock 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1; break }
-    }
-    if {!$clock} { lappend movable $inst }
-}
-set relieved [relieve_windows $movable $::env(RELIEVE_DENSITY) $::env(SPARE_ROOM)]
-lassign [densest_window [window_free_areas] [window_used_areas]] worst worst_at
-puts [format "spares: %d logic cells moved out of windows over %.0f%%, densest window %.1f%% at (%s)" \
-    [llength $relieved] [expr {100 * $::env(RELIEVE_DENSITY)}] [expr {100 * $worst}] $worst_at]
+# keeps its loads where it was built, and the cells with the most setup slack move first.
+source flow/windows.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+relieve_logic_windows $::env(RELIEVE_DENSITY) $::env(SPARE_ROOM) $::env(RELIEVE_REACH) spares
 set limit [expr {$::env(LOGIC_DENSITY_LIMIT) - $::env(ECO_DENSITY_MARGIN)}]
 
 # Tiles of the logic area: those that macros leave at least the given share of free
