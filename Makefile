@@ -265,10 +265,13 @@ scan_sim: $(SCAN_NETLIST)
 xprop:
 	XPROP_DIR=$(BUILD)/xprop XPROP_SIM="$(xprop_sim)" sh tests/xprop/run.sh
 
-# Share of clock edges that each SRAM clock gate lets through in the workload run
+# Share of clock edges that each SRAM clock gate lets through in the workload run, at each grade's period
 .PHONY: gate_share
 gate_share:
-	GATE_SHARE_DIR=$(BUILD)/power GATE_SHARE_SIM="$(gate_share_sim)" sh tests/power/run.sh
+	@status=0; for grade in $(foreach grade,$(GRADES),'$(call grade_suffix,$(grade))'); do \
+	  GATE_SHARE_DIR=$(BUILD)/power$$grade GATE_SHARE_DESIGN=design$$grade.json GATE_SHARE_SIM="$(gate_share_sim)" \
+	    sh tests/power/run.sh || status=1; \
+	done; exit $$status
 
 # Constraints and design file of the 1 GHz grade, generated from those of 850 MHz
 .PHONY: grades
@@ -301,7 +304,8 @@ FORCE:
 # each speed grade on the same DEF and GDS, then the project's own checks on the final layout and the
 # hand-off views, one line a check. Checks that depend on the clock run at both grades. SIGNOFF_ARGS=--record
 # keeps the figures.
-SIGNOFF_CHECKS = clock_check gate_enable hold_area slvt_share scan_sim xprop check_floorplan exceptions exceptions_850 views
+SIGNOFF_CHECKS = clock_check gate_enable hold_area slvt_share slvt_plan path_classes scan_sim xprop gate_share check_floorplan \
+                 exceptions exceptions_850 views
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 
 .PHONY: signoff exceptions_850

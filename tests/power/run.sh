@@ -12,7 +12,8 @@ if [ -z "$RTL_FILES" ]; then
   RTL_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 fi
 bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-period=$(python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"][0])')
+design=${GATE_SHARE_DESIGN:-design.json}
+period=$(python3 -c 'import json, sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"][0])' "$design")
 plusargs="+test=workload +period_ns=$period"
 mkdir -p "$work"
 
