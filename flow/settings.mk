@@ -2,7 +2,8 @@
 
 # Design
 export DESIGN_NAME     = cal_tracker
-export THREADS         = 4
+# Every layout stage runs on this many threads, since a run repeats exactly only at a fixed count
+export THREADS         = 8
 export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
 
 # Speed grades: the layout closes at 1,000 MHz and is signed off at both grades. Each grade has its
