@@ -54,6 +54,13 @@ stand in ``flow/settings.mk``. The tools that run each step are listed in ``tool
    * - ``make checks``
      - ``build/final/skew_schedule_achieved.txt``
      - the clock schedule, hold buffer area and SLVT share on the final layout
+   * - ``make slvt_plan``, ``make path_classes``
+     - ``build/final/slvt_plan.txt``, ``classes_func*.txt``
+     - SLVT cells by unit and class with their leakage and the setup they buy, and setup ends
+       near the period by class at each grade
+   * - ``make gate_share``
+     - ``build/power/``, ``build/power_1ghz/``
+     - the share of clock edges that each SRAM clock gate passes in the workload run, at each grade
    * - ``make exceptions``
      - ``build/final/exceptions.txt``
      - every timing exception of both modes with the endpoints it covers, by crossing
@@ -358,8 +365,10 @@ Stages after placement
      - the SRAM clock branches tuned on the extracted wires where a pin misses its arrival by over
        10 ps, hold repair on the extracted wires with the routed stage's margin of 15 ps (only at
        the ends that miss it) with the worst setup and hold at both corners reported before and
-       after, then up to six rounds in which the wires of every signal net named in the router's
-       last markers are taken off and those nets routed again around the wires that stay
+       after, then the logic of every 10 um window over 59% spread into windows within 15 um that
+       stay at or below 57% and its nets routed again, then SLVT given back (below), then up to six
+       rounds in which the wires of every signal net named in the router's last markers are taken
+       off and those nets routed again around the wires that stay
    * - ``final``
      - fill cells, supply connections, a check of the routing markers, extraction, reports, the
        final DEF, netlist and SPEF, and the GDS
@@ -371,6 +380,21 @@ drops hold on the port resets, which in test mode bypass their synchronizers, so
 repaired under the shift constraints. Signals are routed on M2 to M7, with M1 left to the cells'
 pins, and clocks on M4 to M7. The technology LEF of the kit has no antenna rules, so the antenna
 check finds nothing to repair.
+
+Three steps spread logic out of crowded windows: after the placement repair (windows over 57%,
+into windows at 55% or less), before the spares (58%, into 56%) and in the routing ECO after
+the routed hold repair (59%, into 57%), where the routed repairs' hold buffers on shift paths
+have filled the windows by the east port registers and the channels. Registers and clock cells
+stay. The cells with the most setup slack move first, and none further than 15 um, because a
+spreading that took the nearest window with room for any cell cost 300 ps of placed setup on
+the interpolator and the correlator.
+
+The placement repair uses LVT and RVT cells alone. The later repairs may take SLVT where a path
+misses, and the routing ECO then gives every SLVT cell its LVT twin again, those with the most
+slack first, unless the worst setup path through it would keep less than 25 ps. A twin has the
+same footprint and pins, so no wire changes. ``make slvt_plan`` lists what stays by unit and
+path class, with its leakage and the setup that each group buys (*cal_tracker specification*,
+Speed grades).
 
 Every stage writes ``timing_summary.txt`` with the worst setup and hold slack of both modes at
 both corners, and the worst paths of each in ``timing_MODE_CORNER.txt``. The ``cts`` stage takes

@@ -302,6 +302,15 @@ first product stage, not the register-file read, as the worst core path. The cor
 no offset, because its accumulators launch and capture their own loop. Port registers stay
 within 30 ps of the mean arrival.
 
+The schedule holds at both grades, because its offsets are set by hold and by wire, not by the
+period. The record entries of the register file drive the state macros' write data, so the two
+offsets are derived together: the state pins must lead the entries by at least the macro's hold
+time (50 ps) plus the hold uncertainty (10 ps). With the entries on the balanced tree and the
+state macros 100 ps early they lead by 100 ps, and the register-file read keeps the time it had
+at 850 MHz, which the trial at 1.000 ns did not find short. An early offset above about 110 ps
+would take a shorter branch from the trunk, since the state branch is about 205 ps at its
+shortest and its latest sink must stay within the 350 ps of insertion.
+
 Each SRAM clock pin has its own integrated clock gate (ICGx4), opened by the signal that drives
 its macro's enable and by ``scan_en``, so that an idle macro sees no clock edge. The gate is
 the last cell of its pin's early branch and sits beside the pin, and the offsets above are
@@ -373,45 +382,57 @@ it at 57,962 cells. It starts at 54.9% utilization on the held outline, against 
 1.0, because it carries the outlier gate of release 1.2. Synthesized for 1.000 ns it would take
 60,677 cells and start at 56.0% (run 013).
 
-SLVT is planned by path class from the trial's setup ends within 100 ps of the period:
+SLVT is planned by path class. The classes come from the trial of the netlist that the layout
+is built from (synthesized for 850 MHz), with its setup ends within 100 ps of the period at
+placement, slow corner, before the placement repair, which uses LVT and RVT alone:
 
-.. list-table:: Path classes at placement, 1.000 ns, slow corner, LVT and RVT only
+.. list-table:: Path classes at placement and SLVT after routing, 1.000 ns, slow corner
    :header-rows: 1
 
    * - Class
      - Ends within 100 ps
+     - Failing before repair
      - Worst slack before and after placement repair (ps)
-     - Worst path
-     - SLVT
+     - SLVT cells after routing
+     - Setup without them (ps)
    * - FMA first stage
-     - 123
-     - +5.8, +61.0
-     - ``operand_stage.g_lane[0].late[1]`` to ``g_fma[0].fma.product_carry_r1[30]``
-     - first, if routed timing needs it
+     - 146
+     - 28
+     - -30.7, +26.0
+     - 97
+     - -67.5
    * - operand select
-     - 6
-     - +84.4, at least +33.4
-     - ``issue_stage.aux_op[36]`` to ``operand_stage.unit_a[24]``
-     - first, with the FMA first stage
+     - 21
+     - 0
+     - +2.9, +68.0
+     - 0
+     - 
    * - interpolator
-     - 238
-     - +24.5, +41.0
-     - ``u_farrow_i.tap_b[10]`` to ``u_farrow_i.k3[18]``
-     - second, after the loop
+     - 300
+     - 159
+     - -72.6, +17.9
+     - 600
+     - -82.1
    * - sine/cosine
-     - 75
-     - +44.9, +40.7
-     - ``sincos.step[4]`` to ``sincos.z[8]``
-     - none
-   * - others
-     - 364
-     - +25.0, +33.7
-     - ``u_corr_engine.fb_interp[18]`` to ``u_prompt.product_iq[23]``
-     - none
+     - 101
+     - 18
+     - -46.7, +17.7
+     - 86
+     - -90.6
+   * - others (correlator products and weights, filter)
+     - 1,019
+     - 157
+     - -97.4, +19.9
+     - 643
+     - -89.2
 
-No class needs SLVT at placement. SLVT may go only on the two classes of the covariance loop
-(FMA first stage and operand select) and then on the interpolator, and only where routed
-timing at 1.000 ns needs it, within the limit of 25% of cells.
+SLVT may go only on the classes that fail before the placement repair, the four above with
+failing ends, and only on a cell whose routed path at 1.000 ns misses by it. The repairs after
+placement may use SLVT where a path misses, and after routing every SLVT cell takes its LVT twin
+again unless the worst setup path through it would then keep less than 25 ps. The operand select
+keeps none. The last two columns are from ``make slvt_plan`` on the routed layout of run 015, in
+which 1,426 cells (2.06%) keep SLVT and setup would miss by 90.6 ps without them. The limit is
+25% of cells.
 
 RTL freeze
 ----------
@@ -428,16 +449,21 @@ netlist, as the floorplan stage measures it with every flop counted as its scan 
    * - Item
      - ``02f658d``
      - ``04fc31e``
+     - ``779126d`` (release 2.0)
    * - standard cells
      - 56,138 cells, 8,640.8 um\ :sup:`2`
      - 56,904 cells, 8,718.1 um\ :sup:`2`
+     - 57,962 cells, 8,884.6 um\ :sup:`2`
    * - macros
+     - 10, 5,359.4 um\ :sup:`2`
      - 10, 5,359.4 um\ :sup:`2`
      - 10, 5,359.4 um\ :sup:`2`
    * - core, 4,214 sites by 422 rows
      - 227.56 x 113.94 um, 54.0% used
      - 227.56 x 113.94 um, 54.3% used
+     - 227.56 x 113.94 um, 54.9% used
    * - die, with a margin of 2.16 um
+     - 231.88 x 118.26 um
      - 231.88 x 118.26 um
      - 231.88 x 118.26 um
 
@@ -448,6 +474,11 @@ Release 1.2 leaves ``rtl/`` and ``ucode/`` at ``04fc31e``, so that ``make`` rebu
 release 1.1, and adds the outlier gate as a functional ECO. Its RTL is that of ``04fc31e`` with
 ``eco/outlier_gate.patch`` applied, for the reason given in the review table (DR-2 and DE-1 to
 DE-8). The patched RTL synthesizes to 57,722 cells, 818 more than the base.
+
+Release 2.0 folds that patch into ``rtl/`` and ``ucode/`` at commit ``779126d``, and its RTL is
+frozen there. The trial at 1,000 MHz (run 013) asked for no change to it, so the function, the
+cycle figures and the pipeline tables are release 1.2's. The column above counts the netlist
+synthesized for 850 MHz, which the layout of both grades is built from.
 
 Visit flow
 ----------
