@@ -3,7 +3,8 @@
 CHECK_DB ?= $(BUILD)/final/$(DESIGN_NAME).odb
 EXCEPTIONS_MODES ?= func$(call grade_suffix,$(FLOW_GRADE)) shift$(call grade_suffix,$(FLOW_GRADE))
 EXCEPTIONS_SDC_DIR ?= constraints
-EXCEPTIONS_CROSSINGS ?= signoff/$(DESIGN_NAME).toml
+# The crossing entries, which both grades share
+EXCEPTIONS_CROSSINGS ?= signoff/$(DESIGN_NAME)_block.toml
 EXCEPTIONS_REPORT ?= $(BUILD)/final/exceptions.txt
 
 exceptions_report = $(basename $(EXCEPTIONS_REPORT))_$(1)

@@ -17,6 +17,10 @@ set sdc $::env(TIMING_SDC)
 set mode [file rootname [file tail $sdc]]
 set crossings $::env(EXCEPTIONS_CROSSINGS)
 
+# Sign-off names the modes of every speed grade func and shift, so a grade's suffix is dropped
+# when the crossing entries are matched
+set signoff_mode [regsub {_[0-9]+ghz$} $mode {}]
+
 source flow/libraries.tcl
 read_db $::env(CHECK_DB)
 
@@ -183,7 +187,7 @@ foreach instance [all_registers -cells] { dict set register_names "instance [get
 set listed {}
 set mode_entries {}
 foreach entry $entries {
-    if {[llength [dict get $entry modes]] && $mode ni [dict get $entry modes]} continue
+    if {[llength [dict get $entry modes]] && $signoff_mode ni [dict get $entry modes]} continue
     set label "[dict get $entry scheme]/[lindex [dict get $entry from] 0]"
     set keys {}
     foreach pattern [dict get $entry from] {
