@@ -153,3 +153,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and the eight chains are stitched after global placement"
+
+# Outlier gate: the bench's worst correction error after a bad visit, against the bar of the specification
+[[goal]]
+figure = "bench_max_outlier_error_ratio"
+max = 1
