@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 given only the requirements and the plan. Each finding below comes with the case that
 showed it. A second reading of the plan later added the cases R2-1 to R2-6, the plan of SRAM
 clock gating for release 1.1 added DG-1 to DG-3, and the plan of the outlier gate for release 1.2
-added DE-1 to DE-8. DE-2a was found in the model while the gate was built. The fix of each is part
+added DE-1 to DE-8. DE-2a was found in the model while the gate was built. The plan of the 1 GHz
+grade for release 2.0 added DS-1 to DS-5. The fix of each is part
 of the specification, and the last column names the test or run that covers it.
 
 .. list-table::
@@ -238,3 +239,50 @@ of the specification, and the last column names the test or run that covers it.
      - Repair inserts buffers and resizes new cells. A base cell that must change size keeps
        its place, and any that moves is listed under ``except`` with its reason.
      - the frozen check of run 011
+   * - DS-1
+     - Two added cycles in the covariance loop, one in the operand select and one in the FMA's
+       first stage, make a dependent step six cycles, and about 68 dependent steps take the busy
+       time to about 948 cycles at ``FMA_COUNT`` 1, over DR-7's 875.
+     - high
+     - The loop is one budget item with at most one added cycle. The placement trial at 1.000 ns
+       found no failing end in either class after the placement repair, so the loop keeps four
+       cycles a dependent step, the busy table stays at 812 cycles at ``FMA_COUNT`` 1 and SLVT
+       closes the rest where routed timing needs it (97 cells in the FMA's first stage, none in
+       the operand select). A retimed loop with a Farrow register stage was measured at 853 busy
+       cycles and is kept out of the design.
+     - the filter unit testbench's busy table, the trial's path table (run 013) and the SLVT by
+       class of the routed layout (runs 015 and 016)
+   * - DS-2
+     - Visits arrive every 513 sample periods, 1,044 core cycles at 1,000 MHz, so a 1 GHz
+       sign-off that runs the testbench's core at 1.176 ns takes its cycles and power from
+       850 MHz activity.
+     - medium
+     - The bench of the 1 GHz configuration runs its core at the first clock of its design file,
+       1.000 ns. Its visit bound is 1,250 cycles, the 850 MHz configuration keeps 1,062, and the
+       latency bound is 1,024 cycles at both.
+     - the bench figures and the workload power of both configurations in run 016
+   * - DS-3
+     - With release 1.2's netlist and the spares, the 2.0 netlist starts at about 55% on the held
+       outline, and a second FMA would take it to about 57%.
+     - medium
+     - The outline is held and ``FMA_COUNT`` stays 1. The specification gives the starting
+       utilization, 54.9% against release 1.0's 54%.
+     - the floorplan check's utilization in runs 013 and 016
+   * - DS-4
+     - With the register file 150 ps early and the state pins 80 ps early, write data changes
+       about 45 ps before the state macros' edge, against about 65 ps of hold and uncertainty.
+     - medium
+     - The two offsets are derived together. The register file stays on the balanced tree and the
+       state macros are 100 ps early, so their pins lead the record entries by more than the
+       macro's 50 ps hold time plus the 10 ps hold uncertainty, and no hold cell is needed in the
+       state channel.
+     - hold at the state macros' data pins at the fast corner (run 016) and the clock check's
+       offsets
+   * - DS-5
+     - The state branch is about 205 ps at its shortest, so a 130 ps early offset puts the bulk
+       near 335 ps, and the latest sink passes 350 ps within the 20 ps tolerance.
+     - low
+     - An early offset above about 110 ps takes a shorter branch from the trunk. The largest
+       planned offset is 100 ps, so every branch keeps its form, and the clock check takes the
+       latest sink of each domain against 350 ps.
+     - the clock check's insertion at the latest sink of each domain in run 016

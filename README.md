@@ -1,14 +1,14 @@
 # cal_tracker
 
 `cal_tracker` is the array calibration tracker of a 64-transmitter radio unit, built for
-ASAP7 at 850 MHz. A switch matrix connects one transmit chain at a time to the shared
-feedback receiver. For each visit the block captures 512 samples of feedback and of the
-reference tap, correlates them with a cubic Farrow interpolator at the chain's predicted
-delay, runs one step of a four-state extended Kalman filter (gain, phase, delay, phase
-drift) for that chain in FP32, and sends an absolute correction word to the front end.
-One visit is processed per 1.25 us dwell.
+ASAP7 in two speed grades of its core clock, 1,000 MHz and 850 MHz, from one layout. A switch
+matrix connects one transmit chain at a time to the shared feedback receiver. For each visit the
+block captures 512 samples of feedback and of the reference tap, correlates them with a cubic
+Farrow interpolator at the chain's predicted delay, runs one step of a four-state extended Kalman
+filter (gain, phase, delay, phase drift) for that chain in FP32, and sends an absolute correction
+word to the front end. One visit is processed per 1.25 us dwell.
 
-<img src="runs/011-release-1-2-layout.png" alt="Final layout, run 011" width="1000">
+<img src="runs/016-release-2-0-layout.png" alt="Final layout, run 016" width="1000">
 
 ## Releases
 
@@ -16,110 +16,123 @@ One visit is processed per 1.25 us dwell.
 |---|---|---|---|---|
 | 1.0 | `6f0be5b` | 007 | `SIGNOFF PASS` (28 checks), every project check passes | `0fcd12e`, declared in `5b8b3bd` |
 | 1.1 | `588a17e` | 009 | `SIGNOFF PASS` (30 checks), every project check passes | `bab1b81`, declared in `82cdee1` |
-| 1.2 | `509b0bd` | 011 | `SIGNOFF PASS` for `cal_tracker_eco` (29 checks), base DEF equal to run 009's, every project check passes | `7eed1dc`, declared in the commit that adds this row |
+| 1.2 | `509b0bd` | 011 | `SIGNOFF PASS` for `cal_tracker_eco` (29 checks), base DEF equal to run 009's, every project check passes | `7eed1dc`, declared in `bea2dea` |
+| 2.0 | `a66b612` | 016 | «VERDICT850»; `SIGNOFF OPEN` for `cal_tracker_1ghz` (25 passed, open only on the locked `full` case, see Status); «CHECKS» | «REC» |
 
-Release 1.2 adds an outlier gate to the filter. A visit whose measurement disagrees with the
-chain's record is rejected, so the correction bank keeps the chain's previous word instead of a
-wrong one, and two rejections in a row restart the chain. It was made as a functional ECO on the
-signed-off layout of release 1.1 (*Physical design flow*, Functional ECO). Its patch is now folded
-into the sources, so `rtl/`, `ucode/`, `model/`, `tb/` and `tests/` hold release 1.2's function and
-the testbench runs twelve runs. Every folded file equals the patched copy that run 011 built, and
-the synthesis of the folded RTL is proved equal to run 011's synthesis of the patched RTL
-(`runs/012-fold.rst`). The functional ECO stage stays in the flow and takes its patch and its
-sign-off configuration as inputs (`make functional_eco ECO_PATCH=FILE ECO_CONFIG=FILE`). Every
-figure below comes from run 011 (`runs/011-release-1-2.rst`, the last rows of `runs/runs.csv`
-and `runs/signoff.csv`), unless it names another run.
+Release 2.0 runs `clk_core` at 1,000 MHz in its faster grade and at 850 MHz in the other, with
+release 1.2's function folded into the sources (run 012) and the same DEF and GDS signed off at
+both grades (`signoff/cal_tracker_1ghz.toml` and `signoff/cal_tracker.toml`). The sample and ring
+clocks, the ports and their budgets, the modes, the outline and the pin order are those of
+release 1.0. Its figures come from run 016 (`runs/016-release-2-0.rst`, the last rows of
+`runs/runs.csv` and the rows of both configurations in `runs/signoff.csv`), unless they name
+another run.
 
 To rebuild a release, clone the repository, check out the commit below and run `make signoff`
-with an empty `build/`. For release 1.0 that is `git checkout 5b8b3bd`, which builds the layout of
-`6f0be5b` and holds its recorded figures. For release 1.1 it is `git checkout 588a17e`. For
-release 1.2 it is `git checkout 7eed1dc`, whose flow, settings, patch and configuration are those
-of `509b0bd` that run 011 built: its `make signoff` rebuilds release 1.1's layout, checks that its
-final DEF equals run 009's, runs the ECO with the patch on it, runs the sign-off command on the
-ECO's configuration (`signoff/cal_tracker_eco.toml` of that commit) and every project check on
-the ECO's layout (75 minutes in run 011). The sign-off command's lock check compares the
-testbench, cases and limits files of the checkout with the lock that it reads, and that lock now
+with an empty `build/`. For release 2.0 that is `git checkout a66b612`: its `make signoff` builds
+the layout on eight threads, runs the sign-off command on both configurations and every project
+check on the final layout at both grades (about «MIN» minutes in run 016). For release 1.0 it is
+`git checkout 5b8b3bd`, which builds the layout of `6f0be5b` and holds its recorded figures. For
+release 1.1 it is `git checkout 588a17e`. For release 1.2 it is `git checkout 7eed1dc`, whose flow,
+settings, patch and configuration are those of `509b0bd` that run 011 built: its `make signoff`
+rebuilds release 1.1's layout, checks that its final DEF equals run 009's, runs the ECO with the
+patch on it, runs the sign-off command on the ECO's configuration (`signoff/cal_tracker_eco.toml`
+of that commit) and every project check on the ECO's layout. Releases before 2.0 ran their flow
+on four threads, which their commits keep. The sign-off command's lock check compares the
+testbench, cases and limits files of the checkout with the lock that it reads, and that lock
 holds release 1.2's testbench and cases and the limits of both speed grades. A checkout of 1.0 or
 1.1 therefore passes the lock check only against a lock made from its own `tb/`, `tests/cases/`
 and `signoff/*.limits.toml`, and a checkout of 1.2 only against one that holds its
 `signoff/cal_tracker_eco.limits.toml` beside them. `make views` writes the hand-off views into
 `build/views/`. No tag marks a release; the table above does.
 
-## Release 2.0, in progress
-
-Release 2.0 is to be one layout signed off at 1,000 MHz (`signoff/cal_tracker_1ghz.toml`) and at
-850 MHz (`signoff/cal_tracker.toml`). Done so far: release 1.2's function folded into the sources
-(run 012), constraints of both modes and a design file for each grade (`make grades`), the flow
-closing at 1,000 MHz with synthesis for 850 MHz, and the placement trial (run 013). The trial found
-no class failing at 1.000 ns after placement repair, so the RTL is release 1.2's, unchanged. The
-first 1 GHz layout (run 013, layout B) passed every layout check of sign-off at 1 GHz, with setup
-+42.5 ps, hold +7.8 ps and 37.73 mW, but its SLVT came from repair and one logic window reached 64%.
-Not done: a layout that meets the 60% window limit with SLVT by plan (layouts C and D of run 013
-did not; the placement spreading of `3f740b9` costs placed setup slack), the SRAM schedule for 1.000
-ns, the functional ECO's clock-wire hold on a 2.0 layout, the release run and the documents built
-from it. The locked `full` case fails at 1.000 ns because it was generated for 850 MHz, and is
-listed in `signoff/pending` (run 013). The figures below are release 1.2's.
-
 ## Targets and results
 
-| Target | Limit | Release 1.0 (run 007) | Release 1.1 (run 009) | Release 1.2 (run 011) |
+| Target | Limit | Release 1.2 (run 011) | Release 2.0 at 1,000 MHz (run 016) | Release 2.0 at 850 MHz (run 016) |
 |---|---|---|---|---|
-| last capture sample to `corr_valid` | at most 1,024 core cycles | 887 | 887 | 828 |
-| core cycles per visit, back to back | at most 1,062 | 891 | 891 | 887 |
-| power, workload run | at most 45 mW (release 1.1) | 67.96 mW | 36.72 mW | 37.07 mW |
-| synthesized size | about 50,000 cells, ceiling 100,000 | 56,138 cells | 56,904 cells | 57,722 cells |
-| die area | at most 27,430 um2 | 27,422 um2 | 27,422 um2 (231.88 x 118.26 um) | 27,422 um2 (231.88 x 118.26 um) |
-| setup slack, both modes, slow corner | met | +56.1 ps | +51.6 ps | +32.6 ps |
-| hold slack, both modes, fast corner | met | +11.1 ps | +9.9 ps | +9.9 ps |
-| clock skew; port registers to the mean | 80 ps; 30 ps | 26.2 ps; 10.0 ps | 23.6 ps; 8.6 ps | 34.9 ps; 16.0 ps |
-| insertion delay per domain | at most 350 ps | 282, 232, 248 ps | 324, 265, 233 ps | 337.7, 267.4, 239.6 ps |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | 18 of 18, all within 10 ps | 18 of 18, all within 8 ps | 18 of 18, all within 6 ps |
-| hold buffers | under 10% of cell area | 2.73% | 2.77% | 2.73% |
-| SLVT cells | at most 25% | 0.00% | 4.57% | 4.14% |
-| static IR drop | 2% per rail | 0.87% VDD, 0.72% VSS | 0.57% VDD, 0.32% VSS | 0.57% VDD, 0.32% VSS |
-| DRC, LVS, routing | clean | 0 markers, clean, 0 markers | 0 markers, clean, 0 markers | 0 markers, clean, 0 markers |
-| coverage | 90% of lines and branches | 98.5%, 98.1% | 98.5%, 98.1% | 98.6%, 98.2% |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 |
-| outline, macro placement, pin order | as release 1.0 | | the same (floorplan check) | the same (floorplan check, frozen check) |
-| outlier gate, largest error against its bar | at most 1 (release 1.2) | | | 0.504 |
+| last capture sample to `corr_valid` | at most 1,024 core cycles | 828 | 831 | 828 |
+| core cycles per visit, back to back | at most 1,062 (850 MHz), 1,250 (1,000 MHz) | 887 | 1,043 | 887 |
+| power, workload run | at most 45 mW | 37.07 mW | 37.54 mW | 37.10 mW |
+| synthesized size | about 50,000 cells, ceiling 100,000 | 57,722 cells | 57,962 cells | the same netlist |
+| die area | at most 27,430 um2 | 27,422 um2 | 27,422 um2 (231.88 x 118.26 um) | the same layout |
+| setup slack, both modes, slow corner | met | +32.6 ps | +24.6 ps | +201.1 ps |
+| hold slack, both modes, fast corner | met | +9.9 ps | +9.7 ps | +9.7 ps |
+| clock skew; port registers to the mean | 80 ps; 30 ps | 34.9 ps; 16.0 ps | 22.1 ps; 9.1 ps | the same |
+| insertion delay per domain, latest sink | at most 350 ps | 337.7, 267.4, 239.6 ps | 307.5, 267.9, 241.0 ps | the same |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | 18 of 18, all within 6 ps | 18 of 18, all within 10 ps | the same |
+| hold buffers | under 10% of cell area | 2.73% | 2.71% | the same |
+| SLVT cells | at most 25% | 4.14% | 2.06% (1,426 cells) | the same |
+| densest 10 um window of logic | at most 60% | 59% | 59% | the same |
+| static IR drop | 2% per rail | 0.57% VDD, 0.32% VSS | 0.64% VDD, 0.39% VSS | 0.59% VDD, 0.34% VSS |
+| DRC, LVS, routing | clean | 0 markers, clean, 0 markers | 0 markers, clean, 0 markers | the same layout |
+| gate-level simulation, bench runs | every run passes | 24 of 24 | 22 of 24: the locked `full` case fails on both netlists (Status) | 24 of 24 |
+| coverage | 90% of lines and branches | 98.6%, 98.2% | not run: needs every bench run to pass (Status) | 98.6%, 98.2% |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | not run: needs every bench run to pass (Status) | 26 of 30, 15 of 20 |
+| SRAM gate enables, setup and hold at both corners | met | met | capture read setup +162.0 ps, tightest | met |
+| outline, macro placement, pin order | as release 1.0 | the same (floorplan check, frozen check) | the same (floorplan check) | the same |
+| outlier gate, largest error against its bar | at most 1 | 0.504 | 0.504 | 0.504 |
 
-The latency and visit figures are those of the testbench in sign-off's gate-level simulation of
-the final netlist, which has no cell or wire delays, so it checks the netlist's cycles and not
-its timing. Insertion delays are for `clk_core`, `clk_sample` and `clk_ring` from the project's
-clock check.
+Setup, hold, skew, power and drop are sign-off's figures. The latency and visit figures are those
+of the testbench in sign-off's gate-level simulation of the final netlist, which has no cell or
+wire delays, so it checks the netlist's cycles and not its timing. Insertion delays are for
+`clk_core`, `clk_sample` and `clk_ring` from the project's clock check, which takes them at the
+latest sink. Every project check passes on the layout of run 016 at both grades where it depends
+on the clock: clock check, enable timing of the SRAM gates, hold buffer area, SLVT share, scan shift
+simulation of the final netlist (8 of 8 chains), four-state reset simulation (7 of 7), gate shares,
+floorplan and scan check (13 of 13), exceptions of both modes, and the views with their readback
+(65 of 65).
 
 ## Power
 
 The power is sign-off's figure for the testbench's `workload` run (two sweeps of 64 chains at
-the dwell rate) at the typical corner. Sign-off records only the total, so the parts of release
-1.0 come from its power check on the layout rebuilt from `5b8b3bd`, whose total equals run 007's.
+the dwell rate) at the typical corner, with `clk_core` at each grade's period.
 
-| Figure (mW) | Release 1.0 | Release 1.1 | Release 1.2 |
+| Figure (mW) | Release 1.2 | 2.0 at 1,000 MHz | 2.0 at 850 MHz |
 |---|---|---|---|
-| `power_mw` | 67.96 | 36.72 | 37.07 |
-| `macro_power_mw` | 58.78 | 27.49 | 27.50 |
-| `clock_power_mw` | 1.80 | 1.81 | 1.87 |
-| `sequential_power_mw` | 3.30 | 3.31 | 3.49 |
-| `combinational_power_mw` | 4.07 | 4.11 | 4.21 |
-| `leakage_power_mw` | 1.31 | 1.34 | 1.33 |
+| `power_mw` | 37.07 | 37.54 | 37.10 |
+| `macro_power_mw` | 27.50 | 27.50 | 27.50 |
+| `clock_power_mw` | 1.87 | 2.00 | 1.81 |
+| `sequential_power_mw` | 3.49 | 3.71 | 3.46 |
+| `combinational_power_mw` | 4.21 | 4.33 | 4.33 |
+| `leakage_power_mw` | 1.33 | 1.33 | 1.33 |
 
 Of the macro power, 24 mW is the specification's fixed figure (2 mW for each capture macro and
 4 mW for each state macro). The rest is the kit's Liberty power of the fake SRAMs, almost all of
-it clock transitions, so the SRAM figures are estimates. In the workload run the capture write
-gates let 10.2% of the edges through, the capture read gates 5.9% and the state gates 0.18%
-(`make gate_share`), half the plan's 21% and 12% for the capture gates, because each macro word
-holds two samples and is written and read once for both.
+it clock transitions, so the SRAM figures are estimates. The clock and register power grow with
+the core clock, and the logic power stays, because the logic does the same work for each visit.
+In the workload run the capture write gates let 10.25% of the edges through at 1,000 MHz (10.24%
+at 850 MHz), the capture read gates 5.04% (5.92%) and the state gates 0.16% (0.18%), measured by
+`make gate_share`. The read and state gates are paced by `clk_core`, so their share falls as the
+core clock rises.
+
+## SLVT
+
+SLVT goes where routed timing at 1.000 ns needs it. The repairs after placement may take it, and
+the routing ECO gives every SLVT cell its LVT twin again where the worst path through it keeps
+25 ps without it. `make slvt_plan` lists what stays:
+
+| Unit | Path class | SLVT cells | Leakage, slow corner (uW) | Setup with LVT twins |
+|---|---|---|---|---|
+| `u_corr_engine` | interpolator | 600 | 27.34 | -82.1 ps |
+| `u_corr_engine` | others (correlator products) | 523 | 24.93 | -89.2 ps |
+| `u_ekf_engine` | FMA first stage | 97 | 5.34 | -67.5 ps |
+| `u_ekf_engine` | sine/cosine | 86 | 3.85 | -90.6 ps |
+| `u_ekf_engine` | others | 120 | 6.51 | -55.2 ps |
+| all | | 1,426 | 67.96 | -90.6 ps |
+
+These are the four classes that failed at placement before its repair in the trial of run 013;
+the operand select, which did not, holds none (*cal_tracker specification*, Speed grades).
 
 ## Outlier gate
 
 The gate and its thresholds are specified in the filter chapter of the specification, Outlier
 gate and Limits of the gate. The testbench's `outlier` run holds the bars below on the design's
 own correction words, and prints the largest ratio of error to bar as `outlier_error_ratio` (goal
-at most 1 in `signoff/cal_tracker_eco.toml`). The figures are gain errors of the correction word
+at most 1 in `signoff/cal_tracker_block.toml`, which both grades include; 0.5037 at both in run
+016). The figures are gain errors of the correction word
 from the case generator's model, which the design's words match bit for bit. With the gate held
 off, as in release 1.1, the same run misses every bar but the last by the ratio given.
 
-| Case | Bar | Gate off, worst ratio to the bar | Release 1.2 |
+| Case | Bar | Gate off, worst ratio to the bar | Releases 1.2 and 2.0 |
 |---|---|---|---|
 | one bad visit on a confirmed chain | next good word within 1% of the word sent when the bad visit is missed | 52 | 0.0000 in 4 trials |
 | bad first visit | within 6.42% (error of the numeric run's first acquisition) by the second good visit, no other wrong word | 64 | 3.24% and 0.63% |
@@ -158,29 +171,34 @@ listed in *Spare cells* for a later metal-only change.
 
 ## Size
 
-The statement of work estimates the block at about 50,000 placed cells. The frozen RTL, with
-`FMA_COUNT` at 1, synthesizes to 56,904 cells, 14% more. That is accepted, and nothing was padded
-or cut to meet the estimate. The table compares the estimates of *Summerland-CAL architecture*,
-Units, taken at one FMA, with the synthesized netlist (`build/synth/reports/cells_by_unit.txt`).
+The statement of work estimates the block at about 50,000 placed cells. The RTL of release 2.0,
+with `FMA_COUNT` at 1, synthesizes for 850 MHz to 57,962 cells, 16% more. That is accepted, and
+nothing was padded or cut to meet the estimate. The table compares the estimates of
+*Summerland-CAL architecture*, Units, taken at one FMA, with the synthesized netlist
+(`build/synth/reports/cells_by_unit.txt` and `cells_by_module.txt`, run 016), beside release 1.1's
+frozen RTL.
 
-| Unit | Estimate | Synthesized | Difference |
-|---|---|---|---|
-| `cap_write` | 1,500 | 1,532 | +32 |
-| `cap_read` | 800 | 959 | +159 |
-| `corr_engine` | 24,000 | 22,508 | -1,492 |
-| `ekf_engine` without its FMA | 8,000 | 22,231 | +14,231 |
-| `fp_fma`, one | 6,000 | 3,895 | -2,105 |
-| `corr_out` | 900 | 881 | -19 |
-| `ring_node` | 3,000 | 4,463 | +1,463 |
-| top level, `u_cap_ram`, `u_state_ram` and `u_reset` | none | 435 | +435 |
-| total | 44,200 | 56,904 | +12,704 |
+| Unit | Estimate | Release 1.1 | Release 2.0 | 2.0 against the estimate |
+|---|---|---|---|---|
+| `cap_write` | 1,500 | 1,532 | 1,528 | +28 |
+| `cap_read` | 800 | 959 | 960 | +160 |
+| `corr_engine` | 24,000 | 22,508 | 22,193 | -1,807 |
+| `ekf_engine` without its FMA | 8,000 | 22,231 | 23,569 | +15,569 |
+| `fp_fma`, one | 6,000 | 3,895 | 3,838 | -2,162 |
+| `corr_out` | 900 | 881 | 876 | -24 |
+| `ring_node` | 3,000 | 4,463 | 4,564 | +1,564 |
+| top level, `u_cap_ram`, `u_state_ram` and `u_reset` | none | 435 | 434 | +434 |
+| total | 44,200 | 56,904 | 57,962 | +13,762 |
 
 The filter accounts for the difference. Without its FMA, its sequencer, register file,
-sine/cosine unit, converters and state memory port take 22,231 cells, where the estimate allowed
-about 8,000. The FMA and the correlator come in under their estimates, and the ring node is 1,463
-cells over. With two FMAs the first synthesis (run 002) gave 67,275 cells, so one FMA is the
-count nearest 50,000, and the latency bound holds with it. The routed layout holds 66,631
-cells, fill and taps left out, because of repair buffers and the clock trees.
+sine/cosine unit, converters, state memory port and, from release 1.2, the outlier gate take
+23,569 cells, where the estimate allowed about 8,000. The FMA and the correlator come in under
+their estimates, and the ring node is 1,564 cells over. With two FMAs the first synthesis (run 002)
+gave 67,275 cells, so one FMA is the count nearest 50,000, and both grades' latency and busy bounds
+hold with it (DS-1, DS-3). Synthesized for 1.000 ns the same RTL takes 60,677 cells (run 013), so
+the flow synthesizes for 850 MHz and repairs for 1,000 MHz in placement. The routed layout holds
+69,254 cells, fill and taps left out, because of repair and hold buffers, the clock trees and 470
+spare cells.
 
 ## Status
 
