@@ -24,9 +24,10 @@ module cal_link_state (
   logic        settled;
 
   // Leave a down state only after the status has been low for four cycles, counted from
-  // the first sight of the other side down. Four core cycles span two sample periods, so the
-  // other side cannot miss the low level, and the pointers cleared by it (the commit count
-  // two edges after the clear level) are at zero before the status rises.
+  // the first sight of the other side down. Four core cycles outlast a sample period at both
+  // grades (4.0 ns at 1 GHz against 2.03 ns), so the other side cannot miss the low level, and
+  // the pointers cleared by it (the commit count two edges after the clear level) are at zero
+  // before the status rises.
   assign settled = !ready && hold == 2'd3;
 
   // Choose the next state

@@ -59,9 +59,11 @@ A side in ``down`` is settled when its status has been low for four own cycles i
 the side had already seen *other* low since it last was in ``run``. The four cycles are
 needed for two reasons:
 
-- Four core cycles (4.71 ns) exceed two sample periods (4.07 ns), so the synchronizer of
-  the other side samples every low and every high level of the status cleanly at least
-  once.
+- Four core cycles (4.71 ns at 850 MHz, 4.00 ns at 1,000 MHz) exceed one sample period
+  (2.03 ns) by far more than a flop's setup and hold window, so the synchronizer of the
+  other side samples every low and every high level of the status cleanly at least once.
+  At 850 MHz they span two sample periods, at 1,000 MHz 1.97, and one clean sample is all
+  that the other side needs to see each level in order.
 - The clear level rises with the first sight of *other* low, and every crossing pointer of
   the side is at zero at least one full cycle before the status rises. The commit count is
   the slowest and reaches zero two edges after ``clear_sample``, through the input stage of
