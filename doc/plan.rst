@@ -478,7 +478,9 @@ DE-8). The patched RTL synthesizes to 57,722 cells, 818 more than the base.
 Release 2.0 folds that patch into ``rtl/`` and ``ucode/`` at commit ``779126d``, and its RTL is
 frozen there. The trial at 1,000 MHz (run 013) asked for no change to it, so the function, the
 cycle figures and the pipeline tables are release 1.2's. The column above counts the netlist
-synthesized for 850 MHz, which the layout of both grades is built from.
+synthesized for 850 MHz, which the layout of both grades is built from. Commit ``c1159df`` later
+changed a comment in ``cal_link_state`` to give the reset handshake's argument at both grades,
+and its synthesis is byte-identical to that of run 016.
 
 Visit flow
 ----------

@@ -99,9 +99,9 @@ Of the macro power, 24 mW is the specification's fixed figure (2 mW for each cap
 4 mW for each state macro). The rest is the kit's Liberty power of the fake SRAMs, almost all of
 it clock transitions, so the SRAM figures are estimates. The clock and register power grow with
 the core clock, and the logic power stays, because the logic does the same work for each visit.
-In the workload run the capture write gates let 10.25% of the edges through at 1,000 MHz (10.24%
-at 850 MHz), the capture read gates 5.04% (5.92%) and the state gates 0.16% (0.18%), measured by
-`make gate_share`. The read and state gates are paced by `clk_core`, so their share falls as the
+In the workload run the capture write gates let 10.23% of the edges through at 1,000 MHz (10.22%
+at 850 MHz), the capture read gates 5.03% (5.91%) and the state gates 0.16% (0.18%), over the
+whole run, measured by `make gate_share`. The read and state gates are paced by `clk_core`, so their share falls as the
 core clock rises.
 
 ## SLVT
@@ -202,27 +202,37 @@ spare cells.
 
 ## Status
 
-Closed: specification, review table (DR-1 to DR-10, R2-1 to R2-6, DG-1 to DG-3, DE-1 to DE-8 and
-DE-2a), reference model, RTL (frozen at `04fc31e`, with release 1.2's patch folded in),
-self-checking testbench (release 1.2's twelve runs, locked), unit tests, the SRAM clock gates with their checks, constraints of both modes with
-every exception accounted for by crossing (`make exceptions`), the committed pin order, the flow
-to a routed GDS with a routing ECO stage, the clock schedule (all 18 SRAM clock offsets), enable
-timing of the gates by group (`make gate_enable`), scan shift simulation of the routed netlist (8
-of 8 chains), four-state reset simulation (7 of 7), the functional ECO on release 1.1's database
-with spare cells (`make functional_eco`), the hand-off views with their read-back, and `make
-signoff` from a clean clone. `signoff/pending` is empty.
+Closed: specification with both speed grades, review table (DR-1 to DR-10, R2-1 to R2-6, DG-1 to
+DG-3, DE-1 to DE-8, DE-2a and DS-1 to DS-5), reference model, RTL (frozen for release 2.0 at
+`779126d`, release 1.2's patch folded in), self-checking testbench (release 1.2's twelve runs,
+locked), unit tests, the SRAM clock gates with their checks, constraints of both modes at both
+grades with every exception accounted for by crossing (`make exceptions`), the committed pin
+order, the flow to a routed GDS that closes at 1,000 MHz with a routing ECO stage, the clock
+schedule (all 18 SRAM clock offsets), SLVT by routed need (`make slvt_plan`), enable timing of the
+gates by group at both grades (`make gate_enable`), scan shift simulation of the routed netlist (8
+of 8 chains), four-state reset simulation (7 of 7), the functional ECO with spare cells (`make
+functional_eco`), the hand-off views with their read-back, and `make signoff` from a clean clone,
+which gives `SIGNOFF PASS` for the 850 MHz configuration and every project check on the same layout.
 
 Open and known weaknesses:
 
-- `clk_core` insertion grew in the ECO from 323.6 to 337.7 ps (limit 350), and its skew
-  among unscheduled sinks from 23.6 to 37.9 ps, although no clock cell moved or changed. The
-  new wires around the filter's register file add coupling to its gated clock trunks (3 fF, about
-  35%, on each), and the router took a longer path for the trunk `clknet_leaf_1_clk_core` (17.3
-  to 24.0 fF), so its subtree arrives up to 17 ps later (run 010). Holding the clock wires as
-  special wires while the changed nets are routed, and splicing those routes back, is the next
-  step; it was not tried.
+- `cal_tracker_1ghz` is `SIGNOFF OPEN`, not signed off. Its one failing item is the locked bench
+  case of run `full`, which was generated for a core period of 1.17647 ns: its bounds on the
+  dropped-visit count (register 0x14) assume that capture slot 0 is released 516 core cycles after
+  `corr_start` at 850 MHz, and at 1.000 ns that is 59 sample cycles after slot 1 fills, against 159,
+  so a boundary trial finds a free slot and the count reads 2 where the case wants 3 or more. The
+  locked limit misstates the requirement at the faster grade. The items that need that case,
+  `bench`, `gatesim` (synthesized and final netlists), `coverage` and `mutants`, are listed in
+  `signoff/pending`. The same testbench passes the full case generated for 1.000 ns
+  (`make bench_full_1ghz`, in CI), every other run passes at 1.000 ns on the RTL and both
+  netlists, and coverage and mutants of the same RTL pass at 850 MHz. A boundary off by 6 cycles
+  is not caught by either case, since each accepts both outcomes near its boundary.
+- The functional ECO's routing holds every clock net's wires (finding of release 1.2: the ECO had
+  moved `clknet_leaf_1_clk_core` and grown `clk_core` insertion from 323.6 to 337.7 ps): «ECO».
 - The flow's extraction gives the nets 5 to 10% more capacitance than sign-off's, so the flow
-  reads setup about 10 ps worse than sign-off on the same layout (run 005).
+  reads setup about 6 ps worse than sign-off on the same layout (run 016: +18.1 against +24.6 ps).
+- The spreading after the placement repair costs 87 ps of placed setup, which the repair after the
+  clock trees makes good (run 015). The 25 ps margin of the SLVT recovery was not varied.
 - The outlier gate's restart bar holds for chains whose delay is near `init_delay` (the outlier
   run's chains lie within 0.15 sample). A chain at 0.5 sample acquires at about 21% with nothing
   wrong. With acquisition off, a chain whose phase lies 0.8 rad or more from `init_phase` fails
@@ -233,12 +243,11 @@ Open and known weaknesses:
 - The SRAMs are the kit's fake ones: typical-only Liberty, no layout. Their timing, power and
   drop are estimates, and the GDS holds their cells empty.
 - The routing ECO of the base flow can take a delay stage out of an SRAM clock branch, but no run
-  has needed it, and its hold repair after clock edits has had nothing to mend (runs 008, 009).
+  has needed it, and its hold repair after clock edits has had nothing to mend (runs 008 to 016).
 - The timing model's clock-to-output arcs leave the block's derate to the chip. Its reset ports
   have setup arcs only (*Integration notes*, Hand-off views).
-- The densest 10 um window of logic is at 59.6%, against the floorplan check's 60%, in release
-  1.1's own layout. The ECO kept its new cells to 59% or less, and four 20 um tiles had no window
-  with room for a spare group.
+- The densest 10 um window of logic is at 59%, against the floorplan check's 60%, and 16 of 63
+  tiles of 20 um have no spare group because the macros leave them less than 60% free.
 - Sign-off's mutant check rebuilds the RTL through Yosys, whose written netlist turns a variable
   part-select write (`state[chain*2 +: 2] <=`) into a negative base that Verilator reads as 0. The
   chain-state register is therefore written one chain at a time in a generate loop.
