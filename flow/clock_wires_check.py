@@ -1,0 +1,187 @@
+#!/usr/bin/env python3
+# Clock wires of two layouts
+"""Compare the wires of every clock net of a base DEF with those of a later DEF.
+
+usage: clock_wires_check.py BASE_DEF DEF [--nets FILE]
+
+The nets compared are those of the base with USE CLOCK and every net that a clock cell (buffer,
+inverter, delay cell or clock gate) drives from a clock input. A net passes when the later DEF
+routes it with exactly the base's wire statements. A net that the later layout gives new pins
+may carry added wire to them, and passes when every statement of the base is still there.
+Exits 1 when a net differs.
+"""
+
+import argparse
+import collections
+import re
+import sys
+
+# Clock cells of the kit, with the input that carries the clock and the output
+CLOCK_CELLS = [(re.compile(r"^ICGx"), "CLK", "GCLK"),
+               (re.compile(r"^(BUFx|INVx|HB\dx|CKINVDC)"), "A", "Y")]
+
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)")
+
+
+def sections(path):
+    """Masters of the components, and each net's text, from a DEF."""
+    masters = {}
+    nets = {}
+    special = set()
+    section = None
+    entry = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if not entry:
+                word = text.split(" ", 1)[0]
+                if word in ("COMPONENTS", "NETS", "SPECIALNETS"):
+                    section = word
+                    continue
+                if word == "END":
+                    section = None
+                    continue
+            if section is None or not text:
+                continue
+            entry.append(text)
+            if not text.endswith(";"):
+                continue
+            body = " ".join(entry)
+            entry = []
+            fields = body.split()
+            if section == "COMPONENTS":
+                masters[fields[1]] = fields[2]
+            elif section == "NETS":
+                nets[fields[1]] = body
+            else:
+                special.add(fields[1])
+    return masters, nets, special
+
+
+def pins_of(body):
+    head = body.split(" + ", 1)[0]
+    return set(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+
+
+def statements(body):
+    """Wire statements of a net, each with its points written out in full."""
+    tokens = body.rstrip(";").replace("(", " ( ").replace(")", " ) ").split()
+    found = collections.Counter()
+    wire_type = None
+    current = []
+    index = 0
+
+    def close():
+        if current:
+            found[canonical(wire_type, current)] += 1
+
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+" and index + 1 < len(tokens):
+            keyword = tokens[index + 1]
+            close()
+            current = []
+            wire_type = keyword if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD") else None
+            index += 2
+            continue
+        if wire_type is not None:
+            if token == "NEW":
+                close()
+                current = []
+            else:
+                current.append(token)
+        index += 1
+    close()
+    return found
+
+
+def canonical(wire_type, tokens):
+    text = " ".join(tokens)
+    words = []
+    last_x = last_y = None
+    position = 0
+    for match in POINT.finditer(text):
+        words.append(text[position:match.start()].strip())
+        x, y, extension = match.groups()
+        if not words[-1].endswith("RECT") and not words[-1].endswith("VIRTUAL"):
+            x = last_x if x == "*" else x
+            y = last_y if y == "*" else y
+            last_x, last_y = x, y
+        words.append(f"({x} {y}{' ' + extension if extension else ''})")
+        position = match.end()
+    words.append(text[position:].strip())
+    return wire_type + " " + " ".join(word for word in words if word)
+
+
+def held_nets(masters, nets):
+    """Clock nets of a layout: USE CLOCK, and the nets that clock cells drive from them."""
+    pins_by_net = {name: pins_of(body) for name, body in nets.items()}
+    net_of_pin = {}
+    for name, pins in pins_by_net.items():
+        for pin in pins:
+            net_of_pin[pin] = name
+    held = {name for name, body in nets.items() if "+ USE CLOCK" in body}
+    pending = list(held)
+    while pending:
+        name = pending.pop()
+        for inst, pin in pins_by_net[name]:
+            master = masters.get(inst, "")
+            for pattern, clock_input, output in CLOCK_CELLS:
+                if pattern.match(master) and pin == clock_input:
+                    driven = net_of_pin.get((inst, output))
+                    if driven and driven not in held:
+                        held.add(driven)
+                        pending.append(driven)
+    return held
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("base")
+    parser.add_argument("other")
+    parser.add_argument("--nets", help="file that gets the names of the nets compared")
+    args = parser.parse_args()
+
+    print(f"clock wires: reading {args.base}", flush=True)
+    base_masters, base_nets, _ = sections(args.base)
+    print(f"clock wires: reading {args.other}", flush=True)
+    _, other_nets, other_special = sections(args.other)
+
+    held = sorted(held_nets(base_masters, base_nets))
+    marked = sum(1 for name in held if "+ USE CLOCK" in base_nets[name])
+    print(f"clock wires: comparing {len(held)} nets ({marked} USE CLOCK, {len(held) - marked} driven by clock cells)")
+    if args.nets:
+        with open(args.nets, "w") as handle:
+            handle.write("".join(name + "\n" for name in held))
+
+    differing = []
+    extended = 0
+    for name in held:
+        before = statements(base_nets[name])
+        if name not in other_nets:
+            where = "a special net" if name in other_special else "missing"
+            differing.append(name)
+            print(f"clock wires: DIFFERS {name}: {where} in the later layout")
+            continue
+        after = statements(other_nets[name])
+        removed = before - after
+        added = after - before
+        new_pins = pins_of(other_nets[name]) - pins_of(base_nets[name])
+        if not removed and not added:
+            continue
+        if not removed and new_pins:
+            extended += 1
+            print(f"clock wires: kept {name}, {sum(added.values())} statements added to {len(new_pins)} new pins")
+            continue
+        differing.append(name)
+        print(f"clock wires: DIFFERS {name}: {sum(removed.values())} of {sum(before.values())} statements gone, "
+              f"{sum(added.values())} added, {len(new_pins)} new pins")
+
+    print(f"clock wires: {len(held)} nets compared, {len(held) - len(differing) - extended} equal, "
+          f"{extended} kept with wire added to new pins, {len(differing)} differ")
+    print("clock wires: " + ("FAIL" if differing else "PASS"))
+    return 1 if differing else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
