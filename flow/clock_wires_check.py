@@ -6,8 +6,9 @@ usage: clock_wires_check.py BASE_DEF DEF [--nets FILE]
 
 The nets compared are those of the base with USE CLOCK and every net that a clock cell (buffer,
 inverter, delay cell or clock gate) drives from a clock input. A net passes when the later DEF
-routes it with exactly the base's wire statements. A net that the later layout gives new pins
-may carry added wire to them, and passes when every statement of the base is still there.
+routes it with exactly the base's wire statements. A net whose pins the later layout changes may
+carry added wire, and passes when every via, patch and stretch of segment of the base is still
+drawn, though a segment may be split where a new branch joins it.
 Exits 1 when a net differs.
 """
 
@@ -113,6 +114,46 @@ def canonical(wire_type, tokens):
     return wire_type + " " + " ".join(word for word in words if word)
 
 
+def elements(found):
+    """Segments, vias and patches of a net's wire statements, for a comparison by shape."""
+    segments = collections.defaultdict(list)
+    others = collections.Counter()
+    for statement, count in found.items():
+        words = statement.split()
+        layer = words[1]
+        style = "TAPER" if "TAPER" in words else ""
+        points = [tuple(map(int, point.split()[:2])) for point in re.findall(r"\(([^)]*)\)", statement)]
+        if "RECT" in words or "VIRTUAL" in words or len(points) == 1:
+            others[statement] += count
+            continue
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            if y0 == y1:
+                segments[(layer, style, "y", y0)].append((min(x0, x1), max(x0, x1)))
+            else:
+                segments[(layer, style, "x", x0)].append((min(y0, y1), max(y0, y1)))
+        if not words[-1].endswith(")"):
+            others[f"{layer} {points[-1]} {words[-1]}"] += count
+    return segments, others
+
+
+def covered(base, later):
+    """Whether every shape of the base is still drawn in the later wire."""
+    base_segments, base_others = elements(base)
+    later_segments, later_others = elements(later)
+    if base_others - later_others:
+        return False
+    for line, spans in base_segments.items():
+        union = sorted(later_segments.get(line, []))
+        for low, high in spans:
+            reach = low
+            for start, end in union:
+                if start <= reach < end:
+                    reach = end
+            if reach < high:
+                return False
+    return True
+
+
 def held_nets(masters, nets):
     """Clock nets of a layout: USE CLOCK, and the nets that clock cells drive from them."""
     pins_by_net = {name: pins_of(body) for name, body in nets.items()}
@@ -167,18 +208,20 @@ def main():
         removed = before - after
         added = after - before
         new_pins = pins_of(other_nets[name]) - pins_of(base_nets[name])
+        lost_pins = pins_of(base_nets[name]) - pins_of(other_nets[name])
         if not removed and not added:
             continue
-        if not removed and new_pins:
+        if (new_pins or lost_pins) and covered(before, after):
             extended += 1
-            print(f"clock wires: kept {name}, {sum(added.values())} statements added to {len(new_pins)} new pins")
+            print(f"clock wires: kept {name}, {sum(added.values())} statements added for {len(new_pins)} new "
+                  f"and {len(lost_pins)} lost pins")
             continue
         differing.append(name)
         print(f"clock wires: DIFFERS {name}: {sum(removed.values())} of {sum(before.values())} statements gone, "
-              f"{sum(added.values())} added, {len(new_pins)} new pins")
+              f"{sum(added.values())} added, {len(new_pins)} new and {len(lost_pins)} lost pins")
 
     print(f"clock wires: {len(held)} nets compared, {len(held) - len(differing) - extended} equal, "
-          f"{extended} kept with wire added to new pins, {len(differing)} differ")
+          f"{extended} with changed pins whose base wire is all kept, {len(differing)} differ")
     print("clock wires: " + ("FAIL" if differing else "PASS"))
     return 1 if differing else 0
 

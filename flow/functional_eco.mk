@@ -13,6 +13,7 @@ ECO_DIR         = $(BUILD)/functional_eco
 
 # The base layout is read and never built here, so that no base stage is redone for the ECO
 ECO_BASE_DB      ?= $(BUILD)/final/$(DESIGN_NAME).odb
+ECO_BASE_DEF     ?= $(ECO_BASE_DB:.odb=.def)
 ECO_BASE_NETLIST ?= $(BUILD)/final/$(DESIGN_NAME).v
 ECO_BASE_SYNTH   ?= $(BUILD)/synth/$(DESIGN_NAME).v
 
@@ -157,10 +158,15 @@ $(ECO_DIR)/repair/$(DESIGN_NAME).odb: $(ECO_DIR)/repair/inputs.sha
 	$(call eco_step,repair,ECO_SPARES_DB,$(ECO_DIR)/spares/$(DESIGN_NAME).odb)
 
 $(ECO_DIR)/route/inputs.sha: $(ECO_DIR)/repair/$(DESIGN_NAME).odb FORCE
-	$(call stamp,$< flow/functional_eco_route.tcl flow/extract.tcl $(ECO_COMMON) $(FUNC_SDC),$(ECO_VARS) EXTRACT_TOOL_ARGS)
+	$(call stamp,$< $(ECO_BASE_DEF) flow/functional_eco_route.tcl flow/functional_eco_clock_wires.tcl flow/clock_wires_check.py \
+	  flow/extract.tcl $(ECO_COMMON) $(FUNC_SDC),$(ECO_VARS) EXTRACT_TOOL_ARGS)
 
+# The route must leave every clock wire of the base in place
 $(ECO_DIR)/route/$(DESIGN_NAME).odb: $(ECO_DIR)/route/inputs.sha
-	$(call eco_step,route,ECO_REPAIR_DB,$(ECO_DIR)/repair/$(DESIGN_NAME).odb)
+	$(call eco_step,route,ECO_REPAIR_DB,$(ECO_DIR)/repair/$(DESIGN_NAME).odb ECO_BASE_DEF=$(ECO_BASE_DEF))
+	@python3 flow/clock_wires_check.py $(ECO_BASE_DEF) $(ECO_DIR)/route/$(DESIGN_NAME).def > $(ECO_DIR)/route/clock_wires.txt; \
+	  status=$$?; grep -v ' kept ' $(ECO_DIR)/route/clock_wires.txt | tail -12; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
 $(ECO_DIR)/final/inputs.sha: $(ECO_DIR)/route/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$< flow/functional_eco_final.tcl flow/extract.tcl $(ECO_COMMON) $(FUNC_SDC),$(FINAL_VARS))

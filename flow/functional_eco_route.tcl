@@ -4,6 +4,7 @@ source flow/corners.tcl
 source flow/extract.tcl
 read_db $::env(ECO_REPAIR_DB)
 source flow/functional_eco_common.tcl
+source flow/functional_eco_clock_wires.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(SET_RC_TCL)
@@ -25,11 +26,13 @@ proc open_nets {} {
     return $found
 }
 
-# Route the nets without wires, around those that keep theirs. The global router follows only the nets
-# whose pins change in its incremental session, so each such net has one pin taken off and put back.
-proc route_open {} {
+# Route the nets without wires, and complete the clock nets given, around those that keep theirs. The
+# global router follows only the nets whose pins change in its incremental session, so each such net has
+# one pin taken off and put back. Every other clock net is held for the detailed router, which would
+# otherwise move clock wires to make way (a longer leaf_1 route of clk_core added 14 ps of insertion).
+proc route_open {{completed {}}} {
     global dir
-    set nets [open_nets]
+    set nets [concat [open_nets] $completed]
     global_route -start_incremental
     foreach net $nets {
         set iterm [lindex [$net getITerms] 0]
@@ -43,7 +46,11 @@ proc route_open {} {
         $net setDoNotTouch [lindex $held 1]
     }
     global_route -end_incremental -congestion_report_file $dir/congestion.rpt
-    detailed_route -output_drc $dir/drc.rpt -verbose 1
+    set held [hold_wires [lmap net [clock_nets] { expr {$net in $completed ? [continue] : $net} }]]
+    puts "eco: [llength $held] clock nets held, [llength $completed] completed"
+    set first [expr {[llength $completed] ? [list -first_nets [lmap net $completed { $net getName }]] : {}}]
+    detailed_route -output_drc $dir/drc.rpt -verbose 1 {*}$first
+    release_wires $held
     return [llength $nets]
 }
 
@@ -65,8 +72,21 @@ proc time_routed_wires {} {
     unset_case_analysis [get_ports scan_en]
 }
 
+# Give back the base's clock wires that earlier steps took off, and move new scan flops off them
+set completed [restore_base_clock_wires $::env(ECO_BASE_DEF)]
+set clocks [clock_nets]
+set new_cells [lmap inst [$block getInsts] { expr {[is_base $inst] || [$inst getPlacementStatus] ne "PLACED" ? [continue] : $inst} }]
+set moved_nets {}
+foreach inst [move_off_clock_wires $new_cells] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ni $clocks} { lappend moved_nets [$net getName] }
+    }
+}
+puts "eco: wires taken off [unwire $moved_nets] nets of the cells moved"
+
 set start [clock seconds]
-puts "eco: routing [route_open] nets"
+puts "eco: routing [route_open $completed] nets"
 puts "eco: first route took [expr {[clock seconds] - $start}] s"
 time_routed_wires
 report_slack "routed, before repair"
@@ -100,43 +120,81 @@ foreach inst [moved_base_cells $places] {
     puts $channel [$inst getName]
 }
 close $channel
+# Clock nets that the repair touched keep their wires and are completed
 set changed {}
+set touched_clocks {}
 foreach inst [concat $added $resized] {
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { lappend changed [[$iterm getNet] getName] }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {$net in $clocks} { lappend touched_clocks $net } else { lappend changed [$net getName] }
     }
 }
-if {[llength $changed]} {
+set touched_clocks [lsort -unique $touched_clocks]
+if {[llength $changed] || [llength $touched_clocks]} {
     puts "eco: wires taken off [unwire $changed] nets"
-    puts "eco: routing [route_open] nets again"
+    puts "eco: routing [route_open $touched_clocks] nets again"
 }
 time_routed_wires
 report_slack "routed, after repair"
 
-# Route again the nets of the router's last markers, round by round
-proc marker_nets {report} {
+# Sources of the router's last markers: their count, signal nets, clock nets, and the signal nets of
+# markers that hold a clock net too
+proc marker_sources {report} {
     global block
     set names {}
+    set clocks {}
+    set beside {}
     set markers 0
     set channel [open $report]
     foreach line [split [read $channel] \n] {
         if {[string match "violation type:*" $line]} { incr markers }
         if {![regexp {srcs:(.*)} $line -> sources]} continue
-        foreach source $sources {
-            if {[regexp {^net:(.*)$} $source -> name] && [[$block findNet $name] getSigType] eq "SIGNAL"} { lappend names $name }
+        set signals {}
+        set clocked 0
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[regexp {^net:(.*)$} $source -> name]} {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+                if {$net eq "NULL"} continue
+                if {[$net getSigType] eq "SIGNAL"} { lappend signals [$net getName] }
+                if {[$net getSigType] eq "CLOCK"} { lappend clocks $net; set clocked 1 }
+            }
         }
+        lappend names {*}$signals
+        if {$clocked} { lappend beside {*}$signals }
     }
     close $channel
-    return [list $markers [lsort -unique $names]]
+    return [list $markers [lsort -unique $names] [lsort -unique $clocks] [lsort -unique $beside]]
 }
+
+# Route again the signal nets of the router's last markers, round by round. In the second round a
+# signal net that still meets a held clock wire gets the base's wire back where its pins are the
+# base's. A clock net still in a marker from the third round on is no longer held, so that the router
+# may move it, and is reported.
+set released {}
 for {set round 1} {$round <= $::env(ECO_MARKER_ROUNDS)} {incr round} {
-    lassign [marker_nets $dir/drc.rpt] markers names
-    puts "eco: $markers router markers on [llength $names] signal nets"
+    lassign [marker_sources $dir/drc.rpt] markers names clocks beside
+    puts "eco: $markers router markers on [llength $names] signal nets and [llength $clocks] clock nets"
     if {!$markers} break
+    if {$round == 2 && [llength $beside]} {
+        set restored [restore_base_wires $::env(ECO_BASE_DEF) $beside]
+        puts "eco: base wires given back to [llength $restored] signal nets beside clock wires"
+        set names [lmap name $names { expr {$name in $restored ? [continue] : $name} }]
+    }
+    if {$round > 2} {
+        foreach net $clocks {
+            if {$net ni $released} {
+                puts "eco: clock net [$net getName] no longer held"
+                lappend released $net
+            }
+        }
+    }
     unwire $names
-    route_open
+    route_open $released
 }
-lassign [marker_nets $dir/drc.rpt] markers names
+lassign [marker_sources $dir/drc.rpt] markers
+puts "eco: [llength $released] clock nets released: [lmap net $released { $net getName }]"
 puts "eco: $markers router markers left"
 check_antennas -report_file $dir/antenna.rpt
 global_connect
