@@ -78,27 +78,28 @@ $(PATCHED)/design.json: $(PATCHED)/inputs.sha
 	patch -p1 -s -d $(PATCHED) < $(ECO_PATCH)
 	python3 flow/functional_eco.py design $(PATCHED)/design.json
 
-# Synthesis of the base again, for how it built its operators; its netlist must be the base's own
+# Synthesis of the base again, for how it built its operators; its netlist must be the base's own, so
+# both syntheses map for the grade and constraints that the base's synthesis used
 $(ECO_SYNTH)/base/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/eco_synth.tcl $(FUNC_SDC) $(ECO_BASE_SYNTH),$(SYNTH_VARS))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/eco_synth.tcl $(SYNTH_SDC) $(ECO_BASE_SYNTH),$(SYNTH_VARS))
 
 $(ECO_SYNTH)/base/choices.txt: $(ECO_SYNTH)/base/inputs.sha
 	@echo "eco: synthesizing the base again for its choices of operators"
 	@rm -rf $(ECO_SYNTH)/base/stages
-	@$(call eco_time,base synthesis,SYNTH_DIR=$(ECO_SYNTH)/base SYNTH_CHOICES=$@ $(eco_synth_run) > $(ECO_SYNTH)/base/synth.log 2>&1) \
+	@$(call eco_time,base synthesis,FUNC_SDC=$(SYNTH_SDC) SYNTH_DIR=$(ECO_SYNTH)/base SYNTH_CHOICES=$@ $(eco_synth_run) > $(ECO_SYNTH)/base/synth.log 2>&1) \
 	  || { tail -20 $(ECO_SYNTH)/base/synth.log; exit 1; }
 	@cmp -s $(ECO_SYNTH)/base/$(DESIGN_NAME).v $(ECO_BASE_SYNTH) \
 	  || { echo "eco: the base's synthesis no longer gives $(ECO_BASE_SYNTH)"; rm -f $@; exit 1; }
 
 # Synthesis of the patched RTL, with the base's operators where they still fit
 $(ECO_SYNTH)/inputs.sha: $(PATCHED)/design.json FORCE
-	$(call stamp,$(PATCHED)/design.json $(ECO_RTL_FILES) tools/synth.tcl tools/eco_synth.tcl $(FUNC_SDC),$(SYNTH_VARS))
+	$(call stamp,$(PATCHED)/design.json $(ECO_RTL_FILES) tools/synth.tcl tools/eco_synth.tcl $(SYNTH_SDC),$(SYNTH_VARS))
 
 $(ECO_SYNTH)/$(DESIGN_NAME).v: $(ECO_SYNTH)/inputs.sha $(ECO_SYNTH)/base/choices.txt
 	@echo "eco: synthesizing the patched RTL"
 	@rm -rf $(ECO_SYNTH)/stages
 	@mkdir -p $(ECO_DIR)
-	@$(call eco_time,patched synthesis,SYNTH_DIR=$(ECO_SYNTH) SYNTH_LIKE=$(ECO_SYNTH)/base/choices.txt RTL_FILES="$(ECO_RTL_FILES)" \
+	@$(call eco_time,patched synthesis,FUNC_SDC=$(SYNTH_SDC) SYNTH_DIR=$(ECO_SYNTH) SYNTH_LIKE=$(ECO_SYNTH)/base/choices.txt RTL_FILES="$(ECO_RTL_FILES)" \
 	  $(eco_synth_run) > $(ECO_SYNTH)/synth.log 2>&1) || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	@python3 flow/functional_eco.py count --base $(dir $(ECO_BASE_SYNTH))reports/cells_by_unit.txt \
 	  --patched $(ECO_SYNTH)/reports/cells_by_unit.txt | tee $(ECO_SYNTH)/patch_cells.txt
@@ -124,7 +125,7 @@ define eco_step
 	@$(call eco_time,$(1) step,STAGE_DIR=$(ECO_DIR)/$(1) $(2)=$(3) $(call pnr_run,flow/functional_eco_$(1).tcl,$(ECO_DIR)/$(1)/$(1).log)) \
 	  || { tail -20 $(ECO_DIR)/$(1)/$(1).log; exit 1; }
 	$(call constraints_matched,$(ECO_DIR)/$(1)/$(1).log)
-	@grep -E '^eco:' $(ECO_DIR)/$(1)/$(1).log | grep -v 'stitched behind\|^eco: added '
+	@grep -E '^(eco|spares):' $(ECO_DIR)/$(1)/$(1).log | grep -v 'stitched behind\|^eco: added '
 endef
 ECO_COMMON = flow/functional_eco_common.tcl flow/corners.tcl
 

@@ -448,7 +448,9 @@ def cones_command(arguments):
 
     # New and removed registers, each new one with its clock's source
     added = sorted(patched.registers() - final.registers())
-    removed = sorted(final.registers() - patched.registers())
+    # The base layout's spare flops are in neither synthesized netlist, and the patch keeps them
+    spare = os.environ["SPARE_PREFIX"]
+    removed = sorted(name for name in final.registers() - patched.registers() if not name.startswith(spare))
     registers = []
     for name in added:
         master, pins = patched.instances[name]
