@@ -10,6 +10,9 @@ routes it with exactly the base's wire statements. A net whose pins the later la
 carry added wire, and passes when every via, patch and stretch of segment of the base is still
 drawn, though a segment may be split where a new branch joins it.
 Exits 1 when a net differs.
+
+New wire of other nets that runs closer to a clock net's non-default rule wire than the rule's
+spacing is listed too, since it adds coupling to that net.
 """
 
 import argparse
@@ -21,14 +24,18 @@ import sys
 CLOCK_CELLS = [(re.compile(r"^ICGx"), "CLK", "GCLK"),
                (re.compile(r"^(BUFx|INVx|HB\dx|CKINVDC)"), "A", "Y")]
 
+# Database units a micron of both DEFs
+UNITS = 1000
+
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)")
 
 
 def sections(path):
-    """Masters of the components, and each net's text, from a DEF."""
+    """Masters of the components, each net's text and the spacing of each rule's layers, from a DEF."""
     masters = {}
     nets = {}
     special = set()
+    rules = {}
     section = None
     entry = []
     with open(path) as handle:
@@ -36,7 +43,7 @@ def sections(path):
             text = line.strip()
             if not entry:
                 word = text.split(" ", 1)[0]
-                if word in ("COMPONENTS", "NETS", "SPECIALNETS"):
+                if word in ("COMPONENTS", "NETS", "SPECIALNETS", "NONDEFAULTRULES"):
                     section = word
                     continue
                 if word == "END":
@@ -54,9 +61,12 @@ def sections(path):
                 masters[fields[1]] = fields[2]
             elif section == "NETS":
                 nets[fields[1]] = body
+            elif section == "NONDEFAULTRULES":
+                layers = re.findall(r"\+ LAYER (\S+) WIDTH (\d+) SPACING (\d+)", body)
+                rules[fields[1]] = {layer: (int(width), int(spacing)) for layer, width, spacing in layers}
             else:
                 special.add(fields[1])
-    return masters, nets, special
+    return masters, nets, special, rules
 
 
 def pins_of(body):
@@ -154,6 +164,60 @@ def covered(base, later):
     return True
 
 
+def new_stretches(base, later):
+    """Stretches of segment of a later wire that the base wire of the same net does not draw."""
+    base_segments, _ = elements(base)
+    later_segments, _ = elements(later)
+    found = {}
+    for line, spans in later_segments.items():
+        drawn = sorted(base_segments.get(line, []))
+        for low, high in spans:
+            pieces = [(low, high)]
+            for start, end in drawn:
+                pieces = [part for a, b in pieces for part in ((a, min(b, start)), (max(a, end), b)) if part[1] > part[0]]
+            if pieces:
+                found.setdefault(line, []).extend(pieces)
+    return found
+
+
+def rule_of(body):
+    match = re.search(r"\+ NONDEFAULTRULE (\S+)", body)
+    return match.group(1) if match else None
+
+
+def beside_rule_wires(base_nets, other_nets, held, rules):
+    """New wire of other nets that runs closer to a clock net's rule wire than the rule's spacing.
+
+    Returns (rule net, other net, layer, gap, run) for each such stretch. The rule keeps the layer's
+    own width on this kit, so both wires are taken at the rule's width.
+    """
+    lines = collections.defaultdict(list)
+    for name in held:
+        rule = rule_of(base_nets[name])
+        if rule not in rules:
+            continue
+        segments, _ = elements(statements(base_nets[name]))
+        for (layer, _, axis, coordinate), spans in segments.items():
+            if layer in rules[rule]:
+                width, spacing = rules[rule][layer]
+                lines[(layer, axis)] += [(coordinate, low, high, name, width, spacing) for low, high in spans]
+    found = []
+    for name, body in other_nets.items():
+        if name in held or base_nets.get(name) == body:
+            continue
+        segments = new_stretches(statements(base_nets.get(name, "")), statements(body))
+        for (layer, _, axis, coordinate), spans in segments.items():
+            for line, low, high, rule_net, width, spacing in lines.get((layer, axis), []):
+                gap = abs(coordinate - line) - width
+                if gap >= spacing:
+                    continue
+                for start, end in spans:
+                    run = min(end, high) - max(start, low) + width
+                    if run > 0:
+                        found.append((rule_net, name, layer, gap, run))
+    return found
+
+
 def held_nets(masters, nets):
     """Clock nets of a layout: USE CLOCK, and the nets that clock cells drive from them."""
     pins_by_net = {name: pins_of(body) for name, body in nets.items()}
@@ -184,9 +248,9 @@ def main():
     args = parser.parse_args()
 
     print(f"clock wires: reading {args.base}", flush=True)
-    base_masters, base_nets, _ = sections(args.base)
+    base_masters, base_nets, _, rules = sections(args.base)
     print(f"clock wires: reading {args.other}", flush=True)
-    _, other_nets, other_special = sections(args.other)
+    _, other_nets, other_special, _ = sections(args.other)
 
     held = sorted(held_nets(base_masters, base_nets))
     marked = sum(1 for name in held if "+ USE CLOCK" in base_nets[name])
@@ -220,6 +284,12 @@ def main():
         print(f"clock wires: DIFFERS {name}: {sum(removed.values())} of {sum(before.values())} statements gone, "
               f"{sum(added.values())} added, {len(new_pins)} new and {len(lost_pins)} lost pins")
 
+    # Report new wire that runs within the spacing of a clock net's rule, which adds coupling to it
+    beside = beside_rule_wires(base_nets, other_nets, set(held), rules)
+    for rule_net, name, layer, gap, run in sorted(beside):
+        print(f"clock wires: beside {rule_net}: {name} on {layer}, {gap / UNITS:.3f} um apart for {run / UNITS:.3f} um")
+    print(f"clock wires: {len(beside)} stretches of new wire within the rule's spacing of "
+          f"{len({item[0] for item in beside})} rule nets")
     print(f"clock wires: {len(held)} nets compared, {len(held) - len(differing) - extended} equal, "
           f"{extended} with changed pins whose base wire is all kept, {len(differing)} differ")
     print("clock wires: " + ("FAIL" if differing else "PASS"))
