@@ -28,6 +28,9 @@ ECO_OPEN_POINTS          = unchanged
 # finds different are copied from the patched netlist too, so that the next layout has their form
 ECO_EXTRA_POINTS        ?=
 
+# Layers on which the route step keeps new wires clear of the held clock wires, above the kit's cell shapes
+export ECO_GUARD_LAYERS = M3-M7
+
 # Placement: new cells keep every 10 um window this far below LOGIC_DENSITY_LIMIT. Each leaf of a clock
 # tree takes this many new registers at most, each within this many um of the middle of the leaf's
 # sinks, because new registers hung 7 to 10 um out on the trial patch's leaves made them 29 ps late.
@@ -160,7 +163,7 @@ $(ECO_DIR)/repair/$(DESIGN_NAME).odb: $(ECO_DIR)/repair/inputs.sha
 
 $(ECO_DIR)/route/inputs.sha: $(ECO_DIR)/repair/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$< $(ECO_BASE_DEF) flow/functional_eco_route.tcl flow/functional_eco_clock_wires.tcl flow/clock_wires_check.py \
-	  flow/extract.tcl $(ECO_COMMON) $(FUNC_SDC),$(ECO_VARS) EXTRACT_TOOL_ARGS)
+	  flow/extract.tcl $(ECO_COMMON) $(FUNC_SDC),$(ECO_VARS) EXTRACT_TOOL_ARGS ECO_GUARD_LAYERS)
 
 # The route must leave every clock wire of the base in place
 $(ECO_DIR)/route/$(DESIGN_NAME).odb: $(ECO_DIR)/route/inputs.sha

@@ -156,13 +156,163 @@ proc restore_base_clock_wires {base_def} {
     return $completed
 }
 
+# Cut the clearances of the held shapes near a box of another net (none for a macro) down to the room
+# between them: the gap less the layer's spacing, halved where the box is held too. Each long side of a
+# held shape has its own clearance, and a box off its end limits both.
+proc limit_clearances {owner layer x0 y0 x1 y1} {
+    upvar 1 buckets buckets boxes boxes clearances clearances held held
+    set seen {}
+    foreach key [bucket_keys [list $x0 $y0 $x1 $y1]] {
+        if {![dict exists $buckets "$layer $key"]} continue
+        foreach index [dict get $buckets "$layer $key"] {
+            if {[dict exists $seen $index]} continue
+            dict set seen $index 1
+            lassign [lindex $boxes $index] net - spacing - u0 v0 u1 v1
+            if {$net eq $owner} continue
+            set room [expr {max($x0 - $u1, $u0 - $x1, $y0 - $v1, $v0 - $y1) - $spacing}]
+            if {$owner ne "" && [dict exists $held $owner]} { set room [expr {$room / 2}] }
+            if {$u1 - $u0 >= $v1 - $v0} {
+                lassign [list $y0 $y1 $v0 $v1] near far low high
+            } else {
+                lassign [list $x0 $x1 $u0 $u1] near far low high
+            }
+            if {$near >= $high} {
+                set sides 1
+            } elseif {$far <= $low} {
+                set sides 0
+            } else {
+                set sides {0 1}
+            }
+            foreach side $sides {
+                if {$room < [lindex $clearances $index $side]} { lset clearances $index $side [expr {max(0, $room)}] }
+            }
+        }
+    }
+}
+
+# Clearance that the guard strips keep beside each held clock shape on the guard layers, as a dict from
+# net, layer and box to the clearance below and above (or left and right) and the layer's spacing. A
+# special net gets only the layer's spacing from the router, where the tree's rule asks twice that of its
+# trunks, and new wires that ran a track or two from a leaf still moved its sinks by 0.2 ps. So every
+# shape gets three times the layer's spacing, but only as far as the wires, supply straps and macros
+# around it leave room at the layer's spacing, so that no wire of the base has to move. Two held shapes
+# share the room between them.
+proc guard_clearances {nets} {
+    global block
+    set tech [ord::get_db_tech]
+    set levels [lmap name [split $::env(ECO_GUARD_LAYERS) -] { [$tech findLayer $name] getRoutingLevel }]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    set die [$block getDieArea]
+
+    # Collect the held shapes on the guard layers, and the buckets that their clearances reach
+    set held {}
+    set boxes {}
+    set buckets {}
+    foreach net $nets {
+        dict set held $net 1
+        if {[$net getWire] eq "NULL"} continue
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} continue
+            set layer [$shape getTechLayer]
+            set level [$layer getRoutingLevel]
+            if {$level < [lindex $levels 0] || $level > [lindex $levels 1]} continue
+            set spacing [$layer getSpacing]
+            lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+            set clearance [expr {min(3 * $spacing, $x0 - [$die xMin], $y0 - [$die yMin], [$die xMax] - $x1, [$die yMax] - $y1)}]
+            if {$clearance <= 0} continue
+            set index [llength $boxes]
+            lappend boxes [list $net [$layer getName] $spacing $clearance $x0 $y0 $x1 $y1]
+            set reach [expr {$clearance + $spacing}]
+            foreach key [bucket_keys [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]] {
+                dict lappend buckets "[$layer getName] $key" $index
+            }
+        }
+    }
+    set clearances [lmap box $boxes { list [lindex $box 3] [lindex $box 3] }]
+    set guard_layers {}
+    foreach box $boxes { dict set guard_layers [lindex $box 1] 1 }
+
+    # Limit each clearance by every shape of another net, supply straps and macros included
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layers [list [$via getBottomLayer] [$via getTopLayer]]
+            } else {
+                set layers [list [$shape getTechLayer]]
+            }
+            foreach layer $layers {
+                if {![dict exists $guard_layers [$layer getName]]} continue
+                limit_clearances $net [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        foreach special [$net getSWires] {
+            foreach sbox [$special getWires] {
+                if {[$sbox isVia] || ![dict exists $guard_layers [[$sbox getTechLayer] getName]]} continue
+                limit_clearances $net [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set pieces [$master getObstructions]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] { lappend pieces {*}[$mpin getGeometry] }
+        }
+        set box [$inst getBBox]
+        foreach name [lsort -unique [lmap piece $pieces { expr {[$piece getTechLayer] eq "NULL" ? [continue] : [[$piece getTechLayer] getName]} }]] {
+            limit_clearances "" $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+
+    set result {}
+    foreach box $boxes clearance $clearances {
+        lassign $box net layer spacing - x0 y0 x1 y1
+        dict set result [list $net $layer $x0 $y0 $x1 $y1] [list {*}$clearance $spacing]
+    }
+    return $result
+}
+
+# Strips along the long sides of a shape, below or left and above or right, whose outer edges stand each
+# side's clearance away from it. A strip is half its clearance wide, narrower than any wire, so that the
+# router keeps the layer's spacing from it and no more, as it would from a wider shape. Each strip stops
+# twice the layer's spacing short of the shape's ends, because the end of line rules ask more than the
+# spacing of a wire that meets it end on. No strip is drawn for a clearance under 4 units.
+proc guard_strips {box clearance} {
+    lassign $box x0 y0 x1 y1
+    lassign $clearance low high spacing
+    set strips {}
+    set cut [expr {2 * $spacing}]
+    if {$x1 - $x0 >= $y1 - $y0} {
+        if {$x1 - $x0 <= 2 * $cut} { return {} }
+        if {$low >= 4} { lappend strips [list [expr {$x0 + $cut}] [expr {$y0 - $low}] [expr {$x1 - $cut}] [expr {$y0 - $low + $low / 2}]] }
+        if {$high >= 4} { lappend strips [list [expr {$x0 + $cut}] [expr {$y1 + $high - $high / 2}] [expr {$x1 - $cut}] [expr {$y1 + $high}]] }
+    } else {
+        if {$y1 - $y0 <= 2 * $cut} { return {} }
+        if {$low >= 4} { lappend strips [list [expr {$x0 - $low}] [expr {$y0 + $cut}] [expr {$x0 - $low + $low / 2}] [expr {$y1 - $cut}]] }
+        if {$high >= 4} { lappend strips [list [expr {$x1 + $high - $high / 2}] [expr {$y0 + $cut}] [expr {$x1 + $high}] [expr {$y1 - $cut}]] }
+    }
+    return $strips
+}
+
 # Make nets special for the router, each with its wire's shapes as special wires, and set their own
 # wires aside. The router then routes around them and never moves them; every other way to hold a wire
-# (FIXED, dont_touch) still lets it move. Returns what release_wires needs.
-proc hold_wires {nets} {
+# (FIXED, dont_touch) still lets it move. Shapes get the guard strips of the clearances given, as
+# guard_clearances gives them. Returns what release_wires needs.
+proc hold_wires {nets {clearances {}}} {
     set held {}
     set shape [odb::dbShape]
     set shapes [odb::dbWireShapeItr]
+    set guarded 0
     foreach net $nets {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
@@ -175,13 +325,21 @@ proc hold_wires {nets} {
                 if {$via eq "NULL"} { set via [$shape getVia] }
                 odb::dbSBox_create $special $via $x $y NONE
             } else {
-                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                set layer [$shape getTechLayer]
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                set key [list $net [$layer getName] {*}$box]
+                odb::dbSBox_create $special $layer {*}$box NONE
+                if {![dict exists $clearances $key]} continue
+                set strips [guard_strips $box [dict get $clearances $key]]
+                if {[llength $strips]} { incr guarded }
+                foreach strip $strips { odb::dbSBox_create $special $layer {*}$strip NONE }
             }
         }
         $wire detach
         $net setSpecial
         lappend held [list $net $wire]
     }
+    if {[dict size $clearances]} { puts "eco: guard strips beside $guarded of [dict size $clearances] clock shapes on the guard layers" }
     return $held
 }
 
@@ -282,9 +440,8 @@ proc move_off_clock_wires {insts} {
     return $moved
 }
 
-# Give nets back the base's wires where they still have every pin of the base, for nets that the
-# router can't route again beside held clock wires although both were routed so in the base. The
-# router completes them to any new pins. Returns the names of those given back.
+# Give nets back the base's wires where they still have every pin of the base. The router completes
+# them to any new pins. Returns the names of those given back.
 proc restore_base_wires {base_def names} {
     global block
     lassign [read_def_nets $base_def $names] base_pins wiring

@@ -26,13 +26,14 @@ proc open_nets {} {
     return $found
 }
 
-# Route the nets without wires, and complete the clock nets given, around those that keep theirs. The
-# global router follows only the nets whose pins change in its incremental session, so each such net has
-# one pin taken off and put back. Every other clock net is held for the detailed router, which would
-# otherwise move clock wires to make way (a longer leaf_1 route of clk_core added 14 ps of insertion).
+# Route the nets without wires, and complete the nets given, around those that keep theirs. The global
+# router follows only the nets whose pins change in its incremental session, so each such net has one pin
+# taken off and put back. Every other net is held for the detailed router, which would otherwise move
+# clock wires to make way (a longer leaf_1 route of clk_core added 14 ps of insertion) and, in its repair
+# of the new routes, signal wires of the base beside them.
 proc route_open {{completed {}}} {
-    global dir
-    set nets [concat [open_nets] $completed]
+    global dir block
+    set nets [lsort -unique [concat [open_nets] $completed]]
     global_route -start_incremental
     foreach net $nets {
         set iterm [lindex [$net getITerms] 0]
@@ -46,10 +47,25 @@ proc route_open {{completed {}}} {
         $net setDoNotTouch [lindex $held 1]
     }
     global_route -end_incremental -congestion_report_file $dir/congestion.rpt
-    set held [hold_wires [lmap net [clock_nets] { expr {$net in $completed ? [continue] : $net} }]]
-    puts "eco: [llength $held] clock nets held, [llength $completed] completed"
+
+    # Hold the clock nets with guard strips that keep new wires clear of them, and every other net too
+    set routed {}
+    foreach net $nets { dict set routed $net 1 }
+    set clocks [lmap net [clock_nets] { expr {[dict exists $routed $net] ? [continue] : $net} }]
+    foreach net $clocks { dict set routed $net 1 }
+    set others [lmap net [$block getNets] { expr {[$net getSigType] in {POWER GROUND} || [dict exists $routed $net] ? [continue] : $net} }]
+    set held [hold_wires [concat $clocks $others] [guard_clearances $clocks]]
+    puts "eco: [llength $clocks] clock nets and [expr {[llength $held] - [llength $clocks]}] other nets held, [llength $completed] nets completed"
     set first [expr {[llength $completed] ? [list -first_nets [lmap net $completed { $net getName }]] : {}}]
-    detailed_route -output_drc $dir/drc.rpt -verbose 1 {*}$first
+    detailed_route -output_drc $dir/drc_held.rpt -verbose 1 {*}$first
+    release_wires $held
+
+    # Route again with only the clock nets held, as drawn, which gives the real markers and mends them,
+    # since the guard strips and the held signal wires break rules of their own
+    global_route -start_incremental
+    global_route -end_incremental
+    set held [hold_wires $clocks]
+    detailed_route -output_drc $dir/drc.rpt -verbose 1
     release_wires $held
     return [llength $nets]
 }
@@ -74,6 +90,13 @@ proc time_routed_wires {} {
 
 # Give back the base's clock wires that earlier steps took off, and move new scan flops off them
 set completed [restore_base_clock_wires $::env(ECO_BASE_DEF)]
+
+# Give back the base's wires to signal nets that still have every pin of the base, so that the router
+# only adds their new branches and the rest of each route keeps its coupling to the clock wires
+set gained [lmap net [open_nets] { expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]} }]
+set restored [restore_base_wires $::env(ECO_BASE_DEF) $gained]
+puts "eco: base wires given back to [llength $restored] of [llength $gained] signal nets without wires"
+lappend completed {*}[lmap name $restored { $block findNet $name }]
 set clocks [clock_nets]
 set new_cells [lmap inst [$block getInsts] { expr {[is_base $inst] || [$inst getPlacementStatus] ne "PLACED" ? [continue] : $inst} }]
 set moved_nets {}
