@@ -34,9 +34,13 @@ proc report_slack {when} {
     puts "eco: $when, [join $figures {, }]"
 }
 
-# Repair slew, capacitance and setup on the placement's estimate
+# Repair slew, capacitance and setup on the placement's estimate. Every net that keeps its wires is held
+# too, since the estimate reads the base's own paths up to 30 ps worse than their routes, and on the 1 GHz
+# layout repair buffered 145 of them in the correlator and cost 13 ps of routed setup slack.
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+set held_nets [lmap net [$block getNets] { expr {[$net getWire] eq "NULL" || [$net isDoNotTouch] ? [continue] : $net} }]
+foreach net $held_nets { $net setDoNotTouch 1 }
 estimate_parasitics -placement
 report_slack "before repair, on the placement's estimate"
 repair_design
@@ -44,6 +48,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 estimate_parasitics -placement
 report_slack "after repair"
 release_cells $held
+foreach net $held_nets { $net setDoNotTouch 0 }
 
 # List the cells that repair added and the new cells that it resized
 set added {}
