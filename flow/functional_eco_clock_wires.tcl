@@ -191,12 +191,13 @@ proc limit_clearances {owner layer x0 y0 x1 y1} {
 }
 
 # Clearance that the guard strips keep beside each held clock shape on the guard layers, as a dict from
-# net, layer and box to the clearance below and above (or left and right) and the layer's spacing. A
-# special net gets only the layer's spacing from the router, where the tree's rule asks twice that of its
-# trunks, and new wires that ran a track or two from a leaf still moved its sinks by 0.2 ps. So every
-# shape gets three times the layer's spacing, but only as far as the wires, supply straps and macros
-# around it leave room at the layer's spacing, so that no wire of the base has to move. Two held shapes
-# share the room between them.
+# net, layer and box to the shape's pieces of 1 um, each with its box, its clearance below and above (or
+# left and right), the layer's spacing, and whether it holds the shape's first or last end. A special net
+# gets only the layer's spacing from the router, where the tree's rule asks twice that of its trunks, and
+# new wires that ran a track or two from a leaf still moved its sinks by 0.2 ps. So every piece gets
+# three times the layer's spacing, but only as far as the wires, supply straps and macros around it leave
+# room at the layer's spacing, so that no wire of the base has to move. Two held shapes share the room
+# between them.
 proc guard_clearances {nets} {
     global block
     set tech [ord::get_db_tech]
@@ -222,11 +223,19 @@ proc guard_clearances {nets} {
             lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
             set clearance [expr {min(3 * $spacing, $x0 - [$die xMin], $y0 - [$die yMin], [$die xMax] - $x1, [$die yMax] - $y1)}]
             if {$clearance <= 0} continue
-            set index [llength $boxes]
-            lappend boxes [list $net [$layer getName] $spacing $clearance $x0 $y0 $x1 $y1]
-            set reach [expr {$clearance + $spacing}]
-            foreach key [bucket_keys [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]] {
-                dict lappend buckets "[$layer getName] $key" $index
+            set shape_key [list $net [$layer getName] $x0 $y0 $x1 $y1]
+            set across [expr {$x1 - $x0 >= $y1 - $y0}]
+            lassign [expr {$across ? [list $x0 $x1] : [list $y0 $y1]}] start end
+            for {set low $start} {$low < $end} {incr low $::micron} {
+                set high [expr {min($low + $::micron, $end)}]
+                set piece [expr {$across ? [list $low $y0 $high $y1] : [list $x0 $low $x1 $high]}]
+                lassign $piece u0 v0 u1 v1
+                set index [llength $boxes]
+                lappend boxes [list $net [$layer getName] $spacing $clearance {*}$piece $shape_key [expr {$low == $start}] [expr {$high == $end}]]
+                set reach [expr {$clearance + $spacing}]
+                foreach key [bucket_keys [list [expr {$u0 - $reach}] [expr {$v0 - $reach}] [expr {$u1 + $reach}] [expr {$v1 + $reach}]]] {
+                    dict lappend buckets "[$layer getName] $key" $index
+                }
             }
         }
     }
@@ -276,30 +285,33 @@ proc guard_clearances {nets} {
 
     set result {}
     foreach box $boxes clearance $clearances {
-        lassign $box net layer spacing - x0 y0 x1 y1
-        dict set result [list $net $layer $x0 $y0 $x1 $y1] [list {*}$clearance $spacing]
+        lassign $box - - spacing - x0 y0 x1 y1 shape_key first last
+        dict lappend result $shape_key [list $x0 $y0 $x1 $y1 {*}$clearance $spacing $first $last]
     }
     return $result
 }
 
-# Strips along the long sides of a shape, below or left and above or right, whose outer edges stand each
-# side's clearance away from it. A strip is half its clearance wide, narrower than any wire, so that the
-# router keeps the layer's spacing from it and no more, as it would from a wider shape. Each strip stops
-# twice the layer's spacing short of the shape's ends, because the end of line rules ask more than the
-# spacing of a wire that meets it end on. No strip is drawn for a clearance under 4 units.
-proc guard_strips {box clearance} {
-    lassign $box x0 y0 x1 y1
-    lassign $clearance low high spacing
-    set strips {}
+# Strips along the long sides of a piece of a shape, below or left and above or right, whose outer edges
+# stand each side's clearance away from it. A strip is half its clearance wide, narrower than any wire,
+# so that the router keeps the layer's spacing from it and no more, as it would from a wider shape.
+# Strips stop twice the layer's spacing short of the shape's ends, because the end of line rules ask more
+# than the spacing of a wire that meets it end on. No strip is drawn for a clearance under 4 units.
+proc guard_strips {piece} {
+    lassign $piece x0 y0 x1 y1 low high spacing first last
     set cut [expr {2 * $spacing}]
+    set strips {}
     if {$x1 - $x0 >= $y1 - $y0} {
-        if {$x1 - $x0 <= 2 * $cut} { return {} }
-        if {$low >= 4} { lappend strips [list [expr {$x0 + $cut}] [expr {$y0 - $low}] [expr {$x1 - $cut}] [expr {$y0 - $low + $low / 2}]] }
-        if {$high >= 4} { lappend strips [list [expr {$x0 + $cut}] [expr {$y1 + $high - $high / 2}] [expr {$x1 - $cut}] [expr {$y1 + $high}]] }
+        set x0 [expr {$x0 + $first * $cut}]
+        set x1 [expr {$x1 - $last * $cut}]
+        if {$x1 <= $x0} { return {} }
+        if {$low >= 4} { lappend strips [list $x0 [expr {$y0 - $low}] $x1 [expr {$y0 - $low + $low / 2}]] }
+        if {$high >= 4} { lappend strips [list $x0 [expr {$y1 + $high - $high / 2}] $x1 [expr {$y1 + $high}]] }
     } else {
-        if {$y1 - $y0 <= 2 * $cut} { return {} }
-        if {$low >= 4} { lappend strips [list [expr {$x0 - $low}] [expr {$y0 + $cut}] [expr {$x0 - $low + $low / 2}] [expr {$y1 - $cut}]] }
-        if {$high >= 4} { lappend strips [list [expr {$x1 + $high - $high / 2}] [expr {$y0 + $cut}] [expr {$x1 + $high}] [expr {$y1 - $cut}]] }
+        set y0 [expr {$y0 + $first * $cut}]
+        set y1 [expr {$y1 - $last * $cut}]
+        if {$y1 <= $y0} { return {} }
+        if {$low >= 4} { lappend strips [list [expr {$x0 - $low}] $y0 [expr {$x0 - $low + $low / 2}] $y1] }
+        if {$high >= 4} { lappend strips [list [expr {$x1 + $high - $high / 2}] $y0 [expr {$x1 + $high}] $y1] }
     }
     return $strips
 }
@@ -330,7 +342,8 @@ proc hold_wires {nets {clearances {}}} {
                 set key [list $net [$layer getName] {*}$box]
                 odb::dbSBox_create $special $layer {*}$box NONE
                 if {![dict exists $clearances $key]} continue
-                set strips [guard_strips $box [dict get $clearances $key]]
+                set strips {}
+                foreach piece [dict get $clearances $key] { lappend strips {*}[guard_strips $piece] }
                 if {[llength $strips]} { incr guarded }
                 foreach strip $strips { odb::dbSBox_create $special $layer {*}$strip NONE }
             }

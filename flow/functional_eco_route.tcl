@@ -57,7 +57,9 @@ proc route_open {{completed {}}} {
     set held [hold_wires [concat $clocks $others] [guard_clearances $clocks]]
     puts "eco: [llength $clocks] clock nets and [expr {[llength $held] - [llength $clocks]}] other nets held, [llength $completed] nets completed"
     set first [expr {[llength $completed] ? [list -first_nets [lmap net $completed { $net getName }]] : {}}]
-    detailed_route -output_drc $dir/drc_held.rpt -verbose 1 {*}$first
+    # Stop after 8 rounds, because markers that only a base wire's move can mend (3 on the 1 GHz layout)
+    # kept the router going for 30 rounds and 5 minutes, and the route below mends them in seconds
+    detailed_route -output_drc $dir/drc_held.rpt -verbose 1 -droute_end_iter 8 {*}$first
     release_wires $held
 
     # Route again with only the clock nets held, as drawn, which gives the real markers and mends them,
