@@ -442,11 +442,15 @@ rebuilds the layout from that stage on.
 Functional ECO
 --------------
 
-Release 1.2 is made as a functional ECO on the final database of release 1.1, as a change to a
-block that is already in the chip. The sources in ``rtl/``, ``ucode/``, ``model/``, ``tb/`` and
-``tests/`` stay as release 1.1 froze them, so that ``make`` rebuilds the base. Every change to them is
-one patch, ``eco/outlier_gate.patch``, and ``make functional_eco`` takes it to a layout in
-``build/functional_eco/`` in these steps:
+A change to a block that is already in the chip is made as a functional ECO on its final
+database. The sources stay as frozen, so that ``make`` rebuilds the base, and every change to
+``rtl/``, ``ucode/``, ``model/``, ``tb/`` and ``tests/`` is one patch in ``eco/``. ``make
+functional_eco ECO_PATCH=FILE`` takes it to a layout in ``build/functional_eco/`` in the steps
+below, and ``ECO_CONFIG`` names the change's sign-off configuration. Release 1.2 was made so, with
+``eco/outlier_gate.patch`` on release 1.1's layout (runs 010 and 011), and
+``eco/clock_wire_trial.patch``, a flag in a ring node register, is the trial of run 014 on
+release 2.0's layout. Both of the ECO's syntheses read the constraints that the base was
+synthesized with (``SYNTH_SDC``).
 
 .. list-table::
    :header-rows: 1
@@ -477,8 +481,10 @@ one patch, ``eco/outlier_gate.patch``, and ``make functional_eco`` takes it to a
    * - ``repair``
      - repairs setup and hold on the placement's estimate with every base cell held
    * - ``route``
-     - routes the changed nets incrementally, repairs on the extracted wires with the routed
-       stage's margins, and routes the repair's cells
+     - gives the base's wires back to every signal net that kept its base pins, routes only the
+       new and changed nets with every other net held as drawn and guard strips beside the clock
+       wires, routes once more with only the clock nets held to clear the last markers, repairs on
+       the extracted wires with the routed stage's margins, and routes the repair's cells alike
    * - ``final``
      - fills and writes the database, DEF, both netlists, SPEF and GDS
 
@@ -492,25 +498,33 @@ cell that holds all their inputs, scan inputs and clocks low. Outputs are open, 
 set, and every name starts with ``spare_``. They are on no chain. The floorplan check and the scan shift simulation count flops
 with that prefix apart, and fail on any other flop that is on no chain.
 
-``signoff/cal_tracker_eco.toml`` signs the ECO off. It includes the locked limits of the block
-unchanged, reads the patched design's ``design.json``, and holds the layout to the base with
-``[frozen]``: ports, pins, pin order, outline, placement and clock tree must stay, except for the
-added registers and the swept cells, which ``make eco_except`` lists from the netlist step.
+The route step holds every clock net's wires, because release 1.2's ECO rerouted a trunk of
+``clk_core`` and its new wires coupled onto the gated trunks, which raised the insertion from
+323.6 to 337.7 ps with no clock cell changed. The held nets are special nets in the router's
+session, which gives them only the layer's spacing, so thin guard strips at three times that
+spacing stand beside each clock wire on M3 to M7, cut back wherever the base leaves less room.
+``flow/clock_wires_check.py`` compares every clock net of the ECO's DEF with the base's and fails
+on any wire that differs, and lists new wire within a clock net's rule spacing. In run 014 every
+clock net kept its wires and the clock check gave the base's insertion, skew and offsets within
+0.1 ps.
+
+A change's configuration (release 1.2's was ``signoff/cal_tracker_eco.toml``) includes the locked
+limits of the block unchanged, reads the patched design's ``design.json``, and holds the layout to
+the base with ``[frozen]``: ports, pins, pin order, outline, placement and clock tree must stay,
+except for the added registers and the swept cells, which ``make eco_except`` lists from the
+netlist step.
 
 Sign-off
 --------
 
-``make signoff_base`` builds every stage that is out of date, the routing ECO included, runs the
-sign-off command on the whole design, and then runs on the final layout the clock check, the
-enable timing of the SRAM clock gates, the hold buffer area, the SLVT share, the scan shift simulation of the final netlist, the four-state
-reset simulation, the floorplan check of the final DEF, the exception report and the views. It
-prints one line a check, keeps each check's log in ``build/signoff/logs/``, and fails when any
-check fails. From an empty ``build/`` it took 47 minutes on four threads in run 009, most of it in the
-sign-off command. ``SIGNOFF_ARGS=--record`` writes the sign-off figures into
-``runs/signoff.csv``.
-
-``make signoff`` signs release 1.2 off. It builds the base as above, checks that its final DEF
-equals run 009's (``runs/009-final-def.sha256``), runs the functional ECO, the sign-off command on
-``signoff/cal_tracker_eco.toml``, the same project checks on the ECO's layout (logs in
-``build/functional_eco/checks/logs/``), the ECO's equivalence proof and the views. From an empty
-``build/`` it took 75 minutes in run 011.
+``make signoff`` builds every stage that is out of date, the routing ECO included, runs the
+sign-off command on the configuration of each grade, ``signoff/cal_tracker_1ghz.toml`` and
+``signoff/cal_tracker.toml``, with the same DEF and GDS, and then runs on the final layout the
+clock check, the enable timing of the SRAM clock gates at both grades, the hold buffer area, the
+SLVT share and plan, the path classes at both grades, the scan shift simulation of the final
+netlist, the four-state reset simulation, the gate shares at both grades, the floorplan check of
+the final DEF, the exception reports of both grades and the views. It prints one line a check,
+keeps each check's log in ``build/signoff/logs/``, and fails when any check fails or a
+configuration's verdict is not ``SIGNOFF PASS``. ``SIGNOFF_ARGS=--record`` writes the sign-off
+figures into ``runs/signoff.csv``. From an empty ``build/`` it took «MIN» minutes on eight
+threads in run 016, most of it in the sign-off command.

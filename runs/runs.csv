@@ -10,4 +10,5 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 010-functional-eco,2026-12-24,509b0bd,final (functional ECO; flow timing only),0.8,0.0,15.1,17,0,15245,69881
 011-release-1-2,2026-12-24,509b0bd,final (functional ECO),32.6,0.0,9.9,17,0,15245,69881
 013-trial-1ghz,2026-12-24,2a154ea,final (layout B; flow timing),32.6,0.0,8.3,0,0,15369,70338
+014-eco-clock-wires,2026-12-24,4f03656,final (functional ECO trial on layout E; flow timing),18.1,0.0,16.0,0,0,,
 015-closure-by-class,2026-12-24,47e8cba,final (layout E; flow timing),18.1,0.0,16.0,0,0,15275,69254
