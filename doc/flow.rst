@@ -526,5 +526,5 @@ netlist, the four-state reset simulation, the gate shares at both grades, the fl
 the final DEF, the exception reports of both grades and the views. It prints one line a check,
 keeps each check's log in ``build/signoff/logs/``, and fails when any check fails or a
 configuration's verdict is not ``SIGNOFF PASS``. ``SIGNOFF_ARGS=--record`` writes the sign-off
-figures into ``runs/signoff.csv``. From an empty ``build/`` it took «MIN» minutes on eight
+figures into ``runs/signoff.csv``. From an empty ``build/`` it took 62 minutes on eight
 threads in run 016, most of it in the sign-off command.

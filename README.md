@@ -17,7 +17,7 @@ word to the front end. One visit is processed per 1.25 us dwell.
 | 1.0 | `6f0be5b` | 007 | `SIGNOFF PASS` (28 checks), every project check passes | `0fcd12e`, declared in `5b8b3bd` |
 | 1.1 | `588a17e` | 009 | `SIGNOFF PASS` (30 checks), every project check passes | `bab1b81`, declared in `82cdee1` |
 | 1.2 | `509b0bd` | 011 | `SIGNOFF PASS` for `cal_tracker_eco` (29 checks), base DEF equal to run 009's, every project check passes | `7eed1dc`, declared in `bea2dea` |
-| 2.0 | `a66b612` | 016 | «VERDICT850»; `SIGNOFF OPEN` for `cal_tracker_1ghz` (25 passed, open only on the locked `full` case, see Status); «CHECKS» | «REC» |
+| 2.0 | `a66b612` | 016 | `SIGNOFF PASS` for `cal_tracker` (29 checks); `SIGNOFF OPEN` for `cal_tracker_1ghz` (25 passed, open only on the locked `full` case, see Status); every project check passes at both grades | declared in the commit that adds this row |
 
 Release 2.0 runs `clk_core` at 1,000 MHz in its faster grade and at 850 MHz in the other, with
 release 1.2's function folded into the sources (run 012) and the same DEF and GDS signed off at
@@ -30,7 +30,9 @@ another run.
 To rebuild a release, clone the repository, check out the commit below and run `make signoff`
 with an empty `build/`. For release 2.0 that is `git checkout a66b612`: its `make signoff` builds
 the layout on eight threads, runs the sign-off command on both configurations and every project
-check on the final layout at both grades (about «MIN» minutes in run 016). For release 1.0 it is
+check on the final layout at both grades (about 62 minutes in run 016). Later commits change the
+documents, the functional ECO's steps, CI's checks and a comment in `rtl/cal_link_state.sv`, whose
+synthesis is byte-identical, so `make signoff` at a later commit builds the same DEF. For release 1.0 it is
 `git checkout 5b8b3bd`, which builds the layout of `6f0be5b` and holds its recorded figures. For
 release 1.1 it is `git checkout 588a17e`. For release 1.2 it is `git checkout 7eed1dc`, whose flow,
 settings, patch and configuration are those of `509b0bd` that run 011 built: its `make signoff`
@@ -166,8 +168,18 @@ ring anchors that follow them) and in the `ring` run's answers at `control` and 
 
 The ECO replaces the sequence ROM, because a block at the free addresses from 359 would need 157
 words where 153 are free (DE-5). The global placer spread the copied logic for its routes with
-every base cell locked (run 010), so no base cell moved or changed size. The spare cells are
-listed in *Spare cells* for a later metal-only change.
+every base cell locked (run 010), so no base cell moved or changed size.
+
+That ECO's route moved a trunk of `clk_core`, and its insertion grew from 323.6 to 337.7 ps with
+no clock cell changed. The ECO's route step now holds every clock net's wires (*Physical design
+flow*, Functional ECO). Run 014 took a trial patch (`eco/clock_wire_trial.patch`, a flag in ring
+register 0x19: 66 gates and one register copied) through the ECO on release 2.0's layout: 0
+router markers, 969 of 970 clock nets with wires equal to the base's and the leaf that took the
+new register with every base shape kept (`flow/clock_wires_check.py`, seen to fail on release
+1.2's old route and on a DEF with one clock wire moved), `clk_core` insertion and skew equal to
+the base's (307.5 and 22.4 ps) and every offset within 0.1 ps, setup and hold at the flow's timer
+equal to the base's, and the final netlist proved equal to the patched synthesis, in 405 s on
+four threads. The base flow now places 47 spare groups (470 cells), listed in *Spare cells*.
 
 ## Size
 
@@ -227,8 +239,10 @@ Open and known weaknesses:
   (`make bench_full_1ghz`, in CI), every other run passes at 1.000 ns on the RTL and both
   netlists, and coverage and mutants of the same RTL pass at 850 MHz. A boundary off by 6 cycles
   is not caught by either case, since each accepts both outcomes near its boundary.
-- The functional ECO's routing holds every clock net's wires (finding of release 1.2: the ECO had
-  moved `clknet_leaf_1_clk_core` and grown `clk_core` insertion from 323.6 to 337.7 ps): «ECO».
+- The functional ECO's clock-wire hold was tried with one small patch only (run 014). Its guard
+  strips stop short of wire ends and leave M2 bare, so a few short stretches of new wire can run
+  within a clock net's rule spacing (one of 0.285 um in run 014), and the trial's layout was not
+  taken through the sign-off command.
 - The flow's extraction gives the nets 5 to 10% more capacitance than sign-off's, so the flow
   reads setup about 6 ps worse than sign-off on the same layout (run 016: +18.1 against +24.6 ps).
 - The spreading after the placement repair costs 87 ps of placed setup, which the repair after the
@@ -259,17 +273,19 @@ runs everything that CI checks. The flow's
 targets are described in `doc/flow.rst`: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `eco` and `final`, the checks `make equiv`, `early`, `check_floorplan`, `clock_check`,
 `gate_enable`, `hold_area`, `slvt_share`, `exceptions`, `scan_sim`, `xprop` and `gate_share`,
-`make views`, `make layout_picture`, `make path_classes`, `make grades`, and `make signoff`
-for all of them, at both grades. The functional ECO's
+`make views`, `make layout_picture`, `make path_classes`, `make slvt_plan`, `make grades`, and
+`make signoff` for all of them, at both grades. `make bench_full_1ghz` runs the full case
+generated for 1.000 ns on the locked testbench. The functional ECO's
 targets are `make eco_patched`, `eco_synth`, `eco_compare`, `functional_eco`, `eco_checks`,
 `eco_equiv`, `eco_except`, `eco_signoff`, `eco_check` and `spares_doc`, each with `ECO_PATCH` and
 `ECO_CONFIG` given. Build results go to `build/`.
 
 The project needs the machine's sign-off command, `signoff`, which judges every result
-(`signoff run signoff/cal_tracker.toml`; the locked limits are
-`signoff/cal_tracker.limits.toml`, and the project's configuration adds the 45 mW power goal and
-a planted fault that holds SRAM clock gates open). Release 1.2 was signed off with the ECO's
-configuration of its own commit. The tools that run synthesis, layout,
+(`signoff run signoff/cal_tracker_1ghz.toml` and `signoff run signoff/cal_tracker.toml`; the
+locked limits are `signoff/cal_tracker_1ghz.limits.toml` and `signoff/cal_tracker.limits.toml`,
+and `signoff/cal_tracker_block.toml`, which both include, adds the crossings, the outlier gate's
+goal and a planted fault that holds SRAM clock gates open, and each configuration the 45 mW power
+goal). Release 1.2 was signed off with the ECO's configuration of its own commit. The tools that run synthesis, layout,
 simulation and equivalence, their versions and which step each runs are listed in
 `tools/README.rst`. Verilator, OpenROAD and KLayout come from the machine's open tools.
 
@@ -281,8 +297,8 @@ simulation and equivalence, their versions and which step each runs are listed i
 | `doc/interface.rst` | ports, registers, memories and ring commands |
 | `doc/integration.rst` | integration notes: instantiation, clocks, resets, port budgets, supplies, scan, views |
 | `doc/pin_order.rst` | every pin by side, in order, with layer and position (generated) |
-| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved in run 011 (generated) |
-| `doc/spares.rst` | the spare cell groups of the functional ECO and their places (generated) |
+| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved in run 016 (generated) |
+| `doc/spares.rst` | the spare cell groups of the base flow and their places in run 016 (generated) |
 | `doc/flow.rst` | the physical design flow and its checks |
 | `doc/design_review.rst` | review table and the runs that cover each finding |
 
