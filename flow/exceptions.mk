@@ -19,7 +19,7 @@ exceptions: $(addprefix exceptions_,$(EXCEPTIONS_MODES))
 # a check. The script fails when the file is missing.
 $(addprefix exceptions_,$(EXCEPTIONS_MODES)): exceptions_%:
 	@mkdir -p $(dir $(EXCEPTIONS_REPORT))
-	@CHECK_DB=$(CHECK_DB) TIMING_SDC=$(EXCEPTIONS_SDC_DIR)/$*.sdc EXCEPTIONS_CROSSINGS=$(EXCEPTIONS_CROSSINGS) \
+	@CHECK_DB=$(CHECK_DB) TIMING_SDC=$(EXCEPTIONS_SDC_DIR)/$*.sdc EXCEPTIONS_CROSSINGS="$(EXCEPTIONS_CROSSINGS)" \
 	  EXCEPTIONS_REPORT=$(call exceptions_report,$*).txt \
 	  $(call pnr_run,flow/exceptions.tcl,$(call exceptions_report,$*).log); status=$$?; \
 	  grep '^exceptions:' $(call exceptions_report,$*).log; exit $$status

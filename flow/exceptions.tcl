@@ -7,9 +7,10 @@ foreach name {CHECK_DB TIMING_SDC EXCEPTIONS_CROSSINGS EXCEPTIONS_REPORT} {
         exit 1
     }
 }
-foreach name {CHECK_DB TIMING_SDC EXCEPTIONS_CROSSINGS} {
-    if {![file readable $::env($name)]} {
-        puts "exceptions: FAIL $::env($name) cannot be read"
+# EXCEPTIONS_CROSSINGS is a list of files, such as the crossings that both grades share and an ECO's own
+foreach file [list $::env(CHECK_DB) $::env(TIMING_SDC) {*}$::env(EXCEPTIONS_CROSSINGS)] {
+    if {![file readable $file]} {
+        puts "exceptions: FAIL $file cannot be read"
         exit 1
     }
 }
@@ -148,38 +149,40 @@ foreach port [all_inputs] {
 
 # Read the crossing entries of this mode
 set entries {}
-set inside 0
-set number 0
-set file [open $crossings]
-foreach line [split [read $file] \n] {
-    incr number
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[string index $line 0] eq "\["} {
-        set inside [expr {$line eq {[[crossing]]}}]
-        if {$inside} { lappend entries [dict create scheme "" from {} modes {} line $number] }
-        continue
+foreach crossings_file $crossings {
+    set inside 0
+    set number 0
+    set file [open $crossings_file]
+    foreach line [split [read $file] \n] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[string index $line 0] eq "\["} {
+            set inside [expr {$line eq {[[crossing]]}}]
+            if {$inside} { lappend entries [dict create scheme "" from {} modes {} line "$crossings_file:$number"] }
+            continue
+        }
+        if {!$inside} continue
+        if {![regexp {^(\w+)\s*=\s*(.+)$} $line -> key value]} {
+            fault general "$crossings_file:$number: line not read: $line"
+            continue
+        }
+        if {[regexp {^"([^"]*)"$} $value -> text]} {
+            set value $text
+        } elseif {[regexp {^\[(.*)\]$} $value -> inner] && [string trim [regsub -all {"[^"]*"|,} $inner {}]] eq ""} {
+            set value [lmap {quoted text} [regexp -all -inline {"([^"]*)"} $inner] { set text }]
+        } else {
+            fault general "$crossings_file:$number: value not read: $line"
+            continue
+        }
+        switch -- $key {
+            scheme - from - modes { lset entries end [dict replace [lindex $entries end] $key $value] }
+            reason {}
+            default { fault general "$crossings_file:$number: key $key not read" }
+        }
     }
-    if {!$inside} continue
-    if {![regexp {^(\w+)\s*=\s*(.+)$} $line -> key value]} {
-        fault general "$crossings:$number: line not read: $line"
-        continue
-    }
-    if {[regexp {^"([^"]*)"$} $value -> text]} {
-        set value $text
-    } elseif {[regexp {^\[(.*)\]$} $value -> inner] && [string trim [regsub -all {"[^"]*"|,} $inner {}]] eq ""} {
-        set value [lmap {quoted text} [regexp -all -inline {"([^"]*)"} $inner] { set text }]
-    } else {
-        fault general "$crossings:$number: value not read: $line"
-        continue
-    }
-    switch -- $key {
-        scheme - from - modes { lset entries end [dict replace [lindex $entries end] $key $value] }
-        reason {}
-        default { fault general "$crossings:$number: key $key not read" }
-    }
+    close $file
 }
-close $file
 
 # Find the sources of each entry by name
 set register_names {}
@@ -206,7 +209,7 @@ foreach entry $entries {
                 incr found
             }
         }
-        if {!$found} { fault general "$crossings:[dict get $entry line]: $pattern matches no register or port" }
+        if {!$found} { fault general "[dict get $entry line]: $pattern matches no register or port" }
     }
     foreach key $keys { dict set listed $key $label }
     lappend mode_entries [dict create label $label scheme [dict get $entry scheme] keys $keys]
@@ -457,7 +460,7 @@ set report [open $::env(EXCEPTIONS_REPORT) w]
 puts $report "Timing exceptions of mode $mode"
 puts $report "[string repeat = [string length "Timing exceptions of mode $mode"]]"
 puts $report ""
-puts $report "Constraints $sdc, database $::env(CHECK_DB), crossing entries $crossings."
+puts $report "Constraints $sdc, database $::env(CHECK_DB), crossing entries [join $crossings ", "]."
 puts $report ""
 puts $report [format "%-12s %-12s %9s  %s" Launch Capture Endpoints "Exceptions (lines)"]
 foreach pair $pairs {

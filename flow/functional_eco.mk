@@ -69,17 +69,20 @@ eco_synth: $(ECO_SYNTH)/$(DESIGN_NAME).v
 eco_compare: $(ECO_DIR)/compare/points.txt
 functional_eco: $(ECO_DIR)/final/$(DESIGN_NAME).gds
 
-# Patched sources
+# Patched sources, with the design file of each speed grade, so that each grade's bench and workload run
+# at its own clock
+ECO_DESIGNS = $(foreach grade,$(GRADES),design$(call grade_suffix,$(grade)).json)
+
 $(PATCHED)/inputs.sha: FORCE
 	@test -f "$(ECO_PATCH)" || { echo "eco: no patch '$(ECO_PATCH)', give ECO_PATCH=FILE"; exit 1; }
-	$(call stamp,$(ECO_PATCH) design.json $(shell find $(ECO_SOURCES) -type f | LC_ALL=C sort),ECO_PATCH)
+	$(call stamp,$(ECO_PATCH) $(ECO_DESIGNS) $(shell find $(ECO_SOURCES) -type f | LC_ALL=C sort),ECO_PATCH)
 
 $(PATCHED)/design.json: $(PATCHED)/inputs.sha
 	@echo "eco: applying $(ECO_PATCH) to a copy of the sources in $(PATCHED)"
-	@rm -rf $(addprefix $(PATCHED)/,$(ECO_SOURCES) design.json)
-	cp -r $(ECO_SOURCES) design.json $(PATCHED)/
+	@rm -rf $(addprefix $(PATCHED)/,$(ECO_SOURCES) $(ECO_DESIGNS))
+	cp -r $(ECO_SOURCES) $(ECO_DESIGNS) $(PATCHED)/
 	patch -p1 -s -d $(PATCHED) < $(ECO_PATCH)
-	python3 flow/functional_eco.py design $(PATCHED)/design.json
+	for design in $(ECO_DESIGNS); do python3 flow/functional_eco.py design $(PATCHED)/$$design || exit 1; done
 
 # Synthesis of the base again, for how it built its operators; its netlist must be the base's own, so
 # both syntheses map for the grade and constraints that the base's synthesis used
@@ -191,12 +194,12 @@ $(ECO_DIR)/final/$(DESIGN_NAME).gds: $(ECO_DIR)/final/$(DESIGN_NAME).odb flow/gd
 .PHONY: eco_except
 eco_except: $(ECO_DIR)/final/$(DESIGN_NAME).odb
 	python3 flow/functional_eco.py except --toml $(ECO_CONFIG) --added $(ECO_DIR)/netlist/added.txt \
-	  --removed $(ECO_DIR)/netlist/removed.txt --swept $(ECO_DIR)/netlist/swept.txt --spares $(ECO_DIR)/spares/spares.txt \
+	  --removed $(ECO_DIR)/netlist/removed.txt --swept $(ECO_DIR)/netlist/swept.txt --spares $(ECO_DIR)/spares/added.txt \
 	  --moved $(ECO_DIR)/repair/moved.txt $(ECO_DIR)/route/moved.txt
 
 # The project's checks on the ECO's layout, each through its own target with its files named, in a folder
 # of their own so that the base's reports stay as they are
-ECO_CHECKS = clock_check gate_enable hold_area slvt_share scan_sim xprop check_floorplan exceptions
+ECO_CHECKS = clock_check gate_enable hold_area slvt_share scan_sim xprop check_floorplan exceptions exceptions_850
 ECO_CHECKS_DIR = $(ECO_DIR)/checks
 
 eco_checks:
@@ -206,17 +209,21 @@ eco_checks:
 	  if $(MAKE) --no-print-directory $$check BUILD=$(ECO_CHECKS_DIR) CHECK_DB=$(ECO_DIR)/final/$(DESIGN_NAME).odb \
 	      CHECK_SPEF=$(ECO_DIR)/final/$(DESIGN_NAME).spef SCAN_NETLIST=$(ECO_DIR)/final/$(DESIGN_NAME).v \
 	      CHECK_DEF=$(ECO_DIR)/final/$(DESIGN_NAME).def CHECK_ROUTED=1 RTL_FILES="$(ECO_RTL_FILES)" \
-	      EXCEPTIONS_CROSSINGS=$(ECO_CONFIG) > $(ECO_CHECKS_DIR)/logs/$$check.log 2>&1; then \
+	      EXCEPTIONS_CROSSINGS="$(EXCEPTIONS_CROSSINGS) $(ECO_CONFIG)" > $(ECO_CHECKS_DIR)/logs/$$check.log 2>&1; then \
 	    echo "eco: PASS $$check"; \
 	  else echo "eco: FAIL $$check, log in $(ECO_CHECKS_DIR)/logs/$$check.log"; failed=1; fi; \
 	done; exit $$failed
 
-# Sign-off of the ECO's layout: the sign-off command with the ECO's configuration, then the checks above
+# Sign-off of the ECO's layout: the sign-off command with the ECO's configuration at each speed grade, which
+# it takes as -D grade=SUFFIX (empty for 850 MHz, _1ghz), then the checks above
 eco_signoff: $(ECO_DIR)/final/$(DESIGN_NAME).gds
 	@test -f "$(ECO_CONFIG)" || { echo "eco: no configuration '$(ECO_CONFIG)', give ECO_CONFIG=FILE"; exit 1; }
-	@mkdir -p $(ECO_DIR)/signoff
-	@echo "eco: running the sign-off command, log in $(ECO_DIR)/signoff/signoff.log"
-	@signoff run $(ECO_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) \
-	  --out $(ECO_DIR)/signoff/$(basename $(notdir $(ECO_CONFIG))) > $(ECO_DIR)/signoff/signoff.log 2>&1; status=$$?; \
-	  grep -E '^SIGNOFF ' $(ECO_DIR)/signoff/signoff.log | tail -1; grep -E '^(FAIL|ERROR)' $(ECO_DIR)/signoff/signoff.log; \
-	  $(MAKE) --no-print-directory eco_checks || status=1; exit $$status
+	@mkdir -p $(ECO_DIR)/signoff; status=0; \
+	for grade in $(foreach grade,$(GRADES),'$(call grade_suffix,$(grade))'); do \
+	  name=$(basename $(notdir $(ECO_CONFIG)))$$grade; log=$(ECO_DIR)/signoff/$$name.log; \
+	  echo "eco: running the sign-off command with grade '$$grade', log in $$log"; \
+	  signoff run $(ECO_CONFIG) -D build=$(BUILD) -D grade=$$grade -j $(THREADS) $(SIGNOFF_ARGS) \
+	    --out $(ECO_DIR)/signoff/$$name > $$log 2>&1 || status=1; \
+	  grep -E '^SIGNOFF ' $$log | tail -1; grep -E '^(FAIL|ERROR)' $$log; \
+	done; \
+	$(MAKE) --no-print-directory eco_checks || status=1; exit $$status

@@ -522,7 +522,7 @@ def count_command(arguments):
 def except_command(arguments):
     def rows(path):
         if not os.path.exists(path):
-            return []
+            raise SystemExit("eco: %s is missing, so the exceptions cannot be listed" % path)
         with open(path) as handle:
             return [line.split()[0] for line in handle if line.strip() and not line.startswith("name ")]
 
