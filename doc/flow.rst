@@ -458,8 +458,9 @@ synthesized with (``SYNTH_SDC``).
    * - Step
      - What it does
    * - ``eco_patched``
-     - copies the sources to ``build/patched/``, applies the patch, and writes the copy's
-       ``design.json`` with its paths and the testbench's case folder (``CASE_ROOT``)
+     - copies the sources to ``build/patched/``, applies the patch, and writes the copy's design
+       file of each grade (``design.json``, ``design_1ghz.json``) with its paths and the
+       testbench's case folder (``CASE_ROOT``)
    * - ``eco_synth``
      - synthesizes the base again, which must give its netlist byte for byte, to learn how it
        built each operator, then synthesizes the patched RTL with the operators built alike
@@ -477,7 +478,9 @@ synthesized with (``SYNTH_SDC``).
        ties the new registers to leaves of the ``scan_en`` tree and stitches each into its
        domain's chain behind the nearest flop
    * - ``spares``
-     - places a spare group in the emptiest window of each 20 um tile that has room
+     - places a spare group in the emptiest window of each 20 um tile that has room, where the
+       base has none; on a base that holds its spares, as release 2.0's does, it adds none.
+       ``added.txt`` lists the spares that it adds, for the frozen check's exceptions
    * - ``repair``
      - repairs setup and hold on the placement's estimate with every base cell held
    * - ``route``
@@ -508,11 +511,19 @@ on any wire that differs, and lists new wire within a clock net's rule spacing. 
 clock net kept its wires and the clock check gave the base's insertion, skew and offsets within
 0.1 ps.
 
-A change's configuration (release 1.2's was ``signoff/cal_tracker_eco.toml``) includes the locked
-limits of the block unchanged, reads the patched design's ``design.json``, and holds the layout to
-the base with ``[frozen]``: ports, pins, pin order, outline, placement and clock tree must stay,
-except for the added registers and the swept cells, which ``make eco_except`` lists from the
-netlist step.
+A change's configuration (release 1.2's was ``signoff/cal_tracker_eco.toml``, and
+``eco/clock_wire_trial.toml`` is the trial's) takes the grade as ``-D grade=`` (empty for 850 MHz,
+``_1ghz``), includes the locked limits of that grade unchanged and
+``signoff/cal_tracker_block.toml``, reads the patched design file of that grade, and holds the
+layout to the base with ``[frozen]``: ports, pins, pin order, outline, placement and clock tree
+must stay, except for the added registers, the swept cells and any spares that the ECO adds,
+which ``make eco_except`` lists from the netlist and spares steps. ``make eco_signoff`` runs the
+sign-off command at both grades and then ``make eco_checks``: the clock check, the enable timing of
+the SRAM gates, the hold buffer area, the SLVT share, the scan shift and four-state reset
+simulations and the floorplan check on the ECO's layout, and the exception reports of both grades
+from the block's crossing entries and the change's own. The planted fault of the block's
+configuration patches ``rtl/``, which the patched design does not read, so the sign-off command's
+``faults`` check fails on a change's configuration (run 017).
 
 Sign-off
 --------

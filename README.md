@@ -31,7 +31,8 @@ To rebuild a release, clone the repository, check out the commit below and run `
 with an empty `build/`. For release 2.0 that is `git checkout a66b612`: its `make signoff` builds
 the layout on eight threads, runs the sign-off command on both configurations and every project
 check on the final layout at both grades (about 62 minutes in run 016). Later commits change the
-documents, the functional ECO's steps, CI's checks and a comment in `rtl/cal_link_state.sv`, whose
+documents, the functional ECO's steps, the exception check (which reads a list of crossing files),
+CI's checks and a comment in `rtl/cal_link_state.sv`, whose
 synthesis is byte-identical, so `make signoff` at a later commit builds the same DEF. For release 1.0 it is
 `git checkout 5b8b3bd`, which builds the layout of `6f0be5b` and holds its recorded figures. For
 release 1.1 it is `git checkout 588a17e`. For release 1.2 it is `git checkout 7eed1dc`, whose flow,
@@ -179,7 +180,16 @@ new register with every base shape kept (`flow/clock_wires_check.py`, seen to fa
 1.2's old route and on a DEF with one clock wire moved), `clk_core` insertion and skew equal to
 the base's (307.5 and 22.4 ps) and every offset within 0.1 ps, setup and hold at the flow's timer
 equal to the base's, and the final netlist proved equal to the patched synthesis, in 405 s on
-four threads. The base flow now places 47 spare groups (470 cells), listed in *Spare cells*.
+four threads. Run 017 took the same trial through `make eco_signoff` at `e246e06`: the sign-off
+command at both grades passes every layout, logic and timing check of the trial's layout (25 at
+each grade, among them frozen, equiv, routing, drc, lvs, slack, clocks, power and ir), with setup
++24.6 and +201.1 ps and hold +10.0 ps, and every project check of `make eco_checks` passes. Its
+verdict is `SIGNOFF FAIL` at both grades, because the trial patch changes register 0x19 without a
+model or case of its own, so the ring run fails the bench and gate-level simulation, and coverage
+and mutants do not run. The block's planted fault patches `rtl/`, which the patched copy does not
+read, and no record row was written. The run found and fixed three faults of the ECO's own steps
+(the patched design file of each grade, spares in the frozen exceptions, the crossing entries of
+the ECO's exception check). The base flow now places 47 spare groups (470 cells), listed in *Spare cells*.
 
 ## Size
 
@@ -239,10 +249,14 @@ Open and known weaknesses:
   (`make bench_full_1ghz`, in CI), every other run passes at 1.000 ns on the RTL and both
   netlists, and coverage and mutants of the same RTL pass at 850 MHz. A boundary off by 6 cycles
   is not caught by either case, since each accepts both outcomes near its boundary.
-- The functional ECO's clock-wire hold was tried with one small patch only (run 014). Its guard
-  strips stop short of wire ends and leave M2 bare, so a few short stretches of new wire can run
-  within a clock net's rule spacing (one of 0.285 um in run 014), and the trial's layout was not
-  taken through the sign-off command.
+- The functional ECO's clock-wire hold was tried with one small patch only (runs 014 and 017).
+  Its guard strips stop short of wire ends and leave M2 bare, so a few short stretches of new wire
+  can run within a clock net's rule spacing (one of 0.285 um in both runs). The trial's layout
+  passes every layout, logic and timing check of the sign-off command at both grades (run 017),
+  but the function checks of a real change (bench, coverage, mutants, gate-level simulation) have
+  not been shown on an ECO layout of 2.0, since the trial has no model or cases of its own, and a
+  change's configuration that includes `signoff/cal_tracker_block.toml` fails `faults`, whose
+  planted fault does not reach the patched copy.
 - The flow's extraction gives the nets 5 to 10% more capacitance than sign-off's, so the flow
   reads setup about 6 ps worse than sign-off on the same layout (run 016: +18.1 against +24.6 ps).
 - The spreading after the placement repair costs 87 ps of placed setup, which the repair after the
