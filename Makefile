@@ -273,12 +273,6 @@ gate_share:
 	    sh tests/power/run.sh || status=1; \
 	done; exit $$status
 
-# The full run at 1,000 MHz from the cases generated for that period. It stands in for the locked full
-# case, which was generated for 850 MHz, in the 1 GHz configuration (signoff/pending).
-.PHONY: bench_full_1ghz
-bench_full_1ghz:
-	GRADE_DIR=$(BUILD)/grade GRADE_SIM="$(bench_sim)" sh tests/grade/run.sh
-
 # Constraints and design file of the 1 GHz grade, generated from those of 850 MHz
 .PHONY: grades
 grades:

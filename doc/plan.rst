@@ -365,6 +365,13 @@ The latency gains three cycles at 1,000 MHz because the crossings between ``clk_
 ``clk_core`` take the same number of sample cycles at both grades, which is more core cycles
 at the faster core clock.
 
+The testbench's ``full`` run strobes visits while both capture slots are full, at gaps around the
+one after slot 1 fills from which slot 0 is free again. That gap follows the core clock: 164
+sample cycles at 1.17647 ns and 63 at 1.000 ns. The case generator therefore makes the run for a
+given core period (``model/gen_cases.py --core-period``), and each grade runs the case made for its
+own period, ``tests/cases/full`` at 850 MHz and ``tests/cases_1ghz/full`` at 1,000 MHz (DS-6).
+Every other run's case holds at both periods.
+
 The review of the 1 GHz grade (DS-1) allowed the covariance loop one added cycle at most and
 asked for the busy table to be measured before the RTL freeze. The placement trial answered
 it without an added cycle. The RTL of release 1.2, synthesized for 1.000 ns (60,677 cells)

@@ -9,6 +9,10 @@ import sys
 
 # Core period of each grade in ps; the 850 MHz files are written by hand
 GRADES = {"1ghz": ("1,000 MHz", "1000", 1.0)}
+# Runs whose cases depend on the core period: the grade reads them from tests/cases_<grade>/, which
+# model/gen_cases.py writes with --core-period. The testbench opens tests/cases/<test>/, so the
+# plusarg names the grade's folder from there and the bench's data carries it.
+PERIOD_RUNS = ("full",)
 MODES = ("func", "shift")
 PERIOD_LINE = re.compile(r"^set core_period [0-9.]+$", re.M)
 
@@ -39,6 +43,15 @@ def design_text(grade):
         sys.exit("grades: design.json must give clk_core first, once")
     core[0]["period_ns"] = period
     core[0]["target_ns"] = period
+    bench = design["bench"]
+    for run in PERIOD_RUNS:
+        plusarg = "+test=%s" % run
+        if bench["plusargs"].count(plusarg) != 1:
+            sys.exit("grades: design.json must run %s once" % plusarg)
+        bench["plusargs"][bench["plusargs"].index(plusarg)] = "+test=../cases_%s/%s" % (grade, run)
+    if bench["data"] != ["tests/cases"]:
+        sys.exit("grades: design.json's bench data must be tests/cases alone")
+    bench["data"].append("tests/cases_%s" % grade)
     design["flow"]["sdc"] = ["constraints/%s_%s.sdc" % (name.split("/")[-1][:-4], grade) for name in design["flow"]["sdc"]]
     return json.dumps(design, indent=2) + "\n"
 

@@ -42,6 +42,7 @@ module cap_write_tb;
   logic [31:0]  delays [MAX_VISITS];
   int           cycles;
   int           core_phase;
+  int           core_half;
   int           log_file;
   string        stimulus_name;
   string        delay_name;
@@ -93,13 +94,15 @@ module cap_write_tb;
     .rd_ref_data(rd_ref_data)
   );
 
-  // Clocks: 491.52 MHz and 850 MHz, core phase from the seed
+  // Clocks: 491.52 MHz and the core's half period in ps from +core_half (588 at 850 MHz, 500 at
+  // 1,000 MHz), core phase from the seed
   always #1017 clk_sample = !clk_sample;
 
   initial begin
     if (!$value$plusargs("core_phase=%d", core_phase)) core_phase = 0;
+    if (!$value$plusargs("core_half=%d", core_half)) $fatal(1, "no +core_half");
     #(core_phase);
-    forever #588 clk_core = !clk_core;
+    forever #(core_half) clk_core = !clk_core;
   end
 
   // Drive the west port, one port cycle per sample clock

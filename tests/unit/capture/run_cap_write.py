@@ -224,11 +224,14 @@ def matches(logged, visit):
         and logged["ref"] == visit.words("ref")
 
 
-def build():
+def build(rtl):
     os.makedirs(BUILD, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--top-module", "cap_write_tb", "-Mdir", os.path.join(BUILD, "obj")]
-    command += [os.path.join(ROOT, s) for s in SOURCES]
+    sources = [os.path.join(ROOT, s) for s in SOURCES]
+    if rtl:
+        sources[SOURCES.index("rtl/cap_write.sv")] = os.path.abspath(rtl)
+    command += sources
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-3000:], result.stderr[-3000:])
@@ -239,10 +242,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", help="run the named test alone")
     parser.add_argument("--bad", action="store_true", help="corrupt one expected commit")
+    parser.add_argument("--core-half", type=int, default=588,
+                        help="half period of the core clock in ps: 588 at 850 MHz, 500 at 1,000 MHz")
+    parser.add_argument("--rtl", help="a changed copy of rtl/cap_write.sv to build instead")
+    parser.add_argument("--build", help="build folder (default build/capture/cap_write)")
     args = parser.parse_args()
+    global BUILD
+    if args.build:
+        BUILD = os.path.abspath(args.build)
 
-    print("building the bench")
-    build()
+    print(f"building the bench, core half period {args.core_half} ps"
+          + (f", {args.rtl} for rtl/cap_write.sv" if args.rtl else ""))
+    build(args.rtl)
     passed = failed = 0
     for name, seed, cycles, delay_range, aborts, resets in TESTS:
         if args.only and name != args.only:
@@ -258,7 +269,7 @@ def main():
             out.writelines(f"{d:08x}\n" for d in delays)
         run = subprocess.run([os.path.join(BUILD, "obj", "Vcap_write_tb"), f"+stimulus={stimulus}",
                               f"+delays={delay_file}", f"+log={log}", f"+cycles={cycles}",
-                              f"+core_phase={rng.randrange(1176)}"],
+                              f"+core_phase={rng.randrange(1176)}", f"+core_half={args.core_half}"],
                              cwd=ROOT, capture_output=True, text=True)
         if run.returncode != 0:
             print(f"FAIL {name}: simulation exited with {run.returncode}")

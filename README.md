@@ -238,17 +238,17 @@ which gives `SIGNOFF PASS` for the 850 MHz configuration and every project check
 
 Open and known weaknesses:
 
-- `cal_tracker_1ghz` is `SIGNOFF OPEN`, not signed off. Its one failing item is the locked bench
-  case of run `full`, which was generated for a core period of 1.17647 ns: its bounds on the
-  dropped-visit count (register 0x14) assume that capture slot 0 is released 516 core cycles after
-  `corr_start` at 850 MHz, and at 1.000 ns that is 59 sample cycles after slot 1 fills, against 159,
-  so a boundary trial finds a free slot and the count reads 2 where the case wants 3 or more. The
-  locked limit misstates the requirement at the faster grade. The items that need that case,
-  `bench`, `gatesim` (synthesized and final netlists), `coverage` and `mutants`, are listed in
-  `signoff/pending`. The same testbench passes the full case generated for 1.000 ns
-  (`make bench_full_1ghz`, in CI), every other run passes at 1.000 ns on the RTL and both
-  netlists, and coverage and mutants of the same RTL pass at 850 MHz. A boundary off by 6 cycles
-  is not caught by either case, since each accepts both outcomes near its boundary.
+- Run 016 left `cal_tracker_1ghz` `SIGNOFF OPEN` on the locked bench case of run `full`, which was
+  generated for a core period of 1.17647 ns: at 1.000 ns a boundary trial finds capture slot 0
+  free sooner, and the dropped-visit count (register 0x14) reads 2 where that case wants 3 or more
+  (DS-6). The 1,000 MHz configuration now runs the locked full case generated for its own period
+  (`tests/cases_1ghz`, `+test=../cases_1ghz/full`), and `make check` regenerates both full cases
+  and every other case and compares them byte for byte. With that case the bench, coverage and
+  gate-level simulation pass at 1,000 MHz, but the mutant check catches 25 of 30 (bar 85%):
+  mutant 1, bit 9 of slot 0's dropped count in the visit descriptor inverted whenever a visit
+  opens in slot 1, is caught by the full run at 850 MHz and by no run at 1,000 MHz. The capture
+  unit test catches it at both core periods. It is listed in `signoff/pending`, so the 1,000 MHz
+  verdict can be `SIGNOFF OPEN` at best; the release run of this change gives it.
 - The functional ECO's clock-wire hold was tried with one small patch only (runs 014 and 017).
   Its guard strips stop short of wire ends and leave M2 bare, so a few short stretches of new wire
   can run within a clock net's rule spacing (one of 0.285 um in both runs). The trial's layout
@@ -288,8 +288,7 @@ targets are described in `doc/flow.rst`: `make synth`, `floorplan`, `place`, `ct
 `eco` and `final`, the checks `make equiv`, `early`, `check_floorplan`, `clock_check`,
 `gate_enable`, `hold_area`, `slvt_share`, `exceptions`, `scan_sim`, `xprop` and `gate_share`,
 `make views`, `make layout_picture`, `make path_classes`, `make slvt_plan`, `make grades`, and
-`make signoff` for all of them, at both grades. `make bench_full_1ghz` runs the full case
-generated for 1.000 ns on the locked testbench. The functional ECO's
+`make signoff` for all of them, at both grades. The functional ECO's
 targets are `make eco_patched`, `eco_synth`, `eco_compare`, `functional_eco`, `eco_checks`,
 `eco_equiv`, `eco_except`, `eco_signoff`, `eco_check` and `spares_doc`, each with `ECO_PATCH` and
 `ECO_CONFIG` given. Build results go to `build/`.
