@@ -11,9 +11,6 @@ xprop_sim = $(SIM_TOOL) sim --top xprop_tb --threads 1
 # Simulation of the testbench with edge counters on the SRAM clock gates for make gate_share
 gate_share_sim = $(SIM_TOOL) sim --top cal_tracker_tb --threads $(THREADS)
 
-# Simulation of the testbench on cases of another folder for make bench_full_1ghz
-bench_sim = $(SIM_TOOL) sim --top cal_tracker_tb --threads $(THREADS)
-
 # Synthesis of the RTL into $(SYNTH_DIR)
 synth_run = $(SYNTH_TOOL) tools/synth.tcl
 
