@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Writes rtl/cap_write.sv with a known mutant of the sign-off draw: bit 9 of slot 0's dropped count in
-the visit descriptor inverted whenever a visit opens in slot 1. The bench's full run catches it at
-850 MHz and lets it pass at 1,000 MHz, where the faster core reads slot 0 before slot 1 opens."""
+"""Writes rtl/cap_write.sv with mutant 1 of the sign-off command's draw: bit 9 of slot 0's dropped
+count in the visit descriptor inverted whenever a visit opens in slot 1. The bench's full run
+catches it at 850 MHz, and no run of the bench catches it at 1,000 MHz, with the full case made
+for that period."""
 
 import sys
 
