@@ -182,8 +182,17 @@ class Signatures:
 
 
 def design_command(arguments):
-    # Paths count from the project's root, where the sign-off command runs the benches
-    copy = os.path.relpath(os.path.dirname(os.path.abspath(arguments.design)))
+    # Paths count from the project's root, where the sign-off command runs the benches, and name the copy
+    # inside the checkout: a build folder given by its absolute path is named through the build/ link
+    folder = os.path.dirname(os.path.abspath(arguments.design))
+    copy = os.path.relpath(folder)
+    if copy.split(os.sep)[0] == "..":
+        build = os.path.realpath("build")
+        real = os.path.realpath(folder)
+        if not real.startswith(build + os.sep):
+            raise SystemExit("eco: %s is outside the checkout and outside the folder that build/ links to; "
+                             "point build/ at the ECO's build folder" % folder)
+        copy = os.path.join("build", os.path.relpath(real, build))
 
     def moved(path):
         return os.path.join(copy, path) if path.split("/")[0] in COPIED else path

@@ -22,7 +22,8 @@ $(LAYOUT_PICTURE): $(LAYOUT_DEF) flow/layout_picture.py
 skew_schedule_doc:
 	@test -n "$(RUN)" || { echo "skew_schedule_doc: name the run, as in RUN=004-grid-taps-eco"; exit 1; }
 	python3 flow/skew_schedule_doc.py --run "$(RUN)" --schedule $(SKEW_SCHEDULE) --check-script flow/clock_check.tcl \
-	  --report $(BUILD)/final/skew_schedule_achieved.txt --log $(BUILD)/final/clock_check.log --out doc/skew_schedule.rst
+	  --report $(BUILD)/final/skew_schedule_achieved.txt --log $(BUILD)/final/clock_check.log \
+	  --build $(BUILD) --out doc/skew_schedule.rst
 
 # Spare cells page from the spare list of the base flow: make spares_doc RUN=NAME
 .PHONY: spares_doc

@@ -67,9 +67,12 @@ the trial, not of the layout:
 - ``gatesim`` fails the same runs on the synthesized and final netlists, from every start
   (ring at both grades, full at 1,000 MHz), and passes every other run.
 - ``faults``: the block's planted fault patches ``rtl/``, and the patched design reads its copy
-  in the build folder, which the fault's copy of the project does not hold::
+  in the build folder, which the fault's copy of the project does not hold. The line below names
+  the build folder ``build/``; the run gave make that folder by its absolute path, which the
+  patched design file then named from the checkout's root through ``..``. The design file now names
+  such a folder through the ``build/`` link, and the step fails where the link does not reach it::
 
-     fail sram_gate_open: no item of bench went from pass to fail (error run: the design's bench: there is no file ../../var/cache/summerland-cal/e4/patched/tb/cal_tracker_tb_pkg.sv)
+     fail sram_gate_open: no item of bench went from pass to fail (error run: the design's bench: there is no file build/patched/tb/cal_tracker_tb_pkg.sv)
 
 - ``record``: ``runs/signoff.csv`` has no row for the trial, which was not recorded.
 
