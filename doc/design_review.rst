@@ -6,7 +6,7 @@ given only the requirements and the plan. Each finding below comes with the case
 showed it. A second reading of the plan later added the cases R2-1 to R2-6, the plan of SRAM
 clock gating for release 1.1 added DG-1 to DG-3, and the plan of the outlier gate for release 1.2
 added DE-1 to DE-8. DE-2a was found in the model while the gate was built. The plan of the 1 GHz
-grade for release 2.0 added DS-1 to DS-5. The fix of each is part
+grade for release 2.0 added DS-1 to DS-5, and its release run DS-6. The fix of each is part
 of the specification, and the last column names the test or run that covers it.
 
 .. list-table::
@@ -286,3 +286,18 @@ of the specification, and the last column names the test or run that covers it.
        planned offset is 100 ps, so every branch keeps its form, and the clock check takes the
        latest sink of each domain against 350 ps.
      - the clock check's insertion at the latest sink of each domain in run 016
+   * - DS-6
+     - The testbench's ``full`` case is made for one core period. Its boundary trials strobe a
+       visit while both capture slots are full, and the gap after slot 1 fills from which slot 0
+       is free again follows the core clock: 164 sample cycles at 1.17647 ns, 63 at 1.000 ns.
+       The case made at 1.17647 ns, run at 1.000 ns, finds slot 0 free at a gap of 120, and the
+       dropped-visit count (register 0x14) reads 2 where the case wants 3, so the 1 GHz
+       configuration could not pass its bench, gate-level simulation, coverage or mutants
+       (run 016).
+     - high
+     - The case generator makes the ``full`` run for a given core period, and each grade runs
+       the case made for its own: ``tests/cases/full`` at 850 MHz, ``tests/cases_1ghz/full`` at
+       1,000 MHz, both locked. ``make check`` regenerates both and every other case and compares
+       them byte for byte.
+     - run 018: bench 12 of 12, gate-level simulation 24 of 24 and coverage at 1,000 MHz; mutants
+       at 1,000 MHz catch 25 of 30, under the 85% bar, and stay a pending item of the sign-off
