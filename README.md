@@ -8,7 +8,7 @@ Farrow interpolator at the chain's predicted delay, runs one step of a four-stat
 filter (gain, phase, delay, phase drift) for that chain in FP32, and sends an absolute correction
 word to the front end. One visit is processed per 1.25 us dwell.
 
-<img src="runs/016-release-2-0-layout.png" alt="Final layout, run 016" width="1000">
+<img src="runs/018-release-2-0-both-grades-layout.png" alt="Final layout, run 018" width="1000">
 
 ## Releases
 
@@ -17,23 +17,25 @@ word to the front end. One visit is processed per 1.25 us dwell.
 | 1.0 | `6f0be5b` | 007 | `SIGNOFF PASS` (28 checks), every project check passes | `0fcd12e`, declared in `5b8b3bd` |
 | 1.1 | `588a17e` | 009 | `SIGNOFF PASS` (30 checks), every project check passes | `bab1b81`, declared in `82cdee1` |
 | 1.2 | `509b0bd` | 011 | `SIGNOFF PASS` for `cal_tracker_eco` (29 checks), base DEF equal to run 009's, every project check passes | `7eed1dc`, declared in `bea2dea` |
-| 2.0 | `a66b612` | 016 | `SIGNOFF PASS` for `cal_tracker` (29 checks); `SIGNOFF OPEN` for `cal_tracker_1ghz` (25 passed, open only on the locked `full` case, see Status); every project check passes at both grades | declared in the commit that adds this row |
+| 2.0 | `0d76da0` | 018 | `SIGNOFF PASS` for `cal_tracker` (29 checks); `SIGNOFF OPEN` for `cal_tracker_1ghz` (28 passed, open only on the mutant check, 25 of 30 against 85%, see Status); every project check passes at both grades; final DEF equal to run 016's | declared in the commit that adds this row |
 
 Release 2.0 runs `clk_core` at 1,000 MHz in its faster grade and at 850 MHz in the other, with
 release 1.2's function folded into the sources (run 012) and the same DEF and GDS signed off at
 both grades (`signoff/cal_tracker_1ghz.toml` and `signoff/cal_tracker.toml`). The sample and ring
 clocks, the ports and their budgets, the modes, the outline and the pin order are those of
-release 1.0. Its figures come from run 016 (`runs/016-release-2-0.rst`, the last rows of
-`runs/runs.csv` and the rows of both configurations in `runs/signoff.csv`), unless they name
-another run.
+release 1.0. Its figures come from run 018 (`runs/018-release-2-0-both-grades.rst`, the last
+row of `runs/runs.csv` and the rows of both configurations in `runs/signoff.csv`), unless they
+name another run. Run 018 built the same DEF as run 016, the first release run of 2.0 at
+`a66b612`, and repeats its figures; where this page names run 016, run 018 gave the same figure.
+Run 016 left the 1,000 MHz grade `SIGNOFF OPEN` on the locked `full` case, which had been made for
+the 850 MHz period (DS-6); run 018 runs each grade's own case (`runs/016-release-2-0.rst` stays as
+written).
 
 To rebuild a release, clone the repository, check out the commit below and run `make signoff`
-with an empty `build/`. For release 2.0 that is `git checkout a66b612`: its `make signoff` builds
+with an empty `build/`. For release 2.0 that is `git checkout 0d76da0`: its `make signoff` builds
 the layout on eight threads, runs the sign-off command on both configurations and every project
-check on the final layout at both grades (about 62 minutes in run 016). Later commits change the
-documents, the functional ECO's steps, the exception check (which reads a list of crossing files),
-CI's checks and a comment in `rtl/cal_link_state.sv`, whose
-synthesis is byte-identical, so `make signoff` at a later commit builds the same DEF. For release 1.0 it is
+check on the final layout at both grades (67 minutes in run 018). Later commits change the
+documents and the run records only. For release 1.0 it is
 `git checkout 5b8b3bd`, which builds the layout of `6f0be5b` and holds its recorded figures. For
 release 1.1 it is `git checkout 588a17e`. For release 1.2 it is `git checkout 7eed1dc`, whose flow,
 settings, patch and configuration are those of `509b0bd` that run 011 built: its `make signoff`
@@ -42,7 +44,8 @@ patch on it, runs the sign-off command on the ECO's configuration (`signoff/cal_
 of that commit) and every project check on the ECO's layout. Releases before 2.0 ran their flow
 on four threads, which their commits keep. The sign-off command's lock check compares the
 testbench, cases and limits files of the checkout with the lock that it reads, and that lock
-holds release 1.2's testbench and cases and the limits of both speed grades. A checkout of 1.0 or
+holds release 1.2's testbench and cases, the `full` case made for 1.000 ns
+(`tests/cases_1ghz/full`) and the limits of both speed grades. A checkout of 1.0 or
 1.1 therefore passes the lock check only against a lock made from its own `tb/`, `tests/cases/`
 and `signoff/*.limits.toml`, and a checkout of 1.2 only against one that holds its
 `signoff/cal_tracker_eco.limits.toml` beside them. `make views` writes the hand-off views into
@@ -50,7 +53,7 @@ and `signoff/*.limits.toml`, and a checkout of 1.2 only against one that holds i
 
 ## Targets and results
 
-| Target | Limit | Release 1.2 (run 011) | Release 2.0 at 1,000 MHz (run 016) | Release 2.0 at 850 MHz (run 016) |
+| Target | Limit | Release 1.2 (run 011) | Release 2.0 at 1,000 MHz (run 018) | Release 2.0 at 850 MHz (run 018) |
 |---|---|---|---|---|
 | last capture sample to `corr_valid` | at most 1,024 core cycles | 828 | 831 | 828 |
 | core cycles per visit, back to back | at most 1,062 (850 MHz), 1,250 (1,000 MHz) | 887 | 1,043 | 887 |
@@ -67,9 +70,9 @@ and `signoff/*.limits.toml`, and a checkout of 1.2 only against one that holds i
 | densest 10 um window of logic | at most 60% | 59% | 59% | the same |
 | static IR drop | 2% per rail | 0.57% VDD, 0.32% VSS | 0.64% VDD, 0.39% VSS | 0.59% VDD, 0.34% VSS |
 | DRC, LVS, routing | clean | 0 markers, clean, 0 markers | 0 markers, clean, 0 markers | the same layout |
-| gate-level simulation, bench runs | every run passes | 24 of 24 | 22 of 24: the locked `full` case fails on both netlists (Status) | 24 of 24 |
-| coverage | 90% of lines and branches | 98.6%, 98.2% | not run: needs every bench run to pass (Status) | 98.6%, 98.2% |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | not run: needs every bench run to pass (Status) | 26 of 30, 15 of 20 |
+| gate-level simulation, bench runs | every run passes | 24 of 24 | 24 of 24 (run 016: 22 of 24 on the other period's `full` case) | 24 of 24 |
+| coverage | 90% of lines and branches | 98.6%, 98.2% | 98.6%, 98.2% (run 016: not run) | 98.6%, 98.2% |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | NOT MET: 25 of 30 (83.3%), 15 of 20 (Status) | 26 of 30, 15 of 20 |
 | SRAM gate enables, setup and hold at both corners | met | met | capture read setup +162.0 ps, tightest | met |
 | outline, macro placement, pin order | as release 1.0 | the same (floorplan check, frozen check) | the same (floorplan check) | the same |
 | outlier gate, largest error against its bar | at most 1 | 0.504 | 0.504 | 0.504 |
@@ -78,7 +81,7 @@ Setup, hold, skew, power and drop are sign-off's figures. The latency and visit 
 of the testbench in sign-off's gate-level simulation of the final netlist, which has no cell or
 wire delays, so it checks the netlist's cycles and not its timing. Insertion delays are for
 `clk_core`, `clk_sample` and `clk_ring` from the project's clock check, which takes them at the
-latest sink. Every project check passes on the layout of run 016 at both grades where it depends
+latest sink. Every project check passes on the layout of run 018 (and of run 016) at both grades where it depends
 on the clock: clock check, enable timing of the SRAM gates, hold buffer area, SLVT share, scan shift
 simulation of the final netlist (8 of 8 chains), four-state reset simulation (7 of 7), gate shares,
 floorplan and scan check (13 of 13), exceptions of both modes, and the views with their readback
@@ -225,7 +228,7 @@ spare cells.
 ## Status
 
 Closed: specification with both speed grades, review table (DR-1 to DR-10, R2-1 to R2-6, DG-1 to
-DG-3, DE-1 to DE-8, DE-2a and DS-1 to DS-5), reference model, RTL (frozen for release 2.0 at
+DG-3, DE-1 to DE-8, DE-2a and DS-1 to DS-6), reference model, RTL (frozen for release 2.0 at
 `779126d`, release 1.2's patch folded in), self-checking testbench (release 1.2's twelve runs,
 locked), unit tests, the SRAM clock gates with their checks, constraints of both modes at both
 grades with every exception accounted for by crossing (`make exceptions`), the committed pin
@@ -234,21 +237,22 @@ schedule (all 18 SRAM clock offsets), SLVT by routed need (`make slvt_plan`), en
 gates by group at both grades (`make gate_enable`), scan shift simulation of the routed netlist (8
 of 8 chains), four-state reset simulation (7 of 7), the functional ECO with spare cells (`make
 functional_eco`), the hand-off views with their read-back, and `make signoff` from a clean clone,
-which gives `SIGNOFF PASS` for the 850 MHz configuration and every project check on the same layout.
+which gives `SIGNOFF PASS` for the 850 MHz configuration and every project check on the same layout,
+and each grade's own locked `full` case (DS-6), with which the 1,000 MHz bench, gate-level
+simulation and coverage pass (run 018).
 
 Open and known weaknesses:
 
-- Run 016 left `cal_tracker_1ghz` `SIGNOFF OPEN` on the locked bench case of run `full`, which was
-  generated for a core period of 1.17647 ns: at 1.000 ns a boundary trial finds capture slot 0
-  free sooner, and the dropped-visit count (register 0x14) reads 2 where that case wants 3 or more
-  (DS-6). The 1,000 MHz configuration now runs the locked full case generated for its own period
-  (`tests/cases_1ghz`, `+test=../cases_1ghz/full`), and `make check` regenerates both full cases
-  and every other case and compares them byte for byte. With that case the bench, coverage and
-  gate-level simulation pass at 1,000 MHz, but the mutant check catches 25 of 30 (bar 85%):
-  mutant 1, bit 9 of slot 0's dropped count in the visit descriptor inverted whenever a visit
-  opens in slot 1, is caught by the full run at 850 MHz and by no run at 1,000 MHz. The capture
-  unit test catches it at both core periods. It is listed in `signoff/pending`, so the 1,000 MHz
-  verdict can be `SIGNOFF OPEN` at best; the release run of this change gives it.
+- `cal_tracker_1ghz` is `SIGNOFF OPEN` in run 018, not signed off, on the mutant check alone: it
+  catches 25 of 30 mutants (83.3%) against a bar of 85%. Mutant 1 inverts bit 9 of slot 0's held
+  dropped count in the visit descriptor while a visit opens in slot 1. The full run catches it at
+  1.17647 ns, and no run catches it at 1.000 ns with the full case made for that period. The bench
+  and its cases are locked, so the item is in `signoff/pending`. The capture unit test catches the
+  mutant at both core periods (`make check`). Run 016 had left the grade open on the locked `full`
+  case made for the 850 MHz period (DS-6); with each grade's own case, the bench, gate-level
+  simulation (24 of 24) and coverage pass at 1,000 MHz (run 018). The boundary trials of each
+  `full` case accept both outcomes within 6 cycles of the boundary, so a boundary off by that
+  much is caught by neither case.
 - The functional ECO's clock-wire hold was tried with one small patch only (runs 014 and 017).
   Its guard strips stop short of wire ends and leave M2 bare, so a few short stretches of new wire
   can run within a clock net's rule spacing (one of 0.285 um in both runs). The trial's layout
@@ -310,8 +314,8 @@ simulation and equivalence, their versions and which step each runs are listed i
 | `doc/interface.rst` | ports, registers, memories and ring commands |
 | `doc/integration.rst` | integration notes: instantiation, clocks, resets, port budgets, supplies, scan, views |
 | `doc/pin_order.rst` | every pin by side, in order, with layer and position (generated) |
-| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved in run 016 (generated) |
-| `doc/spares.rst` | the spare cell groups of the base flow and their places in run 016 (generated) |
+| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved in run 018 (generated) |
+| `doc/spares.rst` | the spare cell groups of the base flow and their places in run 018 (generated) |
 | `doc/flow.rst` | the physical design flow and its checks |
 | `doc/design_review.rst` | review table and the runs that cover each finding |
 
