@@ -92,6 +92,17 @@ in slot 1, bit 9 of slot 0's held dropped count in the visit descriptor is inver
 catches this at 1.17647 ns, in the 850 MHz configuration of this run as of run 016. At 1.000 ns no run of the bench catches it, with
 the full case made for that period.
 
+After the run, the mutant check's own bench builds of this run were run by hand with mutant 1
+switched on (``+signoff_mutant=1``). With the 850 MHz configuration's full case at 1.17647 ns, two
+reads of register 0x14 return 0x00000204, the dropped count with bit 9 set, where the case wants
+3 to 6 and 3 to 7 (ring packets 14 and 16)::
+
+   ERROR ring: packet 14 (node ca command 01 address 14) read 00000204, expected between 00000003 and 00000006
+
+With the 1,000 MHz configuration's full case at 1.000 ns, the run gives ``BENCH PASS``, and no
+read of register 0x14 sees the inverted bit. Why the visits of that case are taken before the bit
+flips, or after it flips back, was not traced.
+
 The bench and its cases are locked, so the item stays in ``signoff/pending``. The capture unit
 test now runs at both core periods. In ``make check`` it must fail on this mutant, applied to a
 copy of the RTL, and it does in all seven of its runs at 1.000 ns. The check was seen to fail
