@@ -19,3 +19,10 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Directed runs that answer mutants which the locked runs miss. A release run counts only the
+# locked bench, so these add to coverage and mutants in this configuration alone.
+[[extra_bench]]
+top = "cal_tracker_tb"
+files = ["tb/cal_tracker_tb_pkg.sv", "tb/cal_tracker_west.sv", "tb/cal_tracker_east.sv", "tb/cal_tracker_ring.sv", "tb/cal_tracker_resets.sv", "tb/cal_tracker_tb.sv"]
+plusargs = ["+test=slot_wait"]

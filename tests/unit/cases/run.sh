@@ -1,6 +1,6 @@
 #!/bin/sh
 # The committed cases are what the reference model gives: every run of the case generator, and the
-# full run at each grade's core period, regenerated into a scratch folder and compared byte for byte.
+# runs placed by the core period at the 1,000 MHz grade's period, regenerated into a scratch folder and compared byte for byte.
 # CASES_REF names another folder to compare with (it holds cases/ and cases_1ghz/), to see the check fail.
 set -u
 export PYTHONDONTWRITEBYTECODE=1
@@ -13,7 +13,7 @@ passed=0
 failed=0
 # name, case folder under tests/, generator options; the generator writes its command line into each
 # file's header, so it runs from the scratch folder with the same relative --out as the committed files
-for test in "all:cases:" "full_1ghz:cases_1ghz:--core-period 1 full"; do
+for test in "all:cases:" "grade_1ghz:cases_1ghz:--core-period 1 full slot_wait"; do
   name=${test%%:*}
   rest=${test#*:}
   folder=${rest%%:*}
@@ -31,6 +31,12 @@ for test in "all:cases:" "full_1ghz:cases_1ghz:--core-period 1 full"; do
     continue
   fi
   bad=0
+  for run in $(ls "$reference/$folder"); do
+    if [ -f "$reference/$folder/$run/run.hex" ] && [ ! -d "$build/tests/$folder/$run" ]; then
+      echo "test $name: run $run of $reference/$folder is not generated"
+      bad=1
+    fi
+  done
   for run in $runs; do
     if [ ! -d "$reference/$folder/$run" ]; then
       echo "test $name: run $run is not in $reference/$folder"
