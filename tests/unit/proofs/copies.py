@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Proof copies of cap_write and ekf_issue"""
+
+import re
+import sys
+
+# Clock the gated pair registers by their enables, because ABC takes one clock. They do not read
+# the counter, and both copies are treated alike.
+GATES = [
+    ("  cal_clock_gate u_even_gate (\n"
+     "    .clk        (clk),\n"
+     "    .enable     (take && !start[0]),\n"
+     "    .test_enable(test_en),\n"
+     "    .gclk       (even_clk)\n"
+     "  );\n\n"
+     "  always_ff @(posedge even_clk) begin\n",
+     "  always_ff @(posedge clk) if (take && !start[0]) begin\n"),
+    ("  cal_clock_gate u_write_gate (\n"
+     "    .clk        (clk),\n"
+     "    .enable     (take && start[0]),\n"
+     "    .test_enable(test_en),\n"
+     "    .gclk       (write_clk)\n"
+     "  );\n\n"
+     "  always_ff @(posedge write_clk) begin\n",
+     "  always_ff @(posedge clk) if (take && start[0]) begin\n"),
+]
+
+# Bring the counter out for the helper property
+COUNT = [
+    ("  output logic [31:0]  desc_dropped\n);\n",
+     "  output logic [31:0]  desc_dropped,\n  output logic [47:0]  proof_count\n);\n"),
+    ("  logic [47:0] sample_count;\n",
+     "  logic [47:0] sample_count;\n  assign proof_count = sample_count;\n"),
+]
+
+
+def count_read(mask):
+    # Invert the bit at every reader of the register, as the mutant of its Q does
+    read = "(sample_count ^ 48'h%x)" % mask
+    return [
+        ("      sample_count <= sample_count + 48'd1;\n",
+         "      sample_count <= %s + 48'd1;\n" % read),
+        ("        desc_epoch[63:32]   <= sample_count[47:16];\n",
+         "        desc_epoch[63:32]   <= 32'(%s >> 16);\n" % read),
+        ("        desc_epoch[31:0]    <= sample_count[47:16];\n",
+         "        desc_epoch[31:0]    <= 32'(%s >> 16);\n" % read),
+    ]
+
+
+CAP_WRITE_NAME = [("module cap_write (\n", "module cap_write_mutant (\n")]
+
+EKF_ISSUE_NAME = [("module ekf_issue\n", "module ekf_issue_mutant\n")]
+
+
+# Mutant 105
+KIND_TEST = [
+    ("      writes[i] = is_fma[i] || (is_aux[i] && !(window[i].kind == KIND_INTEGER\n",
+     "      writes[i] = is_fma[i] || (is_aux[i] && !(1'b1\n"),
+]
+
+# Take func 0 for no write too, which a fromint.u reaches
+LESS_AS_ZERO = [
+    ("                  && (window[i].func == INT_AGE || window[i].func == INT_LESS)));\n",
+     "                  && (window[i].func == INT_AGE || window[i].func == 8'd0)));\n"),
+]
+
+VARIANTS = {
+    "cap_write": GATES + COUNT,
+    "cap_write_mutant": GATES + COUNT + count_read(0x800) + CAP_WRITE_NAME,
+    "cap_write_bit16": GATES + COUNT + count_read(0x10000) + CAP_WRITE_NAME,
+    "ekf_issue_mutant": KIND_TEST + EKF_ISSUE_NAME,
+    "ekf_issue_wrong": KIND_TEST + LESS_AS_ZERO + EKF_ISSUE_NAME,
+}
+
+# Name the counter only where count_read knows it: declaration, reset, next state (twice), epoch (twice)
+COUNT_TOKENS = 6
+
+name, source, target = sys.argv[1:4]
+text = open(source).read()
+
+if name.startswith("cap_write"):
+    found = len(re.findall(r"\bsample_count\b", text))
+    if found != COUNT_TOKENS:
+        sys.exit("copies: %s names sample_count %d times, expected %d" % (source, found, COUNT_TOKENS))
+
+for old, new in VARIANTS[name]:
+    if text.count(old) != 1:
+        sys.exit("copies: %s does not hold this text exactly once:\n%s" % (source, old))
+    text = text.replace(old, new)
+
+with open(target, "w") as out:
+    out.write(text)
+print("copies: wrote %s as %s" % (target, name))
