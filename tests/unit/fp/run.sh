@@ -74,5 +74,28 @@ for group in recip_seed to_fixed misc; do
 done
 run_group tb_fp_convert from_int 101
 
+# The engine holds its units in reset far longer than the FMA's four stages, so only the unit's own
+# ports show a reset that leaves the stage valid bits set. The random group, which pulses the reset
+# among pending operations, must fail on that mutant.
+echo "running fma_random on the FMA whose reset keeps its valid bits, must fail"
+mutant="$build/mutant_fma_reset"
+mkdir -p "$mutant"
+python3 "$here/mutant_fma_reset.py" rtl/fp_fma.sv "$mutant/fp_fma.sv"
+verilator --binary --timing -j 4 -Wno-fatal --top-module tb_fp_fma -Mdir "$mutant/obj" \
+  $shared "$mutant/fp_fma.sv" rtl/fp_booth_mul.sv rtl/fp_csa.sv "$here/tb_fp_fma.sv" > "$mutant/build.log" 2>&1 || {
+  tail -20 "$mutant/build.log"
+  exit 1
+}
+"$mutant/obj/Vtb_fp_fma" +vectors="$build/fma_random.hex" +reset_every=997 > "$mutant/fma_random.log" 2>&1 || true
+grep -m 1 "with nothing issued" "$mutant/fma_random.log" || true
+grep "^PASS\|^FAIL" "$mutant/fma_random.log" || true
+if grep -q "^FAIL" "$mutant/fma_random.log" && grep -q "result with nothing issued" "$mutant/fma_random.log"; then
+  passed=$((passed + 1))
+  echo "PASS the reset mutant is caught"
+else
+  failed=$((failed + 1))
+  echo "FAIL the reset mutant was not caught"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
