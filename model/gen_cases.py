@@ -1231,6 +1231,62 @@ def run_slot_wait(root, core_period_ns=CORE_PERIOD_NS):
     case.save(root)
 
 
+def run_dead_chain(root):
+    """Chains whose feedback is silent, between visits of live chains."""
+    case = Case("dead_chain", 71, band_limited_table(71, 200, 0, 4000))
+    live = [random_chain(case.rng) for _ in range(2)]
+    dead = Chain(0.0, 0.0, 0.0)
+
+    # A silent chain acquires a magnitude of zero, so the inverse gain is an infinity times zero
+    # and the visit must end with no word and no record.
+    case.offer(0, live[0], gap=40)
+    for chain_index in (1, 2, 1):
+        silent = case.offer(chain_index, dead, gap=40, noise_shift=16, note="silent feedback")
+        assert silent.expected is None and not case.model.valid[chain_index], "dead_chain: silent visit kept"
+    case.offer(3, live[1], gap=40)
+    case.offer(0, live[0], gap=40)
+
+    # read the valid bits after the last word
+    case.read(0x16, **case.after_words())
+    case.read(0x15)
+    case.save(root)
+
+
+# Interval and drift variance whose product d p33 lies 64 units of the product's last place above
+# a rounding midpoint, with an even part kept: bit 6 of the interval's significand against bit 0
+# of the variance's then decides whether the predicted p13 rounds up.
+ROUNDING_INTERVAL = 335882
+ROUNDING_DRIFT_VARIANCE = 0x2B8CBCCD
+
+
+def midpoint_offset(a, b):
+    """Exact product of two FP32 values less its nearest rounding midpoint, and the kept part's last bit."""
+    product = (fp32.fraction_of(a) | 0x800000) * (fp32.fraction_of(b) | 0x800000)
+    shift = product.bit_length() - 24
+    return (product & ((1 << shift) - 1)) - (1 << (shift - 1)), (product >> shift) & 1
+
+
+def run_rounding_midpoint(root):
+    """A prediction whose product sits next to a rounding midpoint, read back from the record."""
+    case = Case("rounding_midpoint", 72, band_limited_table(72, 200, 0, 4000))
+    chain = Chain(0.9, 0.7, 0.2)
+    other = random_chain(case.rng)
+    interval = fp32.from_int(ROUNDING_INTERVAL)
+    assert midpoint_offset(interval, ROUNDING_DRIFT_VARIANCE) == (64, 0), "rounding_midpoint: not at a midpoint"
+
+    # acquire with the chosen drift variance, which the record keeps as p33
+    case.configure("init_var_drift", ROUNDING_DRIFT_VARIANCE)
+    first = case.offer(9, chain, gap=300, start_mode=START_AFTER_RING, start_arg=len(case.packets) - 1)
+    assert case.model.records[9][13] == ROUNDING_DRIFT_VARIANCE and case.model.records[9][10] == 0
+
+    # Predict over the interval with the reference off, so that the record keeps the predicted
+    # p13 = [d p33 + 0] unchanged by an update
+    case.offer(9, chain, time=first.time + ROUNDING_INTERVAL, gap=40, ref_gain=0.0, note="below the power floor")
+    case.offer(5, other, gap=40)
+    read_record(case, 9, **case.after_words())
+    case.save(root)
+
+
 def glitched(chain):
     """The same chain seen through a feedback path that scaled it by 2 at 60 degrees."""
     return Chain(chain.gain * 2.0, chain.phase + math.pi / 3, chain.delay, chain.drift)
@@ -1477,6 +1533,8 @@ RUNS = {
     "full": run_full,
     "outlier": run_outlier,
     "slot_wait": run_slot_wait,
+    "dead_chain": run_dead_chain,
+    "rounding_midpoint": run_rounding_midpoint,
 }
 
 

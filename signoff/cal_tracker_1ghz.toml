@@ -21,8 +21,9 @@ name = "shift"
 sdc = ["constraints/shift_1ghz.sdc"]
 
 # Directed runs that answer mutants which the locked runs miss. A release run counts only the
-# locked bench, so these add to coverage and mutants in this configuration alone.
+# locked bench, so these add to coverage and mutants in this configuration alone. slot_wait is
+# generated at each grade's core period; the other two place nothing by it, and both grades run them.
 [[extra_bench]]
 top = "cal_tracker_tb"
 files = ["tb/cal_tracker_tb_pkg.sv", "tb/cal_tracker_west.sv", "tb/cal_tracker_east.sv", "tb/cal_tracker_ring.sv", "tb/cal_tracker_resets.sv", "tb/cal_tracker_tb.sv"]
-plusargs = ["+test=../cases_1ghz/slot_wait"]
+plusargs = ["+test=../cases_1ghz/slot_wait", "+test=dead_chain", "+test=rounding_midpoint"]
