@@ -158,3 +158,49 @@ netlist_equiv: $(BUILD)/synth/$(DESIGN_NAME).v
 	@echo "equivalence: proving $< against $(REFERENCE_NETLIST)"
 	cd $$(realpath $(NETLIST_EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; echo "exit $$status" > result.txt; exit $$status
+
+# Equivalence of a module and a changed copy of it from a reset, for the unit proofs. The caller gives
+# PROOF_DIR, both tops and source lists, the clock and the active-high reset. Registers are not paired,
+# because the copy may hold other values in them. The verdict is written to PROOF_DIR/verdict.txt.
+# The checker keeps about one core busy beside its threads, so three threads hold the unit check to four cores.
+PROOF_THREADS = 3
+PROOF_SECONDS = 120
+PROOF_LIBS    = $(SYNTH_LIBS)
+
+.PHONY: proof_equiv
+proof_equiv:
+	@$(if $(and $(PROOF_DIR),$(PROOF_GOLDEN_TOP),$(PROOF_CANDIDATE_TOP),$(PROOF_GOLDEN_FILES),$(PROOF_CANDIDATE_FILES),$(PROOF_CLOCK),$(PROOF_RESET)),true, \
+	  echo "proof: PROOF_DIR, both tops, both source lists, PROOF_CLOCK and PROOF_RESET must be given"; exit 1)
+	@rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)/in
+	@echo "proof: writing the reference of $(PROOF_GOLDEN_TOP)"
+	@$(SYNTH_TOOL) ref --top $(PROOF_GOLDEN_TOP) $(addprefix --lib ,$(PROOF_LIBS)) -o $(PROOF_DIR)/in/reference.v \
+	  $(PROOF_GOLDEN_FILES) > $(PROOF_DIR)/reference.log 2>&1 || { tail -5 $(PROOF_DIR)/reference.log; exit 1; }
+	@echo "proof: synthesizing $(PROOF_CANDIDATE_TOP)"
+	@$(SYNTH_TOOL) --top $(PROOF_CANDIDATE_TOP) $(addprefix --lib ,$(PROOF_LIBS)) --threads $(PROOF_THREADS) --same-polarity \
+	  --stages $(PROOF_DIR)/in/stages -o $(PROOF_DIR)/in/candidate.v $(PROOF_CANDIDATE_FILES) \
+	  > $(PROOF_DIR)/synthesis.log 2>&1 || { tail -5 $(PROOF_DIR)/synthesis.log; exit 1; }
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/candidate.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: $(PROOF_GOLDEN_TOP)" \
+	  "verilog_design2_top: $(PROOF_CANDIDATE_TOP)" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(PROOF_LIBS)))]" \
+	  "mode: reset" \
+	  "clock: [$(PROOF_CLOCK)]" \
+	  "reset: {$(PROOF_RESET): 1}" \
+	  "reset_cycles: 2" \
+	  "coarse_cells: true" \
+	  "hints: ['in/stages']" \
+	  "threads: $(PROOF_THREADS)" \
+	  "budget_wall_s: $(PROOF_SECONDS)" \
+	  "report_json: report.json" \
+	  "log_file: equiv.log" > $(PROOF_DIR)/job.yaml
+	@echo "proof: comparing $(PROOF_CANDIDATE_TOP) with $(PROOF_GOLDEN_TOP) from a reset"
+	@cd $$(realpath $(PROOF_DIR)) && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' run.log; then verdict=equivalent; \
+	  elif [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' run.log; then verdict="not equivalent"; \
+	  else verdict="no answer"; fi; \
+	  grep -E 'Found difference for PO|Verdict:' run.log | cut -c 1-200; \
+	  echo "$$verdict (exit $$status)" > verdict.txt; echo "proof: $$verdict (exit $$status)"; \
+	  test "$$verdict" = equivalent; }
