@@ -4,35 +4,6 @@
 import re
 import sys
 
-# Clock the gated pair registers by their enables, because ABC takes one clock. They do not read
-# the counter, and both copies are treated alike.
-GATES = [
-    ("  cal_clock_gate u_even_gate (\n"
-     "    .clk        (clk),\n"
-     "    .enable     (take && !start[0]),\n"
-     "    .test_enable(test_en),\n"
-     "    .gclk       (even_clk)\n"
-     "  );\n\n"
-     "  always_ff @(posedge even_clk) begin\n",
-     "  always_ff @(posedge clk) if (take && !start[0]) begin\n"),
-    ("  cal_clock_gate u_write_gate (\n"
-     "    .clk        (clk),\n"
-     "    .enable     (take && start[0]),\n"
-     "    .test_enable(test_en),\n"
-     "    .gclk       (write_clk)\n"
-     "  );\n\n"
-     "  always_ff @(posedge write_clk) begin\n",
-     "  always_ff @(posedge clk) if (take && start[0]) begin\n"),
-]
-
-# Bring the counter out for the helper property
-COUNT = [
-    ("  output logic [31:0]  desc_dropped\n);\n",
-     "  output logic [31:0]  desc_dropped,\n  output logic [47:0]  proof_count\n);\n"),
-    ("  logic [47:0] sample_count;\n",
-     "  logic [47:0] sample_count;\n  assign proof_count = sample_count;\n"),
-]
-
 
 def count_read(mask):
     # Invert the bit at every reader of the register, as the mutant of its Q does
@@ -65,9 +36,8 @@ LESS_AS_ZERO = [
 ]
 
 VARIANTS = {
-    "cap_write": GATES + COUNT,
-    "cap_write_mutant": GATES + COUNT + count_read(0x800) + CAP_WRITE_NAME,
-    "cap_write_bit16": GATES + COUNT + count_read(0x10000) + CAP_WRITE_NAME,
+    "cap_write_mutant": count_read(0x800) + CAP_WRITE_NAME,
+    "cap_write_bit16": count_read(0x10000) + CAP_WRITE_NAME,
     "ekf_issue_mutant": KIND_TEST + EKF_ISSUE_NAME,
     "ekf_issue_wrong": KIND_TEST + LESS_AS_ZERO + EKF_ISSUE_NAME,
 }

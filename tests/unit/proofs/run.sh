@@ -14,11 +14,11 @@ count() {
 }
 
 # Every prover run is stopped after this many seconds and counts as failed
-limit=300
+limit=150
 
 # Check the provers
 missing=""
-for tool in yosys yosys-abc sby yices-smt2 timeout python3; do
+for tool in make yosys sby yices-smt2 timeout python3; do
   command -v "$tool" > /dev/null 2>&1 || missing="$missing $tool"
 done
 if [ -n "$missing" ]; then
@@ -27,66 +27,52 @@ if [ -n "$missing" ]; then
   exit 1
 fi
 
-# write the copies of cap_write with the given variant as its mutant
+# write the copy of cap_write with the given variant as its mutant
 prepare_cap_write() {
-  folder=$1
-  mkdir -p "$folder"
-  python3 "$here/copies.py" cap_write rtl/cap_write.sv "$folder/cap_write.sv" &&
-    python3 "$here/copies.py" "$2" rtl/cap_write.sv "$folder/cap_write_mutant.sv" &&
-    cp rtl/cal_sync.sv "$here/cap_write_miter.sv" "$folder/"
+  mkdir -p "$1" &&
+    python3 "$here/copies.py" "$2" rtl/cap_write.sv "$1/cap_write_mutant.sv"
 }
 
-# build the miter of cap_write as an AIG and run ABC's dprove on it; prints the verdict
-dprove_cap_write() {
+# prove the copy of cap_write against the RTL with the equivalence checker; prints the verdict
+equiv_cap_write() {
   folder=$1
-  define=$2
+  timeout -k 10 "$limit" make -s -C "$root" proof_equiv PROOF_DIR="$folder/equiv" \
+    PROOF_GOLDEN_TOP=cap_write PROOF_GOLDEN_FILES="rtl/cap_write.sv rtl/cal_sync.sv rtl/cal_clock_gate.sv" \
+    PROOF_CANDIDATE_TOP=cap_write_mutant \
+    PROOF_CANDIDATE_FILES="$folder/cap_write_mutant.sv rtl/cal_sync.sv rtl/cal_clock_gate.sv" \
+    PROOF_CLOCK=clk PROOF_RESET=rst > "$folder/make.log" 2>&1
+  status=$?
+  verdict=$(cat "$folder/equiv/verdict.txt" 2> /dev/null)
+  if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+    echo "timed out after $limit s"
+  elif [ "$status" -eq 0 ] && [ "$verdict" = "equivalent (exit 0)" ]; then
+    echo "$verdict"
+  elif [ "$verdict" = "not equivalent (exit 1)" ]; then
+    echo "refuted: $verdict, see $folder/make.log"
+  else
+    echo "undecided or failed (make exit $status, verdict '${verdict:-none}'), see $folder/make.log"
+  fi
+}
+
+# write the variant of a module as its mutant, beside the given sources, its miter and its sby file
+prepare_sby() {
+  folder=$1
+  module=$2
+  variant=$3
+  shift 3
+  mkdir -p "$folder" &&
+    python3 "$here/copies.py" "$variant" "rtl/$module.sv" "$folder/${module}_mutant.sv" &&
+    cp "$@" "$here/${module}_miter.sv" "$here/$module.sby" "$folder/"
+}
+
+# run one task of a proof with sby; prints the verdict
+sby_run() {
+  folder=$1
+  module=$2
+  task=$3
   (
     cd "$folder" || exit 1
-    timeout -k 10 "$limit" yosys -q -l yosys.log -p "
-      read_verilog -sv cal_sync.sv cap_write.sv cap_write_mutant.sv
-      read_verilog -sv -formal $define cap_write_miter.sv
-      prep -top miter
-      flatten
-      memory_map
-      opt -fast
-      setundef -zero -init
-      async2sync
-      techmap
-      opt -fast
-      dffunmap
-      aigmap
-      opt_clean
-      write_aiger -zinit miter.aig" > /dev/null 2>&1 || { echo "no miter, see $folder/yosys.log"; exit 0; }
-    timeout -k 10 "$limit" yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v" > dprove.log 2>&1
-    status=$?
-    if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
-      echo "timed out after $limit s"
-    elif [ "$status" -eq 0 ] && grep -q "^Networks are equivalent\." dprove.log; then
-      echo "equivalent: $(grep '^Networks are' dprove.log)"
-    elif [ "$status" -eq 0 ] && grep -q "^Networks are not equivalent\." dprove.log; then
-      echo "refuted: $(grep -i 'asserted in frame' dprove.log | head -n 1)"
-    else
-      echo "undecided or crashed (exit $status), see $folder/dprove.log"
-    fi
-  )
-}
-
-# write the copies of ekf_issue with the given variant as its mutant
-prepare_ekf_issue() {
-  folder=$1
-  mkdir -p "$folder"
-  python3 "$here/copies.py" "$2" rtl/ekf_issue.sv "$folder/ekf_issue_mutant.sv" &&
-    cp rtl/ekf_pkg.sv rtl/ekf_program.sv rtl/ekf_issue.sv "$here/ekf_issue_miter.sv" \
-      "$here/ekf_issue.sby" "$folder/"
-}
-
-# run one task of the ekf_issue proof with sby; prints the verdict
-sby_ekf_issue() {
-  folder=$1
-  task=$2
-  (
-    cd "$folder" || exit 1
-    timeout -k 10 "$limit" sby -f -d "$task" ekf_issue.sby "$task" > sby.log 2>&1
+    timeout -k 10 "$limit" sby -f -d "$task" "$module.sby" "$task" > sby.log 2>&1
     status=$?
     if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
       echo "timed out after $limit s"
@@ -112,9 +98,9 @@ judge() {
 echo "proofs: mutant 95, cap_write with bit 11 of the sample counter read inverted"
 start=$(date +%s)
 if prepare_cap_write "$build/95" cap_write_mutant; then
-  judge equivalent "$(dprove_cap_write "$build/95" -DHELPER)"
+  judge equivalent "$(equiv_cap_write "$build/95")"
 else
-  echo "proofs: FAIL no copies of cap_write"
+  echo "proofs: FAIL no copy of cap_write"
   count 1
 fi
 echo "proofs: done in $(($(date +%s) - start)) s"
@@ -122,17 +108,21 @@ echo "proofs: done in $(($(date +%s) - start)) s"
 echo "proofs: the same with bit 16 inverted instead, must be refuted"
 start=$(date +%s)
 if prepare_cap_write "$build/95_sanity" cap_write_bit16; then
-  judge refuted "$(dprove_cap_write "$build/95_sanity" "")"
+  judge refuted "$(equiv_cap_write "$build/95_sanity")"
 else
-  echo "proofs: FAIL no copies of cap_write"
+  echo "proofs: FAIL no copy of cap_write"
   count 1
 fi
 echo "proofs: done in $(($(date +%s) - start)) s"
 
+# Mutant 105 is proved with sby, because the equivalence checker compares from a free power-up, where
+# the issue window's unreset registers differ
+issue_sources="rtl/ekf_pkg.sv rtl/ekf_program.sv rtl/ekf_issue.sv"
+
 echo "proofs: mutant 105, ekf_issue with the integer-kind test of writes stuck at 1"
 start=$(date +%s)
-if prepare_ekf_issue "$build/105" ekf_issue_mutant; then
-  judge equivalent "$(sby_ekf_issue "$build/105" proof)"
+if prepare_sby "$build/105" ekf_issue ekf_issue_mutant $issue_sources; then
+  judge equivalent "$(sby_run "$build/105" ekf_issue proof)"
 else
   echo "proofs: FAIL no copies of ekf_issue"
   count 1
@@ -141,8 +131,8 @@ echo "proofs: done in $(($(date +%s) - start)) s"
 
 echo "proofs: the same with func 0 also taken for no write, must be refuted"
 start=$(date +%s)
-if prepare_ekf_issue "$build/105_sanity" ekf_issue_wrong; then
-  judge refuted "$(sby_ekf_issue "$build/105_sanity" sanity)"
+if prepare_sby "$build/105_sanity" ekf_issue ekf_issue_wrong $issue_sources; then
+  judge refuted "$(sby_run "$build/105_sanity" ekf_issue sanity)"
 else
   echo "proofs: FAIL no copies of ekf_issue"
   count 1
