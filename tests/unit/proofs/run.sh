@@ -1,5 +1,5 @@
 #!/bin/sh
-# Equivalence proofs of mutants 95 and 105
+# Equivalence proofs of mutants 95, 104 and 105
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/proofs
@@ -23,7 +23,7 @@ for tool in make yosys sby yices-smt2 timeout python3; do
 done
 if [ -n "$missing" ]; then
   echo "proofs: FAIL missing:$missing"
-  echo "0 passed, 4 failed"
+  echo "0 passed, 6 failed"
   exit 1
 fi
 
@@ -111,6 +111,31 @@ if prepare_cap_write "$build/95_sanity" cap_write_bit16; then
   judge refuted "$(equiv_cap_write "$build/95_sanity")"
 else
   echo "proofs: FAIL no copy of cap_write"
+  count 1
+fi
+echo "proofs: done in $(($(date +%s) - start)) s"
+
+# Mutant 104 is proved with sby, because the equivalence checker gave no answer on it in 8.6 minutes
+sincos_sources="rtl/fp_add.sv rtl/fp_lzc.sv rtl/fp_pack.sv"
+
+echo "proofs: mutant 104, fp_sincos with invalid loaded at every datapath edge, not only in LOAD"
+start=$(date +%s)
+if prepare_sby "$build/104" fp_sincos fp_sincos_mutant $sincos_sources &&
+   python3 "$here/copies.py" fp_sincos rtl/fp_sincos.sv "$build/104/fp_sincos.sv"; then
+  judge equivalent "$(sby_run "$build/104" fp_sincos proof)"
+else
+  echo "proofs: FAIL no copies of fp_sincos"
+  count 1
+fi
+echo "proofs: done in $(($(date +%s) - start)) s"
+
+echo "proofs: the same with exponent 130 no longer invalid in the sine and cosine, must be refuted on 8.0"
+start=$(date +%s)
+if prepare_sby "$build/104_sanity" fp_sincos fp_sincos_threshold $sincos_sources &&
+   python3 "$here/copies.py" fp_sincos rtl/fp_sincos.sv "$build/104_sanity/fp_sincos.sv"; then
+  judge refuted "$(sby_run "$build/104_sanity" fp_sincos sanity)"
+else
+  echo "proofs: FAIL no copies of fp_sincos"
   count 1
 fi
 echo "proofs: done in $(($(date +%s) - start)) s"
