@@ -13,6 +13,13 @@ count() {
   if [ "$1" -eq 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 }
 
+# Find the checkout that runs the equivalence checker, which for a patched copy is the one whose
+# build folder holds it
+checkout=$root
+while [ "$checkout" != / ] && [ ! -f "$checkout/tools/tools.mk" ]; do
+  checkout=$(dirname "$checkout")
+done
+
 # Every prover run is stopped after this many seconds and counts as failed
 limit=150
 
@@ -36,10 +43,9 @@ prepare_cap_write() {
 # prove the copy of cap_write against the RTL with the equivalence checker; prints the verdict
 equiv_cap_write() {
   folder=$1
-  timeout -k 10 "$limit" make -s -C "$root" proof_equiv PROOF_DIR="$folder/equiv" \
-    PROOF_GOLDEN_TOP=cap_write PROOF_GOLDEN_FILES="rtl/cap_write.sv rtl/cal_sync.sv rtl/cal_clock_gate.sv" \
-    PROOF_CANDIDATE_TOP=cap_write_mutant \
-    PROOF_CANDIDATE_FILES="$folder/cap_write_mutant.sv rtl/cal_sync.sv rtl/cal_clock_gate.sv" \
+  timeout -k 10 "$limit" make -s -C "$checkout" proof_equiv PROOF_DIR="$folder/equiv" \
+    PROOF_GOLDEN_TOP=cap_write PROOF_GOLDEN_FILES="$root/rtl/cap_write.sv $clock_sources" \
+    PROOF_CANDIDATE_TOP=cap_write_mutant PROOF_CANDIDATE_FILES="$folder/cap_write_mutant.sv $clock_sources" \
     PROOF_CLOCK=clk PROOF_RESET=rst > "$folder/make.log" 2>&1
   status=$?
   verdict=$(cat "$folder/equiv/verdict.txt" 2> /dev/null)
@@ -94,6 +100,8 @@ judge() {
     *) echo "proofs: FAIL $2"; count 1 ;;
   esac
 }
+
+clock_sources="$root/rtl/cal_sync.sv $root/rtl/cal_clock_gate.sv"
 
 echo "proofs: mutant 95, cap_write with bit 11 of the sample counter read inverted"
 start=$(date +%s)
