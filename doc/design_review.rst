@@ -300,4 +300,6 @@ of the specification, and the last column names the test or run that covers it.
        1,000 MHz, both locked. ``make check`` regenerates both and every other case and compares
        them byte for byte.
      - run 018: bench 12 of 12, gate-level simulation 24 of 24 and coverage at 1,000 MHz; mutants
-       at 1,000 MHz catch 25 of 30, under the 85% bar, and stay a pending item of the sign-off
+       at 1,000 MHz catch 25 of 30, under the 85% bar, and stay a pending item of the sign-off.
+       Run 019: with the directed runs of an extra bench (``slot_wait`` made for each grade's
+       period), 28 of 30 at both grades and no pending item
