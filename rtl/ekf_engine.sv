@@ -183,6 +183,7 @@ module ekf_engine
     .mismatch       (mismatch),
     .steep          (steep),
     .gate_off       (gate_off),
+    .acquire        (acquire_enable),
     .result_valid   (aux_write_valid && aux_write_dest[5]),
     .result_dest    (aux_write_dest[1:0]),
     .result_data    (aux_data),

@@ -135,6 +135,7 @@ package ekf_pkg;
   localparam logic [1:0] CHAIN_ACQUIRED = 2'd0;
   localparam logic [1:0] CHAIN_CONFIRMED = 2'd1;
   localparam logic [1:0] CHAIN_SUSPECT = 2'd2;
+  localparam logic [1:0] CHAIN_YOUNG = 2'd3;
 
   // Output word destinations
   localparam logic [5:0] O_GAIN_I = 6'd32;

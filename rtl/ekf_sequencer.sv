@@ -41,6 +41,7 @@ module ekf_sequencer
   input  logic          mismatch,
   input  logic          steep,
   input  logic          gate_off,
+  input  logic          acquire,
   input  logic          result_valid,
   input  logic [1:0]    result_dest,
   input  logic [31:0]   result_data,
@@ -109,6 +110,10 @@ module ekf_sequencer
       reject = 1'b0;
     end else if (was_state == CHAIN_ACQUIRED) begin
       reject = mismatch;
+    end else if (was_state == CHAIN_YOUNG) begin
+      // A restart without acquisition leaves P far from converged, so neither test suits the
+      // chain yet. Its visits are kept as with the gate off until one has n within C_prompt.
+      reject = 1'b0;
     end else begin
       reject = outside && (!raised || steep);
     end
@@ -124,10 +129,14 @@ module ekf_sequencer
   always_comb begin
     if (reject) begin
       state_value = was_state == CHAIN_CONFIRMED ? CHAIN_SUSPECT : CHAIN_ACQUIRED;
-    end else if (!keep || restart) begin
+    end else if (!keep) begin
       state_value = CHAIN_ACQUIRED;
+    end else if (restart) begin
+      state_value = acquire ? CHAIN_ACQUIRED : CHAIN_YOUNG;
     end else if (low) begin
       state_value = was_state;
+    end else if (was_state == CHAIN_YOUNG && outside) begin
+      state_value = CHAIN_YOUNG;
     end else begin
       state_value = CHAIN_CONFIRMED;
     end

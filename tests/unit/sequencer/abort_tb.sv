@@ -87,6 +87,7 @@ module abort_tb;
     .mismatch       (1'b0),
     .steep          (1'b0),
     .gate_off       (1'b0),
+    .acquire        (1'b1),
     .result_valid   (1'b0),
     .result_dest    (2'd0),
     .result_data    (32'd0),
