@@ -1,5 +1,5 @@
 #!/bin/sh
-# Sequencer unit test: no write-back and no correction once abort is high
+# Sequencer unit tests
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/sequencer
@@ -7,12 +7,13 @@ build=$root/build/sequencer
 rm -rf "$build" && mkdir -p "$build" || exit 1
 cd "$root"
 
-# build the bench from the given sequencer source into its own folder
+# build a bench from the given sequencer source into its own folder
 build_bench() {
   folder=$1
+  top=$2
   mkdir -p "$folder"
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module abort_tb \
-       -Mdir "$folder/obj" rtl/ekf_pkg.sv "$2" "$here/abort_tb.sv" > "$folder/build.log" 2>&1; then
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+       -Mdir "$folder/obj" rtl/ekf_pkg.sv "$3" "$here/$top.sv" > "$folder/build.log" 2>&1; then
     echo "sequencer: build failed, see $folder/build.log"
     return 1
   fi
@@ -26,10 +27,16 @@ reasons() {
 passed=0
 failed=0
 
+# Make a copy of the sequencer with each mutant that these benches must catch
+mutants=$build/mutants
+mkdir -p "$mutants"
+for name in abort_write restart_acquired young_confirmed young_checked young_tested; do
+  python3 "$here/mutant.py" $name rtl/ekf_sequencer.sv "$mutants/$name.sv" || exit 1
+done
+
 echo "sequencer: building the abort bench"
-python3 "$here/mutant.py" rtl/ekf_sequencer.sv "$build/ekf_sequencer.sv" || exit 1
-build_bench "$build/design" rtl/ekf_sequencer.sv || exit 1
-build_bench "$build/mutant" "$build/ekf_sequencer.sv" || exit 1
+build_bench "$build/design" abort_tb rtl/ekf_sequencer.sv || exit 1
+build_bench "$build/mutant" abort_tb "$mutants/abort_write.sv" || exit 1
 
 for grade in 588:850 500:1000; do
   half=${grade%%:*}
@@ -58,6 +65,58 @@ for grade in 588:850 500:1000; do
     failed=$((failed + 1))
   fi
 done
+
+echo "sequencer: building the chain state bench"
+build_bench "$build/decision" decision_tb rtl/ekf_sequencer.sv || exit 1
+
+for grade in 588:850 500:1000; do
+  half=${grade%%:*}
+  echo "sequencer: every chain state with every combination of the flags, then visit sequences, core at ${grade#*:} MHz"
+  log=$build/decision/run_$half.log
+  "$build/decision/obj/Vdecision_tb" +half_ps=$half +seed=$half > "$log" 2>&1
+  if grep -q "^BENCH PASS" "$log"; then
+    grep '^transitions' "$log" | sed 's/^/sequencer:   /'
+    echo "sequencer: PASS $(grep '^decision: .* corrections' "$log")"
+    passed=$((passed + 1))
+  else
+    echo "sequencer: FAIL $(reasons "$log")"
+    failed=$((failed + 1))
+  fi
+done
+
+# Build the chain state bench on a mutant and see it fail on a visit that takes the wrong transition
+check_mutant() {
+  name=$1
+  label=$2
+  pattern="^FAIL visit .*$3"
+  echo "sequencer: building the chain state bench with $label, must fail"
+  if ! build_bench "$build/$name" decision_tb "$mutants/$name.sv"; then
+    failed=$((failed + 1))
+    return
+  fi
+  log=$build/$name/run.log
+  "$build/$name/obj/Vdecision_tb" +half_ps=588 +seed=588 > "$log" 2>&1
+  if grep -q "^BENCH PASS" "$log"; then
+    echo "sequencer: FAIL $label was not caught"
+    failed=$((failed + 1))
+  elif grep -q "$pattern" "$log"; then
+    echo "sequencer: PASS $label is caught, $(grep -c '^FAIL' "$log") failing checks, first:"
+    echo "sequencer:   $(grep "$pattern" "$log" | head -n 1 | sed 's/^FAIL //')"
+    passed=$((passed + 1))
+  else
+    echo "sequencer: FAIL $label failed for another reason: $(reasons "$log")"
+    failed=$((failed + 1))
+  fi
+}
+
+check_mutant restart_acquired "a restart with acquisition off that leaves code 0" \
+  "restart 1 .*acquire 0 .*: state_value 0, expected 3"
+check_mutant young_confirmed "a young chain outside the gate that becomes confirmed" \
+  "young chain, restart 0 low 0 bad 0 .*outside 1 .*: state_value 1, expected 3"
+check_mutant young_checked "a young chain rejected by the check of an acquired chain" \
+  "young chain, restart 0 low 0 bad 0 gate_off 0 .*mismatch 1 .*: valid_value 0, expected 1"
+check_mutant young_tested "a young chain held to the test of a confirmed chain" \
+  "young chain, restart 0 low 0 bad 0 gate_off 0 .*outside 1 raised 0 .*: valid_value 0, expected 1"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
