@@ -21,7 +21,8 @@ C_CHECK_LIMIT = 0x3EC00000
 ACQUIRED = "acquired"
 CONFIRMED = "confirmed"
 SUSPECT = "suspect"
-CHAIN_STATES = (ACQUIRED, CONFIRMED, SUSPECT)
+YOUNG = "young"
+CHAIN_STATES = (ACQUIRED, CONFIRMED, SUSPECT, YOUNG)
 
 DELAY_MIN = -32 << 16
 DELAY_MAX = (32 << 16) - 1
@@ -318,7 +319,9 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
     if gate_on and not restart and not low:
         if chain_state == ACQUIRED:
             rejected = check_beyond
-        else:
+        # A young chain's P holds only the restart's updates, which started from init_phase, so
+        # neither test suits it and its visits are kept as with the gate off.
+        elif chain_state != YOUNG:
             rejected = prompt_beyond and (not raised or steep)
     trace["rejected"] = rejected
     if rejected:
@@ -332,9 +335,11 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
         return {"record_words": None, "chain_valid_after": False, "correction": None,
                 "wrote_back": False, "rejected": False, "chain_state_after": None}
     if restart:
-        state_after = ACQUIRED
+        state_after = ACQUIRED if acquire else YOUNG
     elif low:
         state_after = chain_state
+    elif chain_state == YOUNG and prompt_beyond:
+        state_after = YOUNG
     else:
         state_after = CONFIRMED
     record = state + [time, epoch]
