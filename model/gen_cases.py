@@ -1519,6 +1519,90 @@ def run_outlier(root):
     assert gate_off or not case.missed, "outlier: the model misses %d bars" % len(case.missed)
 
 
+# sample periods between two visits of a chain in a sweep of 64 chains at the dwell rate
+SWEEP_INTERVAL = 39322
+
+
+def young_expect(case, visit, restarts=False):
+    """Hold a visit of a young chain to the rule: kept, and a restart only where asked for."""
+    if MODEL is GateOffModel:
+        return
+    index = case.visits.index(visit)
+    assert not visit.rejected, "%s: visit %d of chain %d rejected" % (case.name, index, visit.chain)
+    assert restarts or visit.state_before[0], "%s: chain %d restarts at visit %d" % (case.name, visit.chain, index)
+    assert case.model.valid[visit.chain], "%s: chain %d not valid after visit %d" % (case.name, visit.chain, index)
+
+
+def read_young_status(case):
+    """Read the counts and the valid bits after the last word, and the rejected count."""
+    case.read(0x15, **case.after_words())
+    case.read(0x16)
+    case.read(0x17)
+    case.read(ring.REJECTED)
+
+
+def run_young_sweep(root):
+    """Chains restarted with acquisition off at offsets from init_phase, visited until confirmed, then once more."""
+    case = Case("young_sweep", 91, band_limited_table(91, 200, 0, 4000))
+    offsets = (0.0, 0.35, -0.7, 0.95, -1.3)
+    chains = [random_chain(case.rng) for _ in offsets]
+    init_phase = 0.5
+    case.configure("control", 0)
+    case.configure("init_phase", init_phase)
+
+    # One round offers every chain that is not done, at the times of a full sweep, so that the
+    # prediction covers the interval that a chain sees in operation.
+    start = case.next_time(300)
+    for index, (chain, offset) in enumerate(zip(chains, offsets)):
+        chain.phase = init_phase + offset - chain.drift * (start + index * 614)
+    confirmed_at = [None] * len(chains)
+    done = [False] * len(chains)
+    for turn in range(48):
+        for index, chain in enumerate(chains):
+            if done[index]:
+                continue
+            options = {"start_mode": START_AFTER_RING, "start_arg": len(case.packets) - 1} if turn == 0 and (
+                index == 0) else {}
+            visit = case.offer(index, chain, time=start + turn * SWEEP_INTERVAL + index * 614, gap=20,
+                               note="young chain at %+.2f rad from init_phase" % offsets[index], **options)
+            young_expect(case, visit, restarts=turn == 0)
+            if confirmed_at[index] is not None:
+                done[index] = True
+            elif case.chain_view(index)[2] == "confirmed":
+                confirmed_at[index] = turn
+        if all(done):
+            break
+    assert MODEL is not top.CalTrackerModel or all(done), "young_sweep: chains not confirmed: %s" % confirmed_at
+    print("  offsets %s rad, confirmed at visits %s" % (
+        " ".join("%+.2f" % o for o in offsets), " ".join(str(k + 1 if k is not None else "-") for k in confirmed_at)))
+    read_young_status(case)
+    read_record(case, len(chains) - 1)
+    case.save(root)
+    tracking_report(case, dict(enumerate(chains)))
+
+
+def run_young_bad(root):
+    """A glitch and a delay beyond the window as the second visit of a young chain, then good visits."""
+    case = Case("young_bad", 92, band_limited_table(92, 200, 0, 4000))
+    chains = [random_chain(case.rng) for _ in range(2)]
+    init_phase = 0.5
+    case.configure("control", 0)
+    case.configure("init_phase", init_phase)
+    kinds = ((glitched, "glitch"), (beyond_window, "delay beyond the window"))
+    for index, (chain, (make_bad, name)) in enumerate(zip(chains, kinds)):
+        start = {"start_mode": START_AFTER_RING, "start_arg": len(case.packets) - 1} if index == 0 else {}
+        chain.phase = init_phase + 0.25 - chain.drift * case.next_time(60)
+        young_expect(case, case.offer(index, chain, gap=60, note="restart with acquisition off", **start),
+                     restarts=True)
+        bad = case.offer(index, make_bad(chain), gap=30, note="%s as the second visit of a young chain" % name)
+        young_expect(case, bad)
+        for count in range(6):
+            young_expect(case, case.offer(index, chain, gap=30, note="good visit %d after the bad one" % (count + 1)))
+    read_young_status(case)
+    case.save(root)
+    tracking_report(case, dict(enumerate(chains)))
+
+
 RUNS = {
     "capture": run_capture,
     "numeric": run_numeric,
@@ -1535,6 +1619,8 @@ RUNS = {
     "slot_wait": run_slot_wait,
     "dead_chain": run_dead_chain,
     "rounding_midpoint": run_rounding_midpoint,
+    "young_sweep": run_young_sweep,
+    "young_bad": run_young_bad,
 }
 
 

@@ -20,10 +20,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Directed runs that answer mutants which the locked runs miss. A release run counts only the
-# locked bench, so these add to coverage and mutants in this configuration alone. slot_wait is
-# generated at each grade's core period; the other two place nothing by it, and both grades run them.
+# Directed runs that answer mutants which the locked runs miss, and the young chain's runs. A release
+# run counts only the locked bench, so these add to coverage and mutants in this configuration alone.
+# slot_wait is generated at each grade's core period; the others place nothing by it, and both grades
+# run them.
 [[extra_bench]]
 top = "cal_tracker_tb"
 files = ["tb/cal_tracker_tb_pkg.sv", "tb/cal_tracker_west.sv", "tb/cal_tracker_east.sv", "tb/cal_tracker_ring.sv", "tb/cal_tracker_resets.sv", "tb/cal_tracker_tb.sv"]
-plusargs = ["+test=slot_wait", "+test=dead_chain", "+test=rounding_midpoint"]
+plusargs = ["+test=slot_wait", "+test=dead_chain", "+test=rounding_midpoint", "+test=young_sweep", "+test=young_bad"]
