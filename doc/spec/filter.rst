@@ -330,17 +330,20 @@ Each chain has a state beside its valid bit in ``ekf_chain_valid``:
      - Set by
    * - acquired
      - 0
-     - a restart that wrote its record back, with acquisition on or off
+     - a restart with acquisition on that wrote its record back
    * - confirmed
      - 1
-     - a measured visit that was kept
+     - a measured visit that was kept, unless the chain stays young
    * - suspect
      - 2
      - a measured visit that was rejected while the valid bit stayed set
+   * - young
+     - 3
+     - a restart with acquisition off that wrote its record back
 
-The code is 0 whenever the valid bit is clear, because reset, ``abort``, a restart and
-every cleared valid bit clear it with the bit. A visit below the floor on a valid chain
-leaves the code as it is.
+The code is 0 whenever the valid bit is clear, because reset, ``abort`` and every cleared
+valid bit clear it with the bit. A visit below the floor on a valid chain leaves the code as
+it is. Acquisition is bit 0 of the visit's copy of ``control``.
 
 Both tests are formed from values that the updates compute anyway, and the engine decides
 at the end of the visit. The updates of a rejected visit run in full and are discarded, so
@@ -392,6 +395,15 @@ C_check g^2 admits a relative error of the acquired response of up to 0.61, the 
 of C_check, because a first visit is correlated at ``init_delay`` and not at the chain's
 delay.
 
+Young chain. A restart with acquisition off runs the three updates from ``init_phase``, so P
+describes what that one visit measured, near ``r_prompt`` in the prompt directions, and not
+how far ``init_phase`` lay from the chain's phase. Neither test suits such a chain. The check
+of an acquired chain rejects its next visit from an offset of about 0.85 rad, and the test of
+a confirmed chain at far smaller offsets. The measured visits of a young chain are therefore
+kept as with the gate off. The chain stays young while C_prompt < n and becomes confirmed at
+the first measured visit with n <= C_prompt. The engine forms n and c on every measured visit,
+so a young chain's visit takes the path of the three updates and the rule adds no operation.
+
 .. list-table:: Outcome of a measured visit
    :header-rows: 1
 
@@ -407,6 +419,14 @@ delay.
      - L < c
      - rejected, valid bit cleared
      - code 0
+   * - young
+     - n <= C_prompt
+     - kept
+     - confirmed
+   * - young
+     - C_prompt < n
+     - kept
+     - young
    * - confirmed or suspect
      - n <= C_prompt, or p22 raised and n' <= C_prompt
      - kept
@@ -436,9 +456,11 @@ records, valid bits and correction words equal those of an engine without the ga
 for bit. The chain states still follow the tables above, so the gate works from the next
 visit when you turn it on again.
 
-Note that with acquisition off the first visit's updates start from ``init_phase``, and an initial phase 0.8 rad or more
-from the chain's phase makes the young chain fail the gate and restart again and again.
-Keep acquisition on, or the initial phase within about 0.3 rad, when the gate is on.
+With acquisition off the engine tracks a chain whose phase lies up to about 1.4 rad from
+``init_phase``, with the gate on or off (Young chains, below). Beyond that the first update
+leaves the gain near g cos(theta) for an offset theta, the gain passes through zero, and the
+later visits lose the phase. Keep acquisition on, or ``init_phase`` within about 1.3 rad of
+every chain's phase.
 
 Limits of the gate
 ~~~~~~~~~~~~~~~~~~
@@ -511,6 +533,80 @@ chain 2's next visit after it acquired such a visit. No other visit of these run
 rejected, and the delay step visits of the numeric run are exempt and equal those of the
 gate off.
 
+Young chains
+~~~~~~~~~~~~
+
+The figures below come from the model with acquisition off and the gate on, for chains of
+the case generator with gains from 0.6 to 1.4, offsets of either sign from ``init_phase`` in
+steps of 0.05 rad, and 39,322 sample periods between two visits of a chain (a sweep of 64
+chains at the dwell rate). The engine with the gate off tracks a chain when its last 8 of 64
+words lie within 6.42% of the ideal word, the error of the numeric run's first acquisition.
+It tracks every chain up to 1.40 rad. From 1.45 rad the first update leaves the gain near
+zero and the chain is lost, and from 2.45 rad to pi it is tracked again with the sign of the
+gain turned. Up to 1.40 rad a young chain is confirmed without another restart, and its
+words equal those of the gate off from its first visit, on all but a few chains.
+
+.. list-table:: Visit at which a young chain is confirmed, largest of 10 chains
+   :header-rows: 1
+
+   * - Offset (rad)
+     - 0
+     - 0.25
+     - 0.50
+     - 0.75
+     - 1.00
+     - 1.25
+     - 1.40
+   * - Visit
+     - 2
+     - 4
+     - 7
+     - 12
+     - 22
+     - 34
+     - 48
+
+Note that a chain that converges slowly can be confirmed at an n just below C_prompt and then
+see an n just above it on the next two visits, because its drift still holds part of the
+phase error of the restart. The gate then rejects both and the chain restarts. The model
+found 4 such chains in 1,140 (at 0.30, 1.35 and 1.40 rad, over four draws of the chains and
+the noise). With 5,722 sample periods between visits the engine with the gate off tracks
+every chain up to 1.20 rad, and chains of gain 0.6 at 0.75 and 0.80 rad restart in the same
+way.
+
+The ``ring`` run of the top-level testbench turns acquisition off with the gate on and offers
+chain 10 twice, with ``init_phase`` 0.25 rad against the chain's 0.5 rad. Its second visit is
+a young chain's measured visit with n = 0x3FA7ADE1 (1.310) and c = 0x397CDDC2 (2.41e-4),
+against L = 0x3E999D44 (0.300). It is kept and the chain becomes confirmed. The check of an
+acquired chain, which release 2.0 applied to this visit, keeps it too, so the run's record,
+valid bits and ring answers are those of release 2.0.
+
+A bad visit as the second visit of a young chain is kept, as with the gate off, and the chain
+stays young. The next two good words equal those of the gate off bit for bit:
+
+.. list-table:: Bad second visit of a young chain, gain errors of the next two good words
+   :header-rows: 1
+
+   * - Offset (rad)
+     - Glitch, twice the gain at 60 degrees
+     - Delay beyond the window
+   * - 0
+     - 398%, 166%
+     - 48.6%, 32.4%
+   * - 0.25
+     - 363%, 173%
+     - 51.3%, 34.1%
+   * - 0.50
+     - 330%, 107%
+     - 59.3%, 39.0%
+   * - 1.00
+     - 50.7%, 344%
+     - 97.3%, 62.5%
+
+The glitch turns the phase by 60 degrees, and the young chain books much of that turn as
+drift, so its words stay far off for many visits. Keep acquisition on where glitches of the
+feedback path are expected, because the check of an acquired chain then rejects such a visit.
+
 Outcome of a visit
 ~~~~~~~~~~~~~~~~~~
 
@@ -549,8 +645,9 @@ exponent is all ones (infinite or NaN).
      - all 64 clear
      - no
 
-A chain whose valid bit is clear restarts on its next visit and acquires there when
-acquisition is on. ``visits`` counts the corrections sent and ``rejected`` the visits that
+A chain whose valid bit is clear restarts on its next visit. It acquires there when
+acquisition is on, and otherwise it runs the three updates from the initial state and becomes
+young. ``visits`` counts the corrections sent and ``rejected`` the visits that
 the gate rejected, both modulo 2^32 and cleared by ``rst_core``. A rejection is counted
 one cycle after the end of its visit, unless ``abort`` is high in the last cycle of the
 visit.
@@ -568,7 +665,8 @@ FMAs, the sine/cosine unit, the reciprocal seed, the two converters, ``fp_misc``
 integer unit. The integer unit forms the interval, the apply time and the age test, and
 compares the powers with ``power_floor`` with the same rule as the variance floor. It
 forms the three flags of the outlier gate (p22 raised, n outside, c outside) with the same
-compare, and the sequencer reads them with the chain's state when the sequence ends.
+compare, and the sequencer reads them with the chain's state and the visit's acquisition bit
+when the sequence ends.
 
 The microsequence is written as an assembly listing, ``ucode/ekf_program.asm``, and the ROM
 ``ekf_program`` is generated from it by ``python3 ucode/assemble.py``. You must change the
