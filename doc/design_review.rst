@@ -6,8 +6,9 @@ given only the requirements and the plan. Each finding below comes with the case
 showed it. A second reading of the plan later added the cases R2-1 to R2-6, the plan of SRAM
 clock gating for release 1.1 added DG-1 to DG-3, and the plan of the outlier gate for release 1.2
 added DE-1 to DE-8. DE-2a was found in the model while the gate was built. The plan of the 1 GHz
-grade for release 2.0 added DS-1 to DS-5, and its release run DS-6. The fix of each is part
-of the specification, and the last column names the test or run that covers it.
+grade for release 2.0 added DS-1 to DS-5, and its release run DS-6. The plan of the metal-only
+fix of the young chain for release 2.1 added DM-1 to DM-4. The fix of each is part of the
+specification, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +304,52 @@ of the specification, and the last column names the test or run that covers it.
        at 1,000 MHz catch 25 of 30, under the 85% bar, and stay a pending item of the sign-off.
        Run 019: with the directed runs of an extra bench (``slot_wait`` made for each grade's
        period), 28 of 30 at both grades and no pending item
+   * - DM-1
+     - The change was to be found by comparing two syntheses and copying the cones of the
+       changed registers, as the functional ECO stage does. Code 3 reaches the next state of all
+       128 chain-state flops, so the write logic of each would be copied (128 gates at least),
+       and a rule that changes ``keep`` adds the 64 valid flops and the state port's controls,
+       about 200 ends against 329 logic spares on the die. The stage also synthesized the base
+       from the checkout's RTL, which holds the fix.
+     - high
+     - The edit drives the decision nets (``write_state``, ``reject``) again from spare cells at
+       the inputs of their existing buffer trees. It is a netlist change on the base's own
+       synthesized netlist, built from release 2.0's commit.
+     - the equivalence checker's proof of the edited netlist against a synthesis of the fixed
+       RTL, with the spare count and the timing of the touched paths at both grades read before
+       the layout work
+   * - DM-2
+     - After a restart with acquisition off, P is near ``r_prompt`` in the prompt directions, so
+       the test of a confirmed chain admits an innovation of about 0.08 at gain 1. A chain
+       confirmed by one exempt visit at 1.5 rad fails that test on the visits after it and
+       restarts every fourth visit. A bad second visit is kept and confirmed, and the two good
+       visits after it are rejected, so the correction bank keeps the bad word for two sweeps.
+     - high
+     - A fourth chain state, young (code 3), is set by a restart with acquisition off. The
+       measured visits of a young chain are kept as with the gate off, and the chain stays young
+       until a kept visit has n <= C_prompt. The model tracks a chain up to 1.40 rad with the
+       gate off, and a young chain is then confirmed with the gate-off engine's words, except a
+       few slowly converging chains that are confirmed at n just below C_prompt and restart
+       once (filter chapter, Young chains).
+     - the young chain bars of the reference model, and bench runs ``young_sweep`` and
+       ``young_bad`` in both extra benches, which fail on the sequencer of release 2.0
+   * - DM-3
+     - The bar on the existing runs left out the locked run that takes the changed path. The
+       ``ring`` run writes ``control`` 0, sets ``init_phase`` 0.25 against chain 10's 0.5 and
+       offers chain 10 twice, so its second visit is a young chain's measured visit, and it reads
+       chain 10's record and ``rejected``. A rule that rejected that visit would pass the
+       specification and fail a locked case.
+     - medium
+     - The bar covers every locked run whatever ``control`` holds. The specification lists that
+       visit's n (1.310) and c (2.41e-4 against L = 0.300), and the visit is kept.
+     - every locked case regenerating byte for byte from the fixed model in ``make check``, and
+       the locked bench on the ECO's layout in the release run of 2.1
+   * - DM-4
+     - A new synthesis of unchanged RTL rebuilt 4 of 105 operators in the correlator (run 010),
+       and sign-off's equivalence left 112 of 9,422 registers undecided. Release 1.2 copied
+       those cones into its layout, which a change in the metal layers alone cannot do.
+     - medium
+     - The synthesized netlist of both sign-off configurations is the base's synthesized netlist
+       with the same edit, so the equivalence compares like operators, and the RTL check ties the
+       layout to the fixed RTL.
+     - ``equiv`` and ``rtl`` at both grades in the release run of 2.1
