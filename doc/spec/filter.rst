@@ -567,10 +567,10 @@ words equal those of the gate off from its first visit, on all but a few chains.
      - 48
 
 Note that a chain that converges slowly can be confirmed at an n just below C_prompt and then
-see an n just above it on the next two visits, because its drift still holds part of the
-phase error of the restart. The gate then rejects both and the chain restarts. The model
-found 4 such chains in 1,140 (at 0.30, 1.35 and 1.40 rad, over four draws of the chains and
-the noise). With 5,722 sample periods between visits the engine with the gate off tracks
+see an n just above it on the next visits, because its drift still holds part of the phase
+error of the restart. The gate rejects those visits, and after two rejections in a row the
+chain restarts. The model found 4 such chains in 1,140 (at 0.30, 1.35 and 1.40 rad, over four
+draws of the chains and the noise), and 3 of them restarted. With 5,722 sample periods between visits the engine with the gate off tracks
 every chain up to 1.20 rad, and chains of gain 0.6 at 0.75 and 0.80 rad restart in the same
 way.
 
