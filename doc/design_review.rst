@@ -329,8 +329,8 @@ specification, and the last column names the test or run that covers it.
        measured visits of a young chain are kept as with the gate off, and the chain stays young
        until a kept visit has n <= C_prompt. The model tracks a chain up to 1.40 rad with the
        gate off, and a young chain is then confirmed with the gate-off engine's words, except a
-       few slowly converging chains that are confirmed at n just below C_prompt and restart
-       once (filter chapter, Young chains).
+       few slowly converging chains that are confirmed at n just below C_prompt and then
+       rejected once or twice (filter chapter, Young chains).
      - the young chain bars of the reference model, and bench runs ``young_sweep`` and
        ``young_bad`` in both extra benches, which fail on the sequencer of release 2.0
    * - DM-3
