@@ -137,6 +137,10 @@ module ekf_sequencer
       state_value = was_state;
     end else if (was_state == CHAIN_YOUNG && outside) begin
       state_value = CHAIN_YOUNG;
+    end else if (was_state == CHAIN_YOUNG && !outside) begin
+      // Pass a young chain within the prompt test through the check of an acquired chain first, because
+      // its drift can still hold part of the restart's phase error and fail the next prompt tests
+      state_value = CHAIN_ACQUIRED;
     end else begin
       state_value = CHAIN_CONFIRMED;
     end

@@ -176,8 +176,8 @@ module decision_tb;
       out.state = in.acquire ? ACQUIRED : YOUNG;
     end else if (in.low) begin
       out.state = in.was;
-    end else if (in.was == YOUNG && in.outside) begin
-      out.state = YOUNG;
+    end else if (in.was == YOUNG) begin
+      out.state = in.outside ? YOUNG : ACQUIRED;
     end else begin
       out.state = CONFIRMED;
     end

@@ -3,7 +3,8 @@
 abort_write (mutant 102 of the sign-off command's draw, a write-back request that no longer waits for
 abort to be low, which the state port hides from the top-level bench), restart_acquired (a restart with
 acquisition off leaves code 0, as in release 2.0), young_confirmed (a young chain whose visit is outside
-the gate becomes confirmed), young_checked (a young chain is rejected by the check of an acquired chain)
+the gate becomes confirmed), young_early (a young chain within the prompt test becomes confirmed at once,
+without the check of an acquired chain), young_checked (a young chain is rejected by the check of an acquired chain)
 or young_tested (a young chain is held to the test of a confirmed chain)."""
 
 import sys
@@ -15,6 +16,8 @@ CHANGES = {
                          "      state_value = CHAIN_ACQUIRED;\n"),
     "young_confirmed": ("    end else if (was_state == CHAIN_YOUNG && outside) begin\n",
                         "    end else if (1'b0) begin\n"),
+    "young_early": ("    end else if (was_state == CHAIN_YOUNG && !outside) begin\n",
+                    "    end else if (1'b0) begin\n"),
     "young_checked": ("    end else if (was_state == CHAIN_ACQUIRED) begin\n",
                       "    end else if (was_state == CHAIN_ACQUIRED || was_state == CHAIN_YOUNG) begin\n"),
     "young_tested": ("    end else if (was_state == CHAIN_YOUNG) begin\n",

@@ -30,7 +30,7 @@ failed=0
 # Make a copy of the sequencer with each mutant that these benches must catch
 mutants=$build/mutants
 mkdir -p "$mutants"
-for name in abort_write restart_acquired young_confirmed young_checked young_tested; do
+for name in abort_write restart_acquired young_confirmed young_early young_checked young_tested; do
   python3 "$here/mutant.py" $name rtl/ekf_sequencer.sv "$mutants/$name.sv" || exit 1
 done
 
@@ -113,6 +113,8 @@ check_mutant restart_acquired "a restart with acquisition off that leaves code 0
   "restart 1 .*acquire 0 .*: state_value 0, expected 3"
 check_mutant young_confirmed "a young chain outside the gate that becomes confirmed" \
   "young chain, restart 0 low 0 bad 0 .*outside 1 .*: state_value 1, expected 3"
+check_mutant young_early "a young chain within the prompt test that becomes confirmed at once" \
+  "young chain, restart 0 low 0 bad 0 .*outside 0 .*: state_value 1, expected 0"
 check_mutant young_checked "a young chain rejected by the check of an acquired chain" \
   "young chain, restart 0 low 0 bad 0 gate_off 0 .*mismatch 1 .*: valid_value 0, expected 1"
 check_mutant young_tested "a young chain held to the test of a confirmed chain" \
