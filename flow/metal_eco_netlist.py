@@ -21,6 +21,7 @@ ROLES = {
     "ws1_n":      (ENGINE + "_02705_", "was_state[1], inverted (flop output)"),
     "outside_n":  (ENGINE + "_03823_", "outside, inverted (flop output)"),
     "restart_n":  (ENGINE + "_03799_", "restart, inverted (flop output)"),
+    "low_n":      (ENGINE + "_03800_", "low, inverted (flop output)"),
     "restart":    (ENGINE + "_04636_", "restart"),
     "acquire_n":  (ENGINE + "_03801_", "the visit's acquisition bit, inverted (flop output)"),
     "not_clear":  (ENGINE + "_16027_", "neither rst nor abort"),
@@ -36,17 +37,19 @@ ROLE_FLOPS = {
     "ws1_n": "sequencer.was_state[1]",
     "outside_n": "issue_stage.outside",
     "restart_n": "issue_stage.restart",
+    "low_n": "issue_stage.low",
     "acquire_n": "configuration.control_acquire",
 }
 
 # The edit, in spare cell types only. A young chain is code 3. A kept restart with acquisition off and
 # a young chain's kept measured visit that is outside the prompt test both write code 3, so they OR
-# into both state bits, and a young chain is never rejected. The drop of the record, the clear and the
-# base state bits arrive last, so they enter at the last gate; the flags are flop outputs and early.
-# Each gate is placed at the mean of its anchors, roles (their base driver) and gates placed before it,
-# in the table's order, which takes the last gates of the latest paths first.
+# into both state bits. A young chain's measured visit within the test writes code 0, so it clears bit 0,
+# which the base sets for a kept measured visit. A young chain is never rejected. The drop of the record,
+# the clear and the base state bits arrive last, so they enter at the last gate; the flags are flop
+# outputs and early. Each gate is placed at the mean of its anchors, roles (their base driver) and gates
+# placed before it, in the table's order, which takes the last gates of the latest paths first.
 GATES = [
-    ("state0",           "AO22",  {"A1": "state0", "A2": "state0", "B1": "keep_young", "B2": "not_clear"},
+    ("state0",           "AO22",  {"A1": "state0", "A2": "not_young_inside", "B1": "keep_young", "B2": "not_clear"},
                                                                             ["state0"]),
     ("state1",           "AO22",  {"A1": "state1", "A2": "state1", "B1": "keep_young", "B2": "not_clear"},
                                                                             ["state1"]),
@@ -54,7 +57,10 @@ GATES = [
     ("restart_or_young", "AO22",  {"A1": "restart", "A2": "restart", "B1": "young", "B2": "young"},
                                                                             ["not_reject"]),
     ("measured_outside", "NOR2",  {"A": "restart", "B": "outside_n"},      ["outside_n"]),
+    ("low_or_outside",   "NAND2", {"A": "low_n", "B": "outside_n"},        ["low_n", "outside_n"]),
+    ("measured_inside",  "NOR2",  {"A": "restart", "B": "low_or_outside"}, ["low_or_outside"]),
     ("no_acquire",       "NAND2", {"A": "restart", "B": "acquire_n"},      ["acquire_n"]),
+    ("not_young_inside", "NAND2", {"A": "young", "B": "measured_inside"},  ["state0", "young"]),
     ("stays_young",      "NAND2", {"A": "measured_outside", "B": "young"}, ["state0", "young"]),
     ("to_young",         "NAND2", {"A": "no_acquire", "B": "stays_young"}, ["state0"]),
     ("not_to_young",     "INV",   {"A": "to_young"},                       ["state0"]),
