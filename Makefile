@@ -336,3 +336,4 @@ include flow/exceptions.mk
 include flow/picture.mk
 include flow/views.mk
 include flow/functional_eco.mk
+include flow/metal_eco.mk
