@@ -15,8 +15,12 @@ METAL_ECO_FIRST_HELD    = M6
 # this many um of the changed nets' pins
 METAL_ECO_GUARD_LAYERS  = M1,M2,M3,M4,M5
 METAL_ECO_GUARD_MARGIN  = 10
+# Signal layers and vias whose masks stay are blocked for the route, with this many um of room around
+# the base wire that changed nets keep on them
+export METAL_ECO_BLOCKED = V5,M6,V6,M7
+METAL_ECO_HOLE          = 0.1
 METAL_ECO_VARS          = METAL_ECO_LAYERS METAL_ECO_FIRST_HELD METAL_ECO_GUARD_LAYERS METAL_ECO_GUARD_MARGIN \
-                          SIGNAL_LAYERS CLOCK_LAYERS
+                          METAL_ECO_BLOCKED METAL_ECO_HOLE SIGNAL_LAYERS CLOCK_LAYERS
 
 .PHONY: metal_eco metal_eco_paths metal_eco_trial
 
@@ -64,9 +68,11 @@ $(METAL_ECO_DIR)/route/inputs.sha: $(METAL_ECO_DIR)/edit/$(DESIGN_NAME).odb FORC
 
 $(METAL_ECO_DIR)/route/$(DESIGN_NAME).odb: $(METAL_ECO_DIR)/route/inputs.sha
 	@python3 flow/metal_eco.py guards --def $(METAL_ECO_DIR)/edit/$(DESIGN_NAME).def --nets $(METAL_ECO_DIR)/edit/nets.tsv \
-	  --kept $(METAL_ECO_DIR)/edit/kept.def --lef $(METAL_ECO_LEFS) --layers $(METAL_ECO_GUARD_LAYERS) --margin $(METAL_ECO_GUARD_MARGIN) --out $(@D)/guards.tsv
+	  --kept $(METAL_ECO_DIR)/edit/kept.def --lef $(METAL_ECO_LEFS) --layers $(METAL_ECO_GUARD_LAYERS) --margin $(METAL_ECO_GUARD_MARGIN) --out $(@D)/guards.tsv \
+	  --blocked $(METAL_ECO_BLOCKED) --hole $(METAL_ECO_HOLE) --blockages $(@D)/blockages.tsv
 	$(call metal_eco_step,route,METAL_ECO_EDIT_DB=$(METAL_ECO_DIR)/edit/$(DESIGN_NAME).odb \
-	  METAL_ECO_NETS=$(METAL_ECO_DIR)/edit/nets.tsv METAL_ECO_KEPT=$(METAL_ECO_DIR)/edit/kept.def METAL_ECO_GUARDS=$(@D)/guards.tsv)
+	  METAL_ECO_NETS=$(METAL_ECO_DIR)/edit/nets.tsv METAL_ECO_KEPT=$(METAL_ECO_DIR)/edit/kept.def METAL_ECO_GUARDS=$(@D)/guards.tsv \
+	  METAL_ECO_BLOCKAGES=$(@D)/blockages.tsv)
 	@grep -q '^metal eco: 0 router markers' $(@D)/route.log || { echo "metal eco: the route leaves router markers"; rm -f $@; exit 1; }
 	$(call metal_eco_check,$(@D)/$(DESIGN_NAME).def,$(@D)/check.txt) || { rm -f $@; exit 1; }
 

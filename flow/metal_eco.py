@@ -317,15 +317,17 @@ def upper_layer(layout, layer, first):
 
 # Pruning of the base wires of changed nets
 
-def prune(layout, name, kept_pins, lost_pins):
-    """Statements of a base net that still serve its kept pins once the lost pins' branches are cut.
+def prune(layout, name, kept_pins, lost_pins, held=None, always=False):
+    """Statements of a net that still serve its kept pins once the lost pins' branches are cut.
 
     A statement on a lost pin goes first. Then a statement that reaches no kept pin goes when the
     statements left touch it at one of its ends alone, which makes it a dead end, and so its whole
-    branch goes, statement by statement. Patches stay with the wire that they sit on.
+    branch goes, statement by statement. Statements that 'held' picks never go, and patches stay
+    with the wire that they sit on. A net that loses no pin keeps every statement, unless 'always'
+    asks for its dead ends to be cut too.
     """
     elements = layout.elements(name)
-    if not lost_pins:
+    if not lost_pins and not always:
         return [text for text, _ in elements], []
     kept_rects = [rect for pin in kept_pins for rect in layout.pin_rects(*pin)]
     lost_rects = [rect for pin in lost_pins for rect in layout.pin_rects(*pin)]
@@ -341,7 +343,8 @@ def prune(layout, name, kept_pins, lost_pins):
     for index in list(alive):
         if any(touches(rect, lost) for rect in elements[index][1] for lost in lost_rects):
             alive.discard(index)
-    anchored = {index for index in alive if any(touches(rect, pin) for rect in elements[index][1] for pin in kept_rects)}
+    anchored = {index for index in alive if any(touches(rect, pin) for rect in elements[index][1] for pin in kept_rects)
+                or (held and held(elements[index][0]))}
     changed = True
     while changed:
         changed = False
@@ -399,6 +402,12 @@ def contact(layout, ends, rects, other_ends, other_rects):
         if any(rect[0] == layer and rect[1] <= u <= rect[3] and rect[2] <= v <= rect[4] for rect in rects):
             return "middle"
     return None
+
+
+def upper_test(layout, name, first):
+    """A test of whether a statement of a net draws on a layer whose masks stay."""
+    rule = layout.rules.get(layout.rule(name) or "", {})
+    return lambda text: any(upper_layer(layout, rect[0], first) for rect in layout.statement_rects(text, rule))
 
 
 def read_edits(path):
@@ -470,15 +479,14 @@ def command_prune(args):
             if name in clocks:
                 say(f"FAIL {name} is a clock net, which this stage does not route")
                 failed += 1
-            kept, removed = prune(base, name, net_pins[name] - gained, lost) if kind == "changed" else ([], [])
-            upper = [text for text in removed if any(upper_layer(base, rect[0], args.first_held)
-                                                      for rect in base.statement_rects(text, base.rules.get(base.rule(name) or "", {})))]
+            upper = upper_test(base, name, args.first_held)
+            kept, removed = prune(base, name, net_pins[name] - gained, lost, upper) if kind == "changed" else ([], [])
+            stranded = [text for text in prune(base, name, net_pins[name] - gained, lost)[1] if upper(text)]
             say(f"{name}: {kind}, {len(lost)} pins lost, {len(gained)} gained, {len(kept)} base statements kept, "
-                f"{len(removed)} cut, {len(upper)} of them on {args.first_held} or above")
-            if upper:
-                say(f"FAIL {name} loses base wire on {args.first_held} or above, which a metal-only change below "
-                    f"{args.first_held} cannot give; choose another point for the edit")
-                failed += 1
+                f"{len(removed)} cut")
+            if stranded:
+                say(f"{name} keeps {len(stranded)} statements on {args.first_held} or above that served only its lost "
+                    f"pins; the route must join them to the new pins")
             nets_file.write(f"{plain(name)}\t{kind}\t{len(lost)}\t{len(gained)}\t{len(kept)}\t{len(removed)}\t"
                             + " ".join(f"{plain(inst)}/{pin}" for inst, pin in sorted(gained)) + "\n")
             if kept:
@@ -554,7 +562,44 @@ def command_guards(args):
     corners = ", ".join(f"{value / UNITS:.1f}" for value in window)
     say(f"{count} guard strips beside the clock wires on {args.layers} in ({corners}) um at the spacing of {rule_name}, "
         f"{cut} cut back at kept base wires")
+
+    # Block the layers whose masks stay over the whole die, but for holes around the base wire that the
+    # changed nets keep there, so that the router adds nothing to those masks and can still keep that wire
+    holes = collections.defaultdict(list)
+    room = round(args.hole * UNITS)
+    for name, body in read_def(args.kept)["NETS"].items():
+        net_rule = layout.rules.get(layout.rule(layout.net_names.get(name, name)) or "", {})
+        for text in wire_statements(body):
+            for layer, x0, y0, x1, y1 in layout.statement_rects(text, net_rule):
+                holes[layer].append((x0 - room, y0 - room, x1 + room, y1 + room))
+    blocks = 0
+    with open(args.blockages, "w") as handle:
+        for layer in args.blocked.split(","):
+            for x0, y0, x1, y1 in complement(die, holes[layer]):
+                handle.write(f"{layer}\t{x0}\t{y0}\t{x1}\t{y1}\n")
+                blocks += 1
+            if holes[layer]:
+                say(f"{layer} blocked but for {len(holes[layer])} holes at kept base wire")
+    say(f"{blocks} blockages on {args.blocked}")
     return 0
+
+
+def complement(area, holes):
+    """Rectangles that cover an area but the holes, in vertical slabs."""
+    x0, y0, x1, y1 = area
+    holes = [(max(a, x0), max(b, y0), min(c, x1), min(d, y1)) for a, b, c, d in holes if a < x1 and c > x0 and b < y1 and d > y0]
+    edges = sorted({x0, x1} | {hole[0] for hole in holes} | {hole[2] for hole in holes})
+    found = []
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((hole[1], hole[3]) for hole in holes if hole[0] < right and hole[2] > left)
+        bottom = y0
+        for low, high in spans:
+            if low > bottom:
+                found.append((left, bottom, right, low))
+            bottom = max(bottom, high)
+        if bottom < y1:
+            found.append((left, bottom, right, y1))
+    return found
 
 
 def subtract(box, hole):
@@ -755,15 +800,22 @@ def command_check(args):
     verdict("upper masks", upper, f"{len(upper)} statements added or removed on {args.first_held} and above, or on the cut below it")
     say(f"nets_rerouted {rerouted}")
 
-    # Base wires of the changed nets: how much of what each keeps is still drawn
+    # Wires of the changed nets: how much of the base wire that each keeps is still drawn, and what is
+    # left without a pin, which must hold nothing on the layers whose masks stay
+    dead_upper = []
     for name in sorted(changed):
         kind, lost, gained = changed[name]
-        if kind == "new":
-            continue
-        kept, _ = prune(base, name, expected[name] - gained, lost)
-        later = clock_wires.statements(layout.nets.get(name, ""))
-        drawn = sum(1 for text in kept if clock_wires.covered(collections.Counter([canonical(text)]), later))
-        say(f"kept wire of {name}: {drawn} of {len(kept)} base statements still drawn")
+        if kind != "new":
+            kept, _ = prune(base, name, expected[name] - gained, lost, upper_test(base, name, args.first_held))
+            later = clock_wires.statements(layout.nets.get(name, ""))
+            drawn = sum(1 for text in kept if clock_wires.covered(collections.Counter([canonical(text)]), later))
+            say(f"kept wire of {name}: {drawn} of {len(kept)} base statements still drawn")
+        _, dead = prune(layout, name, actual.get(name, set()), set(), always=True)
+        upper = [text for text in dead if upper_test(layout, name, args.first_held)(text)]
+        if dead:
+            say(f"dead ends of {name}: {len(dead)} statements reach no pin, {len(upper)} of them on {args.first_held} or above")
+        dead_upper += [(name, text) for text in upper]
+    verdict("dead upper wire", dead_upper, f"{len(dead_upper)} statements on {args.first_held} or above of changed nets reach no pin")
 
     # Clearance of the new wires from the clock wires
     faults = report_clearance(base, layout, sorted(changed))
@@ -822,6 +874,9 @@ def main():
     guards_parser.add_argument("--layers", required=True, help="layers with commas, such as M1,M2")
     guards_parser.add_argument("--margin", type=float, default=10.0, help="um around the changed nets' pins")
     guards_parser.add_argument("--out", required=True)
+    guards_parser.add_argument("--blocked", required=True, help="layers whose masks stay, with commas, such as V5,M6")
+    guards_parser.add_argument("--hole", type=float, default=0.1, help="um of room around kept wire in the blockages")
+    guards_parser.add_argument("--blockages", required=True, help="file that gets the blockages")
 
     for name, text in (("clearance", "new wires within the clock rule's spacing of a clock wire"),
                        ("check", "the routed layout against the base and the edits")):

@@ -30,7 +30,8 @@ foreach net $changed {
 puts "metal eco: [dict size $kept] of [llength $changed] changed nets keep base wires"
 
 # Keep the new wires on the change's layers. A net that keeps base wire above them is left to the signal
-# layers, because a net given a range below its wires is routed anew and would lose them.
+# layers, because a net given a range below its wires is routed anew and would lose them; the blockages
+# below keep its new wires down.
 set top [[[ord::get_db_tech] findLayer [lindex [split $::env(METAL_ECO_LAYERS) -] 1]] getRoutingLevel]
 set bounded {}
 foreach net $changed {
@@ -51,6 +52,21 @@ foreach net $changed {
     }
 }
 if {[llength $bounded]} { set_net_routing -layers $::env(METAL_ECO_LAYERS) $bounded }
+
+# Block the layers whose masks stay, but around the base wire that changed nets keep there, because the
+# router takes a net's layer range as a wish and still reaches above it (an M6 stretch on a new net)
+set blockages {}
+set channel [open $::env(METAL_ECO_BLOCKAGES)]
+foreach line [split [read $channel] \n] {
+    if {$line eq ""} continue
+    lassign [split $line \t] layer x0 y0 x1 y1
+    set layer [[ord::get_db_tech] findLayer $layer]
+    set blockage [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+    if {[$layer getType] eq "ROUTING"} { $blockage setEffectiveWidth [$layer getWidth] }
+    lappend blockages $blockage
+}
+close $channel
+puts "metal eco: [llength $blockages] blockages on $::env(METAL_ECO_BLOCKED)"
 
 # Route the new branches globally. The global router follows only the nets whose pins change in its
 # incremental session, so each new pin is taken off and put back. It takes off the wire that it finds
@@ -126,6 +142,7 @@ set start [clock seconds]
 detailed_route -output_drc $dir/drc_held.rpt -verbose 1 -no_timing
 puts "metal eco: detailed route took [expr {[clock seconds] - $start}] s"
 release_wires $held
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 
 # Count the router's markers on the whole layout, with every net as drawn
 set start [clock seconds]
