@@ -797,6 +797,8 @@ def command_check(args):
         say(f"shapes on {layer}: {added_layers[layer]} added, {removed_layers[layer]} removed")
     for name, how, text in upper[:10]:
         say(f"net {name}: {how} {text}")
+    for name in sorted({name for name, _, _ in upper}):
+        say(f"{name} changes wire on {args.first_held} or above; the netlist edit must choose another point for it")
     verdict("upper masks", upper, f"{len(upper)} statements added or removed on {args.first_held} and above, or on the cut below it")
     say(f"nets_rerouted {rerouted}")
 
