@@ -22,7 +22,7 @@ METAL_ECO_HOLE          = 0.1
 METAL_ECO_VARS          = METAL_ECO_LAYERS METAL_ECO_FIRST_HELD METAL_ECO_GUARD_LAYERS METAL_ECO_GUARD_MARGIN \
                           METAL_ECO_BLOCKED METAL_ECO_HOLE SIGNAL_LAYERS CLOCK_LAYERS
 
-.PHONY: metal_eco metal_eco_paths metal_eco_trial
+.PHONY: metal_eco metal_eco_paths
 
 metal_eco: $(METAL_ECO_DIR)/final/$(DESIGN_NAME).gds $(METAL_ECO_DIR)/final/paths.txt
 
@@ -106,7 +106,7 @@ $(METAL_ECO_DIR)/final/$(DESIGN_NAME).gds: $(METAL_ECO_DIR)/final/$(DESIGN_NAME)
 # Setup and hold through the changed nets at both grades, beside the base's at the same endpoints
 metal_eco_paths: $(METAL_ECO_DIR)/final/paths.txt
 
-$(METAL_ECO_DIR)/final/paths.txt: $(METAL_ECO_DIR)/final/$(DESIGN_NAME).odb flow/metal_eco_paths.tcl
+$(METAL_ECO_DIR)/final/paths.txt: $(METAL_ECO_DIR)/final/$(DESIGN_NAME).odb flow/metal_eco_paths.tcl flow/metal_eco.py
 	@rm -f $(@D)/paths_*.txt
 	@for grade in $(foreach grade,$(GRADES),'$(call grade_suffix,$(grade))'); do for corner in slow fast; do \
 	  for side in eco base; do \

@@ -41,7 +41,13 @@ foreach net $changed {
         set shapes [odb::dbWireShapeItr]
         $shapes begin [$net getWire]
         while {[$shapes next $shape]} {
-            set layer [expr {[$shape isVia] ? [[expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}] getTopLayer] : [$shape getTechLayer]}]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
             if {[$layer getRoutingLevel] > $top} { set above 1 }
         }
     }
