@@ -337,3 +337,4 @@ include flow/picture.mk
 include flow/views.mk
 include flow/functional_eco.mk
 include flow/metal_eco_netlist.mk
+include flow/metal_eco.mk
