@@ -37,6 +37,10 @@ $(BASE_DIR)/def_checked: $(BASE_BUILD)/final/$(DESIGN_NAME).def
 METAL_ECO_NETLIST = $(METAL_ECO_DIR)/netlist
 METAL_ECO_EDITS   = $(METAL_ECO_NETLIST)/edits.tsv
 
+# The layout stage starts from the base's final database, once the edit list is made
+METAL_ECO_BASE_DB = $(BASE_BUILD)/final/$(DESIGN_NAME).odb
+$(METAL_ECO_DIR)/edit/inputs.sha: $(METAL_ECO_EDITS)
+
 metal_eco_netlist: $(METAL_ECO_EDITS)
 
 $(METAL_ECO_NETLIST)/$(DESIGN_NAME).v: $(BASE_DIR)/def_checked flow/metal_eco_netlist.py flow/liberty_functions.py flow/functional_eco.py

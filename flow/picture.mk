@@ -2,9 +2,9 @@
 
 .PHONY: layout_picture skew_schedule_doc
 
-# Picture of the final layout with macros, units and clock buffers
-LAYOUT_DEF ?= $(BUILD)/final/$(DESIGN_NAME).def
-LAYOUT_PICTURE = $(BUILD)/final/$(DESIGN_NAME)_layout.png
+# Picture of the release's layout with macros, units and clock buffers
+LAYOUT_DEF ?= $(RELEASE_LAYOUT).def
+LAYOUT_PICTURE = $(dir $(LAYOUT_DEF))$(DESIGN_NAME)_layout.png
 
 $(BUILD)/final/$(DESIGN_NAME).def: $(BUILD)/final/$(DESIGN_NAME).odb
 

@@ -8,6 +8,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--spares", required=True, help="spares.txt of the ECO's spares step")
     parser.add_argument("--run", required=True, help="name of the run that placed them")
+    parser.add_argument("--used", help="spare of each gate of a metal-only ECO (its spares.tsv)")
+    parser.add_argument("--used-by", help="the change that uses them, as in 'release 2.1 (run 021)'")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -23,6 +25,20 @@ def main():
             groups.setdefault(group, []).append((name, cell, x, y))
     if not groups:
         raise SystemExit("spares: no spare cell in %s" % arguments.spares)
+
+    # Cells that a metal-only ECO took, by group
+    used = OrderedDict()
+    if arguments.used:
+        with open(arguments.used) as handle:
+            for line in handle:
+                words = line.split()
+                if not words or words[0] == "gate":
+                    continue
+                gate, spare = words[0], words[2]
+                group = "_".join(spare.split("_")[:2])
+                if group not in groups or spare not in [cell[0] for cell in groups[group]]:
+                    raise SystemExit("spares: %s of %s is not a spare of the list" % (spare, arguments.used))
+                used.setdefault(group, []).append((spare, gate))
 
     kinds = OrderedDict()
     for name, cell, _x, _y in next(iter(groups.values())):
@@ -51,6 +67,15 @@ def main():
     ]
     for cell, count in kinds.items():
         lines += ["   * - ``%s``" % cell, "     - %d" % count]
+    if used:
+        taken = sum(len(cells) for cells in used.values())
+        total = sum(len(cells) for cells in groups.values())
+        lines += [
+            "",
+            "%s uses %d cells of %d groups, named in the table with the gate of the change that each"
+            % (arguments.used_by[0].upper() + arguments.used_by[1:], taken, len(used)),
+            "carries, and %d of the %d cells stay free." % (total - taken, total),
+        ]
     lines += [
         "",
         "A group's place is the least x and y of its cells' origins, in um from the die's origin. Its",
@@ -63,10 +88,15 @@ def main():
         "     - x (um)",
         "     - y (um)",
     ]
+    if used:
+        lines.append("     - Used cells")
     for group, cells in groups.items():
         x0 = min(x for _n, _c, x, _y in cells)
         y0 = min(y for _n, _c, _x, y in cells)
         lines += ["   * - ``%s``" % group, "     - %.3f" % x0, "     - %.3f" % y0]
+        if used:
+            taken = ", ".join("``%s`` (%s)" % (spare[len(group) + 1:], gate) for spare, gate in used.get(group, []))
+            lines.append("     - " + (taken or "none"))
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("spares: %d groups written to %s" % (len(groups), arguments.out))

@@ -1,11 +1,20 @@
 include = ["signoff/cal_tracker.limits.toml", "signoff/cal_tracker_block.toml"]
 design = "design.json"
 
-# The 850 MHz grade of the layout that closes at 1,000 MHz
+# The 850 MHz grade of release 2.1, the metal-only ECO on release 2.0's layout
 [files]
-synth = "build/synth/cal_tracker.v"
-def = "build/final/cal_tracker.def"
-gds = "build/final/cal_tracker.gds"
+synth = "build/metal_eco/netlist/cal_tracker.v"
+def = "build/metal_eco/final/cal_tracker.def"
+gds = "build/metal_eco/final/cal_tracker.gds"
+
+# Release 2.0's final layout, rebuilt from its commit, is the start. The change is in the metal layers
+# alone: no cell is added, removed, moved or resized, the clock trees keep their wires, and the wires and
+# vias of M6 to M9 stay as they are.
+[frozen]
+start = "build/base/src/build/final/cal_tracker.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "release 2.1 rewires spare cells of release 2.0 for the young chain state"
 
 # Power of the workload run at this grade's clock, at most 45 mW
 [[goal]]
