@@ -235,7 +235,7 @@ def synth_command(arguments):
     for name, kind, pins, at in GATES:
         connections = [".%s(%s)" % (pin, verilog_name(input_net(source))) for pin, source in pins.items()]
         connections.append(".Y(%s)" % verilog_name(output_net(name)))
-        lines.append("  %s %s (%s);" % (CELLS[kind], PREFIX + name, ", ".join(connections)))
+        lines.append("  %s %s (%s);" % (CELLS[kind], PREFIX + name + "_gate", ", ".join(connections)))
     end = text.rindex("endmodule")
     text = text[:end] + "\n".join(lines) + "\n" + text[end:]
     with open(arguments.out, "w") as handle:
