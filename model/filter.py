@@ -340,6 +340,10 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
         state_after = chain_state
     elif chain_state == YOUNG and prompt_beyond:
         state_after = YOUNG
+    elif chain_state == YOUNG:
+        # The drift can still hold part of the restart's phase error, so the chain passes the check
+        # of an acquired chain before the prompt test applies.
+        state_after = ACQUIRED
     else:
         state_after = CONFIRMED
     record = state + [time, epoch]
