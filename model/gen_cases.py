@@ -1582,7 +1582,8 @@ def run_young_sweep(root):
 
 
 def run_young_bad(root):
-    """A glitch and a delay beyond the window as the second visit of a young chain, then good visits."""
+    """A glitch and a delay beyond the window as the second visit of a young chain, then good visits, and a
+    glitch on the visit after a young chain turns acquired."""
     case = Case("young_bad", 92, band_limited_table(92, 200, 0, 4000))
     chains = [random_chain(case.rng) for _ in range(2)]
     init_phase = 0.5
@@ -1598,6 +1599,22 @@ def run_young_bad(root):
         young_expect(case, bad)
         for count in range(6):
             young_expect(case, case.offer(index, chain, gap=30, note="good visit %d after the bad one" % (count + 1)))
+
+    # A glitch on the visit after a young chain turns acquired fails the check of an acquired chain,
+    # which clears the valid bit, so the next visit restarts the chain.
+    index = len(chains)
+    chain = random_chain(case.rng)
+    chains.append(chain)
+    chain.phase = init_phase + 0.25 - chain.drift * case.next_time(60)
+    young_expect(case, case.offer(index, chain, gap=60, note="restart with acquisition off"), restarts=True)
+    while case.chain_view(index)[2] == top.ekf.YOUNG:
+        young_expect(case, case.offer(index, chain, gap=30, note="young chain until it turns acquired"))
+    bad = case.offer(index, glitched(chain), gap=30, note="glitch on the visit after the chain turns acquired")
+    assert MODEL is GateOffModel or bad.rejected and not case.model.valid[index], \
+        "young_bad: the glitch after the chain turns acquired is not rejected with the valid bit cleared"
+    young_expect(case, case.offer(index, chain, gap=30, note="restart after the glitch"), restarts=True)
+    for count in range(3):
+        young_expect(case, case.offer(index, chain, gap=30, note="good visit %d after the restart" % (count + 1)))
     read_young_status(case)
     case.save(root)
     tracking_report(case, dict(enumerate(chains)))
