@@ -217,7 +217,6 @@ module ekf_engine_tb #(
     int path;
     int busy;
     logic [1:0] state_want;
-    logic valid_want;
     logic [511:0] memory_before;
     logic readback_done;
 
@@ -352,8 +351,7 @@ module ekf_engine_tb #(
     end
 
     // Chain state and rejection count
-    valid_want = word(index, W_STATE_AFTER)[1:0] != 2'd3;
-    state_want = valid_want ? word(index, W_STATE_AFTER)[1:0] : 2'd0;
+    state_want = word(index, W_STATE_AFTER)[1:0];
     if (index == corrupt_state) begin
       state_want = state_want ^ 2'd1;
     end

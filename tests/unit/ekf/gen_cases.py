@@ -18,7 +18,8 @@ MASK32 = 0xFFFFFFFF
 MASK48 = (1 << 48) - 1
 CASE_WORDS = 96
 CHAINS = 64
-STATE_CODE = {ekf.ACQUIRED: 0, ekf.CONFIRMED: 1, ekf.SUSPECT: 2, None: 3}
+# An invalid chain holds code 0, because the valid bit clears its state bits with it.
+STATE_CODE = {ekf.ACQUIRED: 0, ekf.CONFIRMED: 1, ekf.SUSPECT: 2, ekf.YOUNG: 3, None: 0}
 
 # sequence paths, numbered as in the testbench's cycle table
 PATHS = ["updates", "rejection", "second rejection", "acquired check passed", "acquired check rejected",
@@ -210,9 +211,10 @@ def build(seed, gate_off=False):
         error = delay - tau_c if truth_delay_error is None else truth_delay_error
         return accumulators(rng, gain * glitch[0], phase + glitch[1], error, power, carrier, noise)
 
-    def expect(chain, accs, config, path, note):
+    def expect(chain, accs, config, path, note, state=None):
         sequence.visit(chain, time, epoch, accs, config, note=note)
         assert gate_off or sequence.cases[-1]["path"] == path, (note, sequence.cases[-1]["path"])
+        assert gate_off or state is None or sequence.chain_state[chain] == state, (note, sequence.chain_state[chain])
         step()
 
     def settle(chain, visits=4):
@@ -402,21 +404,29 @@ def build(seed, gate_off=False):
 
     # gate off: a bad visit is applied as in release 1.1
     chain = 47
-    gate_off = dict(base)
-    gate_off["control"] = 3
+    ungated = dict(base)
+    ungated["control"] = 3
     expect(chain, measure(chain), base, "acquisition", "first visit")
     expect(chain, measure(chain), base, "acquired check passed", "after acquisition")
     settle(chain)
     expect(chain, measure(chain, glitch=bad), base, "rejection", "bad visit, gate on")
-    expect(chain, measure(chain, glitch=bad), gate_off, "gate off", "bad visit, gate off")
+    expect(chain, measure(chain, glitch=bad), ungated, "gate off", "bad visit, gate off")
 
-    # restart without acquisition leaves the chain acquired
+    # restart without acquisition leaves the chain young, a kept visit within the prompt test turns it
+    # acquired, and the check of an acquired chain then confirms it
     chain = 48
     no_acquisition = dict(base)
     no_acquisition["control"] = 0
     sequence.truth[chain] = (0.7, 0.2, 0.1)
-    expect(chain, measure(chain), no_acquisition, "restart", "restart, acquisition off")
-    expect(chain, measure(chain), no_acquisition, "acquired check passed", "after the restart")
+    expect(chain, measure(chain), no_acquisition, "restart", "restart, acquisition off", ekf.YOUNG)
+    expect(chain, measure(chain), no_acquisition, "updates", "young, within the prompt test", ekf.ACQUIRED)
+    expect(chain, measure(chain), no_acquisition, "acquired check passed", "after the young chain", ekf.CONFIRMED)
+
+    # a young chain far from init_phase stays young while it is outside the prompt test
+    chain = 51
+    sequence.truth[chain] = (0.9, 1.2, 0.0)
+    expect(chain, measure(chain), no_acquisition, "restart", "restart, acquisition off", ekf.YOUNG)
+    expect(chain, measure(chain), no_acquisition, "updates", "young, outside the prompt test", ekf.YOUNG)
 
     # delay step on an off-centre carrier: raised delay variance, exempt from the gate
     chain = 49
