@@ -330,10 +330,11 @@ Each chain has a state beside its valid bit in ``ekf_chain_valid``:
      - Set by
    * - acquired
      - 0
-     - a restart with acquisition on that wrote its record back
+     - a restart with acquisition on that wrote its record back, or a kept measured visit of a
+       young chain with n <= C_prompt
    * - confirmed
      - 1
-     - a measured visit that was kept, unless the chain stays young
+     - a kept measured visit of an acquired, confirmed or suspect chain
    * - suspect
      - 2
      - a measured visit that was rejected while the valid bit stayed set
@@ -400,9 +401,11 @@ describes what that one visit measured, near ``r_prompt`` in the prompt directio
 how far ``init_phase`` lay from the chain's phase. Neither test suits such a chain. The check
 of an acquired chain rejects its next visit from an offset of about 0.85 rad, and the test of
 a confirmed chain at far smaller offsets. The measured visits of a young chain are therefore
-kept as with the gate off. The chain stays young while C_prompt < n and becomes confirmed at
-the first measured visit with n <= C_prompt. The engine forms n and c on every measured visit,
-so a young chain's visit takes the path of the three updates and the rule adds no operation.
+kept as with the gate off. The chain stays young while C_prompt < n. The first measured visit
+with n <= C_prompt leaves it acquired, so the check of an acquired chain judges the next visit
+and confirms the chain when that visit passes. The engine forms n and c on every measured
+visit, so a young chain's visit takes the path of the three updates and the rule adds no
+operation.
 
 .. list-table:: Outcome of a measured visit
    :header-rows: 1
@@ -422,7 +425,7 @@ so a young chain's visit takes the path of the three updates and the rule adds n
    * - young
      - n <= C_prompt
      - kept
-     - confirmed
+     - acquired
    * - young
      - C_prompt < n
      - kept
@@ -517,7 +520,7 @@ rare as one in 10^6 visits (exp(-C_prompt/2) for two degrees of freedom). At 32 
      - none
 
 The runs ``reset_sample``, ``reset_core``, ``reset_min`` and ``full`` measure no visit on a
-valid chain. The largest good n is 28.86 (``reset_ring``, chain 13, a young chain after a
+valid chain. The largest good n is 28.86 (``reset_ring``, chain 13, a chain soon after a
 rough acquisition), so C_prompt is 32. The largest good relative check value is 0.204, the
 smallest bad one is 0.843, and a first visit at twice the gain and 60 degrees gives 0.75.
 C_check is 0.375, near the geometric mean of 0.204 and 0.75.
@@ -543,8 +546,9 @@ chains at the dwell rate). The engine with the gate off tracks a chain when its 
 words lie within 6.42% of the ideal word, the error of the numeric run's first acquisition.
 It tracks every chain up to 1.40 rad. From 1.45 rad the first update leaves the gain near
 zero and the chain is lost, and from 2.45 rad to pi it is tracked again with the sign of the
-gain turned. Up to 1.40 rad a young chain is confirmed without another restart, and its
-words equal those of the gate off from its first visit, on all but a few chains.
+gain turned. Up to 1.40 rad every young chain is confirmed without a rejection or another
+restart, and its words equal those of the gate off from its first visit. The chain turns
+acquired one visit before it is confirmed.
 
 .. list-table:: Visit at which a young chain is confirmed, largest of 10 chains
    :header-rows: 1
@@ -558,28 +562,38 @@ words equal those of the gate off from its first visit, on all but a few chains.
      - 1.25
      - 1.40
    * - Visit
-     - 2
-     - 4
-     - 7
-     - 12
-     - 22
-     - 34
-     - 48
+     - 3
+     - 5
+     - 8
+     - 13
+     - 23
+     - 35
+     - 49
 
-Note that a chain that converges slowly can be confirmed at an n just below C_prompt and then
-see an n just above it on the next visits, because its drift still holds part of the phase
-error of the restart. The gate rejects those visits, and after two rejections in a row the
-chain restarts. The model found 4 such chains in 1,140 (at 0.30, 1.35 and 1.40 rad, over four
-draws of the chains and the noise), and 3 of them restarted. With 5,722 sample periods between visits the engine with the gate off tracks
-every chain up to 1.20 rad, and chains of gain 0.6 at 0.75 and 0.80 rad restart in the same
-way.
+A young chain passes through the acquired state because its drift can still hold part of the
+phase error of the restart. A chain that converges slowly can then see an n just below
+C_prompt on one visit and just above it on the next, which the test of a confirmed chain
+rejects and the check of an acquired chain admits. Over four draws of the chains and the
+noise, 1,140 chains lay within the bound of their draw (1.35 rad on two of the draws). With
+this rule none of them was rejected or restarted. A rule that confirms a young chain at its
+first visit with n <= C_prompt missed on 4 of them (at 0.30, 1.35 and 1.40 rad), which were
+rejected once or twice, and 3 of them restarted.
+
+The cost of the rule lies in the visit right after a young chain turns acquired. A bad visit
+there fails the check of an acquired chain, which clears the valid bit, and the chain restarts
+on its next visit. A confirmed chain would have kept its record and become suspect. The
+``young_bad`` run of the top-level testbench contains this case.
+
+With 5,722 sample periods between visits the engine with the gate off tracks every chain up to
+1.20 rad. Chains of gain 0.6 at 0.75 and 0.80 rad are rejected twice in a row after they are
+confirmed and restart, with either rule.
 
 The ``ring`` run of the top-level testbench turns acquisition off with the gate on and offers
 chain 10 twice, with ``init_phase`` 0.25 rad against the chain's 0.5 rad. Its second visit is
 a young chain's measured visit with n = 0x3FA7ADE1 (1.310) and c = 0x397CDDC2 (2.41e-4),
-against L = 0x3E999D44 (0.300). It is kept and the chain becomes confirmed. The check of an
-acquired chain, which release 2.0 applied to this visit, keeps it too, so the run's record,
-valid bits and ring answers are those of release 2.0.
+against L = 0x3E999D44 (0.300). It is kept and the chain is left acquired, and the run does
+not visit chain 10 again. The check of an acquired chain, which release 2.0 applied to this
+visit, keeps it too, so the run's record, valid bits and ring answers are those of release 2.0.
 
 A bad visit as the second visit of a young chain is kept, as with the gate off, and the chain
 stays young. The next two good words equal those of the gate off bit for bit:
@@ -604,8 +618,14 @@ stays young. The next two good words equal those of the gate off bit for bit:
      - 97.3%, 62.5%
 
 The glitch turns the phase by 60 degrees, and the young chain books much of that turn as
-drift, so its words stay far off for many visits. Keep acquisition on where glitches of the
-feedback path are expected, because the check of an acquired chain then rejects such a visit.
+drift, so its words stay far off for many visits. Such a chain can still reach n <= C_prompt
+and turn acquired, and the check of an acquired chain then rejects its next visit and restarts
+it. Over the four draws this happened to 5 of 16 glitched chains within 18 visits. For the
+rejected visit the bank keeps the previous word, which in 4 of the 5 was further off than the
+new word of the gate off. The first word after the restart was 0.2% to 19% off and the later
+ones closer, while the words of the gate off stayed 140% to 490% off. Keep acquisition on where
+glitches of the feedback path are expected, because the check of an acquired chain then
+rejects such a visit.
 
 Outcome of a visit
 ~~~~~~~~~~~~~~~~~~
