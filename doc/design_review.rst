@@ -327,12 +327,15 @@ specification, and the last column names the test or run that covers it.
      - high
      - A fourth chain state, young (code 3), is set by a restart with acquisition off. The
        measured visits of a young chain are kept as with the gate off, and the chain stays young
-       until a kept visit has n <= C_prompt. The model tracks a chain up to 1.40 rad with the
-       gate off, and a young chain is then confirmed with the gate-off engine's words, except a
-       few slowly converging chains that are confirmed at n just below C_prompt and then
-       rejected once or twice (filter chapter, Young chains).
+       until a kept visit has n <= C_prompt. That visit leaves it acquired, so the check of an
+       acquired chain confirms it on the next visit. The plan confirmed it at once, which missed
+       the bar on 4 of 1,140 chains in the model, because a slowly converging chain whose drift
+       still held part of the restart's phase error was then rejected by the test of a
+       confirmed chain. The chosen rule missed on none, and the model tracks a chain up to
+       1.40 rad with the gate off (filter chapter, Young chains).
      - the young chain bars of the reference model, and bench runs ``young_sweep`` and
-       ``young_bad`` in both extra benches, which fail on the sequencer of release 2.0
+       ``young_bad`` in both extra benches, which fail on the sequencer of release 2.0.
+       ``young_bad`` also fails on a sequencer that confirms a young chain at once
    * - DM-3
      - The bar on the existing runs left out the locked run that takes the changed path. The
        ``ring`` run writes ``control`` 0, sets ``init_phase`` 0.25 against chain 10's 0.5 and
