@@ -525,6 +525,71 @@ from the block's crossing entries and the change's own. The planted fault of the
 configuration patches ``rtl/``, which the patched design does not read, so the sign-off command's
 ``faults`` check fails on a change's configuration (run 017).
 
+Metal-only ECO
+--------------
+
+A change made in the metal layers alone wires spare cells of the base layout and routes only the
+nets that it changes, so that no cell moves and the masks of the base layers, of M6 to M9 and of the
+vias from V5 up stay as they are. Release 2.1 is made so on release 2.0's layout. Its change is in the
+sources (``rtl/``, ``model/``, the unit tests and the case generator), and the base is rebuilt from
+release 2.0's own commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+   * - ``base``
+     - takes the sources of ``9b8b85d`` from the clone's history into ``build/base/src/``, runs
+       their ``make final`` there, and checks that the final DEF is run 016's byte for byte
+       (SHA-256 ``10be57cd02bd51b4...``). A clone without that commit cannot build it.
+   * - ``metal_eco_netlist``
+     - checks the base nets that the edit reads and re-drives, by their drivers and their functions
+       (``flow/metal_eco_netlist.py``), writes the edited base synthesis
+       (``build/metal_eco/netlist/cal_tracker.v``), which sign-off compares the layout with, and
+       maps each gate onto the nearest free spare of its type in the base layout, in the order of
+       the gate table, which takes the gates of the latest paths first. The edit list
+       (``edits.tsv``) and the spare of each gate (``spares.tsv``) go beside it.
+   * - ``metal_eco_equiv``
+     - proves the edited base synthesis equal to a synthesis of the checkout's RTL
+   * - ``metal_eco_timing``
+     - times the paths through the re-driven nets and the new gates at both grades with every wire
+       estimated from the placement, on the base and with the edit
+   * - ``metal_eco`` (edit)
+     - applies the edit list to the base database and finds the changed nets: new nets, nets that
+       gain or lose pins, and the tie nets of the spare groups used. Each changed net keeps the base
+       wire that still serves its pins. Wire on M6 and above is never cut.
+   * - ``metal_eco`` (route)
+     - blocks V5, M6, V6 and M7 but for small holes at the upper wire that changed nets keep, holds
+       every other net as special wiring with guard strips beside the clock shapes on M1 to M5, routes
+       the changed nets, then counts the router's markers with every net released
+   * - ``metal_eco`` (final)
+     - runs the base's final step, which writes the database, DEF, netlist and SPEF and adds no fill
+       to the filled base, times both modes at both corners at both grades, and writes the GDS
+   * - ``metal_eco_paths``
+     - setup and hold through each changed net at both grades, beside the base's slack at the same
+       endpoints
+
+A re-driven net keeps its name, loads and wires. Its base driver moves to a new net that the spare
+gate reads, or, where the net runs on to other logic, only the pins that the change concerns move to
+the spare's output. The route fails on a router marker, and ``flow/metal_eco.py check`` fails the route
+and final steps unless every cell keeps its master, place and orientation, fill included, every net
+has the base's pins with the edit list applied, every net that the edit leaves alone has the base's
+wiring exactly, no wire or via is added or removed on M6 and above or on V5 and above, no wire of a
+changed net on those layers is left without a pin, no new shape lies within the clock rule's spacing of
+a clock shape on any layer (read from the DEF's non-default rule), and every clock net keeps its wires.
+The router treats a net's layer range as a preference and reroutes a net with upper wire from scratch
+when given one, hence the blockages. Held nets are special wiring, which the router spaces only by
+the layer's rule, hence the guard strips, which reach the wire ends and M2. Every session of the stage
+runs on ``ECO_THREADS`` threads (8), and its DEF, netlist and SPEF repeat byte for byte.
+
+``signoff/cal_tracker_1ghz.toml`` and ``signoff/cal_tracker.toml`` sign off the stage's layout
+(``build/metal_eco/final/``) with the edited base synthesis as ``files.synth``, so that ``equiv``
+compares like operators, and the RTL of the checkout as the design. Their ``[frozen]`` table starts
+from the base's final DEF and keeps ports, pins, pin order, outline, placement, base layers, clock
+tree and the layers V5 to V9 with M6 to M9. The spare cells used are base cells in their places, so
+the table lists no exception.
+
 Sign-off
 --------
 
