@@ -305,7 +305,8 @@ FORCE:
 # then the project's own checks on the ECO's layout and the hand-off views, one line a check. Checks that
 # depend on the clock run at both grades. The checks write their reports beside the ECO's layout, in a
 # folder of their own, with the base's floorplan as the floorplan check's reference. SIGNOFF_ARGS=--record
-# keeps the figures.
+# keeps the figures. The setup and hold of the paths through the changed nets, beside the base's, are
+# printed before the sign-off command runs.
 SIGNOFF_CHECKS = clock_check gate_enable hold_area slvt_share slvt_plan path_classes scan_sim xprop gate_share check_floorplan \
                  exceptions exceptions_850 views
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
@@ -313,8 +314,8 @@ RELEASE_LAYOUT = $(BUILD)/metal_eco/final/$(DESIGN_NAME)
 RELEASE_CHECKS = $(BUILD)/metal_eco/checks
 
 .PHONY: signoff exceptions_850
-signoff: $(RELEASE_LAYOUT).gds
-	@mkdir -p $(SIGNOFF_LOGS) $(RELEASE_CHECKS)/floorplan; failed=0; \
+signoff: $(RELEASE_LAYOUT).gds $(BUILD)/metal_eco/final/paths.txt
+	@mkdir -p $(SIGNOFF_LOGS) $(RELEASE_CHECKS)/floorplan $(RELEASE_CHECKS)/final; failed=0; \
 	cp $(BASE_BUILD)/floorplan/$(DESIGN_NAME).def $(RELEASE_CHECKS)/floorplan/; \
 	for grade in $(GRADES); do \
 	  config=signoff/$(DESIGN_NAME)$$( [ $$grade = 850 ] || echo _$$grade ).toml; name=$$(basename $$config .toml); \
