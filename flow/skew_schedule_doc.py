@@ -24,10 +24,16 @@ def read_text(path):
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
+def prefix_of(build):
+    """The build folder as the checkout names it: build/ unless it lies elsewhere in the checkout"""
+    named = os.path.relpath(os.path.abspath(build), ROOT)
+    return named if not named.startswith("..") else "build"
+
+
 def shown(path, build):
     """A path as the checkout names it: the build folder as build/, the rest from the checkout's root,
     whatever folder the build was given as; a file elsewhere fails"""
-    for base, prefix in ((build, "build"), (ROOT, "")):
+    for base, prefix in ((build, prefix_of(build)), (ROOT, "")):
         for form in (os.path.abspath, os.path.realpath):
             start, full = form(base), form(path)
             if full == start or full.startswith(start + os.sep):
@@ -199,6 +205,8 @@ def main():
 
     run = arguments.run.strip()
     command = f'make skew_schedule_doc RUN="{run}"'
+    if prefix_of(arguments.build) != "build":
+        command += f" BUILD={prefix_of(arguments.build)}"
     tolerance = limits["plan_tolerance"]
     met = sum(pin["status"] == "met" for pin in pins)
     sources = ", ".join(shown(path, arguments.build) for path in (arguments.schedule, arguments.report))
