@@ -16,3 +16,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 017-eco-trial-signoff,2026-12-24,e246e06,final (functional ECO trial on release 2.0; sign-off at 1 GHz),24.6,0.0,10.0,0,0,15280,69305
 018-release-2-0-both-grades,2026-12-24,0d76da0,final (sign-off at 1 GHz),24.6,0.0,9.7,0,0,15275,69254
 019-release-2-0-directed-runs,2026-12-25,9b8b85d,final (sign-off at 1 GHz),24.6,0.0,9.7,0,0,15275,69254
+020-release-2-1-trial,2026-12-25,fd041f6,final (metal-only ECO on release 2.0; sign-off at 1 GHz),24.6,0.0,9.6,0,0,15275,69254
