@@ -17,3 +17,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 018-release-2-0-both-grades,2026-12-24,0d76da0,final (sign-off at 1 GHz),24.6,0.0,9.7,0,0,15275,69254
 019-release-2-0-directed-runs,2026-12-25,9b8b85d,final (sign-off at 1 GHz),24.6,0.0,9.7,0,0,15275,69254
 020-release-2-1-trial,2026-12-25,fd041f6,final (metal-only ECO on release 2.0; sign-off at 1 GHz),24.6,0.0,9.6,0,0,15275,69254
+021-release-2-1,2026-12-25,ccff45f,final (release 2.1: metal-only ECO on release 2.0; sign-off at 1 GHz),24.6,0.0,9.6,0,0,15275,69254
