@@ -317,7 +317,9 @@ specification, and the last column names the test or run that covers it.
        synthesized netlist, built from release 2.0's commit.
      - the equivalence checker's proof of the edited netlist against a synthesis of the fixed
        RTL, with the spare count and the timing of the touched paths at both grades read before
-       the layout work
+       the layout work. Run 020's build: equivalent, 13 gates on spares of 5 groups, no
+       register, worst setup through the edit +50.6 ps at 1,000 MHz before routing. Runs 020
+       and 021: the base's final DEF equal to run 016's
    * - DM-2
      - After a restart with acquisition off, P is near ``r_prompt`` in the prompt directions, so
        the test of a confirmed chain admits an innovation of about 0.08 at gain 1. A chain
@@ -335,7 +337,8 @@ specification, and the last column names the test or run that covers it.
        1.40 rad with the gate off (filter chapter, Young chains).
      - the young chain bars of the reference model, and bench runs ``young_sweep`` and
        ``young_bad`` in both extra benches, which fail on the sequencer of release 2.0.
-       ``young_bad`` also fails on a sequencer that confirms a young chain at once
+       ``young_bad`` also fails on a sequencer that confirms a young chain at once. Runs 020
+       and 021: both pass in the extra bench of each grade
    * - DM-3
      - The bar on the existing runs left out the locked run that takes the changed path. The
        ``ring`` run writes ``control`` 0, sets ``init_phase`` 0.25 against chain 10's 0.5 and
@@ -346,7 +349,9 @@ specification, and the last column names the test or run that covers it.
      - The bar covers every locked run whatever ``control`` holds. The specification lists that
        visit's n (1.310) and c (2.41e-4 against L = 0.300), and the visit is kept.
      - every locked case regenerating byte for byte from the fixed model in ``make check``, and
-       the locked bench on the ECO's layout in the release run of 2.1
+       the locked bench on the ECO's layout in the release run of 2.1. Runs 020 and 021: bench
+       17 of 17 and gate-level simulation of the edited and final netlists 24 of 24 at both
+       grades
    * - DM-4
      - A new synthesis of unchanged RTL rebuilt 4 of 105 operators in the correlator (run 010),
        and sign-off's equivalence left 112 of 9,422 registers undecided. Release 1.2 copied
@@ -355,4 +360,6 @@ specification, and the last column names the test or run that covers it.
      - The synthesized netlist of both sign-off configurations is the base's synthesized netlist
        with the same edit, so the equivalence compares like operators, and the RTL check ties the
        layout to the fixed RTL.
-     - ``equiv`` and ``rtl`` at both grades in the release run of 2.1
+     - ``equiv`` and ``rtl`` at both grades in the release run of 2.1. Runs 020 and 021: both
+       pass at both grades; ``rtl`` rests 1,017 of 30,349 compare points of the correlator's
+       products on random cycles, as its note says

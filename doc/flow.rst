@@ -68,12 +68,13 @@ stand in ``flow/settings.mk``. The tools that run each step are listed in ``tool
      - ``build/views/``
      - the hand-off views of the final layout, each read back once
    * - ``make layout_picture``
-     - ``build/final/cal_tracker_layout.png``
-     - the final layout with its macros named and its cells coloured by unit
+     - ``build/metal_eco/final/cal_tracker_layout.png``
+     - release 2.1's final layout with its macros named and its cells coloured by unit
    * - ``make signoff``
      - ``build/signoff/``
-     - every stage to the GDS, the sign-off command in full, then every check of the final layout
-       and the views, one line a check
+     - release 2.0's layout rebuilt from its commit, the metal-only change of release 2.1 on it,
+       the sign-off command in full on the change's layout, then every check of that layout and
+       the views, one line a check
 
 Outline
 -------
@@ -593,9 +594,13 @@ the table lists no exception.
 Sign-off
 --------
 
-``make signoff`` builds every stage that is out of date, the routing ECO included, runs the
+``make signoff`` builds release 2.1. It takes release 2.0's sources from the clone's history,
+builds their layout with their own flow in ``build/base/`` and checks that its final DEF equals
+run 016's, then edits the base's synthesized netlist, routes the change (Metal-only ECO) and
+prints the timing of the paths through the changed nets beside the base's. It runs the
 sign-off command on the configuration of each grade, ``signoff/cal_tracker_1ghz.toml`` and
-``signoff/cal_tracker.toml``, with the same DEF and GDS, and then runs on the final layout the
+``signoff/cal_tracker.toml``, with the same DEF and GDS of the change, and then runs on that
+layout, with reports in ``build/metal_eco/checks/``, the
 clock check, the enable timing of the SRAM clock gates at both grades, the hold buffer area, the
 SLVT share and plan, the path classes at both grades, the scan shift simulation of the final
 netlist, the four-state reset simulation, the gate shares at both grades, the floorplan check of
@@ -603,4 +608,5 @@ the final DEF, the exception reports of both grades and the views. It prints one
 keeps each check's log in ``build/signoff/logs/``, and fails when any check fails or a
 configuration's verdict is not ``SIGNOFF PASS``. ``SIGNOFF_ARGS=--record`` writes the sign-off
 figures into ``runs/signoff.csv``. From an empty ``build/`` it took 62 minutes on eight
-threads in run 016, most of it in the sign-off command.
+threads in run 016 for release 2.0, and 64 minutes in run 021 for release 2.1 (8 of them for
+the base), most of it in the sign-off command.

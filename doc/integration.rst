@@ -8,14 +8,53 @@ GDS. This page is for you if you place the block in the radio's chip. The ports,
 registers and ring commands are in *cal_tracker interface*, and the behaviour behind them is in
 *cal_tracker specification*.
 
-The figures on this page come from the release runs of 2.0, or from ``make views`` on their
-final database, marked "views". Run 019, at commit ``9b8b85d``, signed both grades off. Like run
+Release 2.1 is release 2.0's layout with a change in the metal layers M2 to M5 alone (Release
+2.1, below). The figures on this page come from the release runs of 2.0, or from ``make views`` on
+their final database, marked "views", and hold for release 2.1 where its change leaves them: the
+ports, pins, outline, placement, clock trees, supplies and the layers M6 to M9 are release 2.0's.
+Figures measured on release 2.1's layout name run 021, its release run. Run 019, at commit ``9b8b85d``, signed both grades off. Like run
 018 before it, it built a final DEF, SPEF, netlist and set of views equal byte for byte to those of
 run 016, the first release run, and a GDS that differs only in its write dates, so a figure marked
 run 016 or 018 holds for run 019 unchanged. The outline, the pin order and the supply straps are fixed
 by the floorplan and are the same in every release. Where a figure depends on the core clock it is
 given at both grades. Figures that rest on the kit's SRAM models are marked as estimates, for the
 reasons given under Estimates.
+
+Release 2.1
+-----------
+
+Release 2.1 corrects the filter's handling of a chain that restarts with acquisition off (bit 0
+of ``control`` clear) while the outlier gate is on. Release 2.0 judged the next visit of such a
+chain by the check of an acquired chain and, when ``init_phase`` lay 0.8 rad or more from the
+chain's phase, cleared its valid bit, so the chain restarted on every second visit and was never
+tracked. Release 2.1 leaves it young: its visits are kept as with the gate off until one lies
+within the prompt test (*cal_tracker specification*, filter chapter, Outlier gate). Chains are
+tracked in this mode up to 1.40 rad from ``init_phase``, the bound of the filter with the gate
+off. A chain that restarts with acquisition on is handled as in release 2.0.
+
+For integration nothing else changes. The ports, registers, ring commands, cycle counts, pins,
+outline, placement, clock trees, supply straps and the masks of M6 to M9 and the vias from V5 up
+are release 2.0's; the masks of V1 to V4 and M2 to M5 are new. The change wires 13 spare cells
+in place (*Metal-only change of release 2.1*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz
+     - 1,000 MHz
+   * - verdict (run 021)
+     - ``SIGNOFF PASS``, 30 checks
+     - ``SIGNOFF PASS``, 30 checks
+   * - setup, hold, worst of both modes
+     - +201.1 ps, +9.6 ps
+     - +24.6 ps, +9.6 ps
+   * - power, workload run
+     - 37.10 mW
+     - 37.54 mW
+   * - latency and visit (core cycles)
+     - 828, 887
+     - 831, 1,043
 
 Instantiation
 -------------
@@ -52,9 +91,12 @@ column. Every cycle bound of the specification holds at both grades.
    * - design file and sign-off configuration
      - ``design.json``, ``signoff/cal_tracker.toml``
      - ``design_1ghz.json``, ``signoff/cal_tracker_1ghz.toml``
-   * - sign-off verdict (run 019)
+   * - sign-off verdict, release 2.0 (run 019)
      - ``SIGNOFF PASS``, 29 checks
      - ``SIGNOFF PASS``, 29 checks
+   * - sign-off verdict, release 2.1 (run 021)
+     - ``SIGNOFF PASS``, 30 checks
+     - ``SIGNOFF PASS``, 30 checks
    * - latency, last capture sample to ``corr_valid``, largest of the testbench runs (bound 1,024
        cycles)
      - 828 cycles (974 ns)
@@ -503,9 +545,11 @@ clock tree, and their inputs and clocks are tied low.
 Hand-off views
 --------------
 
-``make views`` builds the views from the final layout in ``build/final`` into ``build/views``,
-reads each one back and writes the comparison into ``build/views/readback.txt``. It takes the
-final layout as it stands and does not rebuild it, so run ``make final`` first. It fails on any
+``make views`` builds the views from release 2.1's final layout in ``build/metal_eco/final`` into
+``build/views``, reads each one back and writes the comparison into ``build/views/readback.txt``.
+It takes the final layout as it stands and does not rebuild it, so run ``make metal_eco`` first.
+Run 021 rebuilt them from release 2.1's layout, and every read-back passed (65 of 65). The results
+below are those of run 016's views of release 2.0. It fails on any
 mismatch and on any check that cannot run. The layout views and the timing model serve both
 grades, and the constraints are written for each grade.
 
