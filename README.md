@@ -8,7 +8,7 @@ Farrow interpolator at the chain's predicted delay, runs one step of a four-stat
 filter (gain, phase, delay, phase drift) for that chain in FP32, and sends an absolute correction
 word to the front end. One visit is processed per 1.25 us dwell.
 
-<img src="runs/019-release-2-0-directed-runs-layout.png" alt="Final layout, run 019" width="1000">
+<img src="runs/021-release-2-1-layout.png" alt="Final layout of release 2.1, run 021" width="1000">
 
 ## Releases
 
@@ -17,7 +17,8 @@ word to the front end. One visit is processed per 1.25 us dwell.
 | 1.0 | `6f0be5b` | 007 | `SIGNOFF PASS` (28 checks), every project check passes | `0fcd12e`, declared in `5b8b3bd` |
 | 1.1 | `588a17e` | 009 | `SIGNOFF PASS` (30 checks), every project check passes | `bab1b81`, declared in `82cdee1` |
 | 1.2 | `509b0bd` | 011 | `SIGNOFF PASS` for `cal_tracker_eco` (29 checks), base DEF equal to run 009's, every project check passes | `7eed1dc`, declared in `bea2dea` |
-| 2.0 | `9b8b85d` | 019 | `SIGNOFF PASS` for `cal_tracker_1ghz` (29 checks) and for `cal_tracker` (29 checks) on the same DEF and GDS; every project check passes at both grades; final DEF equal to run 016's. Runs 016 (`a66b612`) and 018 (`0d76da0`) left `cal_tracker_1ghz` `SIGNOFF OPEN`, on the `full` case made for the other period and on the mutant check (25 of 30) | declared in the commit that adds this row |
+| 2.0 | `9b8b85d` | 019 | `SIGNOFF PASS` for `cal_tracker_1ghz` (29 checks) and for `cal_tracker` (29 checks) on the same DEF and GDS; every project check passes at both grades; final DEF equal to run 016's. Runs 016 (`a66b612`) and 018 (`0d76da0`) left `cal_tracker_1ghz` `SIGNOFF OPEN`, on the `full` case made for the other period and on the mutant check (25 of 30) | declared in `d2cbeaf` |
+| 2.1 | `ccff45f` | 021 | `SIGNOFF PASS` for `cal_tracker_1ghz` (30 checks) and for `cal_tracker` (30 checks) on a metal-only change of release 2.0's layout: base DEF equal to run 016's, 0 cells added, removed, resized or moved, 28 nets rerouted, M6 to M9 and their vias unchanged; every project check passes at both grades. Run 020, its trial, gave `SIGNOFF PASS` with 31 checks (`record` compared) and left four project checks unstarted on a missing folder | declared in the commit that adds this row |
 
 Release 2.0 runs `clk_core` at 1,000 MHz in its faster grade and at 850 MHz in the other, with
 release 1.2's function folded into the sources (run 012) and the same DEF and GDS signed off at
@@ -33,13 +34,26 @@ the mutant check alone. Run 019 adds three directed runs in an extra bench of ea
 which catch the mutants that the locked runs miss (Status). The records of runs 016 and 018 stay
 as written.
 
+Release 2.1 is release 2.0's layout with the filter's young chain state (code 3 of the chain
+state, *cal_tracker specification*, filter chapter, Outlier gate) wired from 13 of its spare cells
+on M2 to M5 (*Metal-only change of release 2.1*, `doc/metal_eco.rst`). It fixes chains that run
+with acquisition off and the gate on, which release 2.0 restarted on every second visit when
+`init_phase` lay 0.8 rad or more from the chain's phase. Every other function, the cycle counts,
+the ports and the outline are release 2.0's. Its figures come from run 021
+(`runs/021-release-2-1.rst`) unless they name another run; run 020 was its trial on the same
+layout.
+
 To rebuild a release, clone the repository, check out the commit below and run `make signoff`
-with an empty `build/`. For release 2.0 that is `git checkout 9b8b85d`: its `make signoff` builds
+with an empty `build/`. For release 2.1 that is `git checkout ccff45f`, in a clone with history:
+its `make signoff` takes release 2.0's sources from the clone's own history (`git archive
+9b8b85d`), builds release 2.0's layout in `build/base/`, checks that its final DEF equals run
+016's (SHA-256 `10be57cd02bd51b4...`), edits the base's synthesized netlist onto the spare cells,
+routes the changed nets, signs off the change's layout at both grades and runs every project check
+on it (64 minutes in run 021). A shallow clone or a source archive without that commit stops at the
+base with a message. Later commits change the documents and the run records only. For release 2.0 that is `git checkout 9b8b85d`: its `make signoff` builds
 the layout on eight threads, runs the sign-off command on both configurations and every project
-check on the final layout at both grades (66 minutes in run 019). Later commits add unit proofs
-of three mutants to `make check` (with a target of the team's tools), run the 1,000 MHz mutant
-check in CI, and change the documents and the run records. None of them changes what `make
-signoff` builds or checks. For release 1.0 it is
+check on the final layout at both grades (66 minutes in run 019). The commits after it build
+release 2.1. For release 1.0 it is
 `git checkout 5b8b3bd`, which builds the layout of `6f0be5b` and holds its recorded figures. For
 release 1.1 it is `git checkout 588a17e`. For release 1.2 it is `git checkout 7eed1dc`, whose flow,
 settings, patch and configuration are those of `509b0bd` that run 011 built: its `make signoff`
@@ -49,9 +63,10 @@ of that commit) and every project check on the ECO's layout. Releases before 2.0
 on four threads, which their commits keep. The sign-off command's lock check compares the
 testbench, cases and limits files of the checkout with the lock that it reads, and that lock
 holds release 1.2's testbench and cases, the `full` case made for 1.000 ns
-(`tests/cases_1ghz/full`) and the limits of both speed grades. The directed runs' cases
-(`slot_wait` in `tests/cases/` and `tests/cases_1ghz/`, `dead_chain` and `rounding_midpoint` in
-`tests/cases/`) are not in that lock. A checkout of 1.0 or
+(`tests/cases_1ghz/full`), the directed runs' cases (`slot_wait` in `tests/cases/` and
+`tests/cases_1ghz/`, `dead_chain` and `rounding_midpoint` in `tests/cases/`) and the limits of
+both speed grades. The young chain runs' cases (`young_sweep` and `young_bad` in `tests/cases/`)
+are not in that lock. A checkout of 1.0 or
 1.1 therefore passes the lock check only against a lock made from its own `tb/`, `tests/cases/`
 and `signoff/*.limits.toml`, and a checkout of 1.2 only against one that holds its
 `signoff/cal_tracker_eco.limits.toml` beside them. `make views` writes the hand-off views into
@@ -59,35 +74,38 @@ and `signoff/*.limits.toml`, and a checkout of 1.2 only against one that holds i
 
 ## Targets and results
 
-| Target | Limit | Release 1.2 (run 011) | Release 2.0 at 1,000 MHz (run 019) | Release 2.0 at 850 MHz (run 019) |
-|---|---|---|---|---|
-| last capture sample to `corr_valid` | at most 1,024 core cycles | 828 | 831 | 828 |
-| core cycles per visit, back to back | at most 1,062 (850 MHz), 1,250 (1,000 MHz) | 887 | 1,043 | 887 |
-| power, workload run | at most 45 mW | 37.07 mW | 37.54 mW | 37.10 mW |
-| synthesized size | about 50,000 cells, ceiling 100,000 | 57,722 cells | 57,962 cells | the same netlist |
-| die area | at most 27,430 um2 | 27,422 um2 | 27,422 um2 (231.88 x 118.26 um) | the same layout |
-| setup slack, both modes, slow corner | met | +32.6 ps | +24.6 ps | +201.1 ps |
-| hold slack, both modes, fast corner | met | +9.9 ps | +9.7 ps | +9.7 ps |
-| clock skew; port registers to the mean | 80 ps; 30 ps | 34.9 ps; 16.0 ps | 22.1 ps; 9.1 ps | the same |
-| insertion delay per domain, latest sink | at most 350 ps | 337.7, 267.4, 239.6 ps | 307.5, 267.9, 241.0 ps | the same |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | 18 of 18, all within 6 ps | 18 of 18, all within 10 ps | the same |
-| hold buffers | under 10% of cell area | 2.73% | 2.71% | the same |
-| SLVT cells | at most 25% | 4.14% | 2.06% (1,426 cells) | the same |
-| densest 10 um window of logic | at most 60% | 59% | 59% | the same |
-| static IR drop | 2% per rail | 0.57% VDD, 0.32% VSS | 0.64% VDD, 0.39% VSS | 0.59% VDD, 0.34% VSS |
-| DRC, LVS, routing | clean | 0 markers, clean, 0 markers | 0 markers, clean, 0 markers | the same layout |
-| gate-level simulation, bench runs | every run passes | 24 of 24 | 24 of 24 (run 016: 22 of 24 on the other period's `full` case) | 24 of 24 |
-| coverage | 90% of lines and branches | 98.6%, 98.2% | 99.1%, 98.8% with the extra bench; 98.6%, 98.2% by the locked bench (run 016: not run) | the same |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | 28 of 30, 15 of 20, with the extra bench (run 018: 25 of 30); 25 of 30 by the locked bench alone (Status) | 28 of 30, 15 of 20, with the extra bench; 26 of 30 by the locked bench alone |
-| SRAM gate enables, setup and hold at both corners | met | met | capture read setup +162.0 ps, tightest | met |
-| outline, macro placement, pin order | as release 1.0 | the same (floorplan check, frozen check) | the same (floorplan check) | the same |
-| outlier gate, largest error against its bar | at most 1 | 0.504 | 0.504 | 0.504 |
+| Target | Limit | 2.0 at 1,000 MHz (run 019) | 2.1 at 1,000 MHz (run 021) | 2.0 at 850 MHz (run 019) | 2.1 at 850 MHz (run 021) |
+|---|---|---|---|---|---|
+| last capture sample to `corr_valid` | at most 1,024 core cycles | 831 | 831 | 828 | 828 |
+| core cycles per visit, back to back | at most 1,062 (850 MHz), 1,250 (1,000 MHz) | 1,043 | 1,043 | 887 | 887 |
+| power, workload run | at most 45 mW | 37.54 mW | 37.54 mW | 37.10 mW | 37.10 mW |
+| synthesized size | about 50,000 cells, ceiling 100,000 | 57,962 cells | 57,975 cells: release 2.0's synthesis with the 13 spare gates of the change | the same netlist | the same netlist |
+| die area | at most 27,430 um2 | 27,422 um2 (231.88 x 118.26 um) | 27,422 um2 | the same layout | the same layout |
+| setup slack, both modes, slow corner | met | +24.6 ps | +24.6 ps | +201.1 ps | +201.1 ps |
+| hold slack, both modes, fast corner | met | +9.7 ps | +9.6 ps | +9.7 ps | +9.6 ps |
+| clock skew; port registers to the mean | 80 ps; 30 ps | 22.1 ps; 9.1 ps | 22.4 ps; 7.3 ps by the clock check (22.4 ps; 7.4 ps on the rebuilt base); clock wires unchanged | the same | the same |
+| insertion delay per domain, latest sink | at most 350 ps | 307.5, 267.9, 241.0 ps | 307.5, 267.9, 241.0 ps | the same | the same |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | 18 of 18, all within 10 ps | 18 of 18, all within 10 ps | the same | the same |
+| hold buffers | under 10% of cell area | 2.71% | 2.71% | the same | the same |
+| SLVT cells | at most 25% | 2.06% (1,426 cells) | 2.06% (1,426 cells) | the same | the same |
+| densest 10 um window of logic | at most 60% | 59% | 59% | the same | the same |
+| static IR drop | 2% per rail | 0.64% VDD, 0.39% VSS | 0.64% VDD, 0.39% VSS | 0.59% VDD, 0.34% VSS | 0.59% VDD, 0.34% VSS |
+| DRC, LVS, routing | clean | 0 markers, clean, 0 markers | 0 markers, clean, 0 markers | the same layout | the same layout |
+| gate-level simulation, bench runs | every run passes | 24 of 24 (run 016: 22 of 24 on the other period's `full` case) | 24 of 24 | 24 of 24 | 24 of 24 |
+| coverage | 90% of lines and branches | 99.1%, 98.8% with the extra bench; 98.6%, 98.2% by the locked bench (run 016: not run) | 99.1%, 98.9% with the extra bench; 98.5%, 98.1% by the locked bench | the same | the same |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20, with the extra bench (run 018: 25 of 30); 25 of 30 by the locked bench alone (Status) | 28 of 30, 15 of 20, with the extra bench; 25 of 30 by the locked bench alone (Status) | 28 of 30, 15 of 20, with the extra bench; 26 of 30 by the locked bench alone | 28 of 30, 15 of 20, with the extra bench; 26 of 30 by the locked bench alone |
+| SRAM gate enables, setup and hold at both corners | met | capture read setup +162.0 ps, tightest | capture read setup +161.9 ps, tightest | met | met |
+| outline, macro placement, pin order | as release 1.0 | the same (floorplan check) | the same (floorplan check, frozen check) | the same | the same |
+| outlier gate, largest error against its bar | at most 1 | 0.504 | 0.504 | 0.504 | 0.504 |
 
-Setup, hold, skew, power and drop are sign-off's figures. The latency and visit figures are those
+"The same" stands for the figure of the same release at 1,000 MHz. Setup, hold, power and drop
+are sign-off's figures, and so is release 2.0's skew; release 2.1's skew is the project's clock
+check's, which reads the rebuilt base alike. The latency and visit figures are those
 of the testbench in sign-off's gate-level simulation of the final netlist, which has no cell or
 wire delays, so it checks the netlist's cycles and not its timing. Insertion delays are for
 `clk_core`, `clk_sample` and `clk_ring` from the project's clock check, which takes them at the
-latest sink. Every project check passes on the layout of run 019 (and of runs 016 and 018) at both grades where it depends
+latest sink. Every project check passes on the layout of run 019 (and of runs 016 and 018), and on
+release 2.1's layout in run 021, at both grades where it depends
 on the clock: clock check, enable timing of the SRAM gates, hold buffer area, SLVT share, scan shift
 simulation of the final netlist (8 of 8 chains), four-state reset simulation (7 of 7), gate shares,
 floorplan and scan check (13 of 13), exceptions of both modes, and the views with their readback
@@ -106,6 +124,9 @@ the dwell rate) at the typical corner, with `clk_core` at each grade's period.
 | `sequential_power_mw` | 3.49 | 3.71 | 3.46 |
 | `combinational_power_mw` | 4.21 | 4.33 | 4.33 |
 | `leakage_power_mw` | 1.33 | 1.33 | 1.33 |
+
+Release 2.1 gives every figure of this table to two decimals as release 2.0 at both grades (run
+021).
 
 Of the macro power, 24 mW is the specification's fixed figure (2 mW for each capture macro and
 4 mW for each state macro). The rest is the kit's Liberty power of the fake SRAMs, almost all of
@@ -162,6 +183,20 @@ from release 1.1's only in two rejected visits of the `numeric` run (and the two
 ring anchors that follow them) and in the `ring` run's answers at `control` and 0x1B, as
 `model/compare_cases.py` lists.
 
+Release 2.1 adds the young chain state (filter chapter, Outlier gate and Young chains). A restart
+that writes its record back with acquisition off leaves the chain young; a young chain's measured
+visits are kept as with the gate off, and the first one within the prompt test leaves it
+acquired, so that the check of an acquired chain confirms it on the next visit. In the model, with
+acquisition off and the gate on, every chain of the sweep up to 1.40 rad from `init_phase` is
+confirmed with no rejection or further restart, and its words equal those of the gate off from its
+first visit. 1.40 rad is the bound of the gate-off engine itself: from 1.45 rad its first update
+leaves the gain near zero and the chain is lost, and from 2.45 rad to pi it tracks again with the
+sign of the gain turned. The bench runs `young_sweep` (offsets up to the bound) and `young_bad` (a
+bad second visit of a young chain) come from `model/gen_cases.py`, are compared byte for byte in
+`make check` and run in both configurations' extra bench. Every locked case regenerates byte for
+byte from the changed model; the `ring` run's second visit of chain 10 is a young chain's measured
+visit (n 1.310, c 2.41e-4 against L 0.300), and it is kept, as release 2.0 kept it.
+
 ## ECO
 
 | Figure | Release 1.2 (run 011) |
@@ -199,6 +234,25 @@ and mutants do not run. The block's planted fault patches `rtl/`, which the patc
 read, and no record row was written. The run found and fixed three faults of the ECO's own steps
 (the patched design file of each grade, spares in the frozen exceptions, the crossing entries of
 the ECO's exception check). The base flow now places 47 spare groups (470 cells), listed in *Spare cells*.
+
+Release 2.1 is the first change made in the metal layers alone (*Metal-only change of release
+2.1*). `make base` rebuilds release 2.0's layout from its commit and checks its DEF, `make
+metal_eco_netlist` edits the base's synthesized netlist onto spare cells (13 gates, no register),
+`make metal_eco_equiv` proves the edited netlist equal to a synthesis of the RTL, and `make
+metal_eco` routes the changed nets on M2 to M5 with every other net's wires held, clock nets
+included, and checks the result against the base.
+
+| Figure | Release 2.1 (run 021) |
+|---|---|
+| gates, on spare cells of groups | 13 (4 NOR2, 5 NAND2, 1 INV, 3 AO22), of `spare_20`, `26`, `27`, `29`, `33` |
+| nets changed | 28: 13 new, 3 re-driven or with a moved pin, 7 with spare inputs added, 5 spare tie nets |
+| cells added, removed, resized, moved (frozen check) | 0, 0, 0, 0 |
+| nets rerouted (frozen check) | 28 |
+| masks changed | V1 to V4 and M2 to M5; M1 and V5 to M9 as release 2.0 |
+| clock nets | 970 with the base's wires; no new shape within the clock rule's spacing (nearest 0.072 um) |
+| router markers | 0 |
+| touched paths, flow timer, 1,000 MHz | setup +4.7 ps (base +23.3 ps) at the issue stage's window flops, +27.5 ps (base +117.0 ps) at the chain-state flops; hold +28.9 ps or more |
+| equivalence, edited netlist against a synthesis of the RTL | equivalent (equivalence checker, 51 s, run 020's build) |
 
 ## Size
 
@@ -246,7 +300,10 @@ functional_eco`), the hand-off views with their read-back, each grade's own lock
 (DS-6), directed runs in an extra bench that catch three more mutants of the draw at 1,000 MHz
 and two more at 850 MHz, a unit test or a proof in `make check` for every mutant that
 survives, and `make signoff` from a clean clone, which gives `SIGNOFF PASS` for both
-configurations and every project check on the same layout (run 019).
+configurations and every project check on the same layout (run 019). Release 2.1: the young chain
+state in the specification, the model, the sequencer and its unit test, the review table's DM-1
+to DM-4, the young chain runs in both extra benches, and the change as a metal-only ECO of release
+2.0's layout with `SIGNOFF PASS` at both grades and every project check on its layout (run 021).
 
 Open and known weaknesses:
 
@@ -255,7 +312,8 @@ Open and known weaknesses:
   `dead_chain` and `rounding_midpoint` from `model/gen_cases.py`), which the sign-off command
   counts for coverage and mutants, but not at a release (`--release`), which `make signoff` does not
   pass. By the locked bench alone the mutant check catches 25 of 30 at 1,000 MHz (83.3%, under
-  the bar of 85%) and 26 of 30 at 850 MHz. The directed cases are not in the lock.
+  the bar of 85%) and 26 of 30 at 850 MHz (runs 019 and 021). The young chain runs' cases
+  (`young_sweep`, `young_bad`) are not in the lock.
 - Seven mutants of the draw survive at both grades (run 019 lists them with their answers). No
   check of the locked testbench can show four of them at the ports with inputs that the
   specification allows: a synchronizer one flop short (a visit taken one core cycle early, within
@@ -272,21 +330,46 @@ Open and known weaknesses:
   rests on the phase of the core side's status snapshot against the filter's next take (run 019).
 - The functional ECO's clock-wire hold was tried with one small patch only (runs 014 and 017).
   Its guard strips stop short of wire ends and leave M2 bare, so a few short stretches of new wire
-  can run within a clock net's rule spacing (one of 0.285 um in both runs). The trial's layout
-  passes every layout, logic and timing check of the sign-off command at both grades (run 017),
-  but the function checks of a real change (bench, coverage, mutants, gate-level simulation) have
-  not been shown on an ECO layout of 2.0, since the trial has no model or cases of its own, and a
-  change's configuration that includes `signoff/cal_tracker_block.toml` fails `faults`, whose
-  planted fault does not reach the patched copy.
+  can run within a clock net's rule spacing (one of 0.285 um in both runs). The metal-only change
+  of release 2.1 has its own check of that spacing, and no new shape lies within it (run 021), so
+  this weakness stays with the functional ECO. Release 2.1, a real change on an ECO layout of 2.0,
+  passes the function checks (bench, coverage, mutants, gate-level simulation) and `faults` at
+  both grades, because its change is in `rtl/`. The functional ECO stage, whose change is a patch
+  that the planted fault does not reach, was shown with the trial patch alone, whose configuration
+  fails `faults`.
+- The gate-level simulation of sign-off runs the locked bench, so of the young chain's cases
+  only the `ring` run's young visit of chain 10 was simulated on release 2.1's netlists; the sweep
+  and the bad second visit ran on the RTL alone.
 - The flow's extraction gives the nets 5 to 10% more capacitance than sign-off's, so the flow
   reads setup about 6 ps worse than sign-off on the same layout (run 016: +18.1 against +24.6 ps).
+  On release 2.1's layout the flow's timer reads +4.7 ps at the issue stage's window flops, whose
+  flag net gained a spare input, where sign-off finds nothing under +24.6 ps (run 021).
+- Release 2.1's hold slack is 0.06 ps below release 2.0's on a path that the change does not
+  touch, and the clock check's scheduled offsets moved by up to 0.1 ps with every clock wire kept;
+  coupling of new wires to kept clock wires fits this, but it was not traced.
 - The spreading after the placement repair costs 87 ps of placed setup, which the repair after the
   clock trees makes good (run 015). The 25 ps margin of the SLVT recovery was not varied.
 - The outlier gate's restart bar holds for chains whose delay is near `init_delay` (the outlier
   run's chains lie within 0.15 sample). A chain at 0.5 sample acquires at about 21% with nothing
-  wrong. With acquisition off, a chain whose phase lies 0.8 rad or more from `init_phase` fails
-  the gate after each restart (filter chapter, Outlier gate). The bars hold the gain; the delay is
-  held only by the bit-exact comparison.
+  wrong. The bars hold the gain; the delay is held only by the bit-exact comparison.
+- With acquisition off, a young chain is tracked like the gate-off engine up to 1.40 rad from
+  `init_phase` (1.20 rad with 5,722 sample periods between visits). The architecture asked for
+  at least 2.0 rad; the gate-off engine itself loses the chain from 1.45 rad, and tracks it again
+  from 2.45 rad to pi with the sign of the gain turned (filter chapter, Young chains).
+- A bad visit as a young chain's second visit is kept, as with the gate off, and the next good
+  words are as poor as the gate off's (398% and 166% off after a glitch at 0 rad). A glitched
+  young chain that reaches the prompt test can be rejected and restart, which kept a word further
+  off than the gate off's in 4 of 5 such chains in the model. A bad visit right after a young
+  chain turns acquired clears its valid bit and restarts it, where a confirmed chain would turn
+  suspect: that is the cost of passing a young chain through the acquired state.
+- `young_sweep` alone passes on a sequencer that confirms a young chain at its first visit
+  within the prompt test; `young_bad` and the sequencer's unit test fail on it. The
+  model's young chain bars in `make check` run with their default seed (81) and pass. With seeds
+  83, 85 and 87 (`python3 model/young_bars.py --seed 83`, run on the release commit) each fails
+  once or twice, always on a glitch as the second visit of a young chain (at 0, 0.25 or 0.50 rad):
+  from visit 9 to 17 on, the bank's word with the gate on is worse than the gate-off engine's,
+  the case of a glitched chain that turns acquired and is rejected. The bound is 1.35 rad with
+  seeds 83 and 87 and 1.40 rad with 85.
 - C_prompt is 32 against a largest good normalized innovation of 28.86 in the existing runs, a
   margin of 11%.
 - The SRAMs are the kit's fake ones: typical-only Liberty, no layout. Their timing, power and
@@ -309,7 +392,12 @@ targets are described in `doc/flow.rst`: `make synth`, `floorplan`, `place`, `ct
 `eco` and `final`, the checks `make equiv`, `early`, `check_floorplan`, `clock_check`,
 `gate_enable`, `hold_area`, `slvt_share`, `exceptions`, `scan_sim`, `xprop` and `gate_share`,
 `make views`, `make layout_picture`, `make path_classes`, `make slvt_plan`, `make grades`, and
-`make signoff` for all of them, at both grades. The functional ECO's
+`make signoff` for all of them, at both grades, on release 2.1's layout. The metal-only change's
+targets are `make base` (release 2.0's layout from its commit, with its DEF checked),
+`metal_eco_netlist` (the edit of the base's synthesized netlist and the spare of each gate),
+`metal_eco_equiv`, `metal_eco_timing` (the edit's paths before routing), `metal_eco` (the routed
+change and its checks against the base) and `metal_eco_paths` (the routed change's paths beside
+the base's). The functional ECO's
 targets are `make eco_patched`, `eco_synth`, `eco_compare`, `functional_eco`, `eco_checks`,
 `eco_equiv`, `eco_except`, `eco_signoff`, `eco_check` and `spares_doc`, each with `ECO_PATCH` and
 `ECO_CONFIG` given. Build results go to `build/`.
@@ -333,8 +421,9 @@ checker gave no answer or compared from a free power-up (run 019).
 | `doc/interface.rst` | ports, registers, memories and ring commands |
 | `doc/integration.rst` | integration notes: instantiation, clocks, resets, port budgets, supplies, scan, views |
 | `doc/pin_order.rst` | every pin by side, in order, with layer and position (generated) |
-| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved in run 018 (generated) |
-| `doc/spares.rst` | the spare cell groups of the base flow and their places in run 018 (generated) |
+| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved on release 2.1's layout (generated) |
+| `doc/spares.rst` | the spare cell groups of the base flow, their places and the cells that release 2.1 uses (generated) |
+| `doc/metal_eco.rst` | release 2.1's metal-only change: reason, gates, spares, nets, masks and timing |
 | `doc/flow.rst` | the physical design flow and its checks |
 | `doc/design_review.rst` | review table and the runs that cover each finding |
 
