@@ -259,6 +259,6 @@ hold path lost 0.06 ps, and the flow's clock check finds scheduled offsets moved
 against the rebuilt base, with the same insertion and skew, which fits new wires coupling to kept
 clock wires; that was not traced further.
 
-Before routing, ``make metal_eco_timing`` timed the edit with every wire estimated from the
-placement: worst setup +50.6 ps at 1,000 MHz through the change, at the chain-state flops, and
-worst hold +76.4 ps.
+Before routing, ``make metal_eco_timing`` timed the edit on run 020's build, with every wire
+estimated from the placement: worst setup +50.6 ps at 1,000 MHz through the change, at the
+chain-state flops, and worst hold +76.4 ps.
