@@ -35,8 +35,10 @@ foreach {line master} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)} $componen
     set area [expr {$area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
 }
 set utilization [expr {$area / $core_area}]
-result "utilization at the floorplan" [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 0.01}] \
-    [format "%.1f%% of %.0f um2, target %.0f%%" [expr {100 * $utilization}] $core_area [expr {100 * $::env(CORE_UTILIZATION)}]]
+# The outline was sized for CORE_UTILIZATION and is held; the netlist is held to UTILIZATION_TARGET on it
+result "utilization at the floorplan" [expr {abs($utilization - $::env(UTILIZATION_TARGET)) <= 0.01}] \
+    [format "%.1f%% of %.0f um2, target %.0f%% within one point, outline sized for %.0f%%" [expr {100 * $utilization}] \
+    $core_area [expr {100 * $::env(UTILIZATION_TARGET)}] [expr {100 * $::env(CORE_UTILIZATION)}]]
 
 # Outline twice as wide as tall
 set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
