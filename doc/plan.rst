@@ -387,7 +387,9 @@ the sequence unchanged if routed timing ever needs it.
 The 2.0 netlist is synthesized for 850 MHz and repaired for 1,000 MHz in placement, which keeps
 it at 57,962 cells. It starts at 54.9% utilization on the held outline, against 54% for release
 1.0, because it carries the outlier gate of release 1.2. Synthesized for 1.000 ns it would take
-60,677 cells and start at 56.0% (run 013).
+60,677 cells and start at 56.0% (run 013). Release 2.1 keeps release 2.0's netlist and floorplan
+and wires spare cells; its RTL, synthesized and placed anew as CI does, starts at 55.02% (CI's steps on commit
+``dab6c7f``).
 
 SLVT is planned by path class. The classes come from the trial of the netlist that the layout
 is built from (synthesized for 850 MHz), with its setup ends within 100 ps of the period at

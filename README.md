@@ -50,7 +50,8 @@ its `make signoff` takes release 2.0's sources from the clone's own history (`gi
 016's (SHA-256 `10be57cd02bd51b4...`), edits the base's synthesized netlist onto the spare cells,
 routes the changed nets, signs off the change's layout at both grades and runs every project check
 on it (64 minutes in run 021). A shallow clone or a source archive without that commit stops at the
-base with a message. Later commits change the documents and the run records only. For release 2.0 that is `git checkout 9b8b85d`: its `make signoff` builds
+base with a message. Later commits change the documents and the run records, and the floorplan
+check's utilization target (Status), which run 021's layout meets either way (54.94%). For release 2.0 that is `git checkout 9b8b85d`: its `make signoff` builds
 the layout on eight threads, runs the sign-off command on both configurations and every project
 check on the final layout at both grades (66 minutes in run 019). The commits after it build
 release 2.1. For release 1.0 it is
@@ -378,6 +379,13 @@ Open and known weaknesses:
   has needed it, and its hold repair after clock edits has had nothing to mend (runs 008 to 016).
 - The timing model's clock-to-output arcs leave the block's derate to the chip. Its reset ports
   have setup arcs only (*Integration notes*, Hand-off views).
+- The floorplan check held the starting utilization to 54% within one point, the figure that
+  release 1.0's outline was sized for. Release 2.1's RTL, synthesized and placed anew by CI's
+  steps on `dab6c7f`, starts at 55.02% on the held outline and failed it; release 2.0's netlist,
+  which release 2.1's layout keeps, starts at 54.94%. The check now holds the netlist to 55%
+  within one point, the architecture's figure for the netlists from 2.0 on (Size and outline),
+  and is seen to fail on the same placement with a target of 54%. No outline or netlist was
+  changed for it.
 - The densest 10 um window of logic is at 59%, against the floorplan check's 60%, and 16 of 63
   tiles of 20 um have no spare group because the macros leave them less than 60% free.
 - Sign-off's mutant check rebuilds the RTL through Yosys, whose written netlist turns a variable
