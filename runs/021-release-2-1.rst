@@ -109,9 +109,78 @@ At both grades: ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0, ``c
 clock tree and of V5, M6, V6, M7, V7, M8, V8, M9 and V9. ``[frozen]`` lists no exception: the
 spares keep their places, sizes and masters, so no kept item changes.
 
-The 13 spares used, with their places, and the 28 nets changed are listed in run 020's record and
-in *Metal-only change of release 2.1*. The masks that change are V1 to V4 and M2 to M5; M1 and
-V5 to M9 are release 2.0's.
+The 13 spares used, with their places (the origin of each cell, in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - Cell
+     - Place (um)
+   * - ``state0``
+     - ``spare_20_ao22_1``
+     - AO22x1
+     - 116.964, 37.800
+   * - ``state1``
+     - ``spare_26_ao22_1``
+     - AO22x1
+     - 127.008, 37.800
+   * - ``young``
+     - ``spare_20_nor2_1``
+     - NOR2x1
+     - 117.288, 37.260
+   * - ``restart_or_young``
+     - ``spare_27_ao22_1``
+     - AO22x1
+     - 126.954, 47.790
+   * - ``measured_outside``
+     - ``spare_33_nor2_2``
+     - NOR2x1
+     - 146.718, 87.480
+   * - ``low_or_outside``
+     - ``spare_33_nand2_2``
+     - NAND2x1
+     - 147.042, 87.480
+   * - ``measured_inside``
+     - ``spare_33_nor2_1``
+     - NOR2x1
+     - 147.042, 86.670
+   * - ``no_acquire``
+     - ``spare_29_nand2_2``
+     - NAND2x1
+     - 136.782, 87.210
+   * - ``not_young_inside``
+     - ``spare_20_nand2_2``
+     - NAND2x1
+     - 116.802, 37.260
+   * - ``stays_young``
+     - ``spare_20_nand2_1``
+     - NAND2x1
+     - 117.018, 36.990
+   * - ``to_young``
+     - ``spare_27_nand2_1``
+     - NAND2x1
+     - 127.008, 46.980
+   * - ``not_to_young``
+     - ``spare_20_inv_2``
+     - INVx1
+     - 116.640, 37.260
+   * - ``keep_young``
+     - ``spare_20_nor2_2``
+     - NOR2x1
+     - 117.342, 36.990
+
+The nets changed are the 13 new nets of the gates, the two state bits ``u_ekf_engine._18862_`` and
+``_18863_`` (driver moved to the spare AO22), the restart net ``_04636_`` (one pin moved to
+``restart_or_young``, five spare inputs gained), seven flag and decision nets that gain spare
+inputs (``_02704_``, ``_02705_``, ``_03800_``, ``_03801_``, ``_03823_``, ``_16027_``, ``_18853_``)
+and the tie nets of the five spare groups. The gate list and what each gate computes are in
+*Metal-only change of release 2.1*.
+
+The masks that change are V1 to V4 and M2 to M5 (shapes added and removed: V1 48 and 35, M2 61
+and 38, V2 53 and 13, M3 61 and 16, V3 53 and 6, M4 60 and 9, V4 51 and 5, M5 27 and 4); M1 and V5
+to M9 are release 2.0's.
 
 Timing of the touched paths
 ---------------------------
