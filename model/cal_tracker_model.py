@@ -96,7 +96,7 @@ class CalTrackerModel:
     def process(self, chain, time, epoch, fb, ref):
         """One committed visit; returns the filter's outcome with the correlator inputs."""
         record = self.records[chain] if self.valid[chain] else None
-        chain_state = self.chain_state[chain] if self.valid[chain] else None
+        chain_state = self.chain_state[chain]
         delay_int, delay_frac = ekf.delay_for_correlator(record, self.config)
         accumulators = corr.correlate(fb, ref, delay_int, delay_frac)
         descriptor = {"chain": chain, "time": time & MASK32, "epoch": epoch & MASK32,

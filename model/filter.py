@@ -173,8 +173,10 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
     """One visit of the filter; see the filter chapter of the specification."""
     if trace is None:
         trace = {}
-    if (record_words is None) != (chain_state is None):
-        raise ValueError("chain_state must be None exactly when the chain is invalid")
+    if record_words is not None and chain_state is None:
+        raise ValueError("a valid chain needs its chain state")
+    if record_words is None and chain_state not in (None, YOUNG):
+        raise ValueError("an invalid chain keeps no chain state but young")
     if chain_state is not None and chain_state not in CHAIN_STATES:
         raise ValueError("unknown chain state %r" % (chain_state,))
     gate_on = not config["control"] & 2
@@ -236,7 +238,7 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
     check_beyond = False
     prompt_beyond = False
     raised = False
-    steep = False
+    unsettled = False
     if not low:
         inverse_er = recip(er)
         inverse_ed = recip(ed)
@@ -288,10 +290,10 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
             scalar_update(state, row_q, y_q, config["r_prompt"], config, gains, terms)
             normalized = fma(mul(y_q, y_q), terms["inverse"], normalized)
             prompt_beyond = fp32.less(C_PROMPT_LIMIT, normalized)
-            steep = fp32.less(C_PROMPT_LIMIT, mul(mul(normalized, C_GATE), C_CHECK_LIMIT))
+            unsettled = fp32.less(C_PROMPT_LIMIT, mul(mul(normalized, C_PROMPT_LIMIT), C_GATE))
             trace["normalized"] = normalized
             trace["raised"] = raised
-            trace["steep"] = steep
+            trace["unsettled"] = unsettled
             trace["after_q"] = list(state)
             y_d = fma(neg(dot(row_d, gains)), y_q, y_d)
             trace["y_i"], trace["y_q"] = y_i, y_q
@@ -319,15 +321,16 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
     if gate_on and not restart and not low:
         if chain_state == ACQUIRED:
             rejected = check_beyond
-        # A young chain's P holds only the restart's updates, which started from init_phase, so
-        # neither test suits it and its visits are kept as with the gate off.
+        # A young chain's P holds only the updates since its start, so its visits are kept as with
+        # the gate off until it settles. A raise of p22 shrinks n, so an exempt visit must pass the check.
         elif chain_state != YOUNG:
-            rejected = prompt_beyond and (not raised or steep)
+            rejected = prompt_beyond and (not raised or check_beyond)
     trace["rejected"] = rejected
     if rejected:
         kept = chain_state == CONFIRMED
+        after = {CONFIRMED: SUSPECT, ACQUIRED: YOUNG}.get(chain_state)
         return {"record_words": None, "chain_valid_after": kept, "correction": None,
-                "wrote_back": False, "rejected": True, "chain_state_after": SUSPECT if kept else None}
+                "wrote_back": False, "rejected": True, "chain_state_after": after}
 
     # outcome
     bad = not all(fp32.is_finite(v) for v in state + [gain_i, gain_q])
@@ -335,15 +338,16 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
         return {"record_words": None, "chain_valid_after": False, "correction": None,
                 "wrote_back": False, "rejected": False, "chain_state_after": None}
     if restart:
-        state_after = ACQUIRED if acquire else YOUNG
+        # An invalid chain left young by a rejection after an acquisition is followed as a young
+        # chain from its next acquisition
+        state_after = ACQUIRED if acquire and chain_state != YOUNG else YOUNG
     elif low:
         state_after = chain_state
-    elif chain_state == YOUNG and prompt_beyond:
+    elif chain_state == ACQUIRED:
+        # P after an acquisition is too wide for n to tell a settled chain
         state_after = YOUNG
-    elif chain_state == YOUNG:
-        # The drift can still hold part of the restart's phase error, so the chain passes the check
-        # of an acquired chain before the prompt test applies.
-        state_after = ACQUIRED
+    elif chain_state == YOUNG and (unsettled or raised or check_beyond):
+        state_after = YOUNG
     else:
         state_after = CONFIRMED
     record = state + [time, epoch]

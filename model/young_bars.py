@@ -82,7 +82,7 @@ def young_flags(before, trace):
         return None
     check, limit = trace["check"]
     return {"n": fp32.to_float(trace["normalized"]), "outside": fp32.less(top.ekf.C_PROMPT_LIMIT, trace["normalized"]),
-            "steep": trace["steep"], "raised": trace["raised"], "mismatch": fp32.less(limit, check),
+            "unsettled": trace["unsettled"], "raised": trace["raised"], "mismatch": fp32.less(limit, check),
             "relative": fp32.to_float(check) / max(fp32.to_float(trace["predicted"][0]) ** 2, 1e-30)}
 
 
@@ -253,8 +253,8 @@ def main():
             if c["restarts"] or c["rejections"]:
                 failures.append("%s: %d restarts, %d rejections with the gate on" % (
                     where, c["restarts"], c["rejections"]))
-            if c["confirmed"] is None or not c["stays"]:
-                failures.append("%s: not confirmed for good within %d visits" % (where, arguments.visits))
+            if c["confirmed"] is not None and not c["stays"]:
+                failures.append("%s: confirmed at visit %d and not confirmed later" % (where, c["confirmed"] + 1))
     print("confirm visit by offset (largest over the chains):")
     print("  " + " ".join("%.2f:%s" % (offset, "-" if any(c["confirmed"] is None for c in chains)
                                       else max(c["confirmed"] for c in chains) + 1)
@@ -265,9 +265,9 @@ def main():
     # flags of the young visits inside the bound, which another rule on the same flags would act on
     young = [flags for offset, chains in results if offset <= bound for c in chains for flags in c["young"]]
     if young:
-        print("young visits inside the bound: %d, n up to %.4g, outside %d, steep %d, mismatch %d, "
+        print("young visits inside the bound: %d, n up to %.4g, outside %d, unsettled %d, mismatch %d, "
               "c/g^2 up to %.3f" % (len(young), max(f["n"] for f in young), sum(f["outside"] for f in young),
-                                     sum(f["steep"] for f in young), sum(f["mismatch"] for f in young),
+                                     sum(f["unsettled"] for f in young), sum(f["mismatch"] for f in young),
                                      max(f["relative"] for f in young)))
         mismatched = [offset for offset, chains in results if offset <= bound
                       and any(f["mismatch"] for c in chains for f in c["young"])]
@@ -280,8 +280,8 @@ def main():
         on, off = runs["on"], runs["off"]
         if on["flags"]:
             flags = on["flags"]
-            print("  %.2f rad, %s: n %.4g, c/g^2 %.3f, outside %d, steep %d, mismatch %d" % (
-                offset, name, flags["n"], flags["relative"], flags["outside"], flags["steep"], flags["mismatch"]))
+            print("  %.2f rad, %s: n %.4g, c/g^2 %.3f, outside %d, unsettled %d, mismatch %d" % (
+                offset, name, flags["n"], flags["relative"], flags["outside"], flags["unsettled"], flags["mismatch"]))
         print("  %.2f rad, %s: gate on %s %s, gate off %s %s; chain %s after it, confirmed at visit %s of %d, "
               "%d rejections, %d restarts" % (
                   offset, name, figure(on["errors"][2]), figure(on["errors"][3]), figure(off["errors"][2]),

@@ -76,7 +76,7 @@ module ekf_engine
   logic raised;
   logic outside;
   logic mismatch;
-  logic steep;
+  logic unsettled;
   logic valid_write;
   logic valid_value;
   logic [1:0] state_value;
@@ -181,7 +181,7 @@ module ekf_engine
     .raised         (raised),
     .outside        (outside),
     .mismatch       (mismatch),
-    .steep          (steep),
+    .unsettled      (unsettled),
     .gate_off       (gate_off),
     .acquire        (acquire_enable),
     .result_valid   (aux_write_valid && aux_write_dest[5]),
@@ -302,7 +302,7 @@ module ekf_engine
     .raised          (raised),
     .outside         (outside),
     .mismatch        (mismatch),
-    .steep           (steep)
+    .unsettled       (unsettled)
   );
 
   // Result ports: one for each FMA, then the shared one

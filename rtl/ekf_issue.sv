@@ -41,7 +41,7 @@ module ekf_issue
   output logic                            raised,
   output logic                            outside,
   output logic                            mismatch,
-  output logic                            steep
+  output logic                            unsettled
 );
 
   localparam int SHORT_LATENCY = FROM_INT_LATENCY > TO_FIXED_LATENCY ? FROM_INT_LATENCY : TO_FIXED_LATENCY;
@@ -444,7 +444,7 @@ module ekf_issue
       raised <= 1'b0;
       outside <= 1'b0;
       mismatch <= 1'b0;
-      steep <= 1'b0;
+      unsettled <= 1'b0;
     end else if (schedule[0].valid && schedule[0].flag == FLAG_LOW) begin
       if (schedule[0].dest == GATE_RAISED) begin
         raised <= integer_flag;
@@ -455,8 +455,8 @@ module ekf_issue
       if (schedule[0].dest == GATE_MISMATCH) begin
         mismatch <= integer_flag;
       end
-      if (schedule[0].dest == GATE_STEEP) begin
-        steep <= integer_flag;
+      if (schedule[0].dest == GATE_UNSETTLED) begin
+        unsettled <= integer_flag;
       end
     end
   end

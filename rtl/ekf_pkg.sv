@@ -129,7 +129,7 @@ package ekf_pkg;
   localparam logic [5:0] GATE_RAISED = 6'd1;
   localparam logic [5:0] GATE_OUTSIDE = 6'd2;
   localparam logic [5:0] GATE_MISMATCH = 6'd3;
-  localparam logic [5:0] GATE_STEEP = 6'd4;
+  localparam logic [5:0] GATE_UNSETTLED = 6'd4;
 
   // Chain states beside the valid bit
   localparam logic [1:0] CHAIN_ACQUIRED = 2'd0;

@@ -225,9 +225,9 @@ module ekf_program
       9'd195: word = {KIND_FMA, R_P33, R17, R23, R_P33, 3'b100, 8'd0, 9'd0};
       9'd196: word = {KIND_FMA, R22, R24, R16, R22, 3'b000, 8'd0, 9'd0};
       9'd197: word = {KIND_INTEGER, GATE_OUTSIDE, K_PROMPT_LIMIT, R30, K_ZERO, 3'b000, INT_LESS, 9'd0};
-      9'd198: word = {KIND_FMA, R30, R30, K_GATE, K_NEG_ZERO, 3'b000, 8'd0, 9'd0};
-      9'd199: word = {KIND_FMA, R30, R30, K_CHECK_LIMIT, K_NEG_ZERO, 3'b000, 8'd0, 9'd0};
-      9'd200: word = {KIND_INTEGER, GATE_STEEP, K_PROMPT_LIMIT, R30, K_ZERO, 3'b000, INT_LESS, 9'd0};
+      9'd198: word = {KIND_FMA, R30, R30, K_PROMPT_LIMIT, K_NEG_ZERO, 3'b000, 8'd0, 9'd0};
+      9'd199: word = {KIND_FMA, R30, R30, K_GATE, K_NEG_ZERO, 3'b000, 8'd0, 9'd0};
+      9'd200: word = {KIND_INTEGER, GATE_UNSETTLED, K_PROMPT_LIMIT, R30, K_ZERO, 3'b000, INT_LESS, 9'd0};
       9'd201: word = {KIND_FLOOR, 6'd0, K_ZERO, K_ZERO, K_ZERO, 3'b000, 8'd0, 9'd0};
       9'd202: word = {KIND_FMA, R21, R_P00, R20, K_NEG_ZERO, 3'b000, 8'd0, 9'd0};
       9'd203: word = {KIND_FMA, R18, R_P01, R20, K_NEG_ZERO, 3'b000, 8'd0, 9'd0};

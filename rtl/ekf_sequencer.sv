@@ -39,7 +39,7 @@ module ekf_sequencer
   input  logic          raised,
   input  logic          outside,
   input  logic          mismatch,
-  input  logic          steep,
+  input  logic          unsettled,
   input  logic          gate_off,
   input  logic          acquire,
   input  logic          result_valid,
@@ -111,11 +111,11 @@ module ekf_sequencer
     end else if (was_state == CHAIN_ACQUIRED) begin
       reject = mismatch;
     end else if (was_state == CHAIN_YOUNG) begin
-      // A restart without acquisition leaves P far from converged, so neither test suits the
-      // chain yet. Its visits are kept as with the gate off until one has n within C_prompt.
       reject = 1'b0;
     end else begin
-      reject = outside && (!raised || steep);
+      // The delay step test can raise p22 on a glitch too, and the raise shrinks n, so an exempt
+      // visit must still pass the check against the predicted response
+      reject = outside && (!raised || mismatch);
     end
   end
 
@@ -125,22 +125,27 @@ module ekf_sequencer
   assign valid_value = keep || (reject && was_state == CHAIN_CONFIRMED);
   assign ram_write = state == FINISH && keep && !abort;
 
-  // Next chain state, cleared with the valid bit
+  // Next chain state. A rejection after an acquisition clears the valid bit but leaves code 3, so
+  // that the next acquisition of the chain is followed as a young chain and not checked again
+  // against a response taken as far from the chain's delay as before.
   always_comb begin
     if (reject) begin
-      state_value = was_state == CHAIN_CONFIRMED ? CHAIN_SUSPECT : CHAIN_ACQUIRED;
+      case (was_state)
+        CHAIN_CONFIRMED: state_value = CHAIN_SUSPECT;
+        CHAIN_ACQUIRED: state_value = CHAIN_YOUNG;
+        default: state_value = CHAIN_ACQUIRED;
+      endcase
     end else if (!keep) begin
       state_value = CHAIN_ACQUIRED;
     end else if (restart) begin
-      state_value = acquire ? CHAIN_ACQUIRED : CHAIN_YOUNG;
+      state_value = acquire && (was_valid || was_state != CHAIN_YOUNG) ? CHAIN_ACQUIRED : CHAIN_YOUNG;
     end else if (low) begin
       state_value = was_state;
-    end else if (was_state == CHAIN_YOUNG && outside) begin
+    end else if (was_state == CHAIN_ACQUIRED) begin
+      // P after an acquisition is too wide for n to mean anything yet
       state_value = CHAIN_YOUNG;
-    end else if (was_state == CHAIN_YOUNG && !outside) begin
-      // Pass a young chain within the prompt test through the check of an acquired chain first, because
-      // its drift can still hold part of the restart's phase error and fail the next prompt tests
-      state_value = CHAIN_ACQUIRED;
+    end else if (was_state == CHAIN_YOUNG && (unsettled || raised || mismatch)) begin
+      state_value = CHAIN_YOUNG;
     end else begin
       state_value = CHAIN_CONFIRMED;
     end

@@ -34,7 +34,7 @@ MISC = {"round": "MISC_ROUND", "max": "MISC_MAX", "min": "MISC_MIN"}
 INTEGER = {"isub": "INT_SUB", "iadd": "INT_ADD", "mov": "INT_MOVE"}
 FLAGS = {"age": "INT_AGE", "flt": "INT_LESS"}
 GATE_FLAGS = {"flt.raised": "GATE_RAISED", "flt.outside": "GATE_OUTSIDE", "flt.mismatch": "GATE_MISMATCH",
-              "flt.steep": "GATE_STEEP"}
+              "flt.unsettled": "GATE_UNSETTLED"}
 FROM_INT = {"fromint.u": "FROM_UNSIGNED", "fromint.s": "FROM_SIGNED"}
 CONDITIONS = ("ALWAYS", "RESTART", "LOW", "ACQUIRE")
 OPERAND_COUNT = {"fma": 4, "sincos": 3, "polar": 4, "seed": 2, "fromint.acc": 2, "tofix": 4, "jump": 2,

@@ -214,9 +214,9 @@ TERMS:
         fma         R_P33, -R17, R23, R_P33
         fma         R22, R24, R16, R22
         flt.outside K_PROMPT_LIMIT, R30
+        fma         R30, R30, K_PROMPT_LIMIT, K_NEG_ZERO
         fma         R30, R30, K_GATE, K_NEG_ZERO
-        fma         R30, R30, K_CHECK_LIMIT, K_NEG_ZERO
-        flt.steep   K_PROMPT_LIMIT, R30
+        flt.unsettled K_PROMPT_LIMIT, R30
         floor       
         fma         R21, R_P00, R20, K_NEG_ZERO
         fma         R18, R_P01, R20, K_NEG_ZERO

@@ -37,7 +37,7 @@ module ekf_engine_tb #(
   localparam string PATH_NAMES [PATHS] = '{"updates", "rejection", "second rejection", "acquired check passed",
                                           "acquired check rejected", "delay step, exempt", "gate off", "restart",
                                           "acquisition", "below the floor", "below the floor on a restart",
-                                          "rejection past the step bound", "abort"};
+                                          "exempt rejection", "abort"};
 
   logic clk = 1'b0;
   logic rst = 1'b1;

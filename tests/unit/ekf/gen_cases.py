@@ -18,13 +18,13 @@ MASK32 = 0xFFFFFFFF
 MASK48 = (1 << 48) - 1
 CASE_WORDS = 96
 CHAINS = 64
-# An invalid chain holds code 0, because the valid bit clears its state bits with it.
+# An invalid chain holds code 0, or code 3 after a rejection that followed an acquisition
 STATE_CODE = {ekf.ACQUIRED: 0, ekf.CONFIRMED: 1, ekf.SUSPECT: 2, ekf.YOUNG: 3, None: 0}
 
 # sequence paths, numbered as in the testbench's cycle table
 PATHS = ["updates", "rejection", "second rejection", "acquired check passed", "acquired check rejected",
          "delay step, exempt", "gate off", "restart", "acquisition", "below the floor",
-         "below the floor on a restart", "rejection past the step bound", "abort"]
+         "below the floor on a restart", "exempt rejection", "abort"]
 
 
 def f32(value):
@@ -105,7 +105,7 @@ class Sequence:
         if override is not None:
             self.memory[chain] = list(override)
         record = list(self.memory[chain]) if self.valid[chain] else None
-        chain_state = self.chain_state[chain] if self.valid[chain] else None
+        chain_state = self.chain_state[chain]
         rb_chain, rb_cycle = readback if readback else (0, 0)
         rb_expect = list(self.memory[rb_chain])
         rb_valid = self.valid[rb_chain] and (not abort_at or rb_cycle + 5 < abort_at)
@@ -153,7 +153,7 @@ def path_of(trace, result, chain_state, config):
     if chain_state == ekf.ACQUIRED:
         return "acquired check rejected" if result["rejected"] else "acquired check passed"
     if result["rejected"] and trace["raised"]:
-        return "rejection past the step bound"
+        return "exempt rejection"
     if result["rejected"]:
         return "rejection" if chain_state == ekf.CONFIRMED else "second rejection"
     if trace["raised"] and fp32.less(ekf.C_PROMPT_LIMIT, trace["normalized"]):
@@ -369,25 +369,26 @@ def build(seed, gate_off=False):
     bad = (2.0, math.pi / 3)
     chain = 42
     expect(chain, measure(chain), base, "acquisition", "first visit")
-    expect(chain, measure(chain), base, "acquired check passed", "after acquisition")
+    expect(chain, measure(chain), base, "acquired check passed", "after acquisition", ekf.YOUNG)
     settle(chain)
     expect(chain, measure(chain, glitch=bad), base, "rejection", "bad visit on a confirmed chain")
     expect(chain, measure(chain), base, "updates", "good visit on a suspect chain")
     expect(chain, measure(chain, glitch=bad), base, "rejection", "bad visit")
     expect(chain, measure(chain, glitch=(1.0, math.pi / 2)), base, "second rejection", "second bad visit in a row")
-    expect(chain, measure(chain), base, "acquisition", "restart after two rejections")
+    expect(chain, measure(chain), base, "acquisition", "restart after two rejections", ekf.ACQUIRED)
 
-    # bad visit right after an acquisition, and a bad first visit
+    # bad visit right after an acquisition, and a bad first visit: the rejection clears the valid bit
+    # and leaves the chain young, so the next acquisition is followed as a young chain
     chain = 43
-    expect(chain, measure(chain), base, "acquisition", "first visit")
-    expect(chain, measure(chain, glitch=bad), base, "acquired check rejected", "bad visit after acquisition")
-    expect(chain, measure(chain), base, "acquisition", "restart")
-    expect(chain, measure(chain), base, "acquired check passed", "after acquisition")
+    expect(chain, measure(chain), base, "acquisition", "first visit", ekf.ACQUIRED)
+    expect(chain, measure(chain, glitch=bad), base, "acquired check rejected", "bad visit after acquisition", ekf.YOUNG)
+    expect(chain, measure(chain), base, "acquisition", "restart", ekf.YOUNG)
+    expect(chain, measure(chain), base, "updates", "after acquisition", ekf.CONFIRMED)
     chain = 44
     expect(chain, measure(chain, glitch=bad), base, "acquisition", "bad first visit")
-    expect(chain, measure(chain), base, "acquired check rejected", "good visit after a bad acquisition")
-    expect(chain, measure(chain), base, "acquisition", "restart")
-    expect(chain, measure(chain), base, "acquired check passed", "after acquisition")
+    expect(chain, measure(chain), base, "acquired check rejected", "good visit after a bad acquisition", ekf.YOUNG)
+    expect(chain, measure(chain), base, "acquisition", "restart", ekf.YOUNG)
+    expect(chain, measure(chain), base, "updates", "after acquisition")
 
     # visits below the floor keep a suspect or acquired chain's state
     chain = 45
@@ -412,15 +413,14 @@ def build(seed, gate_off=False):
     expect(chain, measure(chain, glitch=bad), base, "rejection", "bad visit, gate on")
     expect(chain, measure(chain, glitch=bad), ungated, "gate off", "bad visit, gate off")
 
-    # restart without acquisition leaves the chain young, a kept visit within the prompt test turns it
-    # acquired, and the check of an acquired chain then confirms it
+    # restart without acquisition leaves the chain young, and a settled visit confirms it
     chain = 48
     no_acquisition = dict(base)
     no_acquisition["control"] = 0
     sequence.truth[chain] = (0.7, 0.2, 0.1)
     expect(chain, measure(chain), no_acquisition, "restart", "restart, acquisition off", ekf.YOUNG)
-    expect(chain, measure(chain), no_acquisition, "updates", "young, within the prompt test", ekf.ACQUIRED)
-    expect(chain, measure(chain), no_acquisition, "acquired check passed", "after the young chain", ekf.CONFIRMED)
+    expect(chain, measure(chain), no_acquisition, "updates", "young, settled", ekf.CONFIRMED)
+    expect(chain, measure(chain), no_acquisition, "updates", "after the young chain", ekf.CONFIRMED)
 
     # a young chain far from init_phase stays young while it is outside the prompt test
     chain = 51
@@ -431,19 +431,25 @@ def build(seed, gate_off=False):
     # delay step on an off-centre carrier: raised delay variance, exempt from the gate
     chain = 49
     expect(chain, measure(chain, carrier=0.5), base, "acquisition", "first visit")
-    for _ in range(3):
+    for _ in range(16):
         sequence.visit(chain, time, epoch, measure(chain, carrier=0.5), base, note="tracking")
         step()
+        if sequence.chain_state[chain] == ekf.CONFIRMED:
+            break
+    assert gate_off or sequence.chain_state[chain] == ekf.CONFIRMED, sequence.chain_state[chain]
     expect(chain, measure(chain, truth_delay_error=0.4, carrier=0.5, glitch=(1.2, 0.0)), base, "delay step, exempt",
            "delay step with a gain change")
 
-    # a glitch that turns the phase also raises the delay variance, and the step bound rejects it
+    # a glitch that turns the phase also raises the delay variance, and the check rejects it
     chain = 50
     expect(chain, measure(chain, carrier=0.5), base, "acquisition", "first visit")
-    for _ in range(3):
+    for _ in range(16):
         sequence.visit(chain, time, epoch, measure(chain, carrier=0.5), base, note="tracking")
         step()
-    expect(chain, measure(chain, carrier=0.5, glitch=(1.0, math.pi / 2)), base, "rejection past the step bound",
+        if sequence.chain_state[chain] == ekf.CONFIRMED:
+            break
+    assert gate_off or sequence.chain_state[chain] == ekf.CONFIRMED, sequence.chain_state[chain]
+    expect(chain, measure(chain, carrier=0.5, glitch=(1.0, math.pi / 2)), base, "exempt rejection",
            "phase glitch with a raised delay variance")
 
     # readback during a visit and abort in each phase

@@ -36,7 +36,7 @@ module miter
     .aux_early_port(good_aux_port), .aux_write_valid(good_rest[0]), .aux_write_dest(good_rest[6:1]),
     .aux_write_unit(good_unit), .aux_write_second(good_rest[7]), .floor_pulse(good_rest[8]),
     .end_pulse(good_rest[9]), .restart(good_rest[10]), .low(good_rest[11]), .raised(good_rest[12]),
-    .outside(good_rest[13]), .mismatch(good_rest[14]), .steep(good_rest[15])
+    .outside(good_rest[13]), .mismatch(good_rest[14]), .unsettled(good_rest[15])
   );
 
   ekf_issue_mutant #(.LANES(1)) bad (
@@ -47,7 +47,7 @@ module miter
     .aux_early_port(bad_aux_port), .aux_write_valid(bad_rest[0]), .aux_write_dest(bad_rest[6:1]),
     .aux_write_unit(bad_unit), .aux_write_second(bad_rest[7]), .floor_pulse(bad_rest[8]),
     .end_pulse(bad_rest[9]), .restart(bad_rest[10]), .low(bad_rest[11]), .raised(bad_rest[12]),
-    .outside(bad_rest[13]), .mismatch(bad_rest[14]), .steep(bad_rest[15])
+    .outside(bad_rest[13]), .mismatch(bad_rest[14]), .unsettled(bad_rest[15])
   );
 
   // Compare every output. A port number counts only where its operand is taken from a port.

@@ -38,7 +38,7 @@ module decision_tb;
   logic          raised = 1'b0;
   logic          outside = 1'b0;
   logic          mismatch = 1'b0;
-  logic          steep = 1'b0;
+  logic          unsettled = 1'b0;
   logic          gate_off = 1'b0;
   logic          acquire = 1'b1;
   logic          ram_read;
@@ -111,7 +111,7 @@ module decision_tb;
     .raised         (raised),
     .outside        (outside),
     .mismatch       (mismatch),
-    .steep          (steep),
+    .unsettled      (unsettled),
     .gate_off       (gate_off),
     .acquire        (acquire),
     .result_valid   (1'b0),
@@ -144,7 +144,7 @@ module decision_tb;
     logic       mismatch;
     logic       outside;
     logic       raised;
-    logic       steep;
+    logic       unsettled;
   } inputs_t;
 
   typedef struct packed {
@@ -155,12 +155,12 @@ module decision_tb;
   } outcome_t;
 
   // Outcome of a visit, from the chain state tables of the filter chapter
-  function automatic outcome_t expected(inputs_t in);
+  function automatic outcome_t expected(inputs_t in, logic was_valid);
     outcome_t out;
     logic tested;
     logic prompt_fails;
     tested = !in.restart && !in.low && !in.gate_off;
-    prompt_fails = in.outside && (!in.raised || in.steep);
+    prompt_fails = in.outside && (!in.raised || in.mismatch);
     case (in.was)
       ACQUIRED: out.reject = tested && in.mismatch;
       YOUNG: out.reject = 1'b0;
@@ -168,16 +168,18 @@ module decision_tb;
     endcase
     out.keep = !out.reject && !in.bad && !(in.restart && in.low);
     out.valid = out.keep || (out.reject && in.was == CONFIRMED);
-    if (!out.valid) begin
+    if (out.reject) begin
+      out.state = in.was == CONFIRMED ? SUSPECT : in.was == ACQUIRED ? YOUNG : ACQUIRED;
+    end else if (!out.keep) begin
       out.state = ACQUIRED;
-    end else if (out.reject) begin
-      out.state = SUSPECT;
     end else if (in.restart) begin
-      out.state = in.acquire ? ACQUIRED : YOUNG;
+      out.state = in.acquire && (was_valid || in.was != YOUNG) ? ACQUIRED : YOUNG;
     end else if (in.low) begin
       out.state = in.was;
+    end else if (in.was == ACQUIRED) begin
+      out.state = YOUNG;
     end else if (in.was == YOUNG) begin
-      out.state = in.outside ? YOUNG : ACQUIRED;
+      out.state = in.unsettled || in.raised || in.mismatch ? YOUNG : CONFIRMED;
     end else begin
       out.state = CONFIRMED;
     end
@@ -193,11 +195,11 @@ module decision_tb;
     endcase
   endfunction
 
-  function automatic string describe(inputs_t in);
-    return {$sformatf("%s chain, restart %0d low %0d bad %0d gate_off %0d acquire %0d", state_name(in.was),
-                      in.restart, in.low, in.bad, in.gate_off, in.acquire),
-            $sformatf(" mismatch %0d outside %0d raised %0d steep %0d", in.mismatch, in.outside, in.raised,
-                      in.steep)};
+  function automatic string describe(inputs_t in, logic was_valid);
+    return {$sformatf("%s chain, valid %0d, restart %0d low %0d bad %0d gate_off %0d acquire %0d",
+                      state_name(in.was), was_valid, in.restart, in.low, in.bad, in.gate_off, in.acquire),
+            $sformatf(" mismatch %0d outside %0d raised %0d unsettled %0d", in.mismatch, in.outside, in.raised,
+                      in.unsettled)};
   endfunction
 
   initial begin
@@ -268,7 +270,9 @@ module decision_tb;
     int before_words;
     logic [31:0] before_visits;
     logic [31:0] before_rejected;
-    want = expected(in);
+    logic was_valid;
+    was_valid = chain_valid[index];
+    want = expected(in, was_valid);
     before_visits = visits;
     before_rejected = rejected;
     before_valid = valid_writes;
@@ -290,7 +294,7 @@ module decision_tb;
     raised = 1'b0;
     outside = 1'b0;
     mismatch = 1'b0;
-    steep = 1'b0;
+    unsettled = 1'b0;
     repeat (1 + $urandom % 4) tick();
     restart = in.restart;
     repeat (1 + $urandom % 6) tick();
@@ -304,7 +308,7 @@ module decision_tb;
     mismatch = in.mismatch;
     repeat ($urandom % 3) tick();
     outside = in.outside;
-    steep = in.steep;
+    unsettled = in.unsettled;
     repeat ($urandom % 3) tick();
     end_pulse = 1'b1;
     tick();
@@ -317,47 +321,47 @@ module decision_tb;
     if (want.keep) want_words++;
     if (valid_writes - before_valid != 1) begin
       errors++;
-      $display("FAIL visit %0d, %s: %0d valid writes", visit_count, describe(in), valid_writes - before_valid);
+      $display("FAIL visit %0d, %s: %0d valid writes", visit_count, describe(in, was_valid), valid_writes - before_valid);
     end else begin
       if (seen_chain !== index) begin
         errors++;
-        $display("FAIL visit %0d, %s: valid write of chain %0d, expected %0d", visit_count, describe(in),
+        $display("FAIL visit %0d, %s: valid write of chain %0d, expected %0d", visit_count, describe(in, was_valid),
                  seen_chain, index);
       end
       if (seen_valid_value !== want.valid) begin
         errors++;
-        $display("FAIL visit %0d, %s: valid_value %0d, expected %0d", visit_count, describe(in),
+        $display("FAIL visit %0d, %s: valid_value %0d, expected %0d", visit_count, describe(in, was_valid),
                  seen_valid_value, want.valid);
       end
       if (seen_state_value !== want.state) begin
         errors++;
-        $display("FAIL visit %0d, %s: state_value %0d, expected %0d", visit_count, describe(in),
+        $display("FAIL visit %0d, %s: state_value %0d, expected %0d", visit_count, describe(in, was_valid),
                  seen_state_value, want.state);
       end
       if (seen_ram_write !== want.keep) begin
         errors++;
-        $display("FAIL visit %0d, %s: ram_write %0d in the last cycle, expected %0d", visit_count, describe(in),
+        $display("FAIL visit %0d, %s: ram_write %0d in the last cycle, expected %0d", visit_count, describe(in, was_valid),
                  seen_ram_write, want.keep);
       end
       if (seen_idle_after !== !want.keep) begin
         errors++;
-        $display("FAIL visit %0d, %s: %s after the last cycle, expected %s", visit_count, describe(in),
+        $display("FAIL visit %0d, %s: %s after the last cycle, expected %s", visit_count, describe(in, was_valid),
                  seen_idle_after ? "IDLE" : "OUTPUT", want.keep ? "OUTPUT" : "IDLE");
       end
     end
     if (ram_writes - before_ram != int'(want.keep)) begin
       errors++;
-      $display("FAIL visit %0d, %s: %0d write-backs, expected %0d", visit_count, describe(in),
+      $display("FAIL visit %0d, %s: %0d write-backs, expected %0d", visit_count, describe(in, was_valid),
                ram_writes - before_ram, want.keep);
     end
     if (words - before_words != int'(want.keep) || visits - before_visits != 32'(want.keep)) begin
       errors++;
       $display("FAIL visit %0d, %s: %0d corrections and visits up by %0d, expected %0d", visit_count,
-               describe(in), words - before_words, visits - before_visits, want.keep);
+               describe(in, was_valid), words - before_words, visits - before_visits, want.keep);
     end
     if (rejected - before_rejected != 32'(want.reject)) begin
       errors++;
-      $display("FAIL visit %0d, %s: rejected up by %0d, expected %0d", visit_count, describe(in),
+      $display("FAIL visit %0d, %s: rejected up by %0d, expected %0d", visit_count, describe(in, was_valid),
                rejected - before_rejected, want.reject);
     end
     transitions[in.was][seen_state_value]++;
@@ -384,7 +388,7 @@ module decision_tb;
       chain_state = {$urandom, $urandom, $urandom, $urandom};
       chain_valid = {$urandom, $urandom};
       chain_state[chain_index*2 +: 2] = in.was;
-      chain_valid[chain_index] = in.was != ACQUIRED || ($urandom % 2);
+      chain_valid[chain_index] = in.was inside {CONFIRMED, SUSPECT} || ($urandom % 2);
       visit(6'(chain_index), in);
       if (code % 256 == 255) begin
         $display("decision: %0d visits, %0d rejected, %0d errors", visit_count, want_rejected, errors);

@@ -30,7 +30,8 @@ failed=0
 # Make a copy of the sequencer with each mutant that these benches must catch
 mutants=$build/mutants
 mkdir -p "$mutants"
-for name in abort_write restart_acquired young_confirmed young_early young_checked young_tested; do
+for name in abort_write restart_acquired retry_acquired rejected_cleared acquired_confirmed young_confirmed young_raised \
+    young_checked young_tested exempt_kept; do
   python3 "$here/mutant.py" $name rtl/ekf_sequencer.sv "$mutants/$name.sv" || exit 1
 done
 
@@ -110,15 +111,23 @@ check_mutant() {
 }
 
 check_mutant restart_acquired "a restart with acquisition off that leaves code 0" \
-  "restart 1 .*acquire 0 .*: state_value 0, expected 3"
-check_mutant young_confirmed "a young chain outside the gate that becomes confirmed" \
-  "young chain, restart 0 low 0 bad 0 .*outside 1 .*: state_value 1, expected 3"
-check_mutant young_early "a young chain within the prompt test that becomes confirmed at once" \
-  "young chain, restart 0 low 0 bad 0 .*outside 0 .*: state_value 1, expected 0"
+  "valid ., restart 1 .*acquire 0 .*: state_value 0, expected 3"
+check_mutant retry_acquired "an acquisition after a rejected acquisition that is checked again" \
+  "young chain, valid 0, restart 1 low 0 bad 0 gate_off . acquire 1 .*: state_value 0, expected 3"
+check_mutant rejected_cleared "a rejection after an acquisition that leaves code 0" \
+  "acquired chain, valid ., restart 0 low 0 bad 0 gate_off 0 .*mismatch 1 .*: state_value 0, expected 3"
+check_mutant acquired_confirmed "an acquired chain confirmed at its first measured visit" \
+  "acquired chain, valid ., restart 0 low 0 bad 0 .*: state_value 1, expected 3"
+check_mutant young_confirmed "a young chain confirmed whatever its flags" \
+  "young chain, valid ., restart 0 low 0 bad 0 .*: state_value 1, expected 3"
+check_mutant young_raised "a young chain confirmed on a visit that raised p22" \
+  "young chain, valid ., restart 0 low 0 bad 0 .*mismatch 0 outside . raised 1 unsettled 0: state_value 1, expected 3"
 check_mutant young_checked "a young chain rejected by the check of an acquired chain" \
-  "young chain, restart 0 low 0 bad 0 gate_off 0 .*mismatch 1 .*: valid_value 0, expected 1"
+  "young chain, valid ., restart 0 low 0 bad 0 gate_off 0 .*mismatch 1 .*: valid_value 0, expected 1"
 check_mutant young_tested "a young chain held to the test of a confirmed chain" \
-  "young chain, restart 0 low 0 bad 0 gate_off 0 .*outside 1 raised 0 .*: valid_value 0, expected 1"
+  "young chain, valid ., restart 0 low 0 bad 0 gate_off 0 .*outside 1 raised 0 .*: valid_value 0, expected 1"
+check_mutant exempt_kept "an exempt visit kept whatever the check gives" \
+  "confirmed chain, valid ., restart 0 low 0 bad 0 gate_off 0 .*mismatch 1 outside 1 raised 1 .*: state_value 1, expected 2"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
