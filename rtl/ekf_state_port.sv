@@ -30,6 +30,7 @@ module ekf_state_port (
   logic returning;
   logic clock_readback;
   logic [5:0] readback_chain;
+  logic read_valid;
 
   // Serve a readback in a cycle that the filter leaves free
   assign grant = rb_req != served && !filter_read && !filter_write && !reading && !returning;
@@ -65,6 +66,14 @@ module ekf_state_port (
     end
   end
 
+  // Take the valid bit in the cycle in which the memory is read. The filter sets it one cycle before
+  // its write-back, so a later sample could pair the old record with the new bit.
+  always_ff @(posedge clk) begin
+    if (reading) begin
+      read_valid <= chain_valid[readback_chain];
+    end
+  end
+
   // Hold the write-back out of an abort that arrives in its cycle
   assign ram_ce = ce && !(we && abort);
   assign ram_we = we && !abort;
@@ -79,7 +88,7 @@ module ekf_state_port (
 
   always_ff @(posedge clock_readback) begin
     rb_data <= ram_rdata;
-    rb_valid <= chain_valid[readback_chain];
+    rb_valid <= read_valid;
   end
 
 endmodule
