@@ -1439,7 +1439,7 @@ def run_outlier(root):
         case.read(ring.REJECTED, anchor=RING_AFTER_RESET, arg=event, offset=40)
         after = visit(chain_index, gap=RECOVERY_CYCLES + 8, note="first visit after the reset")
         expect(after, rejected=False, state="acquired")
-        expect(visit(chain_index), rejected=False, state="confirmed")
+        expect(visit(chain_index), rejected=False, state="young")
         read_rejected(case.visits[-1])
 
     # the gate turned off by control bit 1 in mid-run, then on again
@@ -1457,7 +1457,7 @@ def run_outlier(root):
     visit(12)
     read_rejected(case.visits[-1])
 
-    # back to back: rejections and restarts at the offered rate
+    # back to back: restarts and young chains' bad visits at the offered rate
     stretch = list(range(16, 24))
     plan = [set(), set(), {16, 18, 20, 22}, {16, 18}, set(), {16}, set()]
     first_timed = len(case.visits)
@@ -1468,7 +1468,7 @@ def run_outlier(root):
     timed = case.visits[first_timed:]
     rejections = sum(1 for v in timed if v.rejected)
     restarts = sum(1 for v in timed if not v.state_before[0])
-    assert gate_off or (rejections == 7 and restarts == 11), "outlier: stretch has %d rejections, %d restarts" % (
+    assert gate_off or (rejections == 0 and restarts == 8), "outlier: stretch has %d rejections, %d restarts" % (
         rejections, restarts)
     case.latency_limit = 1024
     case.visit_limit = 1062
@@ -1478,7 +1478,8 @@ def run_outlier(root):
 
     # Every chain keeps its own state while the other chains write theirs. The sweeps leave each
     # chain in a state other than the one that the visit before it wrote, so a state written to
-    # the wrong chain changes a later word.
+    # the wrong chain changes a later word. A bad visit right after an acquisition clears the valid
+    # bit and leaves the chain young, so its next acquisition is followed as a young chain.
     event = case.reset(DOMAIN_CORE, ANCHOR_RING, len(case.packets) - 1, 20)
     case.packets_seen = len(case.packets)
     for chain_index in range(64):
@@ -1486,17 +1487,17 @@ def run_outlier(root):
             chain_index == 0) else {"gap": 0}
         expect(visit(chain_index, note="acquisition of the sweep over every chain", **start), state="acquired")
     for pair in range(32):
-        expect(visit(2 * pair, gap=0), rejected=False, state="confirmed")
+        expect(visit(2 * pair, gap=0), rejected=False, state="young")
         bad = visit(2 * pair + 1, scaled(chains[2 * pair + 1]), gap=0,
-                    note="bad visit after an acquisition, after a visit that confirmed another chain")
-        expect(bad, rejected=True, valid=False)
+                    note="bad visit after an acquisition, after a visit that left another chain young")
+        expect(bad, rejected=True, valid=False, state="young")
     for pair in range(32):
-        expect(visit(2 * pair + 1, gap=0), rejected=False, state="acquired")
+        expect(visit(2 * pair + 1, gap=0), rejected=False, valid=True, state="young")
         bad = visit(2 * pair, scaled(chains[2 * pair]), gap=0,
-                    note="bad visit on a confirmed chain, after an acquisition of another chain")
-        expect(bad, rejected=True, valid=True, state="suspect")
+                    note="bad visit on a young chain, after an acquisition of another chain")
+        expect(bad, rejected=False, valid=True, state="young")
     for pair in range(32):
-        expect(visit(2 * pair, gap=0), rejected=False, state="confirmed")
+        expect(visit(2 * pair, gap=0), rejected=False, valid=True)
     read_rejected(case.visits[-1])
     case.write(ring.REJECTED, 0x12345678)
     case.read(ring.REJECTED)
@@ -1600,21 +1601,137 @@ def run_young_bad(root):
         for count in range(6):
             young_expect(case, case.offer(index, chain, gap=30, note="good visit %d after the bad one" % (count + 1)))
 
-    # A glitch on the visit after a young chain turns acquired fails the check of an acquired chain,
-    # which clears the valid bit, so the next visit restarts the chain.
+    # A glitch on the visit after a young chain is confirmed is rejected, with the valid bit kept
     index = len(chains)
     chain = random_chain(case.rng)
     chains.append(chain)
     chain.phase = init_phase + 0.25 - chain.drift * case.next_time(60)
     young_expect(case, case.offer(index, chain, gap=60, note="restart with acquisition off"), restarts=True)
     while case.chain_view(index)[2] == top.ekf.YOUNG:
-        young_expect(case, case.offer(index, chain, gap=30, note="young chain until it turns acquired"))
-    bad = case.offer(index, glitched(chain), gap=30, note="glitch on the visit after the chain turns acquired")
-    assert MODEL is GateOffModel or bad.rejected and not case.model.valid[index], \
-        "young_bad: the glitch after the chain turns acquired is not rejected with the valid bit cleared"
-    young_expect(case, case.offer(index, chain, gap=30, note="restart after the glitch"), restarts=True)
+        young_expect(case, case.offer(index, chain, gap=30, note="young chain until it is confirmed"))
+    bad = case.offer(index, glitched(chain), gap=30, note="glitch on the visit after the chain is confirmed")
+    assert MODEL is GateOffModel or bad.rejected and case.chain_view(index)[2] == top.ekf.SUSPECT, \
+        "young_bad: the glitch after the chain is confirmed is not rejected with the valid bit kept"
     for count in range(3):
-        young_expect(case, case.offer(index, chain, gap=30, note="good visit %d after the restart" % (count + 1)))
+        young_expect(case, case.offer(index, chain, gap=30, note="good visit %d after the glitch" % (count + 1)))
+    read_young_status(case)
+    case.save(root)
+    tracking_report(case, dict(enumerate(chains)))
+
+
+def sweep_round(case, chains, start, turn, note, per_chain=None):
+    """One visit of every chain at the times of a full sweep, the first after the ring packets."""
+    visits = []
+    for index, chain in enumerate(chains):
+        first = {"start_mode": START_AFTER_RING, "start_arg": len(case.packets) - 1} if turn == 0 and index == 0 else {}
+        first.update((per_chain or {}).get(index, {}))
+        visits.append(case.offer(index, chain, time=start + turn * SWEEP_INTERVAL + index * 614, gap=20,
+                                 note=note, **first))
+    return visits
+
+
+def tracked(errors, bar_error):
+    """The last 8 words all sent and within the bar of a restart."""
+    return len(errors) >= 8 and all(e is not None and e < bar_error for e in errors[-8:])
+
+
+def gain_error(case, chain, visit, word):
+    """Relative gain error of a correction word against the chain at the visit's apply time."""
+    ideal = 1 / chain.response(visit.physical_time + case.model.config["apply_offset"])
+    return abs(word_gain(word) - ideal) / abs(ideal)
+
+
+def run_gate_glitch(root):
+    """Glitches of twice the gain at 60 degrees on confirmed chains of a carrier off the band centre, where
+    the delay step test raises p22, each rejected, and the next good word held to the word with the glitch missed."""
+    case = Case("gate_glitch", 93, band_limited_table(93, 100, 60, 4000))
+    chains = [random_chain(case.rng) for _ in range(4)]
+    for chain in chains:
+        chain.delay *= 0.25
+    start = case.next_time(300)
+    for turn in range(5):
+        sweep_round(case, chains, start, turn, "confirms the chain")
+    for index in range(len(chains)):
+        assert MODEL is GateOffModel or case.chain_view(index)[2] == "confirmed", "gate_glitch: chain %d not confirmed" % index
+    missed = case.shadow()
+    glitches = sweep_round(case, [glitched(chain) for chain in chains], start, 5, "glitch on a confirmed chain")
+    goods = sweep_round(case, chains, start, 6, "first good visit after the glitch")
+    for glitch, good in zip(glitches, goods):
+        reference = case.replay(missed, good)
+        if MODEL is not GateOffModel:
+            assert glitch.rejected and case.chain_view(glitch.chain)[2] == "confirmed", \
+                "gate_glitch: the glitch on chain %d is kept" % glitch.chain
+        case.bar(good, reference, "missed", gain=0.01, delay_lsb=1, kind=BAR_MUST_SEND)
+    sweep_round(case, chains, start, 7, "second good visit after the glitch")
+    print("  %d glitches rejected, rejected count %d" % (sum(v.rejected for v in glitches), case.model.rejected))
+    read_young_status(case)
+    case.save(root)
+    for message in case.missed:
+        print("  model misses a bar: %s" % message)
+    assert MODEL is GateOffModel or not case.missed, "gate_glitch: the model misses %d bars" % len(case.missed)
+    tracking_report(case, dict(enumerate(chains)))
+
+
+def run_far_delay(root):
+    """Chains 1.0 and 1.5 samples from init_delay with acquisition and the gate on, on a centred reference and
+    on one off the band centre, tracked as the gate-off engine tracks them."""
+    bar_error = first_acquisition_error()
+    centred = band_limited_table(94, 200, 0, 4000, TABLE_SIZE // 2)
+    offset_carrier = band_limited_table(95, 100, 60, 4000, TABLE_SIZE // 2)
+    case = Case("far_delay", 94, centred + offset_carrier)
+    low_region = lambda: case.rng.randrange(64, TABLE_SIZE // 2 - SAMPLES - 64)
+    high_region = lambda: TABLE_SIZE // 2 + case.rng.randrange(64, TABLE_SIZE // 2 - SAMPLES - 64)
+    chains = [random_chain(case.rng) for _ in range(4)]
+    for chain, delay in zip(chains, (1.0, -1.5, 1.5, -1.0)):
+        chain.delay = delay
+    ungated = case.shadow(GateOffModel)
+    start = case.next_time(300)
+    errors = {index: [] for index in range(len(chains))}
+    free = {index: [] for index in range(len(chains))}
+    for turn in range(32):
+        regions = {index: {"offset": low_region() if index < 2 else high_region()} for index in range(len(chains))}
+        for visit in sweep_round(case, chains, start, turn, "chain away from init_delay", regions):
+            chain = chains[visit.chain]
+            errors[visit.chain].append(word_error(case, chain, visit) if visit.expected else None)
+            word = case.replay(ungated, visit)
+            free[visit.chain].append(gain_error(case, chain, visit, word) if word else None)
+    for index, chain in enumerate(chains):
+        print("  chain %d, %.1f samples from init_delay: gate-off tracks %s, gate on tracks %s, %d of %d visits "
+              "without a word" % (index, chain.delay, tracked(free[index], bar_error), tracked(errors[index], bar_error),
+                                  sum(e is None for e in errors[index]), len(errors[index])))
+        assert MODEL is GateOffModel or not tracked(free[index], bar_error) or tracked(errors[index], bar_error), \
+            "far_delay: chain %d is lost with the gate on" % index
+    read_young_status(case)
+    case.save(root)
+    tracking_report(case, dict(enumerate(chains)))
+
+
+def run_young_offcentre(root):
+    """Chains 1.2 rad from init_phase with acquisition off and the gate on, on a carrier off the band centre,
+    kept without a rejection and with the gate-off engine's words."""
+    bar_error = first_acquisition_error()
+    case = Case("young_offcentre", 96, band_limited_table(96, 100, 60, 4000))
+    chains = [random_chain(case.rng) for _ in range(4)]
+    case.configure("control", 0)
+    case.configure("init_phase", 0.0)
+    ungated = case.shadow(GateOffModel)
+    start = case.next_time(300)
+    for index, chain in enumerate(chains):
+        chain.delay *= 0.08
+        chain.drift = 0.0
+        chain.phase = 1.2 if index % 2 else -1.2
+    errors = {index: [] for index in range(len(chains))}
+    for turn in range(48):
+        for visit in sweep_round(case, chains, start, turn, "young chain 1.2 rad from init_phase"):
+            word = case.replay(ungated, visit)
+            errors[visit.chain].append(word_error(case, chains[visit.chain], visit) if visit.expected else None)
+            if MODEL is not GateOffModel:
+                young_expect(case, visit, restarts=turn == 0)
+                assert visit.expected == word, "young_offcentre: chain %d leaves the gate-off words at turn %d" % (
+                    visit.chain, turn)
+    print("  chains %s, confirmed %s, tracked %s" % (
+        " ".join("%+.1f rad" % c.phase for c in chains), " ".join(str(case.chain_view(i)[2]) for i in range(len(chains))),
+        " ".join(str(tracked(errors[i], bar_error)) for i in range(len(chains)))))
     read_young_status(case)
     case.save(root)
     tracking_report(case, dict(enumerate(chains)))
@@ -1638,6 +1755,9 @@ RUNS = {
     "rounding_midpoint": run_rounding_midpoint,
     "young_sweep": run_young_sweep,
     "young_bad": run_young_bad,
+    "gate_glitch": run_gate_glitch,
+    "far_delay": run_far_delay,
+    "young_offcentre": run_young_offcentre,
 }
 
 
