@@ -300,23 +300,18 @@ eco_check: eco_patched
 
 FORCE:
 
-# Sign-off of release 2.1: release 2.0's layout rebuilt from its commit, its DEF checked, the metal-only ECO
-# on it, the sign-off command in full with the configuration of each speed grade on the ECO's DEF and GDS,
-# then the project's own checks on the ECO's layout and the hand-off views, one line a check. Checks that
-# depend on the clock run at both grades. The checks write their reports beside the ECO's layout, in a
-# folder of their own, with the base's floorplan as the floorplan check's reference. SIGNOFF_ARGS=--record
-# keeps the figures. The setup and hold of the paths through the changed nets, beside the base's, are
-# printed before the sign-off command runs.
+# Sign-off of the layout: every stage to the GDS, the sign-off command in full with the configuration of
+# each speed grade on the same DEF and GDS, then the project's own checks on the final layout and the
+# hand-off views, one line a check. Checks that depend on the clock run at both grades. SIGNOFF_ARGS=--record
+# keeps the figures.
 SIGNOFF_CHECKS = clock_check gate_enable hold_area slvt_share slvt_plan path_classes scan_sim xprop gate_share check_floorplan \
                  exceptions exceptions_850 views
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
-RELEASE_LAYOUT = $(BUILD)/metal_eco/final/$(DESIGN_NAME)
-RELEASE_CHECKS = $(BUILD)/metal_eco/checks
+RELEASE_LAYOUT = $(BUILD)/final/$(DESIGN_NAME)
 
 .PHONY: signoff exceptions_850
-signoff: $(RELEASE_LAYOUT).gds $(BUILD)/metal_eco/final/paths.txt
-	@mkdir -p $(SIGNOFF_LOGS) $(RELEASE_CHECKS)/floorplan $(RELEASE_CHECKS)/final; failed=0; \
-	cp $(BASE_BUILD)/floorplan/$(DESIGN_NAME).def $(RELEASE_CHECKS)/floorplan/; \
+signoff: $(RELEASE_LAYOUT).gds
+	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
 	for grade in $(GRADES); do \
 	  config=signoff/$(DESIGN_NAME)$$( [ $$grade = 850 ] || echo _$$grade ).toml; name=$$(basename $$config .toml); \
 	  echo "signoff: running the sign-off command on $$config, log in $(SIGNOFF_LOGS)/$$name.log"; \
@@ -326,9 +321,8 @@ signoff: $(RELEASE_LAYOUT).gds $(BUILD)/metal_eco/final/paths.txt
 	  else echo "signoff: FAIL $$name, $${verdict:-no verdict}"; grep -E '^FAIL' $(SIGNOFF_LOGS)/$$name.log; failed=1; fi; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check BUILD=$(RELEASE_CHECKS) CHECK_DB=$(RELEASE_LAYOUT).odb \
-	      CHECK_SPEF=$(RELEASE_LAYOUT).spef SCAN_NETLIST=$(RELEASE_LAYOUT).v CHECK_DEF=$(RELEASE_LAYOUT).def CHECK_ROUTED=1 \
-	      VIEWS_FINAL=$(RELEASE_LAYOUT) VIEWS_DIR=$(BUILD)/views > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(RELEASE_LAYOUT).v \
+	      CHECK_DEF=$(RELEASE_LAYOUT).def CHECK_ROUTED=1 > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
 	    echo "signoff: PASS $$check"; \
 	  else echo "signoff: FAIL $$check, log in $(SIGNOFF_LOGS)/$$check.log"; failed=1; fi; \
 	done; \
@@ -343,5 +337,3 @@ include flow/exceptions.mk
 include flow/picture.mk
 include flow/views.mk
 include flow/functional_eco.mk
-include flow/metal_eco_netlist.mk
-include flow/metal_eco.mk

@@ -49,10 +49,8 @@ SYNTH_VARS             = SYNTH_VT SYNTH_DONT_USE SYNTH_UNITS SYNTH_LIBS MACRO_LI
 
 # Floorplan
 export CORE_UTILIZATION = 0.54
-# Starting utilization that the floorplan check holds the netlist to, within one point. The outline is held
-# at release 1.0's, which was sized for 54%, and the netlists of release 2.0 on carry the outlier gate and
-# start at about 55% on it (Summerland-CAL architecture, Size and outline).
-export UTILIZATION_TARGET = 0.55
+# Starting utilization that the floorplan check holds the netlist to, within one point, on the held outline
+export UTILIZATION_TARGET = 0.54
 export CORE_ASPECT      = 2.0
 export CORE_MARGIN      = 2.16
 # Hold the outline of release 1.0, sized at its RTL freeze for 54% utilization, because the chip has

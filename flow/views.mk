@@ -2,7 +2,6 @@
 
 VIEWS_DIR      = $(BUILD)/views
 VIEWS_WORK     = $(VIEWS_DIR)/work
-# The release's layout, the metal-only ECO on release 2.0
 VIEWS_FINAL    = $(RELEASE_LAYOUT)
 VIEWS_STEM     = $(VIEWS_DIR)/$(DESIGN_NAME)
 # Constraints of both modes at both grades; one timing model a corner serves both grades, because its
