@@ -186,10 +186,14 @@ specification, and the last column names the test or run that covers it.
        gain at 60 degrees on tracked chains were exempt, the next word was 84% off, and a phase
        step of 90 degrees was followed as without a gate.
      - high
-     - The exemption ends at a step bound of 768 on the normalized innovation, seven times the
-       numeric run's genuine step (112) and half the smallest bad visit that raised p22 (1,447).
-     - bench run ``outlier`` (phase step of 90 degrees held to its bar) and the filter unit test
-       (rejection past the step bound)
+     - An exempt visit must still pass the check of an acquired chain, which compares the
+       response with the prediction before any update. A bound on the normalized innovation
+       cannot serve, because the raise of p22 shrinks n on the visit that it exempts: on a
+       carrier 60 MHz off centre such a glitch gave n of 40 to 165, the numeric run's genuine
+       step 112. The check gives c/g^2 = 3.0 for the glitch and 0.189 for the step.
+     - bench runs ``outlier`` (phase step of 90 degrees held to its bar) and ``gate_glitch``
+       (glitches on a carrier off the centre), the filter unit test (exempt rejection) and the
+       sequencer's unit test (an exempt visit kept whatever the check gives)
    * - DE-3
      - At ``FMA_COUNT`` 1 a joint test of both prompt rows takes 22 to 28 issue slots against
        about 15 idle ones, so the longest visit reaches about 883 cycles, and a failure that
@@ -327,18 +331,17 @@ specification, and the last column names the test or run that covers it.
        restarts every fourth visit. A bad second visit is kept and confirmed, and the two good
        visits after it are rejected, so the correction bank keeps the bad word for two sweeps.
      - high
-     - A fourth chain state, young (code 3), is set by a restart with acquisition off. The
-       measured visits of a young chain are kept as with the gate off, and the chain stays young
-       until a kept visit has n <= C_prompt. That visit leaves it acquired, so the check of an
-       acquired chain confirms it on the next visit. The plan confirmed it at once, which missed
-       the bar on 4 of 1,140 chains in the model, because a slowly converging chain whose drift
-       still held part of the restart's phase error was then rejected by the test of a
-       confirmed chain. The chosen rule missed on none, and the model tracks a chain up to
-       1.40 rad with the gate off (filter chapter, Young chains).
-     - the young chain bars of the reference model, and bench runs ``young_sweep`` and
-       ``young_bad`` in both extra benches, which fail on the sequencer of release 2.0.
-       ``young_bad`` also fails on a sequencer that confirms a young chain at once. Runs 020
-       and 021: both pass in the extra bench of each grade
+     - A fourth chain state, young (code 3), holds a chain that is still converging: after a
+       restart with acquisition off, after the first kept visit of an acquired chain, and after
+       the acquisition that follows a rejection by the check of an acquired chain. Its measured
+       visits are kept as with the gate off, and a settled visit (n <= 9, p22 not raised,
+       c <= L) confirms it. A raise of p22 shrinks n, and a converging chain's n rises and
+       falls about C_prompt, so neither one visit within the prompt test nor the check of an
+       acquired chain tells that the chain has converged (filter chapter, Young chains).
+     - the young chain bars of the reference model, bench runs ``young_sweep``, ``young_bad``,
+       ``far_delay`` and ``young_offcentre`` in both extra benches, and the sequencer's unit
+       test, whose mutants include a young chain confirmed on a raised visit and an acquired
+       chain confirmed at its first measured visit
    * - DM-3
      - The bar on the existing runs left out the locked run that takes the changed path. The
        ``ring`` run writes ``control`` 0, sets ``init_phase`` 0.25 against chain 10's 0.5 and

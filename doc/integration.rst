@@ -178,7 +178,11 @@ chain's previous word, which is the right word to keep. The ``visits`` register 
 words sent, and ``rejected`` (register 0x1B) counts the rejected visits. After two rejections in
 a row, or a rejected first visit after an acquisition, the chain's valid bit is cleared and its
 next visit acquires it again, so a genuine change of the chain (a new gain or phase) costs two
-visits without a word and is followed from the third. Bit 1 of ``control`` turns the gate off,
+visits without a word and is followed from the third. A chain whose first visit lies a sample or
+more from ``init_delay`` can fail the check after its acquisition, which costs one visit
+without a word; it is then followed from the next acquisition as with the gate off. After an
+acquisition, and after a restart with acquisition off, a chain is kept as with the gate off
+until a settled visit confirms it, so a bad visit in that time is kept. Bit 1 of ``control`` turns the gate off,
 and the block then answers exactly as release 1.1. It resets to 0, so software that writes 1 to
 ``control`` to keep acquisition on keeps the gate on too.
 

@@ -180,37 +180,37 @@ middle of a visit. The status registers 0x14 to 0x17 and 0x1B are answered with 
    * - 0x05 to 0x08
      - ``init_var_gain``, ``init_var_phase``, ``init_var_delay``, ``init_var_drift``
      - read, write
-     - 1.0, 3.3, 1.0, 1e-12
+     - 0x3F800000 (1.0), 0x40533333 (3.3), 0x3F800000 (1.0), 0x2B8CBCCC (1e-12)
      - initial variances, FP32
    * - 0x09 to 0x0C
      - ``q_gain``, ``q_phase``, ``q_delay``, ``q_drift``
      - read, write
-     - 1e-12, 1e-10, 1e-12, 1e-22
+     - 0x2B8CBCCC (1e-12), 0x2EDBE6FF (1e-10), 0x2B8CBCCC (1e-12), 0x1AF1C901 (1e-22)
      - process noise per sample period, FP32
    * - 0x0D
      - ``r_prompt``
      - read, write
-     - 1e-4
+     - 0x38D1B717 (1e-4)
      - measurement noise of each prompt update, FP32
    * - 0x0E
      - ``r_delay``
      - read, write
-     - 1e-3
+     - 0x3A83126F (1e-3)
      - measurement noise of the delay update, FP32
    * - 0x0F
      - ``power_floor``
      - read, write
-     - 1.0e6
+     - 0x49742400 (1.0e6)
      - least reference and derivative power for the updates to run, FP32
    * - 0x10
      - ``innov_min``
      - read, write
-     - 1e-9
+     - 0x3089705F (1e-9)
      - least innovation variance, FP32
    * - 0x11
      - ``var_floor``
      - read, write
-     - 1e-20
+     - 0x1E3CE508 (1e-20)
      - least variance after an update, FP32
    * - 0x12
      - ``apply_offset``
@@ -252,8 +252,8 @@ middle of a visit. The status registers 0x14 to 0x17 and 0x1B are answered with 
      - ``readback_status``
      - read
      - 0
-     - bit 0: readback data ready, bit 1: chain valid at the readback, bit 2: readback
-       pending. Ready and pending both low after a request mean that a core reset cut
+     - bit 0: readback data ready, bit 1: chain valid when the record was read, bit 2:
+       readback pending. Ready and pending both low after a request mean that a core reset cut
        the request off, and you must request again.
    * - 0x1B
      - ``rejected``
@@ -293,7 +293,8 @@ rules.
    * - state readback of a chain while the filter reads or writes the state memory
      - the filter goes first, and the readback is served in the next cycle in which the
        filter does not use the memory. A readback of the chain being processed returns the
-       record as it stands in the memory at that cycle, before or after the write-back.
+       record and the chain's valid bit as they stand in the cycle in which the memory is
+       read, so both are from before the write-back or both from after it.
      - Ring node, Filter
    * - configuration write during a visit
      - the visit keeps the configuration that the filter copied when it took the visit, and

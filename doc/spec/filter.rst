@@ -330,21 +330,24 @@ Each chain has a state beside its valid bit in ``ekf_chain_valid``:
      - Set by
    * - acquired
      - 0
-     - a restart with acquisition on that wrote its record back, or a kept measured visit of a
-       young chain with n <= C_prompt
+     - a restart with acquisition on that wrote its record back, on a chain that was not left
+       young by the check of an acquired chain
    * - confirmed
      - 1
-     - a kept measured visit of an acquired, confirmed or suspect chain
+     - a kept measured visit of a confirmed or suspect chain, or a settled visit of a young chain
    * - suspect
      - 2
-     - a measured visit that was rejected while the valid bit stayed set
+     - a measured visit of a confirmed chain that was rejected, which keeps the valid bit
    * - young
      - 3
-     - a restart with acquisition off that wrote its record back
+     - a restart with acquisition off that wrote its record back, a restart with acquisition on
+       of a chain left young, a kept measured visit of an acquired chain, or a rejection by the
+       check of an acquired chain (with the valid bit cleared)
 
-The code is 0 whenever the valid bit is clear, because reset, ``abort`` and every cleared
-valid bit clear it with the bit. A visit below the floor on a valid chain leaves the code as
-it is. Acquisition is bit 0 of the visit's copy of ``control``.
+Reset, ``abort`` and every other clearing of the valid bit clear the code to 0 with it. A
+rejection by the check of an acquired chain clears the valid bit and leaves code 3, so that the
+chain's next acquisition is followed as a young chain. A visit below the floor on a valid chain
+leaves the code as it is. Acquisition is bit 0 of the visit's copy of ``control``.
 
 Both tests are formed from values that the updates compute anyway, and the engine decides
 at the end of the visit. The updates of a rejected visit run in full and are discarded, so
@@ -364,18 +367,19 @@ and iQ is recip1(S) of the quadrature update, each S taken after its max with
 together at the predicted state. The delay row is not in n. The visit is outside the gate
 when C_prompt < n.
 
-A visit on which the delay step test raised p22 is exempt from this test, so it runs as
-if the gate were off. Raised means that p22 < [yD [yD C_gate] + (-``r_delay``)] with the
-p22 of the prediction. A genuine delay step of a carrier away from the band centre turns
-the prompt, and raising p22 covers only the phase direction of that turn. The residual in
-the gain direction gives n near 112 at the delay step of the numeric run of the top-level
-testbench, so the step would otherwise be rejected.
+A visit on which the delay step test raised p22 is exempt from this test. Raised means that
+p22 < [yD [yD C_gate] + (-``r_delay``)] with the p22 of the prediction. A genuine delay step
+of a carrier away from the band centre turns the prompt, and raising p22 covers only the
+phase direction of that turn. The residual in the gain direction gives n near 112 at the
+delay step of the numeric run of the top-level testbench, so the step would otherwise be
+rejected.
 
 A glitch that turns the response's phase also moves the delay innovation through the cross
-term, so the delay step test can raise p22 on a bad visit too. The exemption therefore ends
-at the step bound C_step, and an exempt visit with C_step < n' is rejected like any other.
-The engine forms n' = [[n C_gate] C_check] and compares it with C_prompt, because every
-operand code is taken, so C_step = C_prompt / (C_gate C_check), which is 768 to rounding.
+term, so the delay step test can raise p22 on a bad visit too. The raise enters n through
+hI2 and hQ2, so it shrinks n on the very visit that it exempts, and no bound on n separates
+such a glitch from a genuine step. An exempt visit must therefore pass the check of an
+acquired chain (below), which compares the response with the prediction before any update:
+an exempt visit with L < c is rejected like any other.
 
 Check of an acquired chain. An acquisition leaves the initial covariance in P, so a test
 built on P passes almost any visit after it. The visit after an acquisition is instead
@@ -394,18 +398,36 @@ state. The visit is outside the check when L < c. The variance v counts the prom
 of both visits and the growth of the gain and phase variances over the interval. The term
 C_check g^2 admits a relative error of the acquired response of up to 0.61, the square root
 of C_check, because a first visit is correlated at ``init_delay`` and not at the chain's
-delay.
+delay. The engine forms L and c on every measured visit that does not restart.
 
-Young chain. A restart with acquisition off runs the three updates from ``init_phase``, so P
-describes what that one visit measured, near ``r_prompt`` in the prompt directions, and not
-how far ``init_phase`` lay from the chain's phase. Neither test suits such a chain. The check
-of an acquired chain rejects its next visit from an offset of about 0.85 rad, and the test of
-a confirmed chain at far smaller offsets. The measured visits of a young chain are therefore
-kept as with the gate off. The chain stays young while C_prompt < n. The first measured visit
-with n <= C_prompt leaves it acquired, so the check of an acquired chain judges the next visit
-and confirms the chain when that visit passes. The engine forms n and c on every measured
-visit, so a young chain's visit takes the path of the three updates and the rule adds no
-operation.
+A first visit more than about one sample from the chain's delay gives an acquired response
+so far off that the next good visit fails the check, and it cannot be told from a bad visit
+there. The rejection clears the valid bit and leaves the chain young, and the next visit
+acquires again at ``init_delay``, as a restart always does. That acquisition is followed as a
+young chain, so the visits after it are kept and converge from the delay that the updates
+find, as with the gate off.
+
+An acquired chain's P still holds the initial covariance in the prompt directions, so n
+says nothing at its first measured visit. A kept visit of an acquired chain therefore leaves
+it young, and the young chain's rule below confirms it.
+
+Young chain. A young chain is still converging. After a restart with acquisition off, the
+three updates start from ``init_phase``, so P describes what that one visit measured, near
+``r_prompt`` in the prompt directions, and not how far ``init_phase`` lay from the chain's
+phase. After an acquisition, the first update at the chain's own delay is what brings the
+state near the chain. Neither test suits such a chain: the check of an acquired chain rejects
+the visit after a restart without acquisition from an offset of about 0.85 rad, and the test
+of a confirmed chain rejects a chain that is still converging whenever its n exceeds C_prompt.
+The measured visits of a young chain are therefore kept as with the gate off.
+
+A young chain is confirmed by a settled visit: n <= C_settle, p22 not raised, and c <= L. The
+raise of p22 shrinks n, and a chain that converges slowly shows an n that rises and falls about
+C_prompt, so the bound is well below C_prompt. The engine forms n_s = [[n C_prompt] C_gate]
+and compares it with C_prompt, because every operand code is taken, so C_settle = 1 / C_gate,
+which is 9 to rounding. A converged chain under Gaussian noise exceeds it on one visit in 90
+(exp(-C_settle/2)), which only delays its confirmation. The engine forms n, n_s and c on every
+measured visit, so a young chain's visit takes the path of the three updates and the rule adds
+no operation.
 
 .. list-table:: Outcome of a measured visit
    :header-rows: 1
@@ -417,33 +439,33 @@ operation.
    * - acquired
      - c <= L
      - kept
-     - confirmed
+     - young
    * - acquired
      - L < c
      - rejected, valid bit cleared
-     - code 0
+     - code 3
    * - young
-     - n <= C_prompt
+     - n <= C_settle, p22 not raised and c <= L
      - kept
-     - acquired
+     - confirmed
    * - young
-     - C_prompt < n
+     - C_settle < n, or p22 raised, or L < c
      - kept
      - young
    * - confirmed or suspect
-     - n <= C_prompt, or p22 raised and n' <= C_prompt
+     - n <= C_prompt, or p22 raised and c <= L
      - kept
      - confirmed
    * - confirmed
-     - C_prompt < n, and p22 not raised or C_prompt < n'
+     - C_prompt < n, and p22 not raised or L < c
      - rejected, valid bit kept
      - suspect
    * - suspect
-     - C_prompt < n, and p22 not raised or C_prompt < n'
+     - C_prompt < n, and p22 not raised or L < c
      - rejected, valid bit cleared
      - code 0
 
-The four comparisons follow the less-than rule of the variance floor. A NaN in n or c
+The five comparisons follow the less-than rule of the variance floor. A NaN in n or c
 therefore never rejects a visit, and the check for bad values then clears the valid bit.
 
 A rejected visit writes nothing back, so the record and its times stay, and the valid bit
@@ -452,18 +474,23 @@ chain's previous word, and it adds one to ``rejected``. The next visit of a chai
 stays valid predicts over both intervals, exactly as if the rejected visit had been missed.
 A chain whose valid bit was cleared restarts on its next visit at ``init_delay`` and
 acquires there. Two rejections in a row are therefore taken as a genuine change of the
-chain, and the third visit acquires it.
+chain, and the third visit acquires it. A chain that the check of an acquired chain rejected
+acquires at its next visit too, and is young from then on.
 
 Bit 1 of ``control`` turns the gate off. Every measured visit is then kept, and the
 records, valid bits and correction words equal those of an engine without the gate, bit
-for bit. The chain states still follow the tables above, so the gate works from the next
-visit when you turn it on again.
+for bit. A measured visit then changes the chain state as a kept visit does, whatever its
+test gives, so the gate works from the next visit when you turn it on again.
 
-With acquisition off the engine tracks a chain whose phase lies up to about 1.4 rad from
-``init_phase``, with the gate on or off (Young chains, below). Beyond that the first update
-leaves the gain near g cos(theta) for an offset theta, the gain passes through zero, and the
-later visits lose the phase. Keep acquisition on, or ``init_phase`` within about 1.3 rad of
-every chain's phase.
+With acquisition off the engine tracks a chain whose phase lies up to 1.40 rad from
+``init_phase`` on a reference centred in the band, with the gate on or off (Young chains,
+below). Beyond that the first update leaves the gain near g cos(theta) for an offset theta,
+the gain passes through zero, and the later visits lose the phase. On a carrier away from the
+band centre the reach is smaller, because the delay and the phase trade against each other
+while the chain converges: with the numeric run's carrier (``band_limited_table(..., 100, 60,
+...)``) and 64 visits at the sweep's spacing, the model with acquisition and the gate off lost
+2 of 10 chains at 0.5 rad and 6 of 10 at 1.0 rad. Keep acquisition on for a carrier away from
+the band centre, and otherwise keep ``init_phase`` within about 1.3 rad of every chain's phase.
 
 Limits of the gate
 ~~~~~~~~~~~~~~~~~~
@@ -525,12 +552,16 @@ rough acquisition), so C_prompt is 32. The largest good relative check value is 
 smallest bad one is 0.843, and a first visit at twice the gain and 60 degrees gives 0.75.
 C_check is 0.375, near the geometric mean of 0.204 and 0.75.
 
-The step bound separates genuine delay steps from bad visits that raise p22. The numeric
-run's delay step from 0.3 to 0.9 sample gives n = 112. In probes of the model on tracked
-chains, delay steps of 0.6 sample on a centred carrier gave n from 21 to 35, and bad visits
-on which p22 was raised (a glitch of twice the gain at 60 degrees, a delay beyond the
-window, a phase step of 90 degrees) gave n from 1,447 to 23,874. C_step = 768 lies about
-seven times above the largest genuine step and about twice below the smallest bad visit. With the gate on, the numeric
+The check decides an exempt visit. The numeric run's delay step from 0.3 to 0.9 sample gives
+c/g^2 = 0.189, against L/g^2 of about 0.38. In probes of the model on six chains confirmed at
+the sweep's spacing, delay steps on the numeric run's carrier gave c/g^2 from 0.04 to 0.05 at
+0.3 sample and from 0.16 to 0.21 at 0.6 sample, all kept, and from 0.42 to 0.55 at 1.0 sample,
+all rejected. On the outlier run's centred reference, steps of 1.5 samples gave 0.19 to 0.24
+and were kept. A glitch of twice the gain at 60 degrees gives c/g^2 = 3.0: on ten chains of the
+numeric run's carrier the raise of p22 left n between 40 and 165, and the check rejected all
+ten. A phase step of 90 degrees gives 2, and a delay beyond the window about 1. A genuine step
+that the check rejects fails it again on the next visit, so it is taken as a genuine change
+and acquired on the third visit. With the gate on, the numeric
 run rejects exactly two visits: chain 3's visit with its delay beyond the window, and
 chain 2's next visit after it acquired such a visit. No other visit of these runs is
 rejected, and the delay step visits of the numeric run are exempt and equal those of the
@@ -539,16 +570,17 @@ gate off.
 Young chains
 ~~~~~~~~~~~~
 
-The figures below come from the model with acquisition off and the gate on, for chains of
-the case generator with gains from 0.6 to 1.4, offsets of either sign from ``init_phase`` in
-steps of 0.05 rad, and 39,322 sample periods between two visits of a chain (a sweep of 64
-chains at the dwell rate). The engine with the gate off tracks a chain when its last 8 of 64
-words lie within 6.42% of the ideal word, the error of the numeric run's first acquisition.
-It tracks every chain up to 1.40 rad. From 1.45 rad the first update leaves the gain near
-zero and the chain is lost, and from 2.45 rad to pi it is tracked again with the sign of the
-gain turned. Up to 1.40 rad every young chain is confirmed without a rejection or another
-restart, and its words equal those of the gate off from its first visit. The chain turns
-acquired one visit before it is confirmed.
+The figures below come from the model with acquisition off and the gate on
+(``python3 model/young_bars.py`` at its defaults, seed 81), for chains of the case generator with
+gains from 0.6 to 1.4, offsets of either sign from ``init_phase`` in steps of 0.05 rad, 64 visits,
+39,322 sample periods between two visits of a chain (a sweep of 64 chains at the dwell rate) and
+the young sweep's reference, centred in the band. The engine with the gate off tracks a chain
+when its last 8 of 64 words lie within 6.42% of the ideal word, the error of the numeric run's
+first acquisition. It tracks every chain up to 1.40 rad. From 1.45 rad the first update leaves
+the gain near zero and the chain is lost, and from 2.45 rad to pi it is tracked again with the
+sign of the gain turned. Up to 1.40 rad no young chain is rejected or restarts, and its words
+equal those of the gate off from its first visit. A chain once confirmed stays confirmed. At
+1.40 rad some chains are still young after 64 visits, kept as with the gate off.
 
 .. list-table:: Visit at which a young chain is confirmed, largest of 10 chains
    :header-rows: 1
@@ -560,40 +592,36 @@ acquired one visit before it is confirmed.
      - 0.75
      - 1.00
      - 1.25
-     - 1.40
+     - 1.35
    * - Visit
-     - 3
      - 5
-     - 8
-     - 13
-     - 23
-     - 35
-     - 49
+     - 7
+     - 16
+     - 28
+     - 41
+     - 52
+     - 56
 
-A young chain passes through the acquired state because its drift can still hold part of the
-phase error of the restart. A chain that converges slowly can then see an n just below
-C_prompt on one visit and just above it on the next, which the test of a confirmed chain
-rejects and the check of an acquired chain admits. Over four draws of the chains and the
-noise, 1,140 chains lay within the bound of their draw (1.35 rad on two of the draws). With
-this rule none of them was rejected or restarted. A rule that confirms a young chain at its
-first visit with n <= C_prompt missed on 4 of them (at 0.30, 1.35 and 1.40 rad), which were
-rejected once or twice, and 3 of them restarted.
+On a carrier away from the band centre the chain's delay and phase trade against each other
+while it converges, and n rises and falls for longer. With the numeric run's carrier in place
+of the centred reference, the same sweep gave the gate-off words without a rejection on every
+chain at 0.5 and 1.0 rad. At 1.2 rad two of the seven chains that the gate-off engine loses
+were rejected, once and three times. In 20 draws of the ``young_offcentre`` run's four chains at
+1.2 rad on that carrier, one chain was confirmed on a visit with n = 1.9 and rejected on the
+next with n = 564, because a single settled visit does not prove that the chain has converged.
 
-The cost of the rule lies in the visit right after a young chain turns acquired. A bad visit
-there fails the check of an acquired chain, which clears the valid bit, and the chain restarts
-on its next visit. A confirmed chain would have kept its record and become suspect. The
-``young_bad`` run of the top-level testbench contains this case.
-
-With 5,722 sample periods between visits the engine with the gate off tracks every chain up to
-1.20 rad. Chains of gain 0.6 at 0.75 and 0.80 rad are rejected twice in a row after they are
-confirmed and restart, with either rule.
+The cost of the rule is that a young chain is not protected until it settles: a bad visit is
+kept as with the gate off. After an acquisition the chain is young from its first measured
+visit to its first settled visit, which is the next one for a chain near ``init_delay``, so a
+bad visit there is kept. The ``young_bad`` run of the top-level testbench contains a bad second
+visit of a young chain and a glitch right after a young chain is confirmed, which is rejected
+with the valid bit kept.
 
 The ``ring`` run of the top-level testbench turns acquisition off with the gate on and offers
 chain 10 twice, with ``init_phase`` 0.25 rad against the chain's 0.5 rad. Its second visit is
 a young chain's measured visit with n = 0x3FA7ADE1 (1.310) and c = 0x397CDDC2 (2.41e-4),
-against L = 0x3E999D44 (0.300). It is kept and the chain is left acquired, and the run does
-not visit chain 10 again. The check of an acquired chain, which release 2.0 applied to this
-visit, keeps it too, so the run's record, valid bits and ring answers are those of release 2.0.
+against L = 0x3E999D44 (0.300). It is settled, so it is kept and confirms the chain, and the run
+does not visit chain 10 again. Its record, valid bits and ring answers are those of release 2.0.
 
 A bad visit as the second visit of a young chain is kept, as with the gate off, and the chain
 stays young. The next two good words equal those of the gate off bit for bit:
@@ -618,14 +646,10 @@ stays young. The next two good words equal those of the gate off bit for bit:
      - 97.3%, 62.5%
 
 The glitch turns the phase by 60 degrees, and the young chain books much of that turn as
-drift, so its words stay far off for many visits. Such a chain can still reach n <= C_prompt
-and turn acquired, and the check of an acquired chain then rejects its next visit and restarts
-it. Over the four draws this happened to 5 of 16 glitched chains within 18 visits. For the
-rejected visit the bank keeps the previous word, which in 4 of the 5 was further off than the
-new word of the gate off. The first word after the restart was 0.2% to 19% off and the later
-ones closer, while the words of the gate off stayed 140% to 490% off. Keep acquisition on where
-glitches of the feedback path are expected, because the check of an acquired chain then
-rejects such a visit.
+drift, so its words stay far off for many visits, as with the gate off. In the probe above each
+glitched chain stayed young through the 16 visits after the glitch, without a rejection or a
+restart. Keep acquisition on where glitches of the feedback path are expected: the check of an
+acquired chain then rejects a glitch on the visit right after an acquisition.
 
 Outcome of a visit
 ~~~~~~~~~~~~~~~~~~
@@ -667,7 +691,8 @@ exponent is all ones (infinite or NaN).
 
 A chain whose valid bit is clear restarts on its next visit. It acquires there when
 acquisition is on, and otherwise it runs the three updates from the initial state and becomes
-young. ``visits`` counts the corrections sent and ``rejected`` the visits that
+young. An acquisition leaves the chain acquired, or young when the check of an acquired chain
+had rejected the chain's previous visit. ``visits`` counts the corrections sent and ``rejected`` the visits that
 the gate rejected, both modulo 2^32 and cleared by ``rst_core``. A rejection is counted
 one cycle after the end of its visit, unless ``abort`` is high in the last cycle of the
 visit.
@@ -684,7 +709,7 @@ operands. A microsequence of 398 instructions drives ``FMA_COUNT``
 FMAs, the sine/cosine unit, the reciprocal seed, the two converters, ``fp_misc`` and an
 integer unit. The integer unit forms the interval, the apply time and the age test, and
 compares the powers with ``power_floor`` with the same rule as the variance floor. It
-forms the three flags of the outlier gate (p22 raised, n outside, c outside) with the same
+forms the four flags of the outlier gate (p22 raised, n outside, c outside, n unsettled) with the same
 compare, and the sequencer reads them with the chain's state and the visit's acquisition bit
 when the sequence ends.
 
@@ -798,7 +823,8 @@ flight (the units are reset with the engine), clear all 64 chain-valid bits and 
 states and return the engine to idle with no write-back and no correction. A write-back or ``out_valid`` in the
 cycle in which ``abort`` rises is suppressed. ``engine_idle`` is high from the cycle after
 the abort is first seen. While ``abort`` is high the engine takes no visit. A readback is
-served during an abort, and returns a valid bit of zero.
+served during an abort. It returns a valid bit of zero, unless its memory read falls in the
+abort's first cycle, at the end of which the valid bits are cleared.
 
 Readback
 ~~~~~~~~
@@ -806,9 +832,15 @@ Readback
 A change of ``rb_req`` asks for the record of ``rb_chain``, which must be stable until
 ``rb_ack`` answers. The engine grants the read in the first cycle in which the filter does
 not claim ``state_ram`` for the next cycle. The filter claims it for one cycle when it
-takes a visit and for one when it writes back, so a request waits at most one cycle. Three
-cycles after the grant ``rb_data`` and ``rb_valid`` (the chain's valid bit at that time)
-are loaded and ``rb_ack`` is toggled to equal ``rb_req``. They hold until the next request.
+takes a visit and for one when it writes back, so a request waits at most one cycle. The
+memory is read in the cycle after the grant, and ``rb_valid`` takes the chain's valid bit as
+it stands in that same cycle. Three cycles after the grant ``rb_data`` and ``rb_valid`` are
+loaded and ``rb_ack`` is toggled to equal ``rb_req``. They hold until the next request.
+
+The filter sets the valid bit in the last cycle of the visit, one cycle before the write-back,
+and no read falls in the cycle of the write-back. A readback of the chain being processed
+therefore returns the record and its valid bit both from before the write-back or both from
+after it.
 
 ``state_ram`` gives the clock pin of each of its two macros a gate of its own (ICGx4), enabled
 by the chip enable that starts a record read, a write-back or a readback, so the macros see a
