@@ -135,7 +135,9 @@ Effect of each reset
        aborted until the handshake ends
      - aborted until the handshake ends, chain-valid bits cleared, configuration and
        readback unaffected
-     - none
+     - none, except that ``core_ready`` falls for five core cycles as the sample side drops.
+       The node sees it low for one ``clk_ring`` cycle at most, and a status read or readback
+       request at that moment may be answered with status 0x84
    * - ``rst_core_n``
      - aborted until the handshake ends, sample counter and dropped count kept
      - all control registers cleared, chain-valid bits cleared, configuration copy back to

@@ -60,8 +60,9 @@ You send every packet with the status byte set to 0x00.
    * - 0x83
      - write to a read-only register
    * - 0x84
-     - core not ready: a read of 0x14 to 0x17 or 0x1B or a write to 0x18 while the core domain is
-       in reset or aborted
+     - core not ready: a read of 0x14 to 0x17 or 0x1B or a write to 0x18 while the node sees
+       ``core_ready`` low (resets chapter), or a status read in the other cases under
+       Configuration and status timing
    * - 0x85
      - readback busy: a write to 0x18 while a readback is in progress
 
