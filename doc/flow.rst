@@ -68,13 +68,12 @@ stand in ``flow/settings.mk``. The tools that run each step are listed in ``tool
      - ``build/views/``
      - the hand-off views of the final layout, each read back once
    * - ``make layout_picture``
-     - ``build/metal_eco/final/cal_tracker_layout.png``
-     - release 2.1's final layout with its macros named and its cells coloured by unit
+     - ``build/final/cal_tracker_layout.png``
+     - the final layout with its macros named and its cells coloured by unit
    * - ``make signoff``
      - ``build/signoff/``
-     - release 2.0's layout rebuilt from its commit, the metal-only change of release 2.1 on it,
-       the sign-off command in full on the change's layout, then every check of that layout and
-       the views, one line a check
+     - every stage to the GDS, the sign-off command in full at both grades, then every check of
+       the final layout and the views, one line a check
 
 Outline
 -------
@@ -234,11 +233,9 @@ line for each check and ends with the counts:
    * - Check
      - Passes when
    * - utilization at the floorplan
-     - cells and macros of the floorplan DEF are within one point of 55% of the core
-       (``UTILIZATION_TARGET``): the outline, sized for 54% at release 1.0, is held, and the
-       netlists from release 2.0 on start at about 55% on it. Until release 2.1 the check held
-       them to 54%, which release 2.0's netlist met at 54.94% and release 2.1's RTL, synthesized
-       and placed anew by CI's steps on ``dab6c7f``, missed at 55.02%
+     - cells and macros of the floorplan DEF are within one point of 54% of the core
+       (``UTILIZATION_TARGET``). Release 2.2's RTL starts at 54.9% on the held outline (floorplan
+       log of the layout built from the RTL of ``8796c92``)
    * - core aspect
      - the core is 2:1 within 1%
    * - macros legal
@@ -535,9 +532,11 @@ Metal-only ECO
 
 A change made in the metal layers alone wires spare cells of the base layout and routes only the
 nets that it changes, so that no cell moves and the masks of the base layers, of M6 to M9 and of the
-vias from V5 up stay as they are. Release 2.1 is made so on release 2.0's layout. Its change is in the
+vias from V5 up stay as they are. Release 2.1 was made so on release 2.0's layout. Its change is in the
 sources (``rtl/``, ``model/``, the unit tests and the case generator), and the base is rebuilt from
-release 2.0's own commit.
+release 2.0's own commit. The steps below run at commit ``ccff45f``, whose Makefile includes
+``flow/metal_eco_netlist.mk`` and ``flow/metal_eco.mk``. Release 2.2 changes the RTL and is laid
+out anew from its sources, as release 2.0 was, so the current Makefile includes neither file.
 
 .. list-table::
    :header-rows: 1
@@ -588,29 +587,26 @@ when given one, hence the blockages. Held nets are special wiring, which the rou
 the layer's rule, hence the guard strips, which reach the wire ends and M2. Every session of the stage
 runs on ``ECO_THREADS`` threads (8), and its DEF, netlist and SPEF repeat byte for byte.
 
-``signoff/cal_tracker_1ghz.toml`` and ``signoff/cal_tracker.toml`` sign off the stage's layout
-(``build/metal_eco/final/``) with the edited base synthesis as ``files.synth``, so that ``equiv``
-compares like operators, and the RTL of the checkout as the design. Their ``[frozen]`` table starts
-from the base's final DEF and keeps ports, pins, pin order, outline, placement, base layers, clock
-tree and the layers V5 to V9 with M6 to M9. The spare cells used are base cells in their places, so
-the table lists no exception.
+At ``ccff45f``, ``signoff/cal_tracker_1ghz.toml`` and ``signoff/cal_tracker.toml`` sign off the
+stage's layout (``build/metal_eco/final/``) with the edited base synthesis as ``files.synth``, so
+that ``equiv`` compares like operators, and the RTL of the checkout as the design. Their
+``[frozen]`` table starts from the base's final DEF and keeps ports, pins, pin order, outline,
+placement, base layers, clock tree and the layers V5 to V9 with M6 to M9. The spare cells used are
+base cells in their places, so the table lists no exception.
 
 Sign-off
 --------
 
-``make signoff`` builds release 2.1. It takes release 2.0's sources from the clone's history,
-builds their layout with their own flow in ``build/base/`` and checks that its final DEF equals
-run 016's, then edits the base's synthesized netlist, routes the change (Metal-only ECO) and
-prints the timing of the paths through the changed nets beside the base's. It runs the
+``make signoff`` builds every stage that is out of date, the routing ECO included, and runs the
 sign-off command on the configuration of each grade, ``signoff/cal_tracker_1ghz.toml`` and
-``signoff/cal_tracker.toml``, with the same DEF and GDS of the change, and then runs on that
-layout, with reports in ``build/metal_eco/checks/``, the
-clock check, the enable timing of the SRAM clock gates at both grades, the hold buffer area, the
-SLVT share and plan, the path classes at both grades, the scan shift simulation of the final
-netlist, the four-state reset simulation, the gate shares at both grades, the floorplan check of
-the final DEF, the exception reports of both grades and the views. It prints one line a check,
-keeps each check's log in ``build/signoff/logs/``, and fails when any check fails or a
-configuration's verdict is not ``SIGNOFF PASS``. ``SIGNOFF_ARGS=--record`` writes the sign-off
-figures into ``runs/signoff.csv``. From an empty ``build/`` it took 62 minutes on eight
-threads in run 016 for release 2.0, and 64 minutes in run 021 for release 2.1 (8 of them for
-the base), most of it in the sign-off command.
+``signoff/cal_tracker.toml``, with the same final DEF and GDS and the synthesized netlist
+(``build/synth/cal_tracker.v``). It then runs on the final layout the clock check, the enable
+timing of the SRAM clock gates at both grades, the hold buffer area, the SLVT share and plan, the
+path classes at both grades, the scan shift simulation of the final netlist, the four-state reset
+simulation, the gate shares at both grades, the floorplan check of the final DEF, the exception
+reports of both grades and the views, each writing its reports where its own target does (the
+layout checks in ``build/final/``). It prints one line a check, keeps each check's log in
+``build/signoff/logs/``, and fails when any check fails or a configuration's verdict is not
+``SIGNOFF PASS``. ``SIGNOFF_ARGS=--record`` writes the sign-off figures into
+``runs/signoff.csv``. From an empty ``build/`` it took 62 minutes on eight threads in run 016 for
+release 2.0, most of it in the sign-off command.

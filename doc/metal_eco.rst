@@ -3,7 +3,9 @@ Metal-only change of release 2.1
 
 Release 2.1 is release 2.0's layout with 13 of its spare cells wired into the filter's sequencer
 on M2 to M5. No cell is added, removed, moved or resized, the clock trees keep every wire, and the
-masks of M6 to M9 and of the vias from V5 up are release 2.0's. The figures on this page come from
+masks of M6 to M9 and of the vias from V5 up are release 2.0's. This page describes that change,
+whose ``make`` targets run at commit ``ccff45f``. Later releases are laid out anew from their
+sources (*Physical design flow*, Metal-only ECO). The figures on this page come from
 run 021, the release run of 2.1, unless they name another run.
 
 Reason

@@ -348,7 +348,10 @@ where the 512 samples of a visit take 885 core cycles to arrive. The filter runs
      - Bound (core cycles)
      - 850 MHz
      - 1,000 MHz
-   * - latency, last capture sample to ``corr_valid``, largest of the testbench runs
+   * - latency, largest of the testbench runs, counted in ``clk_core`` rising edges from the
+       last sample of a visit driven on the west port (1.03 ns before the ``clk_sample`` edge
+       that samples it) to the ``clk_sample`` edge that ends the first cycle with ``corr_valid``
+       high
      - 1,024
      - 828 cycles (974 ns)
      - 831 cycles (831 ns)
@@ -389,7 +392,10 @@ it at 57,962 cells. It starts at 54.9% utilization on the held outline, against 
 1.0, because it carries the outlier gate of release 1.2. Synthesized for 1.000 ns it would take
 60,677 cells and start at 56.0% (run 013). Release 2.1 keeps release 2.0's netlist and floorplan
 and wires spare cells; its RTL, synthesized and placed anew as CI does, starts at 55.02% (CI's steps on commit
-``dab6c7f``).
+``dab6c7f``). Release 2.2 changes the RTL and is laid out anew from it. Its netlist starts at 54.9%
+(8,883.0 um\ :sup:`2` of cells and 5,359.4 um\ :sup:`2` of macros on a core of 25,928
+um\ :sup:`2`, floorplan log of the layout built from the RTL of ``8796c92``), which the
+floorplan check passes.
 
 SLVT is planned by path class. The classes come from the trial of the netlist that the layout
 is built from (synthesized for 850 MHz), with its setup ends within 100 ps of the period at
