@@ -217,8 +217,9 @@ foreach chain $chains {
 }
 close $report
 
-# Buffer every input at its pin, so that no port wire reaches logic directly
-buffer_ports -inputs
+# Buffer every port at its pin, so that no port wire reaches logic directly. An output driven from
+# across the core otherwise ends in a long wire whose delay the timing model's tables cannot follow.
+buffer_ports -inputs -outputs
 
 # Place again for timing, with the chains in. A partial blockage keeps the configuration registers'
 # column of the ring node below the core's density during this placement, because the trees and hold
