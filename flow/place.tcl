@@ -217,9 +217,8 @@ foreach chain $chains {
 }
 close $report
 
-# Buffer every port at its pin, so that no port wire reaches logic directly. An output driven from
-# across the core otherwise ends in a long wire whose delay the timing model's tables cannot follow.
-buffer_ports -inputs -outputs
+# Buffer every input at its pin, so that no port wire reaches logic directly
+buffer_ports -inputs
 
 # Place again for timing, with the chains in. A partial blockage keeps the configuration registers'
 # column of the ring node below the core's density during this placement, because the trees and hold
@@ -230,6 +229,11 @@ set sparse [odb::dbBlockage_create $block [expr {round($x0 * $micron)}] [expr {r
 $sparse setMaxDensity $::env(PLACE_SPARSE_DENSITY)
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 odb::dbBlockage_destroy $sparse
+
+# Buffer every output at its pin after the global placement, which then keeps its spread. An output
+# driven from across the core otherwise ends in a long wire whose delay the timing model's tables
+# cannot follow.
+buffer_ports -outputs
 
 # Repair slew, capacitance and fanout, then setup, and count the ends near or past the period by
 # class before and after the setup repair
