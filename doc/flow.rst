@@ -213,8 +213,12 @@ counts, and each chain runs in a serpentine over bands of 4.32 um. The stages of
 synchronizer are kept together and in order, so that a first stage feeds only its second stage
 and no chain ends on a first stage. ``build/place/scan_chains.txt`` lists the chains. Every
 input port then gets a buffer at its pin, so that no port wire reaches logic directly. The
-placement is then redone for timing with the chains in place, and repair buffers ``scan_en`` to a
-fanout of 24.
+placement is then redone for timing with the chains in place, after which every output port gets
+a buffer at its pin too, and repair buffers ``scan_en`` to a fanout of 24. An output driven from
+across the core would otherwise end in a long wire whose delay the timing model's tables cannot
+follow (run 022: ``scan_out[5]``, 1.6 ps off flat timing). The outputs are buffered after the
+placement so that its spread stays as it was (run 023, which buffered them before it, left a
+window of 65% after placement).
 
 The flow leaves ``scan_en`` free of case analysis, so that the shift paths are timed and later
 repaired for hold. The sign-off modes hold it at 0 in ``func`` and at 1 in ``shift``.
