@@ -1,24 +1,65 @@
 Integration notes
 =================
 
-``cal_tracker`` is a flat hard block of 231.876 x 118.26 um in ASAP7, with 69,254 standard cells
+``cal_tracker`` is a flat hard block of 231.876 x 118.26 um in ASAP7, with 69,254 standard cells in release 2.0 (70,880 in release 2.2)
 and ten SRAMs, three asynchronous clocks and eight scan chains. Release 2.0 is one layout for two
 speed grades of the core clock, 850 MHz and 1,000 MHz, so a part of either grade holds the same
 GDS. This page is for you if you place the block in the radio's chip. The ports,
 registers and ring commands are in *cal_tracker interface*, and the behaviour behind them is in
 *cal_tracker specification*.
 
-Release 2.1 is release 2.0's layout with a change in the metal layers M2 to M5 alone (Release
-2.1, below). The figures on this page come from the release runs of 2.0, or from ``make views`` on
-their final database, marked "views", and hold for release 2.1 where its change leaves them: the
-ports, pins, outline, placement, clock trees, supplies and the layers M6 to M9 are release 2.0's.
-Figures measured on release 2.1's layout name run 021, its release run. Run 019, at commit ``9b8b85d``, signed both grades off. Like run
+Release 2.2 is a new layout of changed RTL on the same outline, pins and supply straps (Release
+2.2, below), and release 2.1 was release 2.0's layout with a change in the metal layers M2 to M5
+alone (Release 2.1, below). Unless a figure names run 024, the release run of 2.2, or run 021, the
+figures on this page come from the release runs of 2.0, or from ``make views`` on their final
+database, marked "views": they describe release 2.0's layout and were not measured again on
+release 2.2's, apart from the ports, pins, outline, supply straps and constraints, which are the
+same. Run 019, at commit ``9b8b85d``, signed both grades off. Like run
 018 before it, it built a final DEF, SPEF, netlist and set of views equal byte for byte to those of
 run 016, the first release run, and a GDS that differs only in its write dates, so a figure marked
 run 016 or 018 holds for run 019 unchanged. The outline, the pin order and the supply straps are fixed
 by the floorplan and are the same in every release. Where a figure depends on the core clock it is
 given at both grades. Figures that rest on the kit's SRAM models are marked as estimates, for the
 reasons given under Estimates.
+
+Release 2.2
+-----------
+
+Release 2.2 mends the outlier gate and the readback, and is laid out anew on the same outline,
+macro placement, pin order and supply straps. A visit that the delay step test exempts must pass
+the check of an acquired chain, so a glitch of a carrier away from the band centre is rejected;
+a young chain is confirmed by a settled visit, not by one visit within the prompt test; a kept
+visit after an acquisition leaves the chain young, and a chain that fails the check after its
+acquisition is followed as a young chain after the next one (Front end, below, and
+*cal_tracker specification*, filter chapter, Outlier gate). ``rb_valid`` and bit 1 of register
+0x19 take the chain's valid bit in the cycle in which the record is read.
+
+For integration the ports, registers, ring commands, cycle counts, pins, outline and macro
+placement are release 2.1's. The masks are new, and every output port is now driven by a buffer
+at its pin, as every input was already. The figures of the table come from run 024, the release
+run of 2.2; the other figures on this page are release 2.0's unless they name run 024.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz
+     - 1,000 MHz
+   * - verdict (run 024)
+     - ``SIGNOFF PASS``, 29 checks
+     - ``SIGNOFF PASS``, 29 checks
+   * - setup, hold, worst of both modes
+     - +196.0 ps, +9.9 ps
+     - +19.5 ps, +9.9 ps
+   * - power, workload run
+     - 37.28 mW
+     - 37.73 mW
+   * - latency and visit (core cycles)
+     - 828, 887
+     - 831, 1,043
+   * - standard cells, routed (fill and taps left out)
+     - 70,880
+     - the same layout
 
 Release 2.1
 -----------
@@ -28,9 +69,11 @@ of ``control`` clear) while the outlier gate is on. Release 2.0 judged the next 
 chain by the check of an acquired chain and, when ``init_phase`` lay 0.8 rad or more from the
 chain's phase, cleared its valid bit, so the chain restarted on every second visit and was never
 tracked. Release 2.1 leaves it young: its visits are kept as with the gate off until one lies
-within the prompt test (*cal_tracker specification*, filter chapter, Outlier gate). Chains are
-tracked in this mode up to 1.40 rad from ``init_phase``, the bound of the filter with the gate
-off. A chain that restarts with acquisition on is handled as in release 2.0.
+within the prompt test (*cal_tracker specification*, filter chapter, Outlier gate). Release 2.2
+confirms it by a settled visit instead. Chains are tracked in this mode up to 1.40 rad from
+``init_phase`` on a reference centred in the band, the bound of the filter with the gate off; on
+a carrier away from the band centre the bound is smaller (the filter with the gate off lost 2 of
+10 model chains at 0.5 rad on a carrier 60 MHz off centre), so keep acquisition on there. A chain that restarts with acquisition on is handled as in release 2.0.
 
 For integration nothing else changes. The ports, registers, ring commands, cycle counts, pins,
 outline, placement, clock trees, supply straps and the masks of M6 to M9 and the vias from V5 up
@@ -549,10 +592,10 @@ clock tree, and their inputs and clocks are tied low.
 Hand-off views
 --------------
 
-``make views`` builds the views from release 2.1's final layout in ``build/metal_eco/final`` into
-``build/views``, reads each one back and writes the comparison into ``build/views/readback.txt``.
-It takes the final layout as it stands and does not rebuild it, so run ``make metal_eco`` first.
-Run 021 rebuilt them from release 2.1's layout, and every read-back passed (65 of 65). The results
+``make views`` builds the views from the final layout in ``build/final`` into ``build/views``,
+reads each one back and writes the comparison into ``build/views/readback.txt``. It takes the
+final layout as it stands and does not rebuild it, so run ``make final`` first. Run 024 built
+them from release 2.2's layout, and every read-back passed (65 of 65). The results
 below are those of run 016's views of release 2.0. It fails on any
 mismatch and on any check that cannot run. The layout views and the timing model serve both
 grades, and the constraints are written for each grade.

@@ -68,7 +68,7 @@ pass), for comparison with run 023:
      - 83.3% (25 of 30)
      - 86.7% (26 of 30)
 
-Synthesis gave 58,089 cells, the routed layout 70,890 cells (fill and taps left out), cell area
+Synthesis gave 58,089 cells, sign-off counted 70,880 placed cells, cell area
 9,957.2 um2 and wire 557,560 um. The clock check gave ``clk_core`` insertion 332.4 ps and skew
 25.3 ps, the hold buffers 3.01% of the cell area, SLVT 1.20% of the cells. Bench 17 of 17,
 gate-level simulation 24 of 24 and faults passed at both grades; the survivors of the mutant check

@@ -18,3 +18,6 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 019-release-2-0-directed-runs,2026-12-25,9b8b85d,final (sign-off at 1 GHz),24.6,0.0,9.7,0,0,15275,69254
 020-release-2-1-trial,2026-12-25,fd041f6,final (metal-only ECO on release 2.0; sign-off at 1 GHz),24.6,0.0,9.6,0,0,15275,69254
 021-release-2-1,2026-12-25,ccff45f,final (release 2.1: metal-only ECO on release 2.0; sign-off at 1 GHz),24.6,0.0,9.6,0,0,15275,69254
+022-release-2-2-trial,2026-12-25,a0279bf,final (sign-off at 1 GHz; views check failed),26.4,0.0,12.6,0,0,15418,70880
+023-release-2-2-output-buffers,2026-12-25,a8c8582,final (stopped during sign-off; flow timer figures),19.6,0.0,17.6,0,,15521,
+024-release-2-2,2026-12-25,d7ab839,final (release 2.2; sign-off at 1 GHz),19.5,0.0,9.9,0,0,15433,70880

@@ -791,7 +791,7 @@ correction FIFO are left out.
      - 812
      - 794
      - 790
-   * - rejection, second rejection, rejection past the step bound, check of an acquired chain failed
+   * - rejection, second rejection, exempt rejection, check of an acquired chain failed
      - 811
      - 793
      - 789

@@ -18,7 +18,8 @@ word to the front end. One visit is processed per 1.25 us dwell.
 | 1.1 | `588a17e` | 009 | `SIGNOFF PASS` (30 checks), every project check passes | `bab1b81`, declared in `82cdee1` |
 | 1.2 | `509b0bd` | 011 | `SIGNOFF PASS` for `cal_tracker_eco` (29 checks), base DEF equal to run 009's, every project check passes | `7eed1dc`, declared in `bea2dea` |
 | 2.0 | `9b8b85d` | 019 | `SIGNOFF PASS` for `cal_tracker_1ghz` (29 checks) and for `cal_tracker` (29 checks) on the same DEF and GDS; every project check passes at both grades; final DEF equal to run 016's. Runs 016 (`a66b612`) and 018 (`0d76da0`) left `cal_tracker_1ghz` `SIGNOFF OPEN`, on the `full` case made for the other period and on the mutant check (25 of 30) | declared in `d2cbeaf` |
-| 2.1 | `ccff45f` | 021 | `SIGNOFF PASS` for `cal_tracker_1ghz` (30 checks) and for `cal_tracker` (30 checks) on a metal-only change of release 2.0's layout: base DEF equal to run 016's, 0 cells added, removed, resized or moved, 28 nets rerouted, M6 to M9 and their vias unchanged; every project check passes at both grades. Run 020, its trial, gave `SIGNOFF PASS` with 31 checks (`record` compared) and left four project checks unstarted on a missing folder | declared in the commit that adds this row |
+| 2.1 | `ccff45f` | 021 | `SIGNOFF PASS` for `cal_tracker_1ghz` (30 checks) and for `cal_tracker` (30 checks) on a metal-only change of release 2.0's layout: base DEF equal to run 016's, 0 cells added, removed, resized or moved, 28 nets rerouted, M6 to M9 and their vias unchanged; every project check passes at both grades. Run 020, its trial, gave `SIGNOFF PASS` with 31 checks (`record` compared) and left four project checks unstarted on a missing folder | declared in `dab6c7f` |
+| 2.2 | `d7ab839` | 024 | `SIGNOFF PASS` for `cal_tracker_1ghz` (29 checks) and for `cal_tracker` (29 checks) on the same DEF and GDS, a layout built anew from the mended sources; every project check passes at both grades. Run 022 (`a0279bf`) passed sign-off and failed the views check on one port's timing model; run 023 (`a8c8582`) was stopped on a placed window over the density limit | declared in the commit that adds this row |
 
 Release 2.0 runs `clk_core` at 1,000 MHz in its faster grade and at 850 MHz in the other, with
 release 1.2's function folded into the sources (run 012) and the same DEF and GDS signed off at
@@ -43,18 +44,31 @@ the ports and the outline are release 2.0's. Its figures come from run 021
 (`runs/021-release-2-1.rst`) unless they name another run; run 020 was its trial on the same
 layout.
 
+Release 2.2 mends the outlier gate and the readback, and is laid out anew from its sources, as
+release 2.0 was, on the same outline, macro placement and pin order. An exempt visit must pass
+the check of an acquired chain, so a glitch on a carrier away from the band centre is rejected; a
+young chain is confirmed by a settled visit; a kept visit after an acquisition leaves the chain
+young, and a rejection there leaves it to be followed as a young chain after its next
+acquisition; and `rb_valid` takes the valid bit in the cycle of the memory read (Outlier gate,
+below, and *cal_tracker specification*, filter chapter). The ports, registers, cycle counts and
+modes are release 2.1's. Its figures come from run 024 (`runs/024-release-2-2.rst`, the last row
+of `runs/runs.csv` and the rows of both configurations in `runs/signoff.csv`), built at
+`d7ab839`, unless they name another run. Runs 022 and 023 were its trials, which their records describe.
+
 To rebuild a release, clone the repository, check out the commit below and run `make signoff`
-with an empty `build/`. For release 2.1 that is `git checkout ccff45f`, in a clone with history:
+with an empty `build/`. For release 2.2 that is `git checkout d7ab839`: its `make signoff` builds
+the layout on eight threads, runs the sign-off command on both configurations and every project
+check on the final layout at both grades (52 minutes in run 024). Later commits change
+the documents and the run records. For release 2.1 that is `git checkout ccff45f`, in a clone with history:
 its `make signoff` takes release 2.0's sources from the clone's own history (`git archive
 9b8b85d`), builds release 2.0's layout in `build/base/`, checks that its final DEF equals run
 016's (SHA-256 `10be57cd02bd51b4...`), edits the base's synthesized netlist onto the spare cells,
 routes the changed nets, signs off the change's layout at both grades and runs every project check
 on it (64 minutes in run 021). A shallow clone or a source archive without that commit stops at the
-base with a message. Later commits change the documents and the run records, and the floorplan
-check's utilization target (Status), which run 021's layout meets either way (54.94%). For release 2.0 that is `git checkout 9b8b85d`: its `make signoff` builds
+base with a message. The metal-only change's make targets exist only at that commit and the ones
+before release 2.2. For release 2.0 that is `git checkout 9b8b85d`: its `make signoff` builds
 the layout on eight threads, runs the sign-off command on both configurations and every project
-check on the final layout at both grades (66 minutes in run 019). The commits after it build
-release 2.1. For release 1.0 it is
+check on the final layout at both grades (66 minutes in run 019). For release 1.0 it is
 `git checkout 5b8b3bd`, which builds the layout of `6f0be5b` and holds its recorded figures. For
 release 1.1 it is `git checkout 588a17e`. For release 1.2 it is `git checkout 7eed1dc`, whose flow,
 settings, patch and configuration are those of `509b0bd` that run 011 built: its `make signoff`
@@ -62,12 +76,13 @@ rebuilds release 1.1's layout, checks that its final DEF equals run 009's, runs 
 patch on it, runs the sign-off command on the ECO's configuration (`signoff/cal_tracker_eco.toml`
 of that commit) and every project check on the ECO's layout. Releases before 2.0 ran their flow
 on four threads, which their commits keep. The sign-off command's lock check compares the
-testbench, cases and limits files of the checkout with the lock that it reads, and that lock
-holds release 1.2's testbench and cases, the `full` case made for 1.000 ns
-(`tests/cases_1ghz/full`), the directed runs' cases (`slot_wait` in `tests/cases/` and
-`tests/cases_1ghz/`, `dead_chain` and `rounding_midpoint` in `tests/cases/`) and the limits of
-both speed grades. The young chain runs' cases (`young_sweep` and `young_bad` in `tests/cases/`)
-are not in that lock. A checkout of 1.0 or
+testbench, cases and limits files of the checkout with the lock that it reads. That lock holds
+release 2.0's testbench, the stimulus files (run, visits, table and resets) of release 1.2's cases,
+of the `full` case made for 1.000 ns (`tests/cases_1ghz/full`) and of the directed runs'
+cases (`slot_wait` in `tests/cases/` and `tests/cases_1ghz/`, `dead_chain` and
+`rounding_midpoint` in `tests/cases/`), and the limits of both speed grades. The answer files
+(`expect.hex`, `ring.hex` and the outlier run's `bars.hex`) are not in it, and neither are the
+cases of the young chain runs and of `gate_glitch`, `far_delay` and `young_offcentre`. A checkout of 1.0 or
 1.1 therefore passes the lock check only against a lock made from its own `tb/`, `tests/cases/`
 and `signoff/*.limits.toml`, and a checkout of 1.2 only against one that holds its
 `signoff/cal_tracker_eco.limits.toml` beside them. `make views` writes the hand-off views into
@@ -75,38 +90,39 @@ and `signoff/*.limits.toml`, and a checkout of 1.2 only against one that holds i
 
 ## Targets and results
 
-| Target | Limit | 2.0 at 1,000 MHz (run 019) | 2.1 at 1,000 MHz (run 021) | 2.0 at 850 MHz (run 019) | 2.1 at 850 MHz (run 021) |
+| Target | Limit | 2.1 at 1,000 MHz (run 021) | 2.2 at 1,000 MHz (run 024) | 2.1 at 850 MHz (run 021) | 2.2 at 850 MHz (run 024) |
 |---|---|---|---|---|---|
 | last capture sample to `corr_valid` | at most 1,024 core cycles | 831 | 831 | 828 | 828 |
 | core cycles per visit, back to back | at most 1,062 (850 MHz), 1,250 (1,000 MHz) | 1,043 | 1,043 | 887 | 887 |
-| power, workload run | at most 45 mW | 37.54 mW | 37.54 mW | 37.10 mW | 37.10 mW |
-| synthesized size | about 50,000 cells, ceiling 100,000 | 57,962 cells | 57,975 cells: release 2.0's synthesis with the 13 spare gates of the change | the same netlist | the same netlist |
+| power, workload run | at most 45 mW | 37.54 mW | 37.73 mW | 37.10 mW | 37.28 mW |
+| synthesized size | about 50,000 cells, ceiling 100,000 | 57,975 cells: release 2.0's synthesis with the 13 spare gates of the change | 58,089 cells | the same netlist | the same netlist |
+| starting utilization | 54% (floorplan check: within one point) | 54.94% (release 2.0's netlist) | 54.9% | the same | the same |
 | die area | at most 27,430 um2 | 27,422 um2 (231.88 x 118.26 um) | 27,422 um2 | the same layout | the same layout |
-| setup slack, both modes, slow corner | met | +24.6 ps | +24.6 ps | +201.1 ps | +201.1 ps |
-| hold slack, both modes, fast corner | met | +9.7 ps | +9.6 ps | +9.7 ps | +9.6 ps |
-| clock skew; port registers to the mean | 80 ps; 30 ps | 22.1 ps; 9.1 ps | 22.4 ps; 7.3 ps by the clock check (22.4 ps; 7.4 ps on the rebuilt base); clock wires unchanged | the same | the same |
-| insertion delay per domain, latest sink | at most 350 ps | 307.5, 267.9, 241.0 ps | 307.5, 267.9, 241.0 ps | the same | the same |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | 18 of 18, all within 10 ps | 18 of 18, all within 10 ps | the same | the same |
-| hold buffers | under 10% of cell area | 2.71% | 2.71% | the same | the same |
-| SLVT cells | at most 25% | 2.06% (1,426 cells) | 2.06% (1,426 cells) | the same | the same |
+| setup slack, both modes, slow corner | met | +24.6 ps | +19.5 ps | +201.1 ps | +196.0 ps |
+| hold slack, both modes, fast corner | met | +9.6 ps | +9.9 ps | +9.6 ps | +9.9 ps |
+| clock skew; port registers to the mean | 80 ps; 30 ps | 22.4 ps; 7.3 ps by the clock check; clock wires of release 2.0 | 31.0 ps; 9.1 ps by the clock check (sign-off: 28.2 ps; 11.7 ps) | the same | the same |
+| insertion delay per domain, latest sink | at most 350 ps | 307.5, 267.9, 241.0 ps | 315.5, 277.7, 245.3 ps | the same | the same |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | 18 of 18, all within 10 ps | 18 of 18, all within 8 ps | the same | the same |
+| hold buffers | under 10% of cell area | 2.71% | 2.92% | the same | the same |
+| SLVT cells | at most 25% | 2.06% (1,426 cells) | 1.23% (875 cells) | the same | the same |
 | densest 10 um window of logic | at most 60% | 59% | 59% | the same | the same |
-| static IR drop | 2% per rail | 0.64% VDD, 0.39% VSS | 0.64% VDD, 0.39% VSS | 0.59% VDD, 0.34% VSS | 0.59% VDD, 0.34% VSS |
+| static IR drop | 2% per rail | 0.64% VDD, 0.39% VSS | 0.66% VDD, 0.37% VSS | 0.59% VDD, 0.34% VSS | 0.61% VDD, 0.32% VSS |
 | DRC, LVS, routing | clean | 0 markers, clean, 0 markers | 0 markers, clean, 0 markers | the same layout | the same layout |
-| gate-level simulation, bench runs | every run passes | 24 of 24 (run 016: 22 of 24 on the other period's `full` case) | 24 of 24 | 24 of 24 | 24 of 24 |
-| coverage | 90% of lines and branches | 99.1%, 98.8% with the extra bench; 98.6%, 98.2% by the locked bench (run 016: not run) | 99.1%, 98.9% with the extra bench; 98.5%, 98.1% by the locked bench | the same | the same |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20, with the extra bench (run 018: 25 of 30); 25 of 30 by the locked bench alone (Status) | 28 of 30, 15 of 20, with the extra bench; 25 of 30 by the locked bench alone (Status) | 28 of 30, 15 of 20, with the extra bench; 26 of 30 by the locked bench alone | 28 of 30, 15 of 20, with the extra bench; 26 of 30 by the locked bench alone |
-| SRAM gate enables, setup and hold at both corners | met | capture read setup +162.0 ps, tightest | capture read setup +161.9 ps, tightest | met | met |
-| outline, macro placement, pin order | as release 1.0 | the same (floorplan check) | the same (floorplan check, frozen check) | the same | the same |
+| gate-level simulation, bench runs | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
+| coverage | 90% of lines and branches | 99.1%, 98.9% with the extra bench; 98.5%, 98.1% by the locked bench | 99.1%, 98.9% with the extra bench; 98.6%, 98.2% by the locked bench | the same | the same |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20, with the extra bench; 25 of 30 by the locked bench alone (Status) | 28 of 30, 15 of 20, with the extra bench; 25 of 30 by the locked bench alone (Status) | 28 of 30, 15 of 20, with the extra bench; 26 of 30 by the locked bench alone | 28 of 30, 15 of 20, with the extra bench; 26 of 30 by the locked bench alone |
+| SRAM gate enables, setup and hold at both corners | met | capture read setup +161.9 ps, tightest | capture read setup +161.3 ps, tightest | met | met |
+| outline, macro placement, pin order | as release 1.0 | the same (floorplan check, frozen check) | the same (floorplan check) | the same | the same |
 | outlier gate, largest error against its bar | at most 1 | 0.504 | 0.504 | 0.504 | 0.504 |
 
 "The same" stands for the figure of the same release at 1,000 MHz. Setup, hold, power and drop
-are sign-off's figures, and so is release 2.0's skew; release 2.1's skew is the project's clock
-check's, which reads the rebuilt base alike. The latency and visit figures are those
+are sign-off's figures; the skew is the project's clock check's. Release 2.0's figures are run
+019's, and release 2.1's equal them apart from those listed in its record. The latency and visit figures are those
 of the testbench in sign-off's gate-level simulation of the final netlist, which has no cell or
 wire delays, so it checks the netlist's cycles and not its timing. Insertion delays are for
 `clk_core`, `clk_sample` and `clk_ring` from the project's clock check, which takes them at the
-latest sink. Every project check passes on the layout of run 019 (and of runs 016 and 018), and on
-release 2.1's layout in run 021, at both grades where it depends
+latest sink. Every project check passes on the layout of run 019 (and of runs 016 and 018), on
+release 2.1's layout in run 021 and on release 2.2's in run 024, at both grades where it depends
 on the clock: clock check, enable timing of the SRAM gates, hold buffer area, SLVT share, scan shift
 simulation of the final netlist (8 of 8 chains), four-state reset simulation (7 of 7), gate shares,
 floorplan and scan check (13 of 13), exceptions of both modes, and the views with their readback
@@ -117,14 +133,14 @@ floorplan and scan check (13 of 13), exceptions of both modes, and the views wit
 The power is sign-off's figure for the testbench's `workload` run (two sweeps of 64 chains at
 the dwell rate) at the typical corner, with `clk_core` at each grade's period.
 
-| Figure (mW) | Release 1.2 | 2.0 at 1,000 MHz | 2.0 at 850 MHz |
-|---|---|---|---|
-| `power_mw` | 37.07 | 37.54 | 37.10 |
-| `macro_power_mw` | 27.50 | 27.50 | 27.50 |
-| `clock_power_mw` | 1.87 | 2.00 | 1.81 |
-| `sequential_power_mw` | 3.49 | 3.71 | 3.46 |
-| `combinational_power_mw` | 4.21 | 4.33 | 4.33 |
-| `leakage_power_mw` | 1.33 | 1.33 | 1.33 |
+| Figure (mW) | Release 1.2 | 2.0 at 1,000 MHz | 2.0 at 850 MHz | 2.2 at 1,000 MHz | 2.2 at 850 MHz |
+|---|---|---|---|---|---|
+| `power_mw` | 37.07 | 37.54 | 37.10 | 37.73 | 37.28 |
+| `macro_power_mw` | 27.50 | 27.50 | 27.50 | 27.50 | 27.50 |
+| `clock_power_mw` | 1.87 | 2.00 | 1.81 | 2.06 | 1.87 |
+| `sequential_power_mw` | 3.49 | 3.71 | 3.46 | 3.73 | 3.48 |
+| `combinational_power_mw` | 4.21 | 4.33 | 4.33 | 4.44 | 4.44 |
+| `leakage_power_mw` | 1.33 | 1.33 | 1.33 | 1.33 | 1.33 |
 
 Release 2.1 gives every figure of this table to two decimals as release 2.0 at both grades (run
 021).
@@ -142,19 +158,20 @@ core clock rises.
 
 SLVT goes where routed timing at 1.000 ns needs it. The repairs after placement may take it, and
 the routing ECO gives every SLVT cell its LVT twin again where the worst path through it keeps
-25 ps without it. `make slvt_plan` lists what stays:
+25 ps without it. `make slvt_plan` lists what stays on release 2.2's layout (run 024):
 
 | Unit | Path class | SLVT cells | Leakage, slow corner (uW) | Setup with LVT twins |
 |---|---|---|---|---|
-| `u_corr_engine` | interpolator | 600 | 27.34 | -82.1 ps |
-| `u_corr_engine` | others (correlator products) | 523 | 24.93 | -89.2 ps |
-| `u_ekf_engine` | FMA first stage | 97 | 5.34 | -67.5 ps |
-| `u_ekf_engine` | sine/cosine | 86 | 3.85 | -90.6 ps |
-| `u_ekf_engine` | others | 120 | 6.51 | -55.2 ps |
-| all | | 1,426 | 67.96 | -90.6 ps |
+| `u_corr_engine` | interpolator | 419 | 19.45 | -73.9 ps |
+| `u_corr_engine` | others (correlator products) | 309 | 15.24 | -52.6 ps |
+| `u_ekf_engine` | FMA first stage | 40 | 2.78 | -26.3 ps |
+| `u_ekf_engine` | sine/cosine | 16 | 0.73 | -41.4 ps |
+| `u_ekf_engine` | operand select | 4 | 0.22 | -1.1 ps |
+| `u_ekf_engine` | others | 87 | 4.57 | -79.8 ps |
+| all | | 875 | 42.99 | -79.8 ps |
 
-These are the four classes that failed at placement before its repair in the trial of run 013;
-the operand select, which did not, holds none (*cal_tracker specification*, Speed grades).
+Release 2.0's layout kept 1,426 SLVT cells (67.96 uW, run 016), none of them in the operand
+select (*cal_tracker specification*, Speed grades).
 
 ## Outlier gate
 
@@ -164,9 +181,13 @@ own correction words, and prints the largest ratio of error to bar as `outlier_e
 at most 1 in `signoff/cal_tracker_block.toml`, which both grades include; 0.5037 at both in run
 016). The figures are gain errors of the correction word
 from the case generator's model, which the design's words match bit for bit. With the gate held
-off, as in release 1.1, the same run misses every bar but the last by the ratio given.
+off, as in release 1.1, the same run misses every bar but the last by the ratio given. The bars
+of a restart hold for chains within 0.05 sample of `init_delay`: in the model a clean first
+acquisition there is at most 2.8% off on the outlier run's centred reference and 4.5% off on the
+numeric run's carrier, and at 0.15 sample up to 8.6% and 13.4% (40 chains each). The outlier
+run's chains lie within 0.15 sample of `init_delay`.
 
-| Case | Bar | Gate off, worst ratio to the bar | Releases 1.2 and 2.0 |
+| Case | Bar | Gate off, worst ratio to the bar | Releases 1.2 to 2.2 |
 |---|---|---|---|
 | one bad visit on a confirmed chain | next good word within 1% of the word sent when the bad visit is missed | 52 | 0.0000 in 4 trials |
 | bad first visit | within 6.42% (error of the numeric run's first acquisition) by the second good visit, no other wrong word | 64 | 3.24% and 0.63% |
@@ -184,19 +205,29 @@ from release 1.1's only in two rejected visits of the `numeric` run (and the two
 ring anchors that follow them) and in the `ring` run's answers at `control` and 0x1B, as
 `model/compare_cases.py` lists.
 
-Release 2.1 adds the young chain state (filter chapter, Outlier gate and Young chains). A restart
-that writes its record back with acquisition off leaves the chain young; a young chain's measured
-visits are kept as with the gate off, and the first one within the prompt test leaves it
-acquired, so that the check of an acquired chain confirms it on the next visit. In the model, with
-acquisition off and the gate on, every chain of the sweep up to 1.40 rad from `init_phase` is
-confirmed with no rejection or further restart, and its words equal those of the gate off from its
-first visit. 1.40 rad is the bound of the gate-off engine itself: from 1.45 rad its first update
-leaves the gain near zero and the chain is lost, and from 2.45 rad to pi it tracks again with the
-sign of the gain turned. The bench runs `young_sweep` (offsets up to the bound) and `young_bad` (a
-bad second visit of a young chain) come from `model/gen_cases.py`, are compared byte for byte in
-`make check` and run in both configurations' extra bench. Every locked case regenerates byte for
-byte from the changed model; the `ring` run's second visit of chain 10 is a young chain's measured
-visit (n 1.310, c 2.41e-4 against L 0.300), and it is kept, as release 2.0 kept it.
+The gate's chain states (filter chapter, Outlier gate and Young chains) are acquired, young,
+confirmed and suspect. A restart with acquisition on leaves the chain acquired, and the check of
+an acquired chain judges its next visit; a visit that passes is kept and leaves the chain young,
+and one that fails is rejected, clears the valid bit and leaves code 3, so the chain's next
+acquisition is followed as a young chain. A restart with acquisition off leaves the chain young.
+A young chain's measured visits are kept as with the gate off, and a settled visit (n at most 9,
+p22 not raised and the check passed) confirms it. A confirmed chain is judged by the prompt test,
+and a visit that the delay step test exempts must still pass the check. Release 2.2 has these
+rules (run 024); releases 2.0 and 2.1 ended the exemption at a bound on n, which a glitch on a
+carrier away from the band centre stays below, passed a young chain on through the acquired
+state, and cleared the valid bit of a chain that failed the check after its acquisition.
+
+In the model, with acquisition off and the gate on, every chain of the young sweep up to 1.40 rad
+from `init_phase` on a reference centred in the band keeps the gate-off words with no rejection or
+restart, and the gate-off engine itself loses chains from 1.45 rad. On a carrier 60 MHz off the
+band centre the gate-off engine's reach is smaller (2 of 10 chains lost at 0.5 rad and 6 of 10 at
+1.0 rad), so keep acquisition on for such a carrier. With acquisition and the gate on, chains 1.0
+and 1.5 samples from `init_delay` are tracked wherever the gate-off engine tracks them, at the cost
+of at most a few rejected visits. The bench runs `young_sweep`, `young_bad`, `gate_glitch`,
+`far_delay` and `young_offcentre` come from `model/gen_cases.py`, are compared byte for byte in
+`make check` and run in both configurations' extra bench; the last three fail on release 2.1's
+RTL. The `ring` run's second visit of chain 10 is a young chain's settled visit (n 1.310, c
+2.41e-4 against L 0.300), kept as release 2.0 kept it.
 
 ## ECO
 
@@ -237,7 +268,7 @@ read, and no record row was written. The run found and fixed three faults of the
 the ECO's exception check). The base flow now places 47 spare groups (470 cells), listed in *Spare cells*.
 
 Release 2.1 is the first change made in the metal layers alone (*Metal-only change of release
-2.1*). `make base` rebuilds release 2.0's layout from its commit and checks its DEF, `make
+2.1*). At its commit, `ccff45f`, `make base` rebuilds release 2.0's layout from its commit and checks its DEF, `make
 metal_eco_netlist` edits the base's synthesized netlist onto spare cells (13 gates, no register),
 `make metal_eco_equiv` proves the edited netlist equal to a synthesis of the RTL, and `make
 metal_eco` routes the changed nets on M2 to M5 with every other net's wires held, clock nets
@@ -264,17 +295,17 @@ nothing was padded or cut to meet the estimate. The table compares the estimates
 (`build/synth/reports/cells_by_unit.txt` and `cells_by_module.txt`, run 016), beside release 1.1's
 frozen RTL.
 
-| Unit | Estimate | Release 1.1 | Release 2.0 | 2.0 against the estimate |
-|---|---|---|---|---|
-| `cap_write` | 1,500 | 1,532 | 1,528 | +28 |
-| `cap_read` | 800 | 959 | 960 | +160 |
-| `corr_engine` | 24,000 | 22,508 | 22,193 | -1,807 |
-| `ekf_engine` without its FMA | 8,000 | 22,231 | 23,569 | +15,569 |
-| `fp_fma`, one | 6,000 | 3,895 | 3,838 | -2,162 |
-| `corr_out` | 900 | 881 | 876 | -24 |
-| `ring_node` | 3,000 | 4,463 | 4,564 | +1,564 |
-| top level, `u_cap_ram`, `u_state_ram` and `u_reset` | none | 435 | 434 | +434 |
-| total | 44,200 | 56,904 | 57,962 | +13,762 |
+| Unit | Estimate | Release 1.1 | Release 2.0 | 2.0 against the estimate | Release 2.2 (run 024) |
+|---|---|---|---|---|---|
+| `cap_write` | 1,500 | 1,532 | 1,528 | +28 | 1,529 |
+| `cap_read` | 800 | 959 | 960 | +160 | 957 |
+| `corr_engine` | 24,000 | 22,508 | 22,193 | -1,807 | 22,309 |
+| `ekf_engine` without its FMA | 8,000 | 22,231 | 23,569 | +15,569 | 23,588 |
+| `fp_fma`, one | 6,000 | 3,895 | 3,838 | -2,162 | 3,837 |
+| `corr_out` | 900 | 881 | 876 | -24 | 876 |
+| `ring_node` | 3,000 | 4,463 | 4,564 | +1,564 | 4,560 |
+| top level, `u_cap_ram`, `u_state_ram` and `u_reset` | none | 435 | 434 | +434 | 433 |
+| total | 44,200 | 56,904 | 57,962 | +13,762 | 58,089 |
 
 The filter accounts for the difference. Without its FMA, its sequencer, register file,
 sine/cosine unit, converters, state memory port and, from release 1.2, the outlier gate take
@@ -283,8 +314,8 @@ their estimates, and the ring node is 1,564 cells over. With two FMAs the first 
 gave 67,275 cells, so one FMA is the count nearest 50,000, and both grades' latency and busy bounds
 hold with it (DS-1, DS-3). Synthesized for 1.000 ns the same RTL takes 60,677 cells (run 013), so
 the flow synthesizes for 850 MHz and repairs for 1,000 MHz in placement. The routed layout holds
-69,254 cells, fill and taps left out, because of repair and hold buffers, the clock trees and 470
-spare cells.
+69,254 cells in release 2.0 and 70,880 in release 2.2 (run 024), fill and taps left out, because
+of repair and hold buffers, port buffers, the clock trees and 470 spare cells.
 
 ## Status
 
@@ -305,6 +336,13 @@ configurations and every project check on the same layout (run 019). Release 2.1
 state in the specification, the model, the sequencer and its unit test, the review table's DM-1
 to DM-4, the young chain runs in both extra benches, and the change as a metal-only ECO of release
 2.0's layout with `SIGNOFF PASS` at both grades and every project check on its layout (run 021).
+Release 2.2: the outlier gate's exemption judged by the check, the young chain confirmed by a
+settled visit, the chain that fails the check after its acquisition followed as a young chain,
+the readback's valid bit taken at the memory read, each with a test that fails on release 2.1's
+RTL (`gate_glitch`, `far_delay` and `young_offcentre` in both extra benches, the readback unit
+test, the sequencer's mutants), the outlier run's answers regenerated, the outputs buffered at
+their pins, the starting utilization held to 54% again and met (54.9%), and a layout built anew
+with `SIGNOFF PASS` at both grades and every project check on it (run 024).
 
 Open and known weaknesses:
 
@@ -313,8 +351,8 @@ Open and known weaknesses:
   `dead_chain` and `rounding_midpoint` from `model/gen_cases.py`), which the sign-off command
   counts for coverage and mutants, but not at a release (`--release`), which `make signoff` does not
   pass. By the locked bench alone the mutant check catches 25 of 30 at 1,000 MHz (83.3%, under
-  the bar of 85%) and 26 of 30 at 850 MHz (runs 019 and 021). The young chain runs' cases
-  (`young_sweep`, `young_bad`) are not in the lock.
+  the bar of 85%) and 26 of 30 at 850 MHz (runs 019, 021 and 024). The cases of the young chain
+  runs and of `gate_glitch`, `far_delay` and `young_offcentre` are not in the lock.
 - Seven mutants of the draw survive at both grades (run 019 lists them with their answers). No
   check of the locked testbench can show four of them at the ports with inputs that the
   specification allows: a synchronizer one flop short (a visit taken one core cycle early, within
@@ -338,39 +376,40 @@ Open and known weaknesses:
   both grades, because its change is in `rtl/`. The functional ECO stage, whose change is a patch
   that the planted fault does not reach, was shown with the trial patch alone, whose configuration
   fails `faults`.
-- The gate-level simulation of sign-off runs the locked bench, so of the young chain's cases
-  only the `ring` run's young visit of chain 10 was simulated on release 2.1's netlists; the sweep
-  and the bad second visit ran on the RTL alone.
+- The gate-level simulation of sign-off runs the locked bench, so the directed runs of the gate
+  (`young_sweep`, `young_bad`, `gate_glitch`, `far_delay`, `young_offcentre`) ran on the RTL
+  alone; release 2.2's netlists ran the locked runs, among them the `outlier` run with its new
+  answers and the `ring` run's young visit of chain 10.
 - The flow's extraction gives the nets 5 to 10% more capacitance than sign-off's, so the flow
-  reads setup about 6 ps worse than sign-off on the same layout (run 016: +18.1 against +24.6 ps).
-  On release 2.1's layout the flow's timer reads +4.7 ps at the issue stage's window flops, whose
-  flag net gained a spare input, where sign-off finds nothing under +24.6 ps (run 021).
-- Release 2.1's hold slack is 0.06 ps below release 2.0's on a path that the change does not
-  touch, and the clock check's scheduled offsets moved by up to 0.1 ps with every clock wire kept;
-  coupling of new wires to kept clock wires fits this, but it was not traced.
+  reads setup about 6 ps worse than sign-off on the same layout (run 016: +18.1 against +24.6 ps;
+  run 024: +12.6 against +19.5 ps).
 - The spreading after the placement repair costs 87 ps of placed setup, which the repair after the
   clock trees makes good (run 015). The 25 ps margin of the SLVT recovery was not varied.
-- The outlier gate's restart bar holds for chains whose delay is near `init_delay` (the outlier
-  run's chains lie within 0.15 sample). A chain at 0.5 sample acquires at about 21% with nothing
-  wrong. The bars hold the gain; the delay is held only by the bit-exact comparison.
+- The outlier gate's restart bars hold for chains within 0.05 sample of `init_delay`. A chain at
+  0.5 sample acquires at about 21% with nothing wrong. The bars hold the gain; the delay is held
+  only by the bit-exact comparison.
 - With acquisition off, a young chain is tracked like the gate-off engine up to 1.40 rad from
-  `init_phase` (1.20 rad with 5,722 sample periods between visits). The architecture asked for
-  at least 2.0 rad; the gate-off engine itself loses the chain from 1.45 rad, and tracks it again
-  from 2.45 rad to pi with the sign of the gain turned (filter chapter, Young chains).
-- A bad visit as a young chain's second visit is kept, as with the gate off, and the next good
-  words are as poor as the gate off's (398% and 166% off after a glitch at 0 rad). A glitched
-  young chain that reaches the prompt test can be rejected and restart, which kept a word further
-  off than the gate off's in 4 of 5 such chains in the model. A bad visit right after a young
-  chain turns acquired clears its valid bit and restarts it, where a confirmed chain would turn
-  suspect: that is the cost of passing a young chain through the acquired state.
-- `young_sweep` alone passes on a sequencer that confirms a young chain at its first visit
-  within the prompt test; `young_bad` and the sequencer's unit test fail on it. The
-  model's young chain bars in `make check` run with their default seed (81) and pass. With seeds
-  83, 85 and 87 (`python3 model/young_bars.py --seed 83`, run on the release commit) each fails
-  once or twice, always on a glitch as the second visit of a young chain (at 0, 0.25 or 0.50 rad):
-  from visit 9 to 17 on, the bank's word with the gate on is worse than the gate-off engine's,
-  the case of a glitched chain that turns acquired and is rejected. The bound is 1.35 rad with
-  seeds 83 and 87 and 1.40 rad with 85.
+  `init_phase` on a reference centred in the band. The architecture asked for at least 2.0 rad;
+  the gate-off engine itself loses the chain from 1.45 rad, and tracks it again from 2.45 rad to
+  pi with the sign of the gain turned. On a carrier 60 MHz off the band centre it loses 2 of 10
+  chains at 0.5 rad and 6 of 10 at 1.0 rad (filter chapter, Young chains).
+- A young chain is not protected: its bad visits are kept as with the gate off, and the next good
+  words are as poor as the gate off's (398% and 166% off after a glitch as the second visit at 0
+  rad). After an acquisition the chain is young until its first settled visit, usually the next
+  one, so a bad visit there is kept, where releases 2.0 and 2.1 had confirmed the chain and
+  rejected it. In the locked `outlier` run this keeps the bad visits that the 64-chain sweep and
+  the back-to-back stretch offer young chains: the stretch now has no rejection (it had 7), and
+  rejections at the offered rate remain in the sweep's 32 rejected visits after an acquisition.
+- A young chain is confirmed by one settled visit. In 20 draws of the `young_offcentre` run's four
+  chains at 1.2 rad on the off-centre carrier, one chain was confirmed on a visit with n = 1.9 and
+  rejected on the next with n = 564; whether the gate-off engine tracks that chain was not
+  checked. The model's young chain bars pass with seeds 81 (in `make check`), 83, 85 and 87, with
+  bounds of 1.40, 1.35, 1.40 and 1.35 rad.
+- A chain a sample or more from `init_delay` on a centred reference can fail the check after its
+  acquisition; it then loses one visit and acquires again at `init_delay` before it is followed
+  as a young chain (one rejected visit of one chain in `far_delay`, up to three a chain in model
+  probes of six chains). Chains
+  that the gate-off engine loses are not followed either.
 - C_prompt is 32 against a largest good normalized innovation of 28.86 in the existing runs, a
   margin of 11%.
 - The SRAMs are the kit's fake ones: typical-only Liberty, no layout. Their timing, power and
@@ -379,13 +418,6 @@ Open and known weaknesses:
   has needed it, and its hold repair after clock edits has had nothing to mend (runs 008 to 016).
 - The timing model's clock-to-output arcs leave the block's derate to the chip. Its reset ports
   have setup arcs only (*Integration notes*, Hand-off views).
-- The floorplan check held the starting utilization to 54% within one point, the figure that
-  release 1.0's outline was sized for. Release 2.1's RTL, synthesized and placed anew by CI's
-  steps on `dab6c7f`, starts at 55.02% on the held outline and failed it; release 2.0's netlist,
-  which release 2.1's layout keeps, starts at 54.94%. The check now holds the netlist to 55%
-  within one point, the architecture's figure for the netlists from 2.0 on (Size and outline),
-  and is seen to fail on the same placement with a target of 54%. No outline or netlist was
-  changed for it.
 - The densest 10 um window of logic is at 59%, against the floorplan check's 60%, and 16 of 63
   tiles of 20 um have no spare group because the macros leave them less than 60% free.
 - Sign-off's mutant check rebuilds the RTL through Yosys, whose written netlist turns a variable
@@ -400,12 +432,10 @@ targets are described in `doc/flow.rst`: `make synth`, `floorplan`, `place`, `ct
 `eco` and `final`, the checks `make equiv`, `early`, `check_floorplan`, `clock_check`,
 `gate_enable`, `hold_area`, `slvt_share`, `exceptions`, `scan_sim`, `xprop` and `gate_share`,
 `make views`, `make layout_picture`, `make path_classes`, `make slvt_plan`, `make grades`, and
-`make signoff` for all of them, at both grades, on release 2.1's layout. The metal-only change's
-targets are `make base` (release 2.0's layout from its commit, with its DEF checked),
-`metal_eco_netlist` (the edit of the base's synthesized netlist and the spare of each gate),
-`metal_eco_equiv`, `metal_eco_timing` (the edit's paths before routing), `metal_eco` (the routed
-change and its checks against the base) and `metal_eco_paths` (the routed change's paths beside
-the base's). The functional ECO's
+`make signoff` for all of them, at both grades, on the final layout. The metal-only change's
+targets (`make base`, `metal_eco_netlist`, `metal_eco_equiv`, `metal_eco_timing`, `metal_eco`
+and `metal_eco_paths`) run at `ccff45f`, release 2.1's commit; their scripts stay in `flow/`.
+The functional ECO's
 targets are `make eco_patched`, `eco_synth`, `eco_compare`, `functional_eco`, `eco_checks`,
 `eco_equiv`, `eco_except`, `eco_signoff`, `eco_check` and `spares_doc`, each with `ECO_PATCH` and
 `ECO_CONFIG` given. Build results go to `build/`.
@@ -429,8 +459,8 @@ checker gave no answer or compared from a free power-up (run 019).
 | `doc/interface.rst` | ports, registers, memories and ring commands |
 | `doc/integration.rst` | integration notes: instantiation, clocks, resets, port budgets, supplies, scan, views |
 | `doc/pin_order.rst` | every pin by side, in order, with layer and position (generated) |
-| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved on release 2.1's layout (generated) |
-| `doc/spares.rst` | the spare cell groups of the base flow, their places and the cells that release 2.1 uses (generated) |
+| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved on release 2.2's layout (generated) |
+| `doc/spares.rst` | the spare cell groups of the base flow and their places on release 2.2's layout (generated) |
 | `doc/metal_eco.rst` | release 2.1's metal-only change: reason, gates, spares, nets, masks and timing |
 | `doc/flow.rst` | the physical design flow and its checks |
 | `doc/design_review.rst` | review table and the runs that cover each finding |
