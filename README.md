@@ -8,7 +8,7 @@ Farrow interpolator at the chain's predicted delay, runs one step of a four-stat
 filter (gain, phase, delay, phase drift) for that chain in FP32, and sends an absolute correction
 word to the front end. One visit is processed per 1.25 us dwell.
 
-<img src="runs/021-release-2-1-layout.png" alt="Final layout of release 2.1, run 021" width="1000">
+<img src="runs/024-release-2-2-layout.png" alt="Final layout of release 2.2, run 024" width="1000">
 
 ## Releases
 
@@ -408,8 +408,7 @@ Open and known weaknesses:
 - A chain a sample or more from `init_delay` on a centred reference can fail the check after its
   acquisition; it then loses one visit and acquires again at `init_delay` before it is followed
   as a young chain (one rejected visit of one chain in `far_delay`, up to three a chain in model
-  probes of six chains). Chains
-  that the gate-off engine loses are not followed either.
+  probes of six chains). Chains that the gate-off engine loses are not followed either.
 - C_prompt is 32 against a largest good normalized innovation of 28.86 in the existing runs, a
   margin of 11%.
 - The SRAMs are the kit's fake ones: typical-only Liberty, no layout. Their timing, power and
@@ -418,7 +417,8 @@ Open and known weaknesses:
   has needed it, and its hold repair after clock edits has had nothing to mend (runs 008 to 016).
 - The timing model's clock-to-output arcs leave the block's derate to the chip. Its reset ports
   have setup arcs only (*Integration notes*, Hand-off views).
-- The densest 10 um window of logic is at 59%, against the floorplan check's 60%, and 16 of 63
+- The densest 10 um window of logic is at 59% on the final layout and 59.5% after placement (run
+  024), against the floorplan check's 60%, and 16 of 63
   tiles of 20 um have no spare group because the macros leave them less than 60% free.
 - Sign-off's mutant check rebuilds the RTL through Yosys, whose written netlist turns a variable
   part-select write (`state[chain*2 +: 2] <=`) into a negative base that Verilator reads as 0. The
