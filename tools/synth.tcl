@@ -39,7 +39,7 @@ link_design $top
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 # Map
-synthesize -effort medium -stages $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 write_netlist -flat -paths $out/$top.v
 
 # Report size, timing and flavours
