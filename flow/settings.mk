@@ -45,7 +45,10 @@ export SYNTH_VT        = L R
 export SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 export SYNTH_UNITS     = cap_write cap_read corr_engine ekf_engine corr_out ring_node fp_fma
 export SYNTH_LIBS      = $(call corner_libs,SS,$(SYNTH_VT))
-SYNTH_VARS             = SYNTH_VT SYNTH_DONT_USE SYNTH_UNITS SYNTH_LIBS MACRO_LIBS
+# High effort keeps the better of its own build and the medium one. The held outline leaves the netlist
+# one point above 54%, and at medium effort it lands just beyond it.
+export SYNTH_EFFORT    = high
+SYNTH_VARS             = SYNTH_VT SYNTH_DONT_USE SYNTH_UNITS SYNTH_LIBS MACRO_LIBS SYNTH_EFFORT
 
 # Floorplan
 export CORE_UTILIZATION = 0.54
