@@ -17,12 +17,14 @@ C_GATE = 0x3DE38E39
 C_PROMPT_LIMIT = 0x42000000
 C_CHECK_LIMIT = 0x3EC00000
 
-# chain states beside the valid bit
+# chain states beside the valid bit, in the order of their codes
 ACQUIRED = "acquired"
 CONFIRMED = "confirmed"
 SUSPECT = "suspect"
 YOUNG = "young"
-CHAIN_STATES = (ACQUIRED, CONFIRMED, SUSPECT, YOUNG)
+CHECKED = "checked"
+YOUNG_ONCE = "young, settled once"
+CHAIN_STATES = (ACQUIRED, CONFIRMED, SUSPECT, YOUNG, CHECKED, YOUNG_ONCE)
 
 DELAY_MIN = -32 << 16
 DELAY_MAX = (32 << 16) - 1
@@ -167,6 +169,48 @@ def scalar_update(state, row, innovation, noise, config, gains=None, terms=None)
 
 def acc_value(word):
     return fp32.from_int_bits(word)
+
+
+def base_state(chain_state):
+    """young for every state of a young chain, else the state itself."""
+    return YOUNG if chain_state == YOUNG_ONCE else chain_state
+
+
+def restart_state(chain_state, acquire, valid):
+    """Chain state after a restart that wrote its record back."""
+    if not acquire:
+        return YOUNG
+    # An invalid chain left young by a rejection after an acquisition is followed as a young
+    # chain from its next acquisition
+    return YOUNG if not valid and chain_state == YOUNG else ACQUIRED
+
+
+def gate_outcome(chain_state, gate_on, flags):
+    """(rejected, valid bit after a rejection, chain state after) of a measured visit."""
+    base = base_state(chain_state)
+    rejected = False
+    if gate_on:
+        if base in (ACQUIRED, CHECKED):
+            rejected = flags["mismatch"]
+        elif base in (CONFIRMED, SUSPECT):
+            # a raise of p22 shrinks n, so a raised visit is judged by the check alone
+            rejected = flags["mismatch"] if flags["raised"] else flags["outside"]
+    if rejected:
+        after = {CONFIRMED: SUSPECT, ACQUIRED: YOUNG, CHECKED: SUSPECT}.get(base)
+        return True, base in (CONFIRMED, CHECKED), after
+    # P after an acquisition is too wide for n to mean anything yet
+    if chain_state == ACQUIRED:
+        return False, True, CHECKED
+    settled = not (flags["unsettled"] or flags["raised"] or flags["mismatch"])
+    # a checked chain agreed with its acquisition and is confirmed by a settled visit; a young chain,
+    # which nothing has checked, by two settled visits in a row
+    if chain_state == CHECKED:
+        return False, True, CONFIRMED if settled else CHECKED
+    if base == YOUNG:
+        if not settled:
+            return False, True, YOUNG
+        return False, True, CONFIRMED if chain_state == YOUNG_ONCE else YOUNG_ONCE
+    return False, True, CONFIRMED
 
 
 def process_visit(record_words, descriptor, accumulators, config, trace=None, chain_state=None):
@@ -316,21 +360,16 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
         "time": (time + apply_offset) & MASK32,
     }
 
-    # gate decision
+    # gate decision on a measured visit
     rejected = False
-    if gate_on and not restart and not low:
-        if chain_state == ACQUIRED:
-            rejected = check_beyond
-        # A young chain's P holds only the updates since its start, so its visits are kept as with
-        # the gate off until it settles. A raise of p22 shrinks n, so an exempt visit must pass the check.
-        elif chain_state != YOUNG:
-            rejected = prompt_beyond and (not raised or check_beyond)
+    state_after = chain_state
+    if not restart and not low:
+        flags = {"outside": prompt_beyond, "unsettled": unsettled, "raised": raised, "mismatch": check_beyond}
+        rejected, valid_after, state_after = gate_outcome(chain_state, gate_on, flags)
     trace["rejected"] = rejected
     if rejected:
-        kept = chain_state == CONFIRMED
-        after = {CONFIRMED: SUSPECT, ACQUIRED: YOUNG}.get(chain_state)
-        return {"record_words": None, "chain_valid_after": kept, "correction": None,
-                "wrote_back": False, "rejected": True, "chain_state_after": after}
+        return {"record_words": None, "chain_valid_after": valid_after, "correction": None,
+                "wrote_back": False, "rejected": True, "chain_state_after": state_after}
 
     # outcome
     bad = not all(fp32.is_finite(v) for v in state + [gain_i, gain_q])
@@ -338,18 +377,7 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
         return {"record_words": None, "chain_valid_after": False, "correction": None,
                 "wrote_back": False, "rejected": False, "chain_state_after": None}
     if restart:
-        # An invalid chain left young by a rejection after an acquisition is followed as a young
-        # chain from its next acquisition
-        state_after = ACQUIRED if acquire and chain_state != YOUNG else YOUNG
-    elif low:
-        state_after = chain_state
-    elif chain_state == ACQUIRED:
-        # P after an acquisition is too wide for n to tell a settled chain
-        state_after = YOUNG
-    elif chain_state == YOUNG and (unsettled or raised or check_beyond):
-        state_after = YOUNG
-    else:
-        state_after = CONFIRMED
+        state_after = restart_state(chain_state, acquire, record_words is not None)
     record = state + [time, epoch]
     return {"record_words": record, "chain_valid_after": True, "correction": correction,
             "wrote_back": True, "rejected": False, "chain_state_after": state_after}

@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cal_tracker_model as top  # noqa: E402
 import capture  # noqa: E402
+import fp32  # noqa: E402
 import ring  # noqa: E402
 import fp32  # noqa: E402
 
@@ -373,6 +374,7 @@ class Case:
             result = self.model.process(chain_index, time, 0, fb_samples, ref_samples)
             visit.expected = result["correction"]
             visit.rejected = result.get("rejected", False)
+            visit.trace = result.get("trace", {})
             if result["correction"] is None:
                 visit.klass = CLASS_NONE
             elif visit.klass is None:
@@ -1439,7 +1441,7 @@ def run_outlier(root):
         case.read(ring.REJECTED, anchor=RING_AFTER_RESET, arg=event, offset=40)
         after = visit(chain_index, gap=RECOVERY_CYCLES + 8, note="first visit after the reset")
         expect(after, rejected=False, state="acquired")
-        expect(visit(chain_index), rejected=False, state="young")
+        expect(visit(chain_index), rejected=False, state="checked")
         read_rejected(case.visits[-1])
 
     # the gate turned off by control bit 1 in mid-run, then on again
@@ -1468,7 +1470,7 @@ def run_outlier(root):
     timed = case.visits[first_timed:]
     rejections = sum(1 for v in timed if v.rejected)
     restarts = sum(1 for v in timed if not v.state_before[0])
-    assert gate_off or (rejections == 0 and restarts == 8), "outlier: stretch has %d rejections, %d restarts" % (
+    assert gate_off or (rejections == 7 and restarts == 11), "outlier: stretch has %d rejections, %d restarts" % (
         rejections, restarts)
     case.latency_limit = 1024
     case.visit_limit = 1062
@@ -1479,7 +1481,8 @@ def run_outlier(root):
     # Every chain keeps its own state while the other chains write theirs. The sweeps leave each
     # chain in a state other than the one that the visit before it wrote, so a state written to
     # the wrong chain changes a later word. A bad visit right after an acquisition clears the valid
-    # bit and leaves the chain young, so its next acquisition is followed as a young chain.
+    # bit and leaves the chain young, so its next acquisition is followed as a young chain, and a
+    # bad visit on a checked chain is rejected with the valid bit kept.
     event = case.reset(DOMAIN_CORE, ANCHOR_RING, len(case.packets) - 1, 20)
     case.packets_seen = len(case.packets)
     for chain_index in range(64):
@@ -1487,15 +1490,15 @@ def run_outlier(root):
             chain_index == 0) else {"gap": 0}
         expect(visit(chain_index, note="acquisition of the sweep over every chain", **start), state="acquired")
     for pair in range(32):
-        expect(visit(2 * pair, gap=0), rejected=False, state="young")
+        expect(visit(2 * pair, gap=0), rejected=False, state="checked")
         bad = visit(2 * pair + 1, scaled(chains[2 * pair + 1]), gap=0,
                     note="bad visit after an acquisition, after a visit that left another chain young")
         expect(bad, rejected=True, valid=False, state="young")
     for pair in range(32):
         expect(visit(2 * pair + 1, gap=0), rejected=False, valid=True, state="young")
         bad = visit(2 * pair, scaled(chains[2 * pair]), gap=0,
-                    note="bad visit on a young chain, after an acquisition of another chain")
-        expect(bad, rejected=False, valid=True, state="young")
+                    note="bad visit on a checked chain, after an acquisition of another chain")
+        expect(bad, rejected=True, valid=True, state="suspect")
     for pair in range(32):
         expect(visit(2 * pair, gap=0), rejected=False, valid=True)
     read_rejected(case.visits[-1])
@@ -1584,7 +1587,7 @@ def run_young_sweep(root):
 
 def run_young_bad(root):
     """A glitch and a delay beyond the window as the second visit of a young chain, then good visits, and a
-    glitch on the visit after a young chain turns acquired."""
+    glitch on the visit after a young chain is confirmed."""
     case = Case("young_bad", 92, band_limited_table(92, 200, 0, 4000))
     chains = [random_chain(case.rng) for _ in range(2)]
     init_phase = 0.5
@@ -1607,7 +1610,7 @@ def run_young_bad(root):
     chains.append(chain)
     chain.phase = init_phase + 0.25 - chain.drift * case.next_time(60)
     young_expect(case, case.offer(index, chain, gap=60, note="restart with acquisition off"), restarts=True)
-    while case.chain_view(index)[2] == top.ekf.YOUNG:
+    while top.ekf.base_state(case.chain_view(index)[2]) == top.ekf.YOUNG:
         young_expect(case, case.offer(index, chain, gap=30, note="young chain until it is confirmed"))
     bad = case.offer(index, glitched(chain), gap=30, note="glitch on the visit after the chain is confirmed")
     assert MODEL is GateOffModel or bad.rejected and case.chain_view(index)[2] == top.ekf.SUSPECT, \
@@ -1737,6 +1740,142 @@ def run_young_offcentre(root):
     tracking_report(case, dict(enumerate(chains)))
 
 
+def run_glitch_after_check(root, seed=97):
+    """A glitch on the visit after a passed check, on chains near init_delay of a centred reference and of
+    the numeric run's carrier: rejected with the valid bit kept, and the next good word held to the word
+    with the glitch missed."""
+    centred = band_limited_table(seed, 200, 0, 4000, TABLE_SIZE // 2)
+    offset_carrier = band_limited_table(seed + 1, 100, 60, 4000, TABLE_SIZE // 2)
+    case = Case("glitch_after_check", seed, centred + offset_carrier)
+    chains = [random_chain(case.rng) for _ in range(8)]
+    for chain in chains:
+        chain.delay *= 0.08
+    regions = lambda: {index: {"offset": case.rng.randrange(64, TABLE_SIZE // 2 - SAMPLES - 64) + (
+        TABLE_SIZE // 2 if index >= 4 else 0)} for index in range(len(chains))}
+    start = case.next_time(300)
+    sweep_round(case, chains, start, 0, "acquisition", regions())
+    sweep_round(case, chains, start, 1, "passes the check", regions())
+    missed = case.shadow()
+    glitches = sweep_round(case, [glitched(chain) for chain in chains], start, 2, "glitch after a passed check",
+                           regions())
+    for glitch in glitches:
+        assert MODEL is GateOffModel or glitch.rejected and case.chain_view(glitch.chain)[:3:2] == (
+            True, top.ekf.SUSPECT), "glitch_after_check: the glitch on chain %d is kept" % glitch.chain
+    goods = sweep_round(case, chains, start, 3, "first good visit after the glitch", regions())
+    for good in goods:
+        case.bar(good, case.replay(missed, good), "missed", gain=0.01, delay_lsb=1, kind=BAR_MUST_SEND)
+    sweep_round(case, chains, start, 4, "second good visit after the glitch", regions())
+    print("  %d glitches rejected, rejected count %d" % (sum(v.rejected for v in glitches), case.model.rejected))
+    read_young_status(case)
+    case.save(root)
+    for message in case.missed:
+        print("  model misses a bar: %s" % message)
+    assert MODEL is GateOffModel or not case.missed, "glitch_after_check: the model misses %d bars" % len(case.missed)
+    tracking_report(case, dict(enumerate(chains)))
+
+
+def run_far_retry(root, seed=98):
+    """Chains 0.7 to 1.0 sample from init_delay on a centred reference, with acquisition and the gate on: at
+    most the one rejection of the check after the first acquisition, and from the next acquisition the words
+    of the gate-off engine restarted there."""
+    bar_error = first_acquisition_error()
+    case = Case("far_retry", seed, band_limited_table(seed, 200, 0, 4000))
+    chains = [random_chain(case.rng) for _ in range(4)]
+    for chain, delay in zip(chains, (0.7, -0.8, 0.8, -1.0)):
+        chain.delay = delay
+        chain.drift = 0.0
+    ungated = case.shadow(GateOffModel)
+    restarted = {}
+    start = case.next_time(300)
+    errors = {index: [] for index in range(len(chains))}
+    free = {index: [] for index in range(len(chains))}
+    for turn in range(32):
+        for index in range(len(chains)):
+            if turn and not case.model.valid[index]:
+                restarted[index] = case.shadow(GateOffModel)
+        for visit in sweep_round(case, chains, start, turn, "chain away from init_delay"):
+            chain = chains[visit.chain]
+            errors[visit.chain].append(word_error(case, chain, visit) if visit.expected else None)
+            word = case.replay(ungated, visit)
+            free[visit.chain].append(gain_error(case, chain, visit, word) if word else None)
+            if MODEL is not GateOffModel and visit.chain in restarted:
+                assert case.replay(restarted[visit.chain], visit) == visit.expected, \
+                    "far_retry: chain %d leaves the gate-off engine restarted at its acquisition" % visit.chain
+    for index, chain in enumerate(chains):
+        lost = sum(e is None for e in errors[index])
+        print("  chain %d, %.1f samples from init_delay: %d of %d visits without a word, gate-off tracks %s, "
+              "gate on tracks %s" % (index, chain.delay, lost, len(errors[index]), tracked(free[index], bar_error),
+                                     tracked(errors[index], bar_error)))
+        assert MODEL is GateOffModel or lost <= 1, "far_retry: chain %d loses %d visits" % (index, lost)
+    read_young_status(case)
+    case.save(root)
+    tracking_report(case, dict(enumerate(chains)))
+
+
+def run_raised_glitch(root, seed=103):
+    """Glitches at the sixth visit of confirmed chains of a reference 27 MHz above the band centre, where the
+    raise of p22 can leave n under C_prompt: each judged by the check, rejected, and the next good word held to
+    the word with the glitch missed."""
+    case = Case("raised_glitch", seed, band_limited_table(seed, 94, 27, 4000))
+    chains = [random_chain(case.rng) for _ in range(4)]
+    for chain in chains:
+        chain.delay *= 0.16
+        chain.drift = case.rng.uniform(-3e-7, 3e-7)
+    start = case.next_time(300)
+    for turn in range(5):
+        sweep_round(case, chains, start, turn, "confirms the chain")
+    missed = case.shadow()
+    glitches = sweep_round(case, [glitched(chain) for chain in chains], start, 5, "glitch on a confirmed chain")
+    inside = [v for v in glitches if v.trace.get("raised") and not fp32.less(top.ekf.C_PROMPT_LIMIT, v.trace["normalized"])]
+    for glitch in glitches:
+        assert MODEL is GateOffModel or glitch.rejected, "raised_glitch: the glitch on chain %d is kept" % glitch.chain
+    assert inside, "raised_glitch: no glitch raises p22 and leaves n within C_prompt"
+    goods = sweep_round(case, chains, start, 6, "first good visit after the glitch")
+    for good in goods:
+        case.bar(good, case.replay(missed, good), "missed", gain=0.01, delay_lsb=1, kind=BAR_MUST_SEND)
+    sweep_round(case, chains, start, 7, "second good visit after the glitch")
+    print("  %d glitches rejected, on chains %s p22 raised and n within C_prompt (n %s)" % (
+        sum(v.rejected for v in glitches), " ".join(str(v.chain) for v in inside),
+        " ".join("%.2f" % fp32.to_float(v.trace["normalized"]) for v in inside)))
+    read_young_status(case)
+    case.save(root)
+    for message in case.missed:
+        print("  model misses a bar: %s" % message)
+    assert MODEL is GateOffModel or not case.missed, "raised_glitch: the model misses %d bars" % len(case.missed)
+    tracking_report(case, dict(enumerate(chains)))
+
+
+def run_young_settle(root, seed=102):
+    """Chains 1.0 rad from init_phase with acquisition off and the gate on, on the numeric run's carrier,
+    kept without a rejection and with the gate-off engine's words while n falls and rises about C_settle."""
+    bar_error = first_acquisition_error()
+    case = Case("young_settle", seed, band_limited_table(seed, 100, 60, 4000))
+    chains = [random_chain(case.rng) for _ in range(4)]
+    case.configure("control", 0)
+    case.configure("init_phase", 0.0)
+    ungated = case.shadow(GateOffModel)
+    start = case.next_time(300)
+    for index, chain in enumerate(chains):
+        chain.delay *= 0.08
+        chain.drift = 0.0
+        chain.phase = 1.0 if index % 2 else -1.0
+    errors = {index: [] for index in range(len(chains))}
+    for turn in range(48):
+        for visit in sweep_round(case, chains, start, turn, "young chain 1.0 rad from init_phase"):
+            word = case.replay(ungated, visit)
+            errors[visit.chain].append(word_error(case, chains[visit.chain], visit) if visit.expected else None)
+            if MODEL is not GateOffModel:
+                young_expect(case, visit, restarts=turn == 0)
+                assert visit.expected == word, "young_settle: chain %d leaves the gate-off words at turn %d" % (
+                    visit.chain, turn)
+    print("  chains %s, %s, tracked %s" % (
+        " ".join("%+.1f rad" % c.phase for c in chains), ", ".join(str(case.chain_view(i)[2]) for i in range(len(chains))),
+        " ".join(str(tracked(errors[i], bar_error)) for i in range(len(chains)))))
+    read_young_status(case)
+    case.save(root)
+    tracking_report(case, dict(enumerate(chains)))
+
+
 RUNS = {
     "capture": run_capture,
     "numeric": run_numeric,
@@ -1758,6 +1897,10 @@ RUNS = {
     "gate_glitch": run_gate_glitch,
     "far_delay": run_far_delay,
     "young_offcentre": run_young_offcentre,
+    "glitch_after_check": run_glitch_after_check,
+    "far_retry": run_far_retry,
+    "raised_glitch": run_raised_glitch,
+    "young_settle": run_young_settle,
 }
 
 

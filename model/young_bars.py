@@ -78,7 +78,7 @@ def sweep_case(model_class, offset, visits, interval, seed):
 
 def young_flags(before, trace):
     """n and the gate's flags of a measured visit on a young chain, else None."""
-    if before != getattr(top.ekf, "YOUNG", "young") or trace["restart"] or trace["low"]:
+    if top.ekf.base_state(before) != top.ekf.YOUNG or trace["restart"] or trace["low"]:
         return None
     check, limit = trace["check"]
     return {"n": fp32.to_float(trace["normalized"]), "outside": fp32.less(top.ekf.C_PROMPT_LIMIT, trace["normalized"]),

@@ -1,33 +1,31 @@
-// Chain-valid register
+// Chain state register
 
-module ekf_chain_valid (
+module ekf_chain_valid
+  import ekf_pkg::*;
+(
   input  logic         clk,
   input  logic         clear_all,
   input  logic         write,
   input  logic [5:0]   write_chain,
-  input  logic         write_value,
-  input  logic [1:0]   write_state,
+  input  logic [CHAIN_STATE_BITS-1:0] write_state,
   output logic [63:0]  valid,
-  output logic [127:0] state
+  output logic [64*CHAIN_STATE_BITS-1:0] state
 );
 
-  always_ff @(posedge clk) begin
-    if (clear_all) begin
-      valid <= '0;
-    end else if (write) begin
-      valid[write_chain] <= write_value;
-    end
-  end
-
-  // Chain state beside each valid bit, cleared with it
+  // Chain state of each chain, and its valid bit from the code
   for (genvar index = 0; index < 64; index++) begin : g_state
+    logic [CHAIN_STATE_BITS-1:0] code;
+
     always_ff @(posedge clk) begin
       if (clear_all) begin
-        state[2*index +: 2] <= 2'd0;
+        code <= CHAIN_INVALID;
       end else if (write && write_chain == 6'(index)) begin
-        state[2*index +: 2] <= write_state;
+        code <= write_state;
       end
     end
+
+    assign state[CHAIN_STATE_BITS*index +: CHAIN_STATE_BITS] = code;
+    assign valid[index] = code != CHAIN_INVALID && code != CHAIN_RETRY;
   end
 
 endmodule

@@ -78,9 +78,8 @@ module ekf_engine
   logic mismatch;
   logic unsettled;
   logic valid_write;
-  logic valid_value;
-  logic [1:0] state_value;
-  logic [127:0] chain_state;
+  logic [CHAIN_STATE_BITS-1:0] state_value;
+  logic [64*CHAIN_STATE_BITS-1:0] chain_state;
   logic ram_read;
   logic ram_write;
   logic [5:0] chain;
@@ -159,7 +158,6 @@ module ekf_engine
     .chain_valid    (chain_valid),
     .chain_state    (chain_state),
     .valid_write    (valid_write),
-    .valid_value    (valid_value),
     .state_value    (state_value),
     .config_load    (config_load),
     .init_delay     (init_delay),
@@ -211,7 +209,6 @@ module ekf_engine
     .clear_all  (rst | abort),
     .write      (valid_write),
     .write_chain(chain),
-    .write_value(valid_value),
     .write_state(state_value),
     .valid      (chain_valid),
     .state      (chain_state)

@@ -131,11 +131,17 @@ package ekf_pkg;
   localparam logic [5:0] GATE_MISMATCH = 6'd3;
   localparam logic [5:0] GATE_UNSETTLED = 6'd4;
 
-  // Chain states beside the valid bit
-  localparam logic [1:0] CHAIN_ACQUIRED = 2'd0;
-  localparam logic [1:0] CHAIN_CONFIRMED = 2'd1;
-  localparam logic [1:0] CHAIN_SUSPECT = 2'd2;
-  localparam logic [1:0] CHAIN_YOUNG = 2'd3;
+  // Chain state codes, which hold the valid bit too: codes 0 and 3 are the invalid chains, and a chain
+  // left with code 3 is followed as a young chain from its next acquisition
+  localparam int CHAIN_STATE_BITS = 3;
+  localparam logic [2:0] CHAIN_INVALID = 3'd0;
+  localparam logic [2:0] CHAIN_CONFIRMED = 3'd1;
+  localparam logic [2:0] CHAIN_SUSPECT = 3'd2;
+  localparam logic [2:0] CHAIN_RETRY = 3'd3;
+  localparam logic [2:0] CHAIN_ACQUIRED = 3'd4;
+  localparam logic [2:0] CHAIN_CHECKED = 3'd5;
+  localparam logic [2:0] CHAIN_YOUNG = 3'd6;
+  localparam logic [2:0] CHAIN_YOUNG_ONCE = 3'd7;
 
   // Output word destinations
   localparam logic [5:0] O_GAIN_I = 6'd32;

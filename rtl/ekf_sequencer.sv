@@ -15,10 +15,9 @@ module ekf_sequencer
   input  logic [15:0]   visit_dropped,
   output logic          visit_take,
   input  logic [63:0]   chain_valid,
-  input  logic [127:0]  chain_state,
+  input  logic [64*CHAIN_STATE_BITS-1:0] chain_state,
   output logic          valid_write,
-  output logic          valid_value,
-  output logic [1:0]    state_value,
+  output logic [CHAIN_STATE_BITS-1:0] state_value,
   output logic          config_load,
   input  logic [31:0]   init_delay,
   input  logic [1023:0] registers,
@@ -78,7 +77,8 @@ module ekf_sequencer
   state_t state;
   logic [3:0] wait_count;
   logic was_valid;
-  logic [1:0] was_state;
+  logic [CHAIN_STATE_BITS-1:0] was_state;
+  logic settled;
   logic reject;
   logic rejecting;
   logic sent;
@@ -104,48 +104,58 @@ module ekf_sequencer
     bad = bad || registers[R_GAIN_Q*32 + 23 +: 8] == 8'hFF;
   end
 
+  // A young chain is followed as with the gate off, and a checked chain (an acquired chain whose
+  // next visit passed the check) is judged by the check, until settled visits confirm either: one
+  // for a checked chain, two in a row for a young one
+  assign settled = !unsettled && !raised && !mismatch;
+
   // Reject a measured visit that the gate of its chain state does not pass
   always_comb begin
     if (restart || low || gate_off) begin
       reject = 1'b0;
-    end else if (was_state == CHAIN_ACQUIRED) begin
+    end else if (was_state == CHAIN_ACQUIRED || was_state == CHAIN_CHECKED) begin
       reject = mismatch;
-    end else if (was_state == CHAIN_YOUNG) begin
+    end else if (was_state == CHAIN_YOUNG || was_state == CHAIN_YOUNG_ONCE) begin
       reject = 1'b0;
     end else begin
-      // The delay step test can raise p22 on a glitch too, and the raise shrinks n, so an exempt
-      // visit must still pass the check against the predicted response
-      reject = outside && (!raised || mismatch);
+      // The delay step test can raise p22 on a glitch too, and the raise shrinks n, so a raised
+      // visit is judged by the check against the predicted response alone
+      reject = raised ? mismatch : outside;
     end
   end
 
   // Drop the record of a restart without power, of a rejection, and every non-finite one
   assign keep = !bad && !(restart && low) && !reject;
   assign valid_write = state == FINISH;
-  assign valid_value = keep || (reject && was_state == CHAIN_CONFIRMED);
   assign ram_write = state == FINISH && keep && !abort;
 
-  // Next chain state. A rejection after an acquisition clears the valid bit but leaves code 3, so
-  // that the next acquisition of the chain is followed as a young chain and not checked again
+  // Next chain state, whose code holds the valid bit. A rejection after an acquisition leaves code 3,
+  // so that the next acquisition of the chain is followed as a young chain and not checked again
   // against a response taken as far from the chain's delay as before.
   always_comb begin
     if (reject) begin
-      case (was_state)
-        CHAIN_CONFIRMED: state_value = CHAIN_SUSPECT;
-        CHAIN_ACQUIRED: state_value = CHAIN_YOUNG;
-        default: state_value = CHAIN_ACQUIRED;
-      endcase
+      if (was_state == CHAIN_CONFIRMED || was_state == CHAIN_CHECKED) begin
+        state_value = CHAIN_SUSPECT;
+      end else if (was_state == CHAIN_ACQUIRED) begin
+        state_value = CHAIN_RETRY;
+      end else begin
+        state_value = CHAIN_INVALID;
+      end
     end else if (!keep) begin
-      state_value = CHAIN_ACQUIRED;
+      state_value = CHAIN_INVALID;
     end else if (restart) begin
-      state_value = acquire && (was_valid || was_state != CHAIN_YOUNG) ? CHAIN_ACQUIRED : CHAIN_YOUNG;
+      state_value = acquire && was_state != CHAIN_RETRY ? CHAIN_ACQUIRED : CHAIN_YOUNG;
     end else if (low) begin
       state_value = was_state;
     end else if (was_state == CHAIN_ACQUIRED) begin
       // P after an acquisition is too wide for n to mean anything yet
-      state_value = CHAIN_YOUNG;
-    end else if (was_state == CHAIN_YOUNG && (unsettled || raised || mismatch)) begin
-      state_value = CHAIN_YOUNG;
+      state_value = CHAIN_CHECKED;
+    end else if (was_state == CHAIN_CHECKED) begin
+      state_value = settled ? CHAIN_CONFIRMED : CHAIN_CHECKED;
+    end else if (was_state == CHAIN_YOUNG) begin
+      state_value = settled ? CHAIN_YOUNG_ONCE : CHAIN_YOUNG;
+    end else if (was_state == CHAIN_YOUNG_ONCE) begin
+      state_value = settled ? CHAIN_CONFIRMED : CHAIN_YOUNG;
     end else begin
       state_value = CHAIN_CONFIRMED;
     end
@@ -235,7 +245,7 @@ module ekf_sequencer
       time_word <= visit_time;
       epoch_word <= visit_epoch;
       was_valid <= chain_valid[visit_chain];
-      was_state <= chain_state[visit_chain*2 +: 2];
+      was_state <= chain_state[visit_chain*CHAIN_STATE_BITS +: CHAIN_STATE_BITS];
     end
     if (state == CONVERT && wait_count == 4'(TO_FIXED_LATENCY)) begin
       corr_delay_int <= clamped[23:16];

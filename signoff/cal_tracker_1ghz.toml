@@ -28,4 +28,4 @@ sdc = ["constraints/shift_1ghz.sdc"]
 [[extra_bench]]
 top = "cal_tracker_tb"
 files = ["tb/cal_tracker_tb_pkg.sv", "tb/cal_tracker_west.sv", "tb/cal_tracker_east.sv", "tb/cal_tracker_ring.sv", "tb/cal_tracker_resets.sv", "tb/cal_tracker_tb.sv"]
-plusargs = ["+test=../cases_1ghz/slot_wait", "+test=dead_chain", "+test=rounding_midpoint", "+test=young_sweep", "+test=young_bad", "+test=gate_glitch", "+test=far_delay", "+test=young_offcentre"]
+plusargs = ["+test=../cases_1ghz/slot_wait", "+test=dead_chain", "+test=rounding_midpoint", "+test=young_sweep", "+test=young_bad", "+test=gate_glitch", "+test=far_delay", "+test=young_offcentre", "+test=glitch_after_check", "+test=far_retry", "+test=raised_glitch", "+test=young_settle"]

@@ -216,7 +216,7 @@ module ekf_engine_tb #(
     int chain;
     int path;
     int busy;
-    logic [1:0] state_want;
+    logic [2:0] state_want;
     logic [511:0] memory_before;
     logic readback_done;
 
@@ -351,12 +351,12 @@ module ekf_engine_tb #(
     end
 
     // Chain state and rejection count
-    state_want = word(index, W_STATE_AFTER)[1:0];
+    state_want = word(index, W_STATE_AFTER)[2:0];
     if (index == corrupt_state) begin
-      state_want = state_want ^ 2'd1;
+      state_want = state_want ^ 3'd1;
     end
     if (abort_at == 0) begin
-      check("chain state", 512'(dut.valid_bits.state[chain*2 +: 2]), 512'(state_want), errors);
+      check("chain state", 512'(dut.valid_bits.state[chain*3 +: 3]), 512'(state_want), errors);
     end
     rejected_expected += int'(word(index, W_STATE_AFTER)[4]) + int'(index == corrupt_rejected);
     check("rejected count", 512'(rejected), 512'(rejected_expected), errors);

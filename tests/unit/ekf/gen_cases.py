@@ -18,8 +18,15 @@ MASK32 = 0xFFFFFFFF
 MASK48 = (1 << 48) - 1
 CASE_WORDS = 96
 CHAINS = 64
-# An invalid chain holds code 0, or code 3 after a rejection that followed an acquisition
-STATE_CODE = {ekf.ACQUIRED: 0, ekf.CONFIRMED: 1, ekf.SUSPECT: 2, ekf.YOUNG: 3, None: 0}
+# Chain state codes, which hold the valid bit: an invalid chain holds code 0, or code 3 after a rejection
+# that followed an acquisition
+STATE_CODE = {ekf.CONFIRMED: 1, ekf.SUSPECT: 2, ekf.ACQUIRED: 4, ekf.CHECKED: 5, ekf.YOUNG: 6, ekf.YOUNG_ONCE: 7}
+
+
+def state_code(valid, state):
+    if not valid:
+        return 3 if state == ekf.YOUNG else 0
+    return STATE_CODE[state]
 
 # sequence paths, numbered as in the testbench's cycle table
 PATHS = ["updates", "rejection", "second rejection", "acquired check passed", "acquired check rejected",
@@ -155,7 +162,7 @@ def path_of(trace, result, chain_state, config):
     if result["rejected"] and trace["raised"]:
         return "exempt rejection"
     if result["rejected"]:
-        return "rejection" if chain_state == ekf.CONFIRMED else "second rejection"
+        return "rejection" if ekf.base_state(chain_state) in (ekf.CONFIRMED, ekf.CHECKED) else "second rejection"
     if trace["raised"] and fp32.less(ekf.C_PROMPT_LIMIT, trace["normalized"]):
         return "delay step, exempt"
     return "updates"
@@ -187,7 +194,7 @@ def encode(case):
     record = result["record_words"] or [0] * 16
     words += list(record)
     words += case["rb_expect"]
-    words.append(STATE_CODE[result["chain_state_after"]] | (int(result["rejected"]) << 4))
+    words.append(state_code(result["chain_valid_after"], result["chain_state_after"]) | (int(result["rejected"]) << 4))
     words.append(PATHS.index(case["path"]))
     assert len(words) <= CASE_WORDS, len(words)
     words += [0] * (CASE_WORDS - len(words))
@@ -369,7 +376,7 @@ def build(seed, gate_off=False):
     bad = (2.0, math.pi / 3)
     chain = 42
     expect(chain, measure(chain), base, "acquisition", "first visit")
-    expect(chain, measure(chain), base, "acquired check passed", "after acquisition", ekf.YOUNG)
+    expect(chain, measure(chain), base, "acquired check passed", "after acquisition", ekf.CHECKED)
     settle(chain)
     expect(chain, measure(chain, glitch=bad), base, "rejection", "bad visit on a confirmed chain")
     expect(chain, measure(chain), base, "updates", "good visit on a suspect chain")
@@ -378,12 +385,14 @@ def build(seed, gate_off=False):
     expect(chain, measure(chain), base, "acquisition", "restart after two rejections", ekf.ACQUIRED)
 
     # bad visit right after an acquisition, and a bad first visit: the rejection clears the valid bit
-    # and leaves the chain young, so the next acquisition is followed as a young chain
+    # and leaves the chain young, so the next acquisition is followed as a young chain, which two
+    # settled visits in a row confirm
     chain = 43
     expect(chain, measure(chain), base, "acquisition", "first visit", ekf.ACQUIRED)
     expect(chain, measure(chain, glitch=bad), base, "acquired check rejected", "bad visit after acquisition", ekf.YOUNG)
     expect(chain, measure(chain), base, "acquisition", "restart", ekf.YOUNG)
-    expect(chain, measure(chain), base, "updates", "after acquisition", ekf.CONFIRMED)
+    expect(chain, measure(chain), base, "updates", "after acquisition", ekf.YOUNG_ONCE)
+    expect(chain, measure(chain), base, "updates", "second settled visit", ekf.CONFIRMED)
     chain = 44
     expect(chain, measure(chain, glitch=bad), base, "acquisition", "bad first visit")
     expect(chain, measure(chain), base, "acquired check rejected", "good visit after a bad acquisition", ekf.YOUNG)
@@ -413,13 +422,14 @@ def build(seed, gate_off=False):
     expect(chain, measure(chain, glitch=bad), base, "rejection", "bad visit, gate on")
     expect(chain, measure(chain, glitch=bad), ungated, "gate off", "bad visit, gate off")
 
-    # restart without acquisition leaves the chain young, and a settled visit confirms it
+    # restart without acquisition leaves the chain young, and two settled visits in a row confirm it
     chain = 48
     no_acquisition = dict(base)
     no_acquisition["control"] = 0
     sequence.truth[chain] = (0.7, 0.2, 0.1)
     expect(chain, measure(chain), no_acquisition, "restart", "restart, acquisition off", ekf.YOUNG)
-    expect(chain, measure(chain), no_acquisition, "updates", "young, settled", ekf.CONFIRMED)
+    expect(chain, measure(chain), no_acquisition, "updates", "young, settled", ekf.YOUNG_ONCE)
+    expect(chain, measure(chain), no_acquisition, "updates", "young, settled again", ekf.CONFIRMED)
     expect(chain, measure(chain), no_acquisition, "updates", "after the young chain", ekf.CONFIRMED)
 
     # a young chain far from init_phase stays young while it is outside the prompt test
@@ -430,6 +440,7 @@ def build(seed, gate_off=False):
 
     # delay step on an off-centre carrier: raised delay variance, exempt from the gate
     chain = 49
+    sequence.truth[chain] = (rng.uniform(0.3, 1.2), rng.uniform(-math.pi, math.pi), rng.uniform(-0.5, 0.5))
     expect(chain, measure(chain, carrier=0.5), base, "acquisition", "first visit")
     for _ in range(16):
         sequence.visit(chain, time, epoch, measure(chain, carrier=0.5), base, note="tracking")
@@ -442,6 +453,7 @@ def build(seed, gate_off=False):
 
     # a glitch that turns the phase also raises the delay variance, and the check rejects it
     chain = 50
+    sequence.truth[chain] = (rng.uniform(0.3, 1.2), rng.uniform(-math.pi, math.pi), rng.uniform(-0.5, 0.5))
     expect(chain, measure(chain, carrier=0.5), base, "acquisition", "first visit")
     for _ in range(16):
         sequence.visit(chain, time, epoch, measure(chain, carrier=0.5), base, note="tracking")

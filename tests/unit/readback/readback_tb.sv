@@ -13,7 +13,7 @@ module readback_tb;
   logic [511:0] record = '0;
   logic         valid_write = 1'b0;
   logic [63:0]  chain_valid;
-  logic [127:0] chain_state;
+  logic [191:0] chain_state;
   logic         rb_req = 1'b0;
   logic [5:0]   rb_chain = '0;
   logic         rb_ack;
@@ -40,8 +40,7 @@ module readback_tb;
     .clear_all  (rst),
     .write      (valid_write),
     .write_chain(chain),
-    .write_value(1'b1),
-    .write_state(2'd0),
+    .write_state(3'd1),
     .valid      (chain_valid),
     .state      (chain_state)
   );

@@ -14,7 +14,7 @@ build_bench() {
   if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module readback_tb \
        -Mdir "$folder/obj" rtl/cal_clock_gate.sv rtl/cal_gate_check.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
        tests/cells/ICG_strong_ASAP7_75t_L.sv tb/macros/fakeram7_64x256.sv rtl/state_ram.sv \
-       rtl/ekf_chain_valid.sv "$2" "$here/readback_tb.sv" > "$folder/build.log" 2>&1; then
+       rtl/ekf_pkg.sv rtl/ekf_chain_valid.sv "$2" "$here/readback_tb.sv" > "$folder/build.log" 2>&1; then
     echo "readback: build failed, see $folder/build.log"
     return 1
   fi

@@ -14,8 +14,8 @@ module abort_tb;
   logic [31:0]   visit_time = '0;
   logic          visit_take;
   logic          valid_write;
-  logic          valid_value;
-  logic [1:0]    state_value;
+
+  logic [2:0]    state_value;
   logic          config_load;
   logic          record_load;
   logic          convert_valid;
@@ -61,9 +61,8 @@ module abort_tb;
     .visit_dropped  (16'd0),
     .visit_take     (visit_take),
     .chain_valid    (64'd0),
-    .chain_state    (128'd0),
+    .chain_state    (192'd0),
     .valid_write    (valid_write),
-    .valid_value    (valid_value),
     .state_value    (state_value),
     .config_load    (config_load),
     .init_delay     (32'd0),

@@ -4,11 +4,17 @@
 
 module decision_tb;
 
-  // Chain state codes of the filter chapter, kept apart from the package under test
-  localparam logic [1:0] ACQUIRED = 2'd0;
-  localparam logic [1:0] CONFIRMED = 2'd1;
-  localparam logic [1:0] SUSPECT = 2'd2;
-  localparam logic [1:0] YOUNG = 2'd3;
+  // Chain state codes of the filter chapter, kept apart from the package under test; codes 0 and 3
+  // are the invalid chains
+  localparam logic [2:0] INVALID = 3'd0;
+  localparam logic [2:0] CONFIRMED = 3'd1;
+  localparam logic [2:0] SUSPECT = 3'd2;
+  localparam logic [2:0] RETRY = 3'd3;
+  localparam logic [2:0] ACQUIRED = 3'd4;
+  localparam logic [2:0] CHECKED = 3'd5;
+  localparam logic [2:0] YOUNG = 3'd6;
+  localparam logic [2:0] YOUNG_ONCE = 3'd7;
+  localparam int STATES = 8;
 
   logic          clk = 1'b0;
   logic          rst = 1'b1;
@@ -16,10 +22,9 @@ module decision_tb;
   logic [5:0]    visit_chain = '0;
   logic          visit_take;
   logic [63:0]   chain_valid = '0;
-  logic [127:0]  chain_state = '0;
+  logic [191:0]  chain_state = '0;
   logic          valid_write;
-  logic          valid_value;
-  logic [1:0]    state_value;
+  logic [2:0]    state_value;
   logic          config_load;
   logic [1023:0] registers = '0;
   logic          record_load;
@@ -63,14 +68,14 @@ module decision_tb;
   int            visit_count = 0;
   int            want_rejected = 0;
   int            want_words = 0;
-  int            transitions [4][4];
+  int            transitions [STATES][STATES];
 
   // Outputs seen in the last cycle of each visit and in the cycle after it
   int            valid_writes = 0;
   int            ram_writes = 0;
   int            words = 0;
   logic          seen_valid_value;
-  logic [1:0]    seen_state_value;
+  logic [2:0]    seen_state_value;
   logic          seen_ram_write;
   logic [5:0]    seen_chain;
   logic          seen_idle_after;
@@ -89,7 +94,6 @@ module decision_tb;
     .chain_valid    (chain_valid),
     .chain_state    (chain_state),
     .valid_write    (valid_write),
-    .valid_value    (valid_value),
     .state_value    (state_value),
     .config_load    (config_load),
     .init_delay     (32'd0),
@@ -135,7 +139,7 @@ module decision_tb;
   );
 
   typedef struct packed {
-    logic [1:0] was;
+    logic [2:0] was;
     logic       restart;
     logic       low;
     logic       bad;
@@ -151,47 +155,61 @@ module decision_tb;
     logic       reject;
     logic       keep;
     logic       valid;
-    logic [1:0] state;
+    logic [2:0] state;
   } outcome_t;
+
+  function automatic logic valid_of(logic [2:0] code);
+    return !(code inside {INVALID, RETRY});
+  endfunction
 
   // Outcome of a visit, from the chain state tables of the filter chapter
   function automatic outcome_t expected(inputs_t in, logic was_valid);
     outcome_t out;
     logic tested;
-    logic prompt_fails;
+    logic settled;
     tested = !in.restart && !in.low && !in.gate_off;
-    prompt_fails = in.outside && (!in.raised || in.mismatch);
-    case (in.was)
-      ACQUIRED: out.reject = tested && in.mismatch;
-      YOUNG: out.reject = 1'b0;
-      default: out.reject = tested && prompt_fails;
-    endcase
+    settled = !in.unsettled && !in.raised && !in.mismatch;
+    if (in.was inside {ACQUIRED, CHECKED}) begin
+      out.reject = tested && in.mismatch;
+    end else if (in.was inside {YOUNG, YOUNG_ONCE}) begin
+      out.reject = 1'b0;
+    end else begin
+      out.reject = tested && (in.raised ? in.mismatch : in.outside);
+    end
     out.keep = !out.reject && !in.bad && !(in.restart && in.low);
-    out.valid = out.keep || (out.reject && in.was == CONFIRMED);
     if (out.reject) begin
-      out.state = in.was == CONFIRMED ? SUSPECT : in.was == ACQUIRED ? YOUNG : ACQUIRED;
+      out.state = in.was inside {CONFIRMED, CHECKED} ? SUSPECT : in.was == ACQUIRED ? RETRY : INVALID;
     end else if (!out.keep) begin
-      out.state = ACQUIRED;
+      out.state = INVALID;
     end else if (in.restart) begin
-      out.state = in.acquire && (was_valid || in.was != YOUNG) ? ACQUIRED : YOUNG;
+      out.state = in.acquire && in.was != RETRY ? ACQUIRED : YOUNG;
     end else if (in.low) begin
       out.state = in.was;
     end else if (in.was == ACQUIRED) begin
-      out.state = YOUNG;
+      out.state = CHECKED;
+    end else if (in.was == CHECKED) begin
+      out.state = settled ? CONFIRMED : CHECKED;
     end else if (in.was == YOUNG) begin
-      out.state = in.unsettled || in.raised || in.mismatch ? YOUNG : CONFIRMED;
+      out.state = settled ? YOUNG_ONCE : YOUNG;
+    end else if (in.was == YOUNG_ONCE) begin
+      out.state = settled ? CONFIRMED : YOUNG;
     end else begin
       out.state = CONFIRMED;
     end
+    out.valid = valid_of(out.state);
     return out;
   endfunction
 
-  function automatic string state_name(logic [1:0] code);
+  function automatic string state_name(logic [2:0] code);
     case (code)
-      ACQUIRED: return "acquired";
+      INVALID: return "invalid";
       CONFIRMED: return "confirmed";
       SUSPECT: return "suspect";
-      default: return "young";
+      RETRY: return "retry";
+      ACQUIRED: return "acquired";
+      CHECKED: return "checked";
+      YOUNG: return "young";
+      default: return "young once";
     endcase
   endfunction
 
@@ -218,7 +236,7 @@ module decision_tb;
       end
       if (valid_write) begin
         valid_writes++;
-        seen_valid_value = valid_value;
+        seen_valid_value = valid_of(state_value);
         seen_state_value = state_value;
         seen_ram_write = ram_write;
         seen_chain = chain;
@@ -231,8 +249,8 @@ module decision_tb;
 
   always @(posedge clk) begin
     if (!rst && valid_write) begin
-      chain_valid[chain] <= valid_value;
-      chain_state[chain*2 +: 2] <= state_value;
+      chain_valid[chain] <= valid_of(state_value);
+      chain_state[chain*3 +: 3] <= state_value;
     end
   end
 
@@ -371,8 +389,8 @@ module decision_tb;
   initial begin
     inputs_t in;
     int chain_index;
-    for (int from = 0; from < 4; from++) begin
-      for (int to = 0; to < 4; to++) begin
+    for (int from = 0; from < STATES; from++) begin
+      for (int to = 0; to < STATES; to++) begin
         transitions[from][to] = 0;
       end
     end
@@ -380,17 +398,21 @@ module decision_tb;
     rst = 1'b0;
     repeat (4) tick();
 
-    // Every state with every combination of the flags, on a chain set to that state
-    $display("decision: %0d combinations of state and flags", 1 << $bits(inputs_t));
-    for (int code = 0; code < (1 << $bits(inputs_t)); code++) begin
-      in = inputs_t'(11'(code));
+    // Every state with every combination of the flags, on a chain set to that state; an invalid chain
+    // always restarts
+    $display("decision: %0d combinations of state and flags", STATES << ($bits(inputs_t) - 3));
+    for (int code = 0; code < (STATES << ($bits(inputs_t) - 3)); code++) begin
+      in = inputs_t'(12'(code));
       chain_index = $urandom % 64;
-      chain_state = {$urandom, $urandom, $urandom, $urandom};
-      chain_valid = {$urandom, $urandom};
-      chain_state[chain_index*2 +: 2] = in.was;
-      chain_valid[chain_index] = in.was inside {CONFIRMED, SUSPECT} || ($urandom % 2);
+      for (int other = 0; other < 64; other++) begin
+        chain_state[other*3 +: 3] = 3'($urandom);
+        chain_valid[other] = valid_of(chain_state[other*3 +: 3]);
+      end
+      chain_state[chain_index*3 +: 3] = in.was;
+      chain_valid[chain_index] = valid_of(in.was);
+      if (!valid_of(in.was)) in.restart = 1'b1;
       visit(6'(chain_index), in);
-      if (code % 256 == 255) begin
+      if (code % 512 == 511) begin
         $display("decision: %0d visits, %0d rejected, %0d errors", visit_count, want_rejected, errors);
       end
     end
@@ -399,24 +421,33 @@ module decision_tb;
     $display("decision: visit sequences on four chains");
     chain_valid = '0;
     chain_state = '0;
-    for (int step = 0; step < 2048; step++) begin
+    for (int step = 0; step < 4096; step++) begin
       chain_index = $urandom % 4;
-      in = inputs_t'(11'($urandom));
-      in.was = chain_state[chain_index*2 +: 2];
+      in = inputs_t'(12'($urandom));
+      in.was = chain_state[chain_index*3 +: 3];
       in.restart = !chain_valid[chain_index] || ($urandom % 8 == 0);
       in.low = $urandom % 6 == 0;
       in.bad = $urandom % 16 == 0;
       in.gate_off = $urandom % 8 == 0;
-      in.acquire = $urandom % 3 == 0;
+      in.acquire = $urandom % 3 != 0;
+      // settled visits often enough that young chains reach both counts
+      if ($urandom % 2 == 0) begin
+        in.unsettled = 1'b0;
+        in.raised = 1'b0;
+        in.mismatch = 1'b0;
+      end
       visit(6'(chain_index), in);
-      if (step % 512 == 511) begin
+      if (step % 1024 == 1023) begin
         $display("decision: %0d visits, %0d rejected, %0d errors", visit_count, want_rejected, errors);
       end
     end
 
-    for (int from = 0; from < 4; from++) begin
-      $display("transitions from %s: acquired %0d, confirmed %0d, suspect %0d, young %0d", state_name(2'(from)),
-               transitions[from][0], transitions[from][1], transitions[from][2], transitions[from][3]);
+    for (int from = 0; from < STATES; from++) begin
+      $display({"transitions from %s: invalid %0d, confirmed %0d, suspect %0d, retry %0d, acquired %0d, ",
+                "checked %0d, young %0d, young once %0d"},
+               state_name(3'(from)), transitions[from][0], transitions[from][1], transitions[from][2],
+               transitions[from][3], transitions[from][4], transitions[from][5], transitions[from][6],
+               transitions[from][7]);
     end
     if (visits != 32'(want_words) || rejected != 32'(want_rejected)) begin
       errors++;
@@ -432,7 +463,7 @@ module decision_tb;
 
   // watchdog
   initial begin
-    #(longint'(half_ps) * 2 * 400000);
+    #(longint'(half_ps) * 2 * 800000);
     $display("FAIL watchdog");
     $display("BENCH FAIL");
     $finish;
