@@ -100,6 +100,12 @@ Since release 1.1 the outline is held at that of release 1.0, 4,214 sites by 422
 ``CORE_SITES`` and ``CORE_ROWS`` give it. The gated RTL fills it to 54.3%, and sized by the
 formula it would have grown to a die of 27,568 um\ :sup:`2`, over the limit of 27,430.
 
+Synthesis runs at high effort (``SYNTH_EFFORT``), which also builds at medium effort and keeps
+the better of the two. Release 2.3's netlist then takes 55,330 cells and starts at 54.2% of the
+held core, where the medium build took 58,691 cells and started at 55.2%, outside the floorplan
+check's window. A small change of the RTL draws the mapping anew, and the medium build of release
+2.3 grew by 27 um\ :sup:`2` in the correlator engine, whose RTL did not change.
+
 Macros
 ------
 
@@ -238,8 +244,8 @@ line for each check and ends with the counts:
      - Passes when
    * - utilization at the floorplan
      - cells and macros of the floorplan DEF are within one point of 54% of the core
-       (``UTILIZATION_TARGET``). Release 2.2's RTL starts at 54.9% on the held outline (floorplan
-       log of the layout built from the RTL of ``8796c92``)
+       (``UTILIZATION_TARGET``). Release 2.3's netlist starts at 54.2% on the held outline
+       (floorplan log of run 025)
    * - core aspect
      - the core is 2:1 within 1%
    * - macros legal
@@ -393,7 +399,12 @@ the routed hold repair (59%, into 57%), where the routed repairs' hold buffers o
 have filled the windows by the east port registers and the channels. Registers and clock cells
 stay. The cells with the most setup slack move first, and none further than 15 um, because a
 spreading that took the nearest window with room for any cell cost 300 ps of placed setup on
-the interpolator and the correlator.
+the interpolator and the correlator, and one that reached 30 um for 47 cells cost 212 ps (run 025's
+placement). The placement's spreading then takes a second pass over the windows that it left above
+59% (one point under the floorplan check's limit), into windows up to 57%. The correlator's logic
+between the west capture macros fills every window within 15 um of the west edge to 55% or more,
+so in run 025 the first pass left the window at (2, 52) um at 62%, which the floorplan check of
+the placed design fails; the second pass moves 30 cells and leaves 59%, at 0.2 ps of placed setup.
 
 The placement repair uses LVT and RVT cells alone. The later repairs may take SLVT where a path
 misses, and the routing ECO then gives every SLVT cell its LVT twin again, those with the most
@@ -539,8 +550,9 @@ nets that it changes, so that no cell moves and the masks of the base layers, of
 vias from V5 up stay as they are. Release 2.1 was made so on release 2.0's layout. Its change is in the
 sources (``rtl/``, ``model/``, the unit tests and the case generator), and the base is rebuilt from
 release 2.0's own commit. The steps below run at commit ``ccff45f``, whose Makefile includes
-``flow/metal_eco_netlist.mk`` and ``flow/metal_eco.mk``. Release 2.2 changes the RTL and is laid
-out anew from its sources, as release 2.0 was, so the current Makefile includes neither file.
+``flow/metal_eco_netlist.mk`` and ``flow/metal_eco.mk``. Releases 2.2 and 2.3 change the RTL and
+are laid out anew from their sources, as release 2.0 was, so the current Makefile includes neither
+file.
 
 .. list-table::
    :header-rows: 1

@@ -244,12 +244,15 @@ report_path_classes $::env(STAGE_DIR)/classes_before_repair.txt $::env(CLASS_SLA
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 report_path_classes $::env(STAGE_DIR)/classes.txt $::env(CLASS_SLACK_LIMIT)
 
-# Legalize, and spread the repair's cells out of windows over the density limit
+# Legalize, and spread the repair's cells out of windows over the density limit. A window that finds no
+# room under it nearby is then spread to just under the floorplan check's limit, into windows filled up to
+# the first limit, because the logic between the west capture macros leaves no window near it with room.
 detailed_placement
 optimize_mirroring
 source flow/functional_eco_common.tcl
 source flow/windows.tcl
 relieve_logic_windows $::env(PLACE_WINDOW_DENSITY) $::env(PLACE_WINDOW_ROOM) $::env(RELIEVE_REACH)
+relieve_logic_windows [expr {$::env(LOGIC_DENSITY_LIMIT) - 0.01}] $::env(PLACE_WINDOW_DENSITY) $::env(RELIEVE_REACH)
 check_placement -verbose
 
 # Check the supplies, and the constraints with the test pins held as in the functional mode
