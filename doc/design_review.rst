@@ -186,14 +186,17 @@ specification, and the last column names the test or run that covers it.
        gain at 60 degrees on tracked chains were exempt, the next word was 84% off, and a phase
        step of 90 degrees was followed as without a gate.
      - high
-     - An exempt visit must still pass the check of an acquired chain, which compares the
-       response with the prediction before any update. A bound on the normalized innovation
-       cannot serve, because the raise of p22 shrinks n on the visit that it exempts: on a
-       carrier 60 MHz off centre such a glitch gave n of 40 to 165, the numeric run's genuine
-       step 112. The check gives c/g^2 = 3.0 for the glitch and 0.189 for the step.
-     - bench runs ``outlier`` (phase step of 90 degrees held to its bar) and ``gate_glitch``
-       (glitches on a carrier off the centre), the filter unit test (exempt rejection) and the
-       sequencer's unit test (an exempt visit kept whatever the check gives)
+     - A visit on which p22 was raised is judged by the check of an acquired chain alone, which
+       compares the response with the prediction before any update. No bound on the normalized
+       innovation can serve, because the raise of p22 shrinks n on that very visit: on a carrier
+       60 MHz off centre such a glitch gave n of 40 to 165, the numeric run's genuine step 112,
+       and on a carrier 27 MHz off centre a glitch can leave n under C_prompt. The check gives
+       c/g^2 = 3.0 for the glitch and 0.189 for the step.
+     - bench runs ``outlier`` (phase step of 90 degrees held to its bar), ``gate_glitch`` and
+       ``raised_glitch`` (glitches on carriers off the centre, one with n under C_prompt), the
+       filter unit test (exempt rejection), the sequencer's unit test (mutants of a raised visit
+       kept whatever the check gives, and judged by the check only when n is outside the gate),
+       and the model's gate probes
    * - DE-3
      - At ``FMA_COUNT`` 1 a joint test of both prompt rows takes 22 to 28 issue slots against
        about 15 idle ones, so the longest visit reaches about 883 cycles, and a failure that
@@ -331,17 +334,21 @@ specification, and the last column names the test or run that covers it.
        restarts every fourth visit. A bad second visit is kept and confirmed, and the two good
        visits after it are rejected, so the correction bank keeps the bad word for two sweeps.
      - high
-     - A fourth chain state, young (code 3), holds a chain that is still converging: after a
-       restart with acquisition off, after the first kept visit of an acquired chain, and after
-       the acquisition that follows a rejection by the check of an acquired chain. Its measured
-       visits are kept as with the gate off, and a settled visit (n <= 9, p22 not raised,
-       c <= L) confirms it. A raise of p22 shrinks n, and a converging chain's n rises and
-       falls about C_prompt, so neither one visit within the prompt test nor the check of an
-       acquired chain tells that the chain has converged (filter chapter, Young chains).
-     - the young chain bars of the reference model, bench runs ``young_sweep``, ``young_bad``,
-       ``far_delay`` and ``young_offcentre`` in both extra benches, and the sequencer's unit
-       test, whose mutants include a young chain confirmed on a raised visit and an acquired
-       chain confirmed at its first measured visit
+     - A young chain holds a chain that nothing has checked: after a restart with acquisition
+       off, and after the acquisition that follows a rejection by the check of an acquired
+       chain. Its measured visits are kept as with the gate off, and two settled visits in a row
+       (n <= 9, p22 not raised, c <= L) confirm it. After the first kept visit of an acquired
+       chain the chain is checked instead: the check judges its visits and one settled visit
+       confirms it. A raise of p22 shrinks n, P after an acquisition says nothing through n, and
+       a converging chain's n rises and falls about C_prompt and can dip under 9 once, so neither
+       one visit within the prompt test nor one settled visit of a young chain tells that the
+       chain has converged (filter chapter, Outlier gate and Young chains). The chain state is a
+       3-bit code per chain that holds the valid bit.
+     - the young chain bars and gate probes of the reference model, bench runs ``young_sweep``,
+       ``young_bad``, ``far_delay``, ``young_offcentre``, ``glitch_after_check``, ``far_retry``
+       and ``young_settle`` in both extra benches, and the sequencer's unit test, whose mutants
+       include a young chain confirmed by one settled visit, an acquired chain left young after
+       a passed check and a checked chain whose visits are kept whatever the check gives
    * - DM-3
      - The bar on the existing runs left out the locked run that takes the changed path. The
        ``ring`` run writes ``control`` 0, sets ``init_phase`` 0.25 against chain 10's 0.5 and

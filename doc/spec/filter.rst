@@ -320,34 +320,54 @@ visit is measured when the chain does not restart and both powers are at or abov
 ``power_floor``. The gate never acts on a restart, an acquisition or a visit below the
 floor.
 
-Each chain has a state beside its valid bit in ``ekf_chain_valid``:
+Each chain holds a 3-bit code in ``ekf_chain_valid`` that gives both its state and its valid bit:
 
 .. list-table:: Chain states
    :header-rows: 1
 
-   * - State
-     - Code
+   * - Code
+     - State
+     - Valid
      - Set by
-   * - acquired
-     - 0
-     - a restart with acquisition on that wrote its record back, on a chain that was not left
-       young by the check of an acquired chain
-   * - confirmed
-     - 1
-     - a kept measured visit of a confirmed or suspect chain, or a settled visit of a young chain
-   * - suspect
-     - 2
-     - a measured visit of a confirmed chain that was rejected, which keeps the valid bit
-   * - young
-     - 3
-     - a restart with acquisition off that wrote its record back, a restart with acquisition on
-       of a chain left young, a kept measured visit of an acquired chain, or a rejection by the
-       check of an acquired chain (with the valid bit cleared)
+   * - 0
+     - invalid
+     - clear
+     - reset, ``abort``, a rejection of a suspect chain, a bad value, a restart below the floor
+   * - 1
+     - confirmed
+     - set
+     - a kept measured visit of a confirmed or suspect chain, a settled visit of a checked chain, or
+       the second settled visit in a row of a young chain
+   * - 2
+     - suspect
+     - set
+     - a rejected measured visit of a confirmed or checked chain
+   * - 3
+     - retry
+     - clear
+     - a rejection by the check of an acquired chain
+   * - 4
+     - acquired
+     - set
+     - a restart with acquisition on, of a chain that does not hold code 3
+   * - 5
+     - checked
+     - set
+     - a kept measured visit of an acquired chain, or a visit of a checked chain that is not settled
+   * - 6
+     - young
+     - set
+     - a restart with acquisition off, a restart with acquisition on of a chain that holds code 3, or
+       a visit of a young chain that is not settled
+   * - 7
+     - young, one settled visit
+     - set
+     - a settled visit of a young chain that holds code 6
 
-Reset, ``abort`` and every other clearing of the valid bit clear the code to 0 with it. A
-rejection by the check of an acquired chain clears the valid bit and leaves code 3, so that the
-chain's next acquisition is followed as a young chain. A visit below the floor on a valid chain
-leaves the code as it is. Acquisition is bit 0 of the visit's copy of ``control``.
+A restart writes its code only when it writes its record back. A visit below the floor on a valid
+chain leaves the code as it is. Acquisition is bit 0 of the visit's copy of ``control``. The
+valid bit of the interface (the ``chain_valid`` vector, register 0x19 and the status words) is
+clear for codes 0 and 3 and set for the others.
 
 Both tests are formed from values that the updates compute anyway, and the engine decides
 at the end of the visit. The updates of a rejected visit run in full and are discarded, so
@@ -367,19 +387,17 @@ and iQ is recip1(S) of the quadrature update, each S taken after its max with
 together at the predicted state. The delay row is not in n. The visit is outside the gate
 when C_prompt < n.
 
-A visit on which the delay step test raised p22 is exempt from this test. Raised means that
-p22 < [yD [yD C_gate] + (-``r_delay``)] with the p22 of the prediction. A genuine delay step
-of a carrier away from the band centre turns the prompt, and raising p22 covers only the
-phase direction of that turn. The residual in the gain direction gives n near 112 at the
-delay step of the numeric run of the top-level testbench, so the step would otherwise be
-rejected.
-
-A glitch that turns the response's phase also moves the delay innovation through the cross
-term, so the delay step test can raise p22 on a bad visit too. The raise enters n through
-hI2 and hQ2, so it shrinks n on the very visit that it exempts, and no bound on n separates
-such a glitch from a genuine step. An exempt visit must therefore pass the check of an
-acquired chain (below), which compares the response with the prediction before any update:
-an exempt visit with L < c is rejected like any other.
+A visit on which the delay step test raised p22 is judged by the check of an acquired chain
+(below) in place of this test. Raised means that p22 < [yD [yD C_gate] + (-``r_delay``)] with the
+p22 of the prediction. A genuine delay step of a carrier away from the band centre turns the
+prompt, and raising p22 covers only the phase direction of that turn. The residual in the gain
+direction gives n near 112 at the delay step of the numeric run of the top-level testbench, so
+the step would otherwise be rejected. A glitch that turns the response's phase also moves the
+delay innovation through the cross term, so the delay step test can raise p22 on a bad visit too.
+The raise enters n through hI2 and hQ2 and shrinks n on the very visit that it concerns, so n
+cannot judge such a visit either way: a glitch can leave it under C_prompt (30.2 on chain 3 of the
+``raised_glitch`` run). The check compares the response with the prediction before any update,
+and it tells the two apart (Limits of the gate).
 
 Check of an acquired chain. An acquisition leaves the initial covariance in P, so a test
 built on P passes almost any visit after it. The visit after an acquisition is instead
@@ -398,36 +416,42 @@ state. The visit is outside the check when L < c. The variance v counts the prom
 of both visits and the growth of the gain and phase variances over the interval. The term
 C_check g^2 admits a relative error of the acquired response of up to 0.61, the square root
 of C_check, because a first visit is correlated at ``init_delay`` and not at the chain's
-delay. The engine forms L and c on every measured visit that does not restart.
+delay. The engine forms L and c on every measured visit that does not restart. The same check
+judges every visit of a checked chain and the raised visits of a confirmed or suspect chain.
+
+A kept visit of an acquired chain leaves it checked. Its P then holds one update, but the chain may
+still be converging from an acquisition correlated away from its delay, so n can exceed C_prompt
+for some visits while the response follows the prediction. A checked chain's visits are therefore
+judged by the check, which rejects a glitch (c/g^2 near 3) with the valid bit kept and leaves the
+chain suspect, and the first settled visit (below) confirms the chain.
 
 A first visit more than about one sample from the chain's delay gives an acquired response
 so far off that the next good visit fails the check, and it cannot be told from a bad visit
-there. The rejection clears the valid bit and leaves the chain young, and the next visit
-acquires again at ``init_delay``, as a restart always does. That acquisition is followed as a
-young chain, so the visits after it are kept and converge from the delay that the updates
-find, as with the gate off.
+there. The rejection clears the valid bit and leaves code 3, and the next visit acquires again at
+``init_delay``, as a restart always does. That acquisition is followed as a young chain, so the
+visits after it are kept and converge from the delay that the updates find: its words equal those
+of the engine with the gate off restarted at the same acquisition.
 
-An acquired chain's P still holds the initial covariance in the prompt directions, so n
-says nothing at its first measured visit. A kept visit of an acquired chain therefore leaves
-it young, and the young chain's rule below confirms it.
-
-Young chain. A young chain is still converging. After a restart with acquisition off, the
+Young chain. A young chain has not been checked. After a restart with acquisition off, the
 three updates start from ``init_phase``, so P describes what that one visit measured, near
 ``r_prompt`` in the prompt directions, and not how far ``init_phase`` lay from the chain's
-phase. After an acquisition, the first update at the chain's own delay is what brings the
-state near the chain. Neither test suits such a chain: the check of an acquired chain rejects
-the visit after a restart without acquisition from an offset of about 0.85 rad, and the test
-of a confirmed chain rejects a chain that is still converging whenever its n exceeds C_prompt.
-The measured visits of a young chain are therefore kept as with the gate off.
+phase. After the acquisition that follows a failed check, the chain is as far from its
+acquired response as before. Neither test suits such a chain: the check rejects the visit after
+a restart without acquisition from an offset of about 0.85 rad, and the test of a confirmed chain
+rejects a chain that is still converging whenever its n exceeds C_prompt. The measured visits of
+a young chain are therefore kept as with the gate off.
 
-A young chain is confirmed by a settled visit: n <= C_settle, p22 not raised, and c <= L. The
-raise of p22 shrinks n, and a chain that converges slowly shows an n that rises and falls about
-C_prompt, so the bound is well below C_prompt. The engine forms n_s = [[n C_prompt] C_gate]
-and compares it with C_prompt, because every operand code is taken, so C_settle = 1 / C_gate,
-which is 9 to rounding. A converged chain under Gaussian noise exceeds it on one visit in 90
+A visit is settled when n <= C_settle, p22 was not raised and c <= L. A checked chain is confirmed
+by one settled visit, and a young chain by two in a row, since nothing has compared it with a
+response of its own. A chain still converging on a carrier away from the band centre shows an n
+that falls under C_settle once and rises again, and a young chain's first measured visit after an
+acquisition sees P still holding the initial covariance, where n says nothing. The raise of p22
+shrinks n, so a raised visit is never settled. The engine forms n_s = [[n C_prompt] C_gate] and
+compares it with C_prompt, because every operand code is taken, so C_settle = 1 / C_gate, which
+is 9 to rounding. A converged chain under Gaussian noise exceeds it on one visit in 90
 (exp(-C_settle/2)), which only delays its confirmation. The engine forms n, n_s and c on every
-measured visit, so a young chain's visit takes the path of the three updates and the rule adds
-no operation.
+measured visit, so a young or checked chain's visit takes the path of the three updates and the
+rules add no operation.
 
 .. list-table:: Outcome of a measured visit
    :header-rows: 1
@@ -439,31 +463,47 @@ no operation.
    * - acquired
      - c <= L
      - kept
-     - young
+     - checked
    * - acquired
      - L < c
      - rejected, valid bit cleared
-     - code 3
-   * - young
-     - n <= C_settle, p22 not raised and c <= L
+     - retry (code 3)
+   * - checked
+     - c <= L, settled
      - kept
      - confirmed
+   * - checked
+     - c <= L, not settled
+     - kept
+     - checked
+   * - checked
+     - L < c
+     - rejected, valid bit kept
+     - suspect
    * - young
-     - C_settle < n, or p22 raised, or L < c
+     - settled
+     - kept
+     - young, one settled visit
+   * - young, one settled visit
+     - settled
+     - kept
+     - confirmed
+   * - young, either code
+     - not settled
      - kept
      - young
    * - confirmed or suspect
-     - n <= C_prompt, or p22 raised and c <= L
+     - p22 not raised and n <= C_prompt, or p22 raised and c <= L
      - kept
      - confirmed
    * - confirmed
-     - C_prompt < n, and p22 not raised or L < c
+     - p22 not raised and C_prompt < n, or p22 raised and L < c
      - rejected, valid bit kept
      - suspect
    * - suspect
-     - C_prompt < n, and p22 not raised or L < c
+     - p22 not raised and C_prompt < n, or p22 raised and L < c
      - rejected, valid bit cleared
-     - code 0
+     - invalid (code 0)
 
 The five comparisons follow the less-than rule of the variance floor. A NaN in n or c
 therefore never rejects a visit, and the check for bad values then clears the valid bit.
@@ -506,7 +546,7 @@ rare as one in 10^6 visits (exp(-C_prompt/2) for two degrees of freedom). At 32 
 
    * - Run
      - Visits
-     - Largest n, good visit not exempt
+     - Largest n, good visit with p22 not raised
      - Largest (c - C_prompt v)/g^2, good visit after an acquisition
      - Bad visits
    * - ``capture``
@@ -552,7 +592,7 @@ rough acquisition), so C_prompt is 32. The largest good relative check value is 
 smallest bad one is 0.843, and a first visit at twice the gain and 60 degrees gives 0.75.
 C_check is 0.375, near the geometric mean of 0.204 and 0.75.
 
-The check decides an exempt visit. The numeric run's delay step from 0.3 to 0.9 sample gives
+The check decides a raised visit. The numeric run's delay step from 0.3 to 0.9 sample gives
 c/g^2 = 0.189, against L/g^2 of about 0.38. In probes of the model on six chains confirmed at
 the sweep's spacing, delay steps on the numeric run's carrier gave c/g^2 from 0.04 to 0.05 at
 0.3 sample and from 0.16 to 0.21 at 0.6 sample, all kept, and from 0.42 to 0.55 at 1.0 sample,
@@ -561,11 +601,17 @@ and were kept. A glitch of twice the gain at 60 degrees gives c/g^2 = 3.0: on te
 numeric run's carrier the raise of p22 left n between 40 and 165, and the check rejected all
 ten. A phase step of 90 degrees gives 2, and a delay beyond the window about 1. A genuine step
 that the check rejects fails it again on the next visit, so it is taken as a genuine change
-and acquired on the third visit. With the gate on, the numeric
+and acquired on the third visit. The model's gate probes (``model/gate_probes.py``, run at commit
+``6c3ce56``) repeat these cases on 200 chains each:
+glitches at the sixth and at the eleventh visit of chains on a reference 27 MHz above the band
+centre, with delays within 0.1 sample and drift, were all rejected, and the next good word equalled
+the word with the glitch missed; delay steps from 0.3 to 0.9 sample after six visits were all kept
+on the numeric run's carrier and on a centred reference. The ``raised_glitch`` run of the top-level
+testbench holds four such glitches, one with p22 raised and n under C_prompt. With the gate on, the numeric
 run rejects exactly two visits: chain 3's visit with its delay beyond the window, and
 chain 2's next visit after it acquired such a visit. No other visit of these runs is
-rejected, and the delay step visits of the numeric run are exempt and equal those of the
-gate off.
+rejected, and the delay step visits of the numeric run are raised, kept by the check and equal
+those of the gate off.
 
 Young chains
 ~~~~~~~~~~~~
@@ -580,7 +626,8 @@ first acquisition. It tracks every chain up to 1.40 rad. From 1.45 rad the first
 the gain near zero and the chain is lost, and from 2.45 rad to pi it is tracked again with the
 sign of the gain turned. Up to 1.40 rad no young chain is rejected or restarts, and its words
 equal those of the gate off from its first visit. A chain once confirmed stays confirmed. At
-1.40 rad some chains are still young after 64 visits, kept as with the gate off.
+1.40 rad some chains are still young after 64 visits, kept as with the gate off. Two settled
+visits in a row confirm a chain, so the table below gives the later of the two.
 
 .. list-table:: Visit at which a young chain is confirmed, largest of 10 chains
    :header-rows: 1
@@ -594,34 +641,38 @@ equal those of the gate off from its first visit. A chain once confirmed stays c
      - 1.25
      - 1.35
    * - Visit
-     - 5
-     - 7
-     - 16
-     - 28
-     - 41
-     - 52
-     - 56
+     - 6
+     - 8
+     - 17
+     - 29
+     - 42
+     - 53
+     - 57
 
 On a carrier away from the band centre the chain's delay and phase trade against each other
-while it converges, and n rises and falls for longer. With the numeric run's carrier in place
-of the centred reference, the same sweep gave the gate-off words without a rejection on every
-chain at 0.5 and 1.0 rad. At 1.2 rad two of the seven chains that the gate-off engine loses
-were rejected, once and three times. In 20 draws of the ``young_offcentre`` run's four chains at
-1.2 rad on that carrier, one chain was confirmed on a visit with n = 1.9 and rejected on the
-next with n = 564, because a single settled visit does not prove that the chain has converged.
+while it converges, and n rises and falls for longer, at times under C_settle for one visit.
+The model's gate probes (``python3 model/gate_probes.py --chains 200``, run at commit ``6c3ce56``)
+draw 200 chains for each
+offset, with gains from 0.6 to 1.4, delays within 0.05 sample, no drift and 48 visits at the
+sweep's spacing. With the numeric run's carrier at 0.5, 1.0 and 1.2 rad, and on a centred
+reference at 1.0, 1.3 and 1.4 rad, no young chain was rejected or restarted, and every chain's
+words equalled those of the gate off from its first visit, whether the gate-off engine tracked
+it or not (on the carrier it tracked 196, 114 and 126 of the 200). The ``young_settle`` run of the
+top-level testbench holds four such chains at 1.0 rad on that carrier to the gate-off words.
 
-The cost of the rule is that a young chain is not protected until it settles: a bad visit is
-kept as with the gate off. After an acquisition the chain is young from its first measured
-visit to its first settled visit, which is the next one for a chain near ``init_delay``, so a
-bad visit there is kept. The ``young_bad`` run of the top-level testbench contains a bad second
-visit of a young chain and a glitch right after a young chain is confirmed, which is rejected
-with the valid bit kept.
+The cost of the rule is that a young chain is not protected until it is confirmed: a bad visit
+is kept as with the gate off. This concerns chains that restart with acquisition off and chains
+that failed the check after their first acquisition. After an acquisition that passed its check
+the chain is checked, and the check rejects a glitch on any of its visits. The ``young_bad`` run
+of the top-level testbench contains a bad second visit of a young chain and a glitch right after
+a young chain is confirmed, which is rejected with the valid bit kept.
 
 The ``ring`` run of the top-level testbench turns acquisition off with the gate on and offers
 chain 10 twice, with ``init_phase`` 0.25 rad against the chain's 0.5 rad. Its second visit is
 a young chain's measured visit with n = 0x3FA7ADE1 (1.310) and c = 0x397CDDC2 (2.41e-4),
-against L = 0x3E999D44 (0.300). It is settled, so it is kept and confirms the chain, and the run
-does not visit chain 10 again. Its record, valid bits and ring answers are those of release 2.0.
+against L = 0x3E999D44 (0.300). It is settled, so it is kept and counts as the chain's first
+settled visit, and the run does not visit chain 10 again. Its record, valid bits and ring answers
+are those of release 2.0.
 
 A bad visit as the second visit of a young chain is kept, as with the gate off, and the chain
 stays young. The next two good words equal those of the gate off bit for bit:
@@ -648,8 +699,8 @@ stays young. The next two good words equal those of the gate off bit for bit:
 The glitch turns the phase by 60 degrees, and the young chain books much of that turn as
 drift, so its words stay far off for many visits, as with the gate off. In the probe above each
 glitched chain stayed young through the 16 visits after the glitch, without a rejection or a
-restart. Keep acquisition on where glitches of the feedback path are expected: the check of an
-acquired chain then rejects a glitch on the visit right after an acquisition.
+restart. Keep acquisition on where glitches of the feedback path are expected: the check then
+rejects a glitch from the visit right after an acquisition on.
 
 Outcome of a visit
 ~~~~~~~~~~~~~~~~~~
@@ -691,8 +742,7 @@ exponent is all ones (infinite or NaN).
 
 A chain whose valid bit is clear restarts on its next visit. It acquires there when
 acquisition is on, and otherwise it runs the three updates from the initial state and becomes
-young. An acquisition leaves the chain acquired, or young when the check of an acquired chain
-had rejected the chain's previous visit. ``visits`` counts the corrections sent and ``rejected`` the visits that
+young. An acquisition leaves the chain acquired, or young when it held code 3. ``visits`` counts the corrections sent and ``rejected`` the visits that
 the gate rejected, both modulo 2^32 and cleared by ``rst_core``. A rejection is counted
 one cycle after the end of its visit, unless ``abort`` is high in the last cycle of the
 visit.
@@ -787,11 +837,11 @@ correction FIFO are left out.
      - ``FMA_COUNT`` 1
      - 2
      - 3
-   * - three updates, kept (also exempt, gate off, restart with acquisition off, check passed)
+   * - three updates, kept (also a raised visit kept, gate off, restart with acquisition off, check passed)
      - 812
      - 794
      - 790
-   * - rejection, second rejection, exempt rejection, check of an acquired chain failed
+   * - rejection, second rejection, raised visit rejected, check failed
      - 811
      - 793
      - 789
