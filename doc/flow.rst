@@ -245,7 +245,7 @@ line for each check and ends with the counts:
    * - utilization at the floorplan
      - cells and macros of the floorplan DEF are within one point of 54% of the core
        (``UTILIZATION_TARGET``). Release 2.3's netlist starts at 54.2% on the held outline
-       (floorplan log of run 025)
+       (floorplan log of run 026)
    * - core aspect
      - the core is 2:1 within 1%
    * - macros legal
@@ -399,12 +399,13 @@ the routed hold repair (59%, into 57%), where the routed repairs' hold buffers o
 have filled the windows by the east port registers and the channels. Registers and clock cells
 stay. The cells with the most setup slack move first, and none further than 15 um, because a
 spreading that took the nearest window with room for any cell cost 300 ps of placed setup on
-the interpolator and the correlator, and one that reached 30 um for 47 cells cost 212 ps (run 025's
-placement). The placement's spreading then takes a second pass over the windows that it left above
-59% (one point under the floorplan check's limit), into windows up to 57%. The correlator's logic
-between the west capture macros fills every window within 15 um of the west edge to 55% or more,
-so in run 025 the first pass left the window at (2, 52) um at 62%, which the floorplan check of
-the placed design fails; the second pass moves 30 cells and leaves 59%, at 0.2 ps of placed setup.
+the interpolator and the correlator, and one that reached 30 um for 47 cells cost 212 ps (trials on
+run 025's placement, in its record). The placement's spreading then takes a second pass over the
+windows that it left above 59% (one point under the floorplan check's limit), into windows up to
+57%. The correlator's logic between the west capture macros fills every window within 15 um of the
+west edge to 55% or more, so in run 025 the first pass left the window at (2, 52) um at 62%, which
+the floorplan check of the placed design fails. In run 026 the second pass moves 30 cells and leaves
+59%, at 0.2 ps of placed setup.
 
 The placement repair uses LVT and RVT cells alone. The later repairs may take SLVT where a path
 misses, and the routing ECO then gives every SLVT cell its LVT twin again, those with the most

@@ -1,20 +1,20 @@
 Integration notes
 =================
 
-``cal_tracker`` is a flat hard block of 231.876 x 118.26 um in ASAP7, with 69,254 standard cells in release 2.0 (70,880 in release 2.2)
+``cal_tracker`` is a flat hard block of 231.876 x 118.26 um in ASAP7, with 69,254 standard cells in release 2.0 (69,679 in release 2.3)
 and ten SRAMs, three asynchronous clocks and eight scan chains. Release 2.0 is one layout for two
 speed grades of the core clock, 850 MHz and 1,000 MHz, so a part of either grade holds the same
 GDS. This page is for you if you place the block in the radio's chip. The ports,
 registers and ring commands are in *cal_tracker interface*, and the behaviour behind them is in
 *cal_tracker specification*.
 
-Release 2.2 is a new layout of changed RTL on the same outline, pins and supply straps (Release
-2.2, below), and release 2.1 was release 2.0's layout with a change in the metal layers M2 to M5
-alone (Release 2.1, below). Unless a figure names run 024, the release run of 2.2, or run 021, the
-figures on this page come from the release runs of 2.0, or from ``make views`` on their final
-database, marked "views": they describe release 2.0's layout and were not measured again on
-release 2.2's, apart from the ports, pins, outline, supply straps and constraints, which are the
-same. Run 019, at commit ``9b8b85d``, signed both grades off. Like run
+Releases 2.2 and 2.3 are new layouts of changed RTL on the same outline, pins and supply straps
+(Release 2.3 and Release 2.2, below), and release 2.1 was release 2.0's layout with a change in the
+metal layers M2 to M5 alone (Release 2.1, below). Unless a figure names run 026, the release run of
+2.3, run 024 or run 021, the figures on this page come from the release runs of 2.0, or from ``make
+views`` on their final database, marked "views": they describe release 2.0's layout and were not
+measured again on the later layouts, apart from the ports, pins, outline, supply straps and
+constraints, which are the same. Run 019, at commit ``9b8b85d``, signed both grades off. Like run
 018 before it, it built a final DEF, SPEF, netlist and set of views equal byte for byte to those of
 run 016, the first release run, and a GDS that differs only in its write dates, so a figure marked
 run 016 or 018 holds for run 019 unchanged. The outline, the pin order and the supply straps are fixed
@@ -22,22 +22,19 @@ by the floorplan and are the same in every release. Where a figure depends on th
 given at both grades. Figures that rest on the kit's SRAM models are marked as estimates, for the
 reasons given under Estimates.
 
-Release 2.2
+Release 2.3
 -----------
 
-Release 2.2 mends the outlier gate and the readback, and is laid out anew on the same outline,
-macro placement, pin order and supply straps. A visit that the delay step test exempts must pass
-the check of an acquired chain, so a glitch of a carrier away from the band centre is rejected;
-a young chain is confirmed by a settled visit, not by one visit within the prompt test; a kept
-visit after an acquisition leaves the chain young, and a chain that fails the check after its
-acquisition is followed as a young chain after the next one (Front end, below, and
-*cal_tracker specification*, filter chapter, Outlier gate). ``rb_valid`` and bit 1 of register
-0x19 take the chain's valid bit in the cycle in which the record is read.
+Release 2.3 mends the outlier gate again and is laid out anew on the same outline, macro
+placement, pin order and supply straps. A visit that passes the check after an acquisition leaves
+the chain checked, so the check keeps judging its visits and rejects a glitch there; a young chain
+is confirmed by two settled visits in a row; and a visit on which the delay step test raised p22
+is judged by the check alone (Front end, below, and *cal_tracker specification*, filter chapter,
+Outlier gate). The chain state is now a 3-bit code a chain, which holds the valid bit.
 
 For integration the ports, registers, ring commands, cycle counts, pins, outline and macro
-placement are release 2.1's. The masks are new, and every output port is now driven by a buffer
-at its pin, as every input was already. The figures of the table come from run 024, the release
-run of 2.2; the other figures on this page are release 2.0's unless they name run 024.
+placement are release 2.2's. The masks are new. The netlist is synthesized at high effort and has
+fewer cells. The figures of the table come from run 026, the release run of 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -45,21 +42,30 @@ run of 2.2; the other figures on this page are release 2.0's unless they name ru
    * - Figure
      - 850 MHz
      - 1,000 MHz
-   * - verdict (run 024)
+   * - verdict (run 026)
      - ``SIGNOFF PASS``, 29 checks
      - ``SIGNOFF PASS``, 29 checks
    * - setup, hold, worst of both modes
-     - +196.0 ps, +9.9 ps
-     - +19.5 ps, +9.9 ps
+     - +201.5 ps, +14.1 ps
+     - +25.1 ps, +14.1 ps
    * - power, workload run
-     - 37.28 mW
-     - 37.73 mW
+     - 37.27 mW
+     - 37.71 mW
    * - latency and visit (core cycles)
      - 828, 887
      - 831, 1,043
    * - standard cells, routed (fill and taps left out)
-     - 70,880
+     - 69,679
      - the same layout
+
+Release 2.2
+-----------
+
+Release 2.2 (run 024) mended the outlier gate and the readback, and was laid out anew on the same
+outline, macro placement, pin order and supply straps. ``rb_valid`` and bit 1 of register 0x19
+take the chain's valid bit in the cycle in which the record is read, and every output port is
+driven by a buffer at its pin, as every input was already. Its gate left the chain young after a
+passed check and confirmed a young chain by one settled visit, which release 2.3 changes.
 
 Release 2.1
 -----------
@@ -69,8 +75,8 @@ of ``control`` clear) while the outlier gate is on. Release 2.0 judged the next 
 chain by the check of an acquired chain and, when ``init_phase`` lay 0.8 rad or more from the
 chain's phase, cleared its valid bit, so the chain restarted on every second visit and was never
 tracked. Release 2.1 leaves it young: its visits are kept as with the gate off until one lies
-within the prompt test (*cal_tracker specification*, filter chapter, Outlier gate). Release 2.2
-confirms it by a settled visit instead. Chains are tracked in this mode up to 1.40 rad from
+within the prompt test (*cal_tracker specification*, filter chapter, Outlier gate). Release 2.3
+confirms it by two settled visits in a row instead. Chains are tracked in this mode up to 1.40 rad from
 ``init_phase`` on a reference centred in the band, the bound of the filter with the gate off; on
 a carrier away from the band centre the bound is smaller (the filter with the gate off lost 2 of
 10 model chains at 0.5 rad on a carrier 60 MHz off centre), so keep acquisition on there. A chain that restarts with acquisition on is handled as in release 2.0.
@@ -223,9 +229,12 @@ a row, or a rejected first visit after an acquisition, the chain's valid bit is 
 next visit acquires it again, so a genuine change of the chain (a new gain or phase) costs two
 visits without a word and is followed from the third. A chain whose first visit lies a sample or
 more from ``init_delay`` can fail the check after its acquisition, which costs one visit
-without a word; it is then followed from the next acquisition as with the gate off. After an
-acquisition, and after a restart with acquisition off, a chain is kept as with the gate off
-until a settled visit confirms it, so a bad visit in that time is kept. Bit 1 of ``control`` turns the gate off,
+without a word. From the next acquisition it is followed without another rejection, with the
+words that the block with the gate off sends when it restarts at that acquisition. After an
+acquisition that passes its check, each visit is compared with the chain's predicted response
+until the chain settles, so a glitch there is rejected. A chain that restarts with acquisition
+off, or that failed the check, is kept as with the gate off until two settled visits in a row
+confirm it, so a bad visit in that time is kept. Bit 1 of ``control`` turns the gate off,
 and the block then answers exactly as release 1.1. It resets to 0, so software that writes 1 to
 ``control`` to keep acquisition on keeps the gate on too.
 
@@ -594,8 +603,8 @@ Hand-off views
 
 ``make views`` builds the views from the final layout in ``build/final`` into ``build/views``,
 reads each one back and writes the comparison into ``build/views/readback.txt``. It takes the
-final layout as it stands and does not rebuild it, so run ``make final`` first. Run 024 built
-them from release 2.2's layout, and every read-back passed (65 of 65). The results
+final layout as it stands and does not rebuild it, so run ``make final`` first. Run 026 built
+them from release 2.3's layout, and every read-back passed (65 of 65). The results
 below are those of run 016's views of release 2.0. It fails on any
 mismatch and on any check that cannot run. The layout views and the timing model serve both
 grades, and the constraints are written for each grade.

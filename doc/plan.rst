@@ -395,7 +395,9 @@ and wires spare cells; its RTL, synthesized and placed anew as CI does, starts a
 ``dab6c7f``). Release 2.2 changes the RTL and is laid out anew from it. Its netlist starts at 54.9%
 (8,883.0 um\ :sup:`2` of cells and 5,359.4 um\ :sup:`2` of macros on a core of 25,928
 um\ :sup:`2`, floorplan log of the layout built from the RTL of ``8796c92``), which the
-floorplan check passes.
+floorplan check passes. Release 2.3 changes the RTL again, for the outlier gate's chain states, and
+is synthesized at high effort: its netlist starts at 54.2% (55,330 cells, 8,686.5 um\ :sup:`2`
+of cells, floorplan log of run 026), where the medium build started at 55.2%.
 
 SLVT is planned by path class. The classes come from the trial of the netlist that the layout
 is built from (synthesized for 850 MHz), with its setup ends within 100 ps of the period at

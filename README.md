@@ -8,7 +8,7 @@ Farrow interpolator at the chain's predicted delay, runs one step of a four-stat
 filter (gain, phase, delay, phase drift) for that chain in FP32, and sends an absolute correction
 word to the front end. One visit is processed per 1.25 us dwell.
 
-<img src="runs/024-release-2-2-layout.png" alt="Final layout of release 2.2, run 024" width="1000">
+<img src="runs/026-release-2-3-layout.png" alt="Final layout of release 2.3, run 026" width="1000">
 
 ## Releases
 
@@ -19,7 +19,8 @@ word to the front end. One visit is processed per 1.25 us dwell.
 | 1.2 | `509b0bd` | 011 | `SIGNOFF PASS` for `cal_tracker_eco` (29 checks), base DEF equal to run 009's, every project check passes | `7eed1dc`, declared in `bea2dea` |
 | 2.0 | `9b8b85d` | 019 | `SIGNOFF PASS` for `cal_tracker_1ghz` (29 checks) and for `cal_tracker` (29 checks) on the same DEF and GDS; every project check passes at both grades; final DEF equal to run 016's. Runs 016 (`a66b612`) and 018 (`0d76da0`) left `cal_tracker_1ghz` `SIGNOFF OPEN`, on the `full` case made for the other period and on the mutant check (25 of 30) | declared in `d2cbeaf` |
 | 2.1 | `ccff45f` | 021 | `SIGNOFF PASS` for `cal_tracker_1ghz` (30 checks) and for `cal_tracker` (30 checks) on a metal-only change of release 2.0's layout: base DEF equal to run 016's, 0 cells added, removed, resized or moved, 28 nets rerouted, M6 to M9 and their vias unchanged; every project check passes at both grades. Run 020, its trial, gave `SIGNOFF PASS` with 31 checks (`record` compared) and left four project checks unstarted on a missing folder | declared in `dab6c7f` |
-| 2.2 | `d7ab839` | 024 | `SIGNOFF PASS` for `cal_tracker_1ghz` (29 checks) and for `cal_tracker` (29 checks) on the same DEF and GDS, a layout built anew from the mended sources; every project check passes at both grades. Run 022 (`a0279bf`) passed sign-off and failed the views check on one port's timing model; run 023 (`a8c8582`) was stopped on a placed window over the density limit | declared in the commit that adds this row |
+| 2.2 | `d7ab839` | 024 | `SIGNOFF PASS` for `cal_tracker_1ghz` (29 checks) and for `cal_tracker` (29 checks) on the same DEF and GDS, a layout built anew from the mended sources; every project check passes at both grades. Run 022 (`a0279bf`) passed sign-off and failed the views check on one port's timing model; run 023 (`a8c8582`) was stopped on a placed window over the density limit | declared in `559f149` |
+| 2.3 | `c7bd384` | 026 | `SIGNOFF PASS` for `cal_tracker_1ghz` (29 checks) and for `cal_tracker` (29 checks) on the same DEF and GDS, a layout built anew from the mended sources; every project check passes at both grades. Run 025 (`6c3ce56`) passed sign-off and every project check on its final layout, and failed the floorplan check of its placed DEF (62% in one window) | declared in the commit that adds this row |
 
 Release 2.0 runs `clk_core` at 1,000 MHz in its faster grade and at 850 MHz in the other, with
 release 1.2's function folded into the sources (run 012) and the same DEF and GDS signed off at
@@ -44,22 +45,26 @@ the ports and the outline are release 2.0's. Its figures come from run 021
 (`runs/021-release-2-1.rst`) unless they name another run; run 020 was its trial on the same
 layout.
 
-Release 2.2 mends the outlier gate and the readback, and is laid out anew from its sources, as
-release 2.0 was, on the same outline, macro placement and pin order. An exempt visit must pass
-the check of an acquired chain, so a glitch on a carrier away from the band centre is rejected; a
-young chain is confirmed by a settled visit; a kept visit after an acquisition leaves the chain
-young, and a rejection there leaves it to be followed as a young chain after its next
-acquisition; and `rb_valid` takes the valid bit in the cycle of the memory read (Outlier gate,
-below, and *cal_tracker specification*, filter chapter). The ports, registers, cycle counts and
-modes are release 2.1's. Its figures come from run 024 (`runs/024-release-2-2.rst`, the last row
-of `runs/runs.csv` and the rows of both configurations in `runs/signoff.csv`), built at
-`d7ab839`, unless they name another run. Runs 022 and 023 were its trials, which their records describe.
+Release 2.2 mended the outlier gate and the readback (`rb_valid` takes the valid bit in the cycle of
+the memory read) and was laid out anew from its sources at `d7ab839` (run 024, with runs 022 and
+023 as its trials).
+
+Release 2.3 mends the outlier gate again, is synthesized at high effort and is laid out anew from
+its sources on the same outline, macro placement and pin order. A visit that passes the check after
+an acquisition leaves the chain checked, and the check keeps judging its visits until a settled
+visit confirms it; a young chain is confirmed by two settled visits in a row; and a visit on which
+the delay step test raised p22 is judged by the check alone (Outlier gate, below, and
+*cal_tracker specification*, filter chapter). The ports, registers, cycle counts and modes are
+release 2.2's. Its figures come from run 026 (`runs/026-release-2-3.rst`, the last row of
+`runs/runs.csv` and the rows of both configurations in `runs/signoff.csv`), built at `c7bd384`,
+unless they name another run. Run 025 was its trial, which its record describes.
 
 To rebuild a release, clone the repository, check out the commit below and run `make signoff`
-with an empty `build/`. For release 2.2 that is `git checkout d7ab839`: its `make signoff` builds
+with an empty `build/`. For release 2.3 that is `git checkout c7bd384`: its `make signoff` builds
 the layout on eight threads, runs the sign-off command on both configurations and every project
-check on the final layout at both grades (52 minutes in run 024). Later commits change
-the documents and the run records. For release 2.1 that is `git checkout ccff45f`, in a clone with history:
+check on the final layout at both grades (76 minutes in run 026, beside CI's steps). Later commits
+change the documents, the run records and comments of the unit tests that give the mutants' numbers
+in the draw. For release 2.2 it is `git checkout d7ab839` (52 minutes in run 024). For release 2.1 that is `git checkout ccff45f`, in a clone with history:
 its `make signoff` takes release 2.0's sources from the clone's own history (`git archive
 9b8b85d`), builds release 2.0's layout in `build/base/`, checks that its final DEF equals run
 016's (SHA-256 `10be57cd02bd51b4...`), edits the base's synthesized netlist onto the spare cells,
@@ -82,7 +87,8 @@ of the `full` case made for 1.000 ns (`tests/cases_1ghz/full`) and of the direct
 cases (`slot_wait` in `tests/cases/` and `tests/cases_1ghz/`, `dead_chain` and
 `rounding_midpoint` in `tests/cases/`), and the limits of both speed grades. The answer files
 (`expect.hex`, `ring.hex` and the outlier run's `bars.hex`) are not in it, and neither are the
-cases of the young chain runs and of `gate_glitch`, `far_delay` and `young_offcentre`. A checkout of 1.0 or
+cases of the young chain runs and of `gate_glitch`, `far_delay`, `young_offcentre`,
+`glitch_after_check`, `far_retry`, `raised_glitch` and `young_settle`. A checkout of 1.0 or
 1.1 therefore passes the lock check only against a lock made from its own `tb/`, `tests/cases/`
 and `signoff/*.limits.toml`, and a checkout of 1.2 only against one that holds its
 `signoff/cal_tracker_eco.limits.toml` beside them. `make views` writes the hand-off views into
@@ -90,39 +96,40 @@ and `signoff/*.limits.toml`, and a checkout of 1.2 only against one that holds i
 
 ## Targets and results
 
-| Target | Limit | 2.1 at 1,000 MHz (run 021) | 2.2 at 1,000 MHz (run 024) | 2.1 at 850 MHz (run 021) | 2.2 at 850 MHz (run 024) |
+| Target | Limit | 2.2 at 1,000 MHz (run 024) | 2.3 at 1,000 MHz (run 026) | 2.2 at 850 MHz (run 024) | 2.3 at 850 MHz (run 026) |
 |---|---|---|---|---|---|
 | last capture sample to `corr_valid` | at most 1,024 core cycles | 831 | 831 | 828 | 828 |
 | core cycles per visit, back to back | at most 1,062 (850 MHz), 1,250 (1,000 MHz) | 1,043 | 1,043 | 887 | 887 |
-| power, workload run | at most 45 mW | 37.54 mW | 37.73 mW | 37.10 mW | 37.28 mW |
-| synthesized size | about 50,000 cells, ceiling 100,000 | 57,975 cells: release 2.0's synthesis with the 13 spare gates of the change | 58,089 cells | the same netlist | the same netlist |
-| starting utilization | 54% (floorplan check: within one point) | 54.94% (release 2.0's netlist) | 54.9% | the same | the same |
+| power, workload run | at most 45 mW | 37.73 mW | 37.71 mW | 37.28 mW | 37.27 mW |
+| synthesized size | about 50,000 cells, ceiling 100,000 | 58,089 cells | 55,330 cells, at high effort | the same netlist | the same netlist |
+| starting utilization | 54% (floorplan check: within one point) | 54.9% | 54.2% | the same | the same |
 | die area | at most 27,430 um2 | 27,422 um2 (231.88 x 118.26 um) | 27,422 um2 | the same layout | the same layout |
-| setup slack, both modes, slow corner | met | +24.6 ps | +19.5 ps | +201.1 ps | +196.0 ps |
-| hold slack, both modes, fast corner | met | +9.6 ps | +9.9 ps | +9.6 ps | +9.9 ps |
-| clock skew; port registers to the mean | 80 ps; 30 ps | 22.4 ps; 7.3 ps by the clock check; clock wires of release 2.0 | 31.0 ps; 9.1 ps by the clock check (sign-off: 28.2 ps; 11.7 ps) | the same | the same |
-| insertion delay per domain, latest sink | at most 350 ps | 307.5, 267.9, 241.0 ps | 315.5, 277.7, 245.3 ps | the same | the same |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | 18 of 18, all within 10 ps | 18 of 18, all within 8 ps | the same | the same |
-| hold buffers | under 10% of cell area | 2.71% | 2.92% | the same | the same |
-| SLVT cells | at most 25% | 2.06% (1,426 cells) | 1.23% (875 cells) | the same | the same |
-| densest 10 um window of logic | at most 60% | 59% | 59% | the same | the same |
-| static IR drop | 2% per rail | 0.64% VDD, 0.39% VSS | 0.66% VDD, 0.37% VSS | 0.59% VDD, 0.34% VSS | 0.61% VDD, 0.32% VSS |
+| setup slack, both modes, slow corner | met | +19.5 ps | +25.1 ps | +196.0 ps | +201.5 ps |
+| hold slack, both modes, fast corner | met | +9.9 ps | +14.1 ps | +9.9 ps | +14.1 ps |
+| clock skew; port registers to the mean | 80 ps; 30 ps | 31.0 ps; 9.1 ps by the clock check (sign-off: 28.2 ps; 11.7 ps) | 22.8 ps; 5.5 ps by the clock check (sign-off: 20.7 ps; 9.9 ps) | the same | the same |
+| insertion delay per domain, latest sink | at most 350 ps | 315.5, 277.7, 245.3 ps | 308.8, 264.3, 230.5 ps | the same | the same |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | 18 of 18, all within 8 ps | 18 of 18, all within 8 ps | the same | the same |
+| hold buffers | under 10% of cell area | 2.92% | 2.83% | the same | the same |
+| SLVT cells | at most 25% | 1.23% (875 cells) | 1.56% (1,086 cells) | the same | the same |
+| densest 10 um window of logic | at most 60% | 59% | 59% (placed and final) | the same | the same |
+| static IR drop | 2% per rail | 0.66% VDD, 0.37% VSS | 0.64% VDD, 0.39% VSS | 0.61% VDD, 0.32% VSS | 0.59% VDD, 0.34% VSS |
 | DRC, LVS, routing | clean | 0 markers, clean, 0 markers | 0 markers, clean, 0 markers | the same layout | the same layout |
 | gate-level simulation, bench runs | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
-| coverage | 90% of lines and branches | 99.1%, 98.9% with the extra bench; 98.5%, 98.1% by the locked bench | 99.1%, 98.9% with the extra bench; 98.6%, 98.2% by the locked bench | the same | the same |
+| coverage | 90% of lines and branches | 99.1%, 98.9% with the extra bench; 98.6%, 98.2% by the locked bench | 99.1%, 98.9% with the extra bench; 98.5%, 97.9% by the locked bench | the same | the same |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20, with the extra bench; 25 of 30 by the locked bench alone (Status) | 28 of 30, 15 of 20, with the extra bench; 25 of 30 by the locked bench alone (Status) | 28 of 30, 15 of 20, with the extra bench; 26 of 30 by the locked bench alone | 28 of 30, 15 of 20, with the extra bench; 26 of 30 by the locked bench alone |
-| SRAM gate enables, setup and hold at both corners | met | capture read setup +161.9 ps, tightest | capture read setup +161.3 ps, tightest | met | met |
-| outline, macro placement, pin order | as release 1.0 | the same (floorplan check, frozen check) | the same (floorplan check) | the same | the same |
+| SRAM gate enables, setup and hold at both corners | met | capture read setup +161.3 ps, tightest | capture read hold +117.3 ps, tightest (capture read setup +204.0 ps) | met | met |
+| outline, macro placement, pin order | as release 1.0 | the same (floorplan check) | the same (floorplan check) | the same | the same |
 | outlier gate, largest error against its bar | at most 1 | 0.504 | 0.504 | 0.504 | 0.504 |
 
 "The same" stands for the figure of the same release at 1,000 MHz. Setup, hold, power and drop
 are sign-off's figures; the skew is the project's clock check's. Release 2.0's figures are run
-019's, and release 2.1's equal them apart from those listed in its record. The latency and visit figures are those
+019's, and release 2.1's (run 021) equal them apart from those listed in its record. The latency and visit figures are those
 of the testbench in sign-off's gate-level simulation of the final netlist, which has no cell or
 wire delays, so it checks the netlist's cycles and not its timing. Insertion delays are for
 `clk_core`, `clk_sample` and `clk_ring` from the project's clock check, which takes them at the
 latest sink. Every project check passes on the layout of run 019 (and of runs 016 and 018), on
-release 2.1's layout in run 021 and on release 2.2's in run 024, at both grades where it depends
+release 2.1's layout in run 021, on release 2.2's in run 024 and on release 2.3's in run 026, at
+both grades where it depends
 on the clock: clock check, enable timing of the SRAM gates, hold buffer area, SLVT share, scan shift
 simulation of the final netlist (8 of 8 chains), four-state reset simulation (7 of 7), gate shares,
 floorplan and scan check (13 of 13), exceptions of both modes, and the views with their readback
@@ -133,17 +140,17 @@ floorplan and scan check (13 of 13), exceptions of both modes, and the views wit
 The power is sign-off's figure for the testbench's `workload` run (two sweeps of 64 chains at
 the dwell rate) at the typical corner, with `clk_core` at each grade's period.
 
-| Figure (mW) | Release 1.2 | 2.0 at 1,000 MHz | 2.0 at 850 MHz | 2.2 at 1,000 MHz | 2.2 at 850 MHz |
-|---|---|---|---|---|---|
-| `power_mw` | 37.07 | 37.54 | 37.10 | 37.73 | 37.28 |
-| `macro_power_mw` | 27.50 | 27.50 | 27.50 | 27.50 | 27.50 |
-| `clock_power_mw` | 1.87 | 2.00 | 1.81 | 2.06 | 1.87 |
-| `sequential_power_mw` | 3.49 | 3.71 | 3.46 | 3.73 | 3.48 |
-| `combinational_power_mw` | 4.21 | 4.33 | 4.33 | 4.44 | 4.44 |
-| `leakage_power_mw` | 1.33 | 1.33 | 1.33 | 1.33 | 1.33 |
+| Figure (mW) | Release 1.2 | 2.0 at 1,000 MHz | 2.0 at 850 MHz | 2.2 at 1,000 MHz | 2.2 at 850 MHz | 2.3 at 1,000 MHz | 2.3 at 850 MHz |
+|---|---|---|---|---|---|---|---|
+| `power_mw` | 37.07 | 37.54 | 37.10 | 37.73 | 37.28 | 37.71 | 37.27 |
+| `macro_power_mw` | 27.50 | 27.50 | 27.50 | 27.50 | 27.50 | 27.50 | 27.50 |
+| `clock_power_mw` | 1.87 | 2.00 | 1.81 | 2.06 | 1.87 | 1.98 | 1.80 |
+| `sequential_power_mw` | 3.49 | 3.71 | 3.46 | 3.73 | 3.48 | 3.71 | 3.46 |
+| `combinational_power_mw` | 4.21 | 4.33 | 4.33 | 4.44 | 4.44 | 4.52 | 4.52 |
+| `leakage_power_mw` | 1.33 | 1.33 | 1.33 | 1.33 | 1.33 | 1.33 | 1.33 |
 
 Release 2.1 gives every figure of this table to two decimals as release 2.0 at both grades (run
-021).
+021). Release 2.2's figures are run 024's and release 2.3's run 026's.
 
 Of the macro power, 24 mW is the specification's fixed figure (2 mW for each capture macro and
 4 mW for each state macro). The rest is the kit's Liberty power of the fake SRAMs, almost all of
@@ -158,28 +165,27 @@ core clock rises.
 
 SLVT goes where routed timing at 1.000 ns needs it. The repairs after placement may take it, and
 the routing ECO gives every SLVT cell its LVT twin again where the worst path through it keeps
-25 ps without it. `make slvt_plan` lists what stays on release 2.2's layout (run 024):
+25 ps without it. `make slvt_plan` lists what stays on release 2.3's layout (run 026):
 
 | Unit | Path class | SLVT cells | Leakage, slow corner (uW) | Setup with LVT twins |
 |---|---|---|---|---|
-| `u_corr_engine` | interpolator | 419 | 19.45 | -73.9 ps |
-| `u_corr_engine` | others (correlator products) | 309 | 15.24 | -52.6 ps |
-| `u_ekf_engine` | FMA first stage | 40 | 2.78 | -26.3 ps |
-| `u_ekf_engine` | sine/cosine | 16 | 0.73 | -41.4 ps |
-| `u_ekf_engine` | operand select | 4 | 0.22 | -1.1 ps |
-| `u_ekf_engine` | others | 87 | 4.57 | -79.8 ps |
-| all | | 875 | 42.99 | -79.8 ps |
+| `u_corr_engine` | interpolator | 433 | 19.08 | -57.1 ps |
+| `u_corr_engine` | others (correlator products) | 428 | 19.17 | -45.6 ps |
+| `u_ekf_engine` | FMA first stage | 93 | 4.99 | -34.4 ps |
+| `u_ekf_engine` | sine/cosine | 47 | 1.91 | -50.6 ps |
+| `u_ekf_engine` | others | 85 | 4.24 | -56.3 ps |
+| all | | 1,086 | 49.39 | -57.1 ps |
 
-Release 2.0's layout kept 1,426 SLVT cells (67.96 uW, run 016), none of them in the operand
-select (*cal_tracker specification*, Speed grades).
+Release 2.0's layout kept 1,426 SLVT cells (67.96 uW, run 016) and release 2.2's 875 (42.99 uW,
+run 024), none of them in the operand select (*cal_tracker specification*, Speed grades).
 
 ## Outlier gate
 
 The gate and its thresholds are specified in the filter chapter of the specification, Outlier
 gate and Limits of the gate. The testbench's `outlier` run holds the bars below on the design's
 own correction words, and prints the largest ratio of error to bar as `outlier_error_ratio` (goal
-at most 1 in `signoff/cal_tracker_block.toml`, which both grades include; 0.5037 at both in run
-016). The figures are gain errors of the correction word
+at most 1 in `signoff/cal_tracker_block.toml`, which both grades include; 0.5037 at both in runs
+016 and 026). The figures are gain errors of the correction word
 from the case generator's model, which the design's words match bit for bit. With the gate held
 off, as in release 1.1, the same run misses every bar but the last by the ratio given. The bars
 of a restart hold for chains within 0.05 sample of `init_delay`: in the model a clean first
@@ -187,7 +193,7 @@ acquisition there is at most 2.8% off on the outlier run's centred reference and
 numeric run's carrier, and at 0.15 sample up to 8.6% and 13.4% (40 chains each). The outlier
 run's chains lie within 0.15 sample of `init_delay`.
 
-| Case | Bar | Gate off, worst ratio to the bar | Releases 1.2 to 2.2 |
+| Case | Bar | Gate off, worst ratio to the bar | Releases 1.2 to 2.3 |
 |---|---|---|---|
 | one bad visit on a confirmed chain | next good word within 1% of the word sent when the bad visit is missed | 52 | 0.0000 in 4 trials |
 | bad first visit | within 6.42% (error of the numeric run's first acquisition) by the second good visit, no other wrong word | 64 | 3.24% and 0.63% |
@@ -197,6 +203,11 @@ run's chains lie within 0.15 sample of `init_delay`.
 | two bad visits in a row | next good word within 6.42% | 10.6 | 2.09% and 0.63% |
 | the numeric run's delay step | release 1.1's words exactly | 0 | exactly, 12 of 12 |
 
+The extra bench holds the first bar in three more places: a glitch on the visit right after a
+passed check (`glitch_after_check`, eight chains on a centred reference and on the numeric run's
+carrier), and glitches on confirmed chains of carriers away from the band centre, where the delay
+step test raises p22 (`gate_glitch`, and `raised_glitch`, whose chain 3 keeps n under C_prompt).
+
 Every path of the filter's sequence fits the busy time of 875 core cycles at `FMA_COUNT` 1, the
 longest in 812 (unit testbench), against 870 in release 1.1, because the sequence after the power
 test was rescheduled as one block. With bit 1 of `control` set, every run of release 1.1 gives its
@@ -205,29 +216,44 @@ from release 1.1's only in two rejected visits of the `numeric` run (and the two
 ring anchors that follow them) and in the `ring` run's answers at `control` and 0x1B, as
 `model/compare_cases.py` lists.
 
-The gate's chain states (filter chapter, Outlier gate and Young chains) are acquired, young,
-confirmed and suspect. A restart with acquisition on leaves the chain acquired, and the check of
-an acquired chain judges its next visit; a visit that passes is kept and leaves the chain young,
-and one that fails is rejected, clears the valid bit and leaves code 3, so the chain's next
-acquisition is followed as a young chain. A restart with acquisition off leaves the chain young.
-A young chain's measured visits are kept as with the gate off, and a settled visit (n at most 9,
-p22 not raised and the check passed) confirms it. A confirmed chain is judged by the prompt test,
-and a visit that the delay step test exempts must still pass the check. Release 2.2 has these
-rules (run 024); releases 2.0 and 2.1 ended the exemption at a bound on n, which a glitch on a
-carrier away from the band centre stays below, passed a young chain on through the acquired
-state, and cleared the valid bit of a chain that failed the check after its acquisition.
+The gate's chain states (filter chapter, Outlier gate and Young chains) are held in a 3-bit code
+per chain that includes the valid bit. A restart with acquisition on leaves the chain acquired,
+and the check of an acquired chain judges its next visit. A visit that passes is kept and leaves
+the chain checked, and the check then judges each of its visits, so a glitch there is rejected
+with the valid bit kept, until its first settled visit (n at most 9, p22 not raised and the check
+passed) confirms it. A visit that fails the check after an acquisition is rejected, clears the
+valid bit and leaves code 3, so the chain's next acquisition is followed as a young chain. A
+restart with acquisition off leaves the chain young too. A young chain's measured visits are kept
+as with the gate off, and two settled visits in a row confirm it. A confirmed chain is judged by
+the prompt test, and a visit on which the delay step test raised p22 by the check alone, since the
+raise shrinks n. Release 2.3 has these rules (run 026). Release 2.2 left the chain young after a
+passed check, confirmed a young chain by one settled visit and sent a raised visit to the check
+only when n was outside the gate.
 
-In the model, with acquisition off and the gate on, every chain of the young sweep up to 1.40 rad
-from `init_phase` on a reference centred in the band keeps the gate-off words with no rejection or
-restart, and the gate-off engine itself loses chains from 1.45 rad. On a carrier 60 MHz off the
-band centre the gate-off engine's reach is smaller (2 of 10 chains lost at 0.5 rad and 6 of 10 at
-1.0 rad), so keep acquisition on for such a carrier. With acquisition and the gate on, chains 1.0
-and 1.5 samples from `init_delay` are tracked wherever the gate-off engine tracks them, at the cost
-of at most a few rejected visits. The bench runs `young_sweep`, `young_bad`, `gate_glitch`,
-`far_delay` and `young_offcentre` come from `model/gen_cases.py`, are compared byte for byte in
-`make check` and run in both configurations' extra bench; the last three fail on release 2.1's
-RTL. The `ring` run's second visit of chain 10 is a young chain's settled visit (n 1.310, c
-2.41e-4 against L 0.300), kept as release 2.0 kept it.
+The model's gate probes (`python3 model/gate_probes.py --chains 200` at `6c3ce56`, whose model
+release 2.3 keeps; 200 chains a setting, each visited at the sweep's spacing with 15 LSB of feedback
+noise, output in run 026's record) give these figures.
+A glitch on the visit after a passed check, on a centred reference and on carriers 27 and 60 MHz
+above the band centre, was rejected on every chain, and the next good word equalled the word with
+the glitch missed; so was a glitch at the sixth and at the eleventh visit on the 27 MHz carrier.
+With acquisition and the gate on, chains 0.5 to 1.5 samples from `init_delay` lost at most one
+visit, to the check after their first acquisition, and from the next acquisition their words
+equalled those of the gate-off engine restarted there (on the centred reference 1, 12, 68 and 147
+of 200 chains lost that visit at 0.7, 0.8, 1.0 and 1.5 samples, and none on the 60 MHz carrier).
+Where a chain loses that visit, its later words differ from those of the gate-off engine that
+kept it: at 1.5 samples on the centred reference the gate-off engine tracked 139 of 200 chains and
+the gate on 137, losing 12 of the 139 and tracking 10 that the gate-off engine lost. With
+acquisition off, every chain at 0.5, 1.0 and 1.2 rad on the 60 MHz carrier and at 1.0, 1.3 and
+1.4 rad on the centred reference kept the gate-off words with no rejection or restart. In the
+young chain bars (`model/young_bars.py`), every chain of the young sweep up to 1.40 rad from
+`init_phase` keeps the gate-off words with no rejection or restart, and the gate-off engine itself
+loses chains from 1.45 rad. On a carrier 60 MHz off the band centre the gate-off engine's reach is
+smaller (2 of 10 chains lost at 0.5 rad and 6 of 10 at 1.0 rad), so keep acquisition on for such
+a carrier. The bench runs `young_sweep`, `young_bad`, `gate_glitch`, `far_delay`,
+`young_offcentre`, `glitch_after_check`, `far_retry`, `raised_glitch` and `young_settle` come from
+`model/gen_cases.py`, are compared byte for byte in `make check` and run in both configurations'
+extra bench; the last four fail on release 2.2's RTL. The `ring` run's second visit of chain 10 is
+a young chain's settled visit (n 1.310, c 2.41e-4 against L 0.300), kept as release 2.0 kept it.
 
 ## ECO
 
@@ -295,17 +321,17 @@ nothing was padded or cut to meet the estimate. The table compares the estimates
 (`build/synth/reports/cells_by_unit.txt` and `cells_by_module.txt`, run 016), beside release 1.1's
 frozen RTL.
 
-| Unit | Estimate | Release 1.1 | Release 2.0 | 2.0 against the estimate | Release 2.2 (run 024) |
-|---|---|---|---|---|---|
-| `cap_write` | 1,500 | 1,532 | 1,528 | +28 | 1,529 |
-| `cap_read` | 800 | 959 | 960 | +160 | 957 |
-| `corr_engine` | 24,000 | 22,508 | 22,193 | -1,807 | 22,309 |
-| `ekf_engine` without its FMA | 8,000 | 22,231 | 23,569 | +15,569 | 23,588 |
-| `fp_fma`, one | 6,000 | 3,895 | 3,838 | -2,162 | 3,837 |
-| `corr_out` | 900 | 881 | 876 | -24 | 876 |
-| `ring_node` | 3,000 | 4,463 | 4,564 | +1,564 | 4,560 |
-| top level, `u_cap_ram`, `u_state_ram` and `u_reset` | none | 435 | 434 | +434 | 433 |
-| total | 44,200 | 56,904 | 57,962 | +13,762 | 58,089 |
+| Unit | Estimate | Release 1.1 | Release 2.0 | 2.0 against the estimate | Release 2.2 (run 024) | Release 2.3 (run 026) |
+|---|---|---|---|---|---|---|
+| `cap_write` | 1,500 | 1,532 | 1,528 | +28 | 1,529 | 1,521 |
+| `cap_read` | 800 | 959 | 960 | +160 | 957 | 948 |
+| `corr_engine` | 24,000 | 22,508 | 22,193 | -1,807 | 22,309 | 21,189 |
+| `ekf_engine` without its FMA | 8,000 | 22,231 | 23,569 | +15,569 | 23,588 | 22,183 |
+| `fp_fma`, one | 6,000 | 3,895 | 3,838 | -2,162 | 3,837 | 3,646 |
+| `corr_out` | 900 | 881 | 876 | -24 | 876 | 794 |
+| `ring_node` | 3,000 | 4,463 | 4,564 | +1,564 | 4,560 | 4,617 |
+| top level, `u_cap_ram`, `u_state_ram` and `u_reset` | none | 435 | 434 | +434 | 433 | 432 |
+| total | 44,200 | 56,904 | 57,962 | +13,762 | 58,089 | 55,330 |
 
 The filter accounts for the difference. Without its FMA, its sequencer, register file,
 sine/cosine unit, converters, state memory port and, from release 1.2, the outlier gate take
@@ -313,8 +339,11 @@ sine/cosine unit, converters, state memory port and, from release 1.2, the outli
 their estimates, and the ring node is 1,564 cells over. With two FMAs the first synthesis (run 002)
 gave 67,275 cells, so one FMA is the count nearest 50,000, and both grades' latency and busy bounds
 hold with it (DS-1, DS-3). Synthesized for 1.000 ns the same RTL takes 60,677 cells (run 013), so
-the flow synthesizes for 850 MHz and repairs for 1,000 MHz in placement. The routed layout holds
-69,254 cells in release 2.0 and 70,880 in release 2.2 (run 024), fill and taps left out, because
+the flow synthesizes for 850 MHz and repairs for 1,000 MHz in placement. Release 2.3 is synthesized
+at high effort, which maps the units into 4.7% fewer cells than release 2.2's medium effort
+(*Physical design flow*, Outline). The routed layout holds
+69,254 cells in release 2.0, 70,880 in release 2.2 (run 024) and 69,679 in release 2.3 (run 026),
+fill and taps left out, because
 of repair and hold buffers, port buffers, the clock trees and 470 spare cells.
 
 ## Status
@@ -342,7 +371,15 @@ the readback's valid bit taken at the memory read, each with a test that fails o
 RTL (`gate_glitch`, `far_delay` and `young_offcentre` in both extra benches, the readback unit
 test, the sequencer's mutants), the outlier run's answers regenerated, the outputs buffered at
 their pins, the starting utilization held to 54% again and met (54.9%), and a layout built anew
-with `SIGNOFF PASS` at both grades and every project check on it (run 024).
+with `SIGNOFF PASS` at both grades and every project check on it (run 024). Release 2.3: the
+visit after a passed check judged by the check with the chain checked, a young chain confirmed by
+two settled visits in a row, a raised visit judged by the check alone, the chain state as a 3-bit
+code with the valid bit, each with a test that fails on release 2.2's RTL (`glitch_after_check`,
+`far_retry`, `raised_glitch` and `young_settle` in both extra benches, the sequencer's mutants, the
+model's gate probes with release 2.2's rule), the outlier run's answers regenerated, synthesis at
+high effort (54.2% starting utilization), a second spreading of the placed logic (59% in the densest
+placed window), and a layout built anew with `SIGNOFF PASS` at both grades and every project check
+on it (run 026).
 
 Open and known weaknesses:
 
@@ -351,9 +388,11 @@ Open and known weaknesses:
   `dead_chain` and `rounding_midpoint` from `model/gen_cases.py`), which the sign-off command
   counts for coverage and mutants, but not at a release (`--release`), which `make signoff` does not
   pass. By the locked bench alone the mutant check catches 25 of 30 at 1,000 MHz (83.3%, under
-  the bar of 85%) and 26 of 30 at 850 MHz (runs 019, 021 and 024). The cases of the young chain
-  runs and of `gate_glitch`, `far_delay` and `young_offcentre` are not in the lock.
-- Seven mutants of the draw survive at both grades (run 019 lists them with their answers). No
+  the bar of 85%) and 26 of 30 at 850 MHz (runs 019, 021, 024 and 026). The cases of the young
+  chain runs and of `gate_glitch`, `far_delay`, `young_offcentre`, `glitch_after_check`,
+  `far_retry`, `raised_glitch` and `young_settle` are not in the lock.
+- Seven mutants of the draw survive at both grades (run 019 lists them with their answers; run
+  026's draw numbers them 21, 26, 95, 103, 104, 105 and 106, one more than before from 103 on). No
   check of the locked testbench can show four of them at the ports with inputs that the
   specification allows: a synchronizer one flop short (a visit taken one core cycle early, within
   the specification's bound), a non-Gray read count of the correction FIFO (which never fills in
@@ -362,8 +401,8 @@ Open and known weaknesses:
   pipeline). Each has a unit test in `make check` that fails on it. The other three change no
   output and are proved so from a reset in `make check` (`tests/unit/proofs`); the proof of the
   issue stage's mutant rests on the microsequence's addresses, and that of the sine and cosine
-  unit is checked against a changed copy on one fixed input only. Mutant 103's answer rests on
-  measured reset lengths, not on a proof at the block level.
+  unit is checked against a changed copy on one fixed input only. The answer of the FMA's reset
+  mutant (104) rests on measured reset lengths, not on a proof at the block level.
 - The boundary trials of each `full` case accept both outcomes within 6 cycles of the boundary, so
   a boundary off by that much is caught by neither case. Whether the full cases catch mutant 1
   rests on the phase of the core side's status snapshot against the filter's next take (run 019).
@@ -377,12 +416,13 @@ Open and known weaknesses:
   that the planted fault does not reach, was shown with the trial patch alone, whose configuration
   fails `faults`.
 - The gate-level simulation of sign-off runs the locked bench, so the directed runs of the gate
-  (`young_sweep`, `young_bad`, `gate_glitch`, `far_delay`, `young_offcentre`) ran on the RTL
-  alone; release 2.2's netlists ran the locked runs, among them the `outlier` run with its new
-  answers and the `ring` run's young visit of chain 10.
+  (`young_sweep`, `young_bad`, `gate_glitch`, `far_delay`, `young_offcentre`, `glitch_after_check`,
+  `far_retry`, `raised_glitch`, `young_settle`) ran on the RTL alone; release 2.3's netlists ran
+  the locked runs, among them the `outlier` run with its new answers and the `ring` run's young
+  visit of chain 10.
 - The flow's extraction gives the nets 5 to 10% more capacitance than sign-off's, so the flow
-  reads setup about 6 ps worse than sign-off on the same layout (run 016: +18.1 against +24.6 ps;
-  run 024: +12.6 against +19.5 ps).
+  reads setup 6 to 9 ps worse than sign-off on the same layout (run 016: +18.1 against +24.6 ps;
+  run 024: +12.6 against +19.5 ps; run 026: +16.0 against +25.1 ps).
 - The spreading after the placement repair costs 87 ps of placed setup, which the repair after the
   clock trees makes good (run 015). The 25 ps margin of the SLVT recovery was not varied.
 - The outlier gate's restart bars hold for chains within 0.05 sample of `init_delay`. A chain at
@@ -393,22 +433,25 @@ Open and known weaknesses:
   the gate-off engine itself loses the chain from 1.45 rad, and tracks it again from 2.45 rad to
   pi with the sign of the gain turned. On a carrier 60 MHz off the band centre it loses 2 of 10
   chains at 0.5 rad and 6 of 10 at 1.0 rad (filter chapter, Young chains).
-- A young chain is not protected: its bad visits are kept as with the gate off, and the next good
-  words are as poor as the gate off's (398% and 166% off after a glitch as the second visit at 0
-  rad). After an acquisition the chain is young until its first settled visit, usually the next
-  one, so a bad visit there is kept, where releases 2.0 and 2.1 had confirmed the chain and
-  rejected it. In the locked `outlier` run this keeps the bad visits that the 64-chain sweep and
-  the back-to-back stretch offer young chains: the stretch now has no rejection (it had 7), and
-  rejections at the offered rate remain in the sweep's 32 rejected visits after an acquisition.
-- A young chain is confirmed by one settled visit. In 20 draws of the `young_offcentre` run's four
-  chains at 1.2 rad on the off-centre carrier, one chain was confirmed on a visit with n = 1.9 and
-  rejected on the next with n = 564; whether the gate-off engine tracks that chain was not
-  checked. The model's young chain bars pass with seeds 81 (in `make check`), 83, 85 and 87, with
-  bounds of 1.40, 1.35, 1.40 and 1.35 rad.
-- A chain a sample or more from `init_delay` on a centred reference can fail the check after its
-  acquisition; it then loses one visit and acquires again at `init_delay` before it is followed
-  as a young chain (one rejected visit of one chain in `far_delay`, up to three a chain in model
-  probes of six chains). Chains that the gate-off engine loses are not followed either.
+- A young chain, one restarted with acquisition off or acquired again after a failed check, is not
+  protected until two settled visits in a row confirm it: its bad visits are kept as with the gate
+  off, and the next good words are as poor as the gate off's (398% and 166% off after a glitch as
+  the second visit at 0 rad).
+- Two settled visits in a row confirm a young chain. In the model's gate probes no young chain was
+  confirmed too early (1,200 chains with acquisition off, 228 chains after a failed check), but
+  nothing shows that two visits suffice for every chain that converges slowly.
+- A chain that fails the check after its first acquisition loses that visit, and from its next
+  acquisition it follows the gate-off engine restarted there, not the gate-off engine that kept the
+  visit. In the gate probes at 1.5 samples from `init_delay` on a centred reference, the gate-off
+  engine tracked 139 of 200 chains and the gate on 137: 12 of the 139 were lost, and 10 that the
+  gate-off engine lost were tracked. Chains that the gate-off engine loses are not followed either.
+- A checked chain is judged by the check alone until it settles, so a change that the check admits
+  (a relative error of the response under 0.61, a gain step of 3 dB among them) is kept there as
+  with the gate off. A checked chain that fails the check while it still converges is left suspect,
+  a second rejection clears it, and its next acquisition is checked again, so such a chain can
+  cycle. The filter's unit test showed that cycle with its synthetic accumulators (a chain 2 samples
+  from `init_delay` on a carrier of 0.5 rad a sample); no chain of the gate probes, on the case
+  generator's signals, took it.
 - C_prompt is 32 against a largest good normalized innovation of 28.86 in the existing runs, a
   margin of 11%.
 - The SRAMs are the kit's fake ones: typical-only Liberty, no layout. Their timing, power and
@@ -417,8 +460,10 @@ Open and known weaknesses:
   has needed it, and its hold repair after clock edits has had nothing to mend (runs 008 to 016).
 - The timing model's clock-to-output arcs leave the block's derate to the chip. Its reset ports
   have setup arcs only (*Integration notes*, Hand-off views).
-- The densest 10 um window of logic is at 59% on the final layout and 59.5% after placement (run
-  024), against the floorplan check's 60%, and 16 of 63
+- The densest 10 um window of logic is at 59% on the final layout and on the placed one (run 026),
+  against the floorplan check's 60%. The placed window on the west edge between the capture macros
+  reaches 59% only by the placement's second spreading; the first leaves it at 62% (runs 025 and
+  026), because every window within 15 um of it is at 55% or more. 16 of 63
   tiles of 20 um have no spare group because the macros leave them less than 60% free.
 - Sign-off's mutant check rebuilds the RTL through Yosys, whose written netlist turns a variable
   part-select write (`state[chain*2 +: 2] <=`) into a negative base that Verilator reads as 0. The
@@ -459,8 +504,8 @@ checker gave no answer or compared from a free power-up (run 019).
 | `doc/interface.rst` | ports, registers, memories and ring commands |
 | `doc/integration.rst` | integration notes: instantiation, clocks, resets, port budgets, supplies, scan, views |
 | `doc/pin_order.rst` | every pin by side, in order, with layer and position (generated) |
-| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved on release 2.2's layout (generated) |
-| `doc/spares.rst` | the spare cell groups of the base flow and their places on release 2.2's layout (generated) |
+| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved on release 2.3's layout (generated) |
+| `doc/spares.rst` | the spare cell groups of the base flow and their places on release 2.3's layout (generated) |
 | `doc/metal_eco.rst` | release 2.1's metal-only change: reason, gates, spares, nets, masks and timing |
 | `doc/flow.rst` | the physical design flow and its checks |
 | `doc/design_review.rst` | review table and the runs that cover each finding |
@@ -472,7 +517,7 @@ checker gave no answer or compared from a free power-up (run 019).
 | `doc/` | the documents above |
 | `rtl/` | SystemVerilog, one module per file; `rtl/ekf_program.sv` is generated from `ucode/` |
 | `ucode/` | the filter's microsequence and its assembler |
-| `model/` | bit-exact reference model and the testbench case generator |
+| `model/` | bit-exact reference model, the testbench case generator, and the outlier gate's probes and young chain bars |
 | `tb/`, `tests/` | top-level testbench, unit tests, scan, four-state and gate share checks, planted faults, generated cases |
 | `constraints/`, `flow/`, `tools/` | SDC per mode, layout scripts and settings, tool commands |
 | `signoff/` | sign-off configurations, locked limits, pending items |
