@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes rtl/fp_fma.sv with mutant 103 of the sign-off command's draw: the reset no longer clears
+"""Writes rtl/fp_fma.sv with mutant 104 of the sign-off command's draw (103 before release 2.3): the reset no longer clears
 the stage valid bits, so operations in flight at a reset still come out. The unit reset of the
 filter engine (core reset or abort) always lasts longer than the four stages, so no port of the
 block shows it, and only the unit's own ports do."""

@@ -23,7 +23,7 @@ CAP_WRITE_NAME = [("module cap_write (\n", "module cap_write_mutant (\n")]
 EKF_ISSUE_NAME = [("module ekf_issue\n", "module ekf_issue_mutant\n")]
 
 
-# Mutant 105
+# Mutant 106
 KIND_TEST = [
     ("      writes[i] = is_fma[i] || (is_aux[i] && !(window[i].kind == KIND_INTEGER\n",
      "      writes[i] = is_fma[i] || (is_aux[i] && !(1'b1\n"),
@@ -103,7 +103,7 @@ SINCOS_PORTS = [
 SINCOS_PROOF = SINCOS_GATES + SINCOS_SCALE + SINCOS_PORTS
 
 
-# Mutant 104: the LOAD condition of invalid stuck at 1, so that it is loaded at every datapath edge
+# Mutant 105: the LOAD condition of invalid stuck at 1, so that it is loaded at every datapath edge
 def invalid_every_edge(threshold):
     return [
         ("        invalid <= (a_exponent == 8'hFF) | (b_exponent == 8'hFF);\n", ""),

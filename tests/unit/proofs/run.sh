@@ -1,5 +1,5 @@
 #!/bin/sh
-# Equivalence proofs of mutants 95, 104 and 105
+# Equivalence proofs of mutants 95, 105 and 106
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/proofs
@@ -123,14 +123,14 @@ else
 fi
 echo "proofs: done in $(($(date +%s) - start)) s"
 
-# Mutant 104 is proved with sby, because the equivalence checker gave no answer on it in 8.6 minutes
+# Mutant 105 (104 in the draws of runs 019 to 024) is proved with sby, because the equivalence checker gave no answer on it in 8.6 minutes
 sincos_sources="rtl/fp_add.sv rtl/fp_lzc.sv rtl/fp_pack.sv"
 
-echo "proofs: mutant 104, fp_sincos with invalid loaded at every datapath edge, not only in LOAD"
+echo "proofs: mutant 105, fp_sincos with invalid loaded at every datapath edge, not only in LOAD"
 start=$(date +%s)
-if prepare_sby "$build/104" fp_sincos fp_sincos_mutant $sincos_sources &&
-   python3 "$here/copies.py" fp_sincos rtl/fp_sincos.sv "$build/104/fp_sincos.sv"; then
-  judge equivalent "$(sby_run "$build/104" fp_sincos proof)"
+if prepare_sby "$build/105" fp_sincos fp_sincos_mutant $sincos_sources &&
+   python3 "$here/copies.py" fp_sincos rtl/fp_sincos.sv "$build/105/fp_sincos.sv"; then
+  judge equivalent "$(sby_run "$build/105" fp_sincos proof)"
 else
   echo "proofs: FAIL no copies of fp_sincos"
   count 1
@@ -139,23 +139,23 @@ echo "proofs: done in $(($(date +%s) - start)) s"
 
 echo "proofs: the same with exponent 130 no longer invalid in the sine and cosine, must be refuted on 8.0"
 start=$(date +%s)
-if prepare_sby "$build/104_sanity" fp_sincos fp_sincos_threshold $sincos_sources &&
-   python3 "$here/copies.py" fp_sincos rtl/fp_sincos.sv "$build/104_sanity/fp_sincos.sv"; then
-  judge refuted "$(sby_run "$build/104_sanity" fp_sincos sanity)"
+if prepare_sby "$build/105_sanity" fp_sincos fp_sincos_threshold $sincos_sources &&
+   python3 "$here/copies.py" fp_sincos rtl/fp_sincos.sv "$build/105_sanity/fp_sincos.sv"; then
+  judge refuted "$(sby_run "$build/105_sanity" fp_sincos sanity)"
 else
   echo "proofs: FAIL no copies of fp_sincos"
   count 1
 fi
 echo "proofs: done in $(($(date +%s) - start)) s"
 
-# Mutant 105 is proved with sby, because the equivalence checker compares from a free power-up, where
+# Mutant 106 (105 in the draws of runs 019 to 024) is proved with sby, because the equivalence checker compares from a free power-up, where
 # the issue window's unreset registers differ
 issue_sources="rtl/ekf_pkg.sv rtl/ekf_program.sv rtl/ekf_issue.sv"
 
-echo "proofs: mutant 105, ekf_issue with the integer-kind test of writes stuck at 1"
+echo "proofs: mutant 106, ekf_issue with the integer-kind test of writes stuck at 1"
 start=$(date +%s)
-if prepare_sby "$build/105" ekf_issue ekf_issue_mutant $issue_sources; then
-  judge equivalent "$(sby_run "$build/105" ekf_issue proof)"
+if prepare_sby "$build/106" ekf_issue ekf_issue_mutant $issue_sources; then
+  judge equivalent "$(sby_run "$build/106" ekf_issue proof)"
 else
   echo "proofs: FAIL no copies of ekf_issue"
   count 1
@@ -164,8 +164,8 @@ echo "proofs: done in $(($(date +%s) - start)) s"
 
 echo "proofs: the same with func 0 also taken for no write, must be refuted"
 start=$(date +%s)
-if prepare_sby "$build/105_sanity" ekf_issue ekf_issue_wrong $issue_sources; then
-  judge refuted "$(sby_run "$build/105_sanity" ekf_issue sanity)"
+if prepare_sby "$build/106_sanity" ekf_issue ekf_issue_wrong $issue_sources; then
+  judge refuted "$(sby_run "$build/106_sanity" ekf_issue sanity)"
 else
   echo "proofs: FAIL no copies of ekf_issue"
   count 1

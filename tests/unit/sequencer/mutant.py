@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes a copy of rtl/ekf_sequencer.sv with one wrong decision that a bench of this folder must catch:
-abort_write (mutant 102 of the sign-off command's draw, a write-back request that no longer waits for
+abort_write (mutant 103 of the sign-off command's draw, 102 before release 2.3, a write-back request that no longer waits for
 abort to be low, which the state port hides from the top-level bench), restart_acquired (a restart with
 acquisition off leaves an acquired chain, as in release 2.0), retry_acquired (the acquisition after a
 rejection that followed an acquisition is checked again), rejected_cleared (a rejection after an acquisition
