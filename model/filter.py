@@ -16,6 +16,8 @@ C_FRAC = 0x37800000
 C_GATE = 0x3DE38E39
 C_PROMPT_LIMIT = 0x42000000
 C_CHECK_LIMIT = 0x3EC00000
+# a check value times this, still under its limit, confirms an acquired chain at once
+C_CLOSE_SCALE = 0x42000000
 
 # chain states beside the valid bit, in the order of their codes
 ACQUIRED = "acquired"
@@ -198,9 +200,10 @@ def gate_outcome(chain_state, gate_on, flags):
     if rejected:
         after = {CONFIRMED: SUSPECT, ACQUIRED: YOUNG, CHECKED: SUSPECT}.get(base)
         return True, base in (CONFIRMED, CHECKED), after
-    # P after an acquisition is too wide for n to mean anything yet
+    # P after an acquisition is too wide for n to mean anything yet; a check value under 1/32 of its
+    # limit shows a chain near the delay it was acquired at, which is confirmed at once
     if chain_state == ACQUIRED:
-        return False, True, CHECKED
+        return False, True, CONFIRMED if flags["close"] else CHECKED
     settled = not (flags["unsettled"] or flags["raised"] or flags["mismatch"])
     # a checked chain agreed with its acquisition and is confirmed by a settled visit; a young chain,
     # which nothing has checked, by two settled visits in a row
@@ -280,6 +283,7 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
     trace["low"] = low
     phase_unwrapped = state[PHASE]
     check_beyond = False
+    check_close = False
     prompt_beyond = False
     raised = False
     unsettled = False
@@ -319,6 +323,8 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
             check = fma(y_q, y_q, square_i)
             if not restart:
                 check_beyond = fp32.less(check_limit, check)
+                check_close = fp32.less(mul(check, C_CLOSE_SCALE), check_limit)
+                trace["close"] = check_close
                 trace["check"] = (check, check_limit)
 
             # sequential normalized innovation of the two prompt rows
@@ -364,7 +370,8 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
     rejected = False
     state_after = chain_state
     if not restart and not low:
-        flags = {"outside": prompt_beyond, "unsettled": unsettled, "raised": raised, "mismatch": check_beyond}
+        flags = {"outside": prompt_beyond, "unsettled": unsettled, "raised": raised, "mismatch": check_beyond,
+                 "close": check_close}
         rejected, valid_after, state_after = gate_outcome(chain_state, gate_on, flags)
     trace["rejected"] = rejected
     if rejected:

@@ -11,6 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import filter as ekf  # noqa: E402
+import fp32  # noqa: E402
 import gen_cases as cases  # noqa: E402
 
 SWEEP_INTERVAL = cases.SWEEP_INTERVAL
@@ -56,6 +57,63 @@ def glitch_after_pass(job):
     reference_word = case.replay(missed, good)
     gap = word_gap(good.expected, reference_word) if good.expected and reference_word else None
     return {"rejected": bad.rejected, "state_before": state_before, "state_after": state_after, "gap": gap}
+
+
+def scaled(chain, factor):
+    """The same chain with its gain times a factor, phase unchanged."""
+    return cases.Chain(chain.gain * factor, chain.phase, chain.delay, chain.drift)
+
+
+def change_after_pass(job):
+    """Visits 0 and 1 good, 2 with the gain times a factor, 3 good; delay within 0.05 sample, no drift."""
+    reference, seed, factor, at = job
+    case = new_case("probe_change_after_pass", seed, reference)
+    chain = cases.random_chain(case.rng)
+    chain.delay = case.rng.uniform(-0.05, 0.05)
+    chain.drift = 0.0
+    start = case.next_time(300)
+    for k in range(at):
+        case.offer(0, chain, time=start + k * SWEEP_INTERVAL)
+    state_before = case.chain_view(0)[2]
+    missed = case.shadow()
+    bad = case.offer(0, scaled(chain, factor), time=start + at * SWEEP_INTERVAL)
+    state_after = case.chain_view(0)[2]
+    good = case.offer(0, chain, time=start + (at + 1) * SWEEP_INTERVAL)
+    reference_word = case.replay(missed, good)
+    gap = word_gap(good.expected, reference_word) if good.expected and reference_word else None
+    return {"rejected": bad.rejected, "state_before": state_before, "state_after": state_after, "gap": gap}
+
+
+def step_after_pass(job):
+    """Good visits, then from visit at on a gain 3 dB higher; error of the third visit from the step."""
+    reference, seed, at = job
+    case = new_case("probe_step_after_pass", seed, reference)
+    chain = cases.random_chain(case.rng)
+    chain.delay = case.rng.uniform(-0.05, 0.05)
+    chain.drift = 0.0
+    start = case.next_time(300)
+    for k in range(at):
+        case.offer(0, chain, time=start + k * SWEEP_INTERVAL)
+    state_before = case.chain_view(0)[2]
+    stepped = scaled(chain, math.sqrt(2.0))
+    visits = [case.offer(0, stepped, time=start + (at + k) * SWEEP_INTERVAL) for k in range(3)]
+    third = visits[2]
+    error = cases.word_error(case, stepped, third) if third.expected else None
+    return {"state_before": state_before, "rejected": [v.rejected for v in visits], "error": error}
+
+
+def check_ratio(job):
+    """Check value over its limit at the visit after the acquisition, and the chain state that it leaves."""
+    reference, delay, seed = job
+    case = new_case("probe_check_ratio", seed, reference)
+    chain = cases.random_chain(case.rng)
+    chain.delay = delay
+    chain.drift = 0.0
+    start = case.next_time(300)
+    case.offer(0, chain, time=start)
+    check = case.offer(0, chain, time=start + SWEEP_INTERVAL)
+    value, limit = check.trace["check"]
+    return {"ratio": fp32.to_float(value) / fp32.to_float(limit), "state": case.chain_view(0)[2]}
 
 
 def glitch_on_confirmed(job):
@@ -157,6 +215,14 @@ def summary(on, off, rejected, restarts, states, same):
 BAR_ERROR = None
 
 
+def release_23_gate_outcome(chain_state, gate_on, flags):
+    """Release 2.3's rule, which leaves every acquired chain that passes the check checked."""
+    return CURRENT_GATE_OUTCOME(chain_state, gate_on, dict(flags, close=False))
+
+
+CURRENT_GATE_OUTCOME = ekf.gate_outcome
+
+
 def previous_restart_state(chain_state, acquire, valid):
     return ekf.ACQUIRED if acquire and (valid or chain_state != ekf.YOUNG) else ekf.YOUNG
 
@@ -179,9 +245,11 @@ def previous_gate_outcome(chain_state, gate_on, flags):
 def init_worker(bar_error, previous):
     global BAR_ERROR
     BAR_ERROR = bar_error
-    if previous:
+    if previous == "2.2":
         ekf.gate_outcome = previous_gate_outcome
         ekf.restart_state = previous_restart_state
+    elif previous == "2.3":
+        ekf.gate_outcome = release_23_gate_outcome
 
 
 def main():
@@ -189,13 +257,26 @@ def main():
     parser.add_argument("--chains", type=int, default=40, help="chains of each probe and setting")
     parser.add_argument("--jobs", type=int, default=8, help="processes")
     parser.add_argument("--seed", type=int, default=500, help="first seed")
-    parser.add_argument("--previous", action="store_true", help="probe release 2.2's rule, to see the probes fail")
-    parser.add_argument("probes", nargs="*", default=["glitch", "exempt", "step", "far", "young"])
+    parser.add_argument("--previous", choices=("2.2", "2.3"), help="probe an earlier release's rule, to see the probes fail")
+    parser.add_argument("probes", nargs="*", default=["confirm", "glitch", "change", "gain", "exempt", "step", "far",
+                                                      "young"])
     arguments = parser.parse_args()
     bar_error = cases.first_acquisition_error()
+    global BAR
+    BAR = bar_error
     failures = []
     seeds = range(arguments.seed, arguments.seed + arguments.chains)
     with multiprocessing.Pool(arguments.jobs, init_worker, (bar_error, arguments.previous)) as pool:
+        if "confirm" in arguments.probes:
+            for reference in REFERENCES:
+                for delay in (0.05, 0.1, 0.15, 0.2, 0.3, 0.5, 1.0):
+                    results = pool.map(check_ratio, [(reference, delay * (1 if s % 2 else -1), s) for s in seeds])
+                    confirmed = sum(r["state"] == ekf.CONFIRMED for r in results)
+                    print("check after the acquisition, %.2f sample from init_delay, %s: %d of %d confirmed at once, "
+                          "c/L up to %.4f" % (delay, reference, confirmed, len(results),
+                                              max(r["ratio"] for r in results)), flush=True)
+                    if delay <= 0.05 and confirmed < len(results):
+                        failures.append("check of a chain near init_delay on the %s reference" % reference)
         if "glitch" in arguments.probes:
             for reference in REFERENCES:
                 results = pool.map(glitch_after_pass, [(reference, s) for s in seeds])
@@ -207,6 +288,31 @@ def main():
                           sorted(set(str(r["state_before"]) for r in results))), flush=True)
                 if rejected < len(results) or max(gaps, default=1) > 0.01:
                     failures.append("glitch after a passed check on the %s reference" % reference)
+        if "change" in arguments.probes:
+            for reference in REFERENCES:
+                for factor in (1.25, 1.5, 0.67):
+                    results = pool.map(change_after_pass, [(reference, s, factor, 2) for s in seeds])
+                    rejected = sum(r["rejected"] for r in results)
+                    gaps = [r["gap"] for r in results if r["gap"] is not None]
+                    suspect = sum(r["state_after"] == ekf.SUSPECT for r in results)
+                    print("gain times %.2f at the visit after a passed check, %s: %d of %d rejected, %d left suspect, "
+                          "next good word up to %.2f%% from the word with it missed" % (
+                              factor, reference, rejected, len(results), suspect, 100 * max(gaps, default=0)),
+                          flush=True)
+                    if rejected < len(results) or suspect < len(results) or len(gaps) < len(results) \
+                            or max(gaps, default=1) > 0.01:
+                        failures.append("gain times %.2f after a passed check on the %s reference" % (factor, reference))
+        if "gain" in arguments.probes:
+            for reference in REFERENCES:
+                for at in (2, 3, 5):
+                    results = pool.map(step_after_pass, [(reference, s, at) for s in seeds])
+                    errors = [r["error"] for r in results]
+                    missed = sum(e is None or e > BAR for e in errors)
+                    print("gain step of 3 dB at visit %d, %s: third visit from the step within %.2f%% on %d of %d "
+                          "chains, worst %.2f%%" % (at, reference, 100 * BAR, len(results) - missed, len(results),
+                                                    100 * max((e if e is not None else 9) for e in errors)), flush=True)
+                    if missed:
+                        failures.append("gain step at visit %d on the %s reference" % (at, reference))
         if "exempt" in arguments.probes:
             for glitch_at in (5, 10):
                 results = pool.map(glitch_on_confirmed, [("27 MHz", s, glitch_at) for s in seeds])
@@ -225,8 +331,8 @@ def main():
                       "before %s" % (reference, rejected, len(results),
                                      sorted(set(str(r["state_before"]) for r in results))), flush=True)
         if "far" in arguments.probes:
-            for reference in ("centred", "60 MHz"):
-                for delay in (0.5, 0.7, 0.8, 1.0, 1.5):
+            for reference in REFERENCES:
+                for delay in (0.2, 0.4, 0.5, 0.7, 0.8, 1.0, 1.5):
                     jobs = [(reference, delay * (1 if s % 2 else -1), s) for s in seeds]
                     results = pool.map(far_chain, jobs)
                     report_followed("far chain %.1f sample, %s" % (delay, reference), results, 1, failures)

@@ -1343,6 +1343,10 @@ def run_outlier(root):
             figures[group].append(word_error(case, chain, visit_record))
         return case.bar(visit_record, ideal_word(case, chain, visit_record), group, gain=bar_error, kind=kind)
 
+    def after_check(visit_record):
+        # a check value far inside its limit confirms the chain at once
+        return "confirmed" if visit_record.trace.get("close") else "checked"
+
     def confirmed(chain_index, count=3):
         for _ in range(count):
             last = visit(chain_index)
@@ -1441,7 +1445,8 @@ def run_outlier(root):
         case.read(ring.REJECTED, anchor=RING_AFTER_RESET, arg=event, offset=40)
         after = visit(chain_index, gap=RECOVERY_CYCLES + 8, note="first visit after the reset")
         expect(after, rejected=False, state="acquired")
-        expect(visit(chain_index), rejected=False, state="checked")
+        checked = visit(chain_index)
+        expect(checked, rejected=False, state=after_check(checked))
         read_rejected(case.visits[-1])
 
     # the gate turned off by control bit 1 in mid-run, then on again
@@ -1482,7 +1487,7 @@ def run_outlier(root):
     # chain in a state other than the one that the visit before it wrote, so a state written to
     # the wrong chain changes a later word. A bad visit right after an acquisition clears the valid
     # bit and leaves the chain young, so its next acquisition is followed as a young chain, and a
-    # bad visit on a checked chain is rejected with the valid bit kept.
+    # bad visit on a chain after its check is rejected with the valid bit kept.
     event = case.reset(DOMAIN_CORE, ANCHOR_RING, len(case.packets) - 1, 20)
     case.packets_seen = len(case.packets)
     for chain_index in range(64):
@@ -1490,14 +1495,15 @@ def run_outlier(root):
             chain_index == 0) else {"gap": 0}
         expect(visit(chain_index, note="acquisition of the sweep over every chain", **start), state="acquired")
     for pair in range(32):
-        expect(visit(2 * pair, gap=0), rejected=False, state="checked")
+        checked = visit(2 * pair, gap=0)
+        expect(checked, rejected=False, state=after_check(checked))
         bad = visit(2 * pair + 1, scaled(chains[2 * pair + 1]), gap=0,
                     note="bad visit after an acquisition, after a visit that left another chain young")
         expect(bad, rejected=True, valid=False, state="young")
     for pair in range(32):
         expect(visit(2 * pair + 1, gap=0), rejected=False, valid=True, state="young")
         bad = visit(2 * pair, scaled(chains[2 * pair]), gap=0,
-                    note="bad visit on a checked chain, after an acquisition of another chain")
+                    note="bad visit after a passed check, after an acquisition of another chain")
         expect(bad, rejected=True, valid=True, state="suspect")
     for pair in range(32):
         expect(visit(2 * pair, gap=0), rejected=False, valid=True)
@@ -1876,6 +1882,55 @@ def run_young_settle(root, seed=102):
     tracking_report(case, dict(enumerate(chains)))
 
 
+def run_change_after_check(root, seed=107):
+    """Chains near init_delay of a centred reference and of the numeric run's carrier: a gain glitch of 1.5,
+    1.25 or 0.67 times on the visit after a passed check is rejected with the valid bit kept and the next good
+    word held to the word with it missed, and a gain step of 3 dB there is within the bar of a restart by the
+    third visit from the step."""
+    bar_error = first_acquisition_error()
+    centred = band_limited_table(seed, 200, 0, 4000, TABLE_SIZE // 2)
+    offset_carrier = band_limited_table(seed + 1, 100, 60, 4000, TABLE_SIZE // 2)
+    case = Case("change_after_check", seed, centred + offset_carrier)
+    chains = [random_chain(case.rng) for _ in range(12)]
+    for chain in chains:
+        chain.delay *= 0.08
+        chain.drift = 0.0
+    regions = lambda: {index: {"offset": case.rng.randrange(64, TABLE_SIZE // 2 - SAMPLES - 64) + (
+        TABLE_SIZE // 2 if index >= 6 else 0)} for index in range(len(chains))}
+    factors = {0: 1.5, 1: 1.25, 2: 0.67, 6: 1.5, 7: 1.25, 8: 0.67}
+    stepped = [Chain(c.gain * 10 ** (3 / 20), c.phase, c.delay, c.drift) if index not in factors else c
+               for index, c in enumerate(chains)]
+    start = case.next_time(300)
+    sweep_round(case, chains, start, 0, "acquisition", regions())
+    checks = sweep_round(case, chains, start, 1, "passes the check", regions())
+    missed = case.shadow()
+    seen = [Chain(c.gain * factors[index], c.phase, c.delay, c.drift) if index in factors else stepped[index]
+            for index, c in enumerate(chains)]
+    changes = sweep_round(case, seen, start, 2, "gain glitch, or the first visit of a gain step", regions())
+    for change in changes:
+        assert MODEL is GateOffModel or change.rejected and case.chain_view(change.chain)[:3:2] == (
+            True, top.ekf.SUSPECT), "change_after_check: the change on chain %d is kept" % change.chain
+    after = [chains[index] if index in factors else stepped[index] for index in range(len(chains))]
+    goods = sweep_round(case, after, start, 3, "good visit after the glitch, or the second of the step", regions())
+    for good in goods:
+        if good.chain in factors:
+            case.bar(good, case.replay(missed, good), "missed", gain=0.01, delay_lsb=1, kind=BAR_MUST_SEND)
+    for turn in (4, 5):
+        for visit in sweep_round(case, after, start, turn, "visit %d from the step" % (turn - 1), regions()):
+            if visit.chain not in factors:
+                case.bar(visit, ideal_word(case, stepped[visit.chain], visit), "gain_step", gain=bar_error,
+                         kind=BAR_MUST_SEND)
+    print("  check values under 1/32 of the limit on %d of %d chains, %d changes rejected, rejected count %d" % (
+        sum(bool(v.trace.get("close")) for v in checks), len(checks), sum(v.rejected for v in changes),
+        case.model.rejected))
+    read_young_status(case)
+    case.save(root)
+    for message in case.missed:
+        print("  model misses a bar: %s" % message)
+    assert MODEL is GateOffModel or not case.missed, "change_after_check: the model misses %d bars" % len(case.missed)
+    tracking_report(case, dict(enumerate(after)))
+
+
 RUNS = {
     "capture": run_capture,
     "numeric": run_numeric,
@@ -1901,6 +1956,7 @@ RUNS = {
     "far_retry": run_far_retry,
     "raised_glitch": run_raised_glitch,
     "young_settle": run_young_settle,
+    "change_after_check": run_change_after_check,
 }
 
 

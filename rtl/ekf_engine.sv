@@ -77,6 +77,7 @@ module ekf_engine
   logic outside;
   logic mismatch;
   logic unsettled;
+  logic close;
   logic valid_write;
   logic [CHAIN_STATE_BITS-1:0] state_value;
   logic [64*CHAIN_STATE_BITS-1:0] chain_state;
@@ -138,6 +139,7 @@ module ekf_engine
   logic [31:0] misc_result;
   logic [31:0] integer_result;
   logic integer_flag;
+  logic integer_close;
   logic [31:0] aux_data;
   logic [PORTS-1:0] write_valid;
   logic [PORTS*5-1:0] write_dest;
@@ -180,6 +182,7 @@ module ekf_engine
     .outside        (outside),
     .mismatch       (mismatch),
     .unsettled      (unsettled),
+    .close          (close),
     .gate_off       (gate_off),
     .acquire        (acquire_enable),
     .result_valid   (aux_write_valid && aux_write_dest[5]),
@@ -277,6 +280,7 @@ module ekf_engine
     .acc_ready       (acc_ready),
     .acquire_enable  (acquire_enable),
     .integer_flag    (integer_flag),
+    .integer_close   (integer_close),
     .rom_address     (rom_address),
     .rom_word        (rom_word),
     .lane_valid      (lane_valid),
@@ -299,7 +303,8 @@ module ekf_engine
     .raised          (raised),
     .outside         (outside),
     .mismatch        (mismatch),
-    .unsettled       (unsettled)
+    .unsettled       (unsettled),
+    .close           (close)
   );
 
   // Result ports: one for each FMA, then the shared one
@@ -465,7 +470,8 @@ module ekf_engine
     .b          (unit_b),
     .chain_valid(chain_valid[chain]),
     .result     (integer_result),
-    .flag       (integer_flag)
+    .flag       (integer_flag),
+    .close      (integer_close)
   );
 
   // Check that every unit delivers in the cycle that the schedule expects

@@ -10,11 +10,14 @@ module ekf_integer
   input  logic [31:0] b,
   input  logic        chain_valid,
   output logic [31:0] result,
-  output logic        flag
+  output logic        flag,
+  output logic        close
 );
 
   logic [31:0] difference;
   logic less;
+  logic [31:0] scaled;
+  logic scaled_less;
 
   assign difference = a - b;
 
@@ -22,6 +25,24 @@ module ekf_integer
     .a   (a),
     .b   (b),
     .less(less)
+  );
+
+  // b times 32, by its exponent: zeros, subnormals, infinities and NaNs unchanged, overflow to infinity
+  always_comb begin
+    if (b[30:23] == 8'd0 || b[30:23] == 8'hFF) begin
+      scaled = b;
+    end else if (b[30:23] > 8'd249) begin
+      scaled = {b[31], 8'hFF, 23'd0};
+    end else begin
+      scaled = {b[31], b[30:23] + 8'd5, b[22:0]};
+    end
+  end
+
+  // The second flag of a compare: b times 32 is still less than a
+  ekf_less scaled_compare (
+    .a   (scaled),
+    .b   (a),
+    .less(scaled_less)
   );
 
   // Restart when the chain is invalid or its record is 2^31 sample periods old
@@ -33,6 +54,7 @@ module ekf_integer
         default: result <= a;
       endcase
       flag <= (op == INT_AGE) ? (!chain_valid || difference[31:15] != 17'd0) : less;
+      close <= scaled_less;
     end
   end
 

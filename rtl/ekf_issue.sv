@@ -19,6 +19,7 @@ module ekf_issue
   input  logic                            acc_ready,
   input  logic                            acquire_enable,
   input  logic                            integer_flag,
+  input  logic                            integer_close,
   output logic [LANES*ADDRESS_WIDTH-1:0]  rom_address,
   input  instruction_t [LANES-1:0]        rom_word,
   output logic [LANES-1:0]                lane_valid,
@@ -41,7 +42,8 @@ module ekf_issue
   output logic                            raised,
   output logic                            outside,
   output logic                            mismatch,
-  output logic                            unsettled
+  output logic                            unsettled,
+  output logic                            close
 );
 
   localparam int SHORT_LATENCY = FROM_INT_LATENCY > TO_FIXED_LATENCY ? FROM_INT_LATENCY : TO_FIXED_LATENCY;
@@ -445,6 +447,7 @@ module ekf_issue
       outside <= 1'b0;
       mismatch <= 1'b0;
       unsettled <= 1'b0;
+      close <= 1'b0;
     end else if (schedule[0].valid && schedule[0].flag == FLAG_LOW) begin
       if (schedule[0].dest == GATE_RAISED) begin
         raised <= integer_flag;
@@ -454,6 +457,7 @@ module ekf_issue
       end
       if (schedule[0].dest == GATE_MISMATCH) begin
         mismatch <= integer_flag;
+        close <= integer_close;
       end
       if (schedule[0].dest == GATE_UNSETTLED) begin
         unsettled <= integer_flag;

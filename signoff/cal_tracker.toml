@@ -21,11 +21,12 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # Directed runs that answer mutants which the locked runs miss, the young chain's runs and the outlier
-# gate's runs of a glitch off the band centre, chains away from init_delay and young chains off the centre. A release
+# gate's runs of a glitch off the band centre, chains away from init_delay, young chains off the centre and gain
+# changes after a passed check. A release
 # run counts only the locked bench, so these add to coverage and mutants in this configuration alone.
 # slot_wait is generated at each grade's core period; the others place nothing by it, and both grades
 # run them.
 [[extra_bench]]
 top = "cal_tracker_tb"
 files = ["tb/cal_tracker_tb_pkg.sv", "tb/cal_tracker_west.sv", "tb/cal_tracker_east.sv", "tb/cal_tracker_ring.sv", "tb/cal_tracker_resets.sv", "tb/cal_tracker_tb.sv"]
-plusargs = ["+test=slot_wait", "+test=dead_chain", "+test=rounding_midpoint", "+test=young_sweep", "+test=young_bad", "+test=gate_glitch", "+test=far_delay", "+test=young_offcentre", "+test=glitch_after_check", "+test=far_retry", "+test=raised_glitch", "+test=young_settle"]
+plusargs = ["+test=slot_wait", "+test=dead_chain", "+test=rounding_midpoint", "+test=young_sweep", "+test=young_bad", "+test=gate_glitch", "+test=far_delay", "+test=young_offcentre", "+test=glitch_after_check", "+test=far_retry", "+test=raised_glitch", "+test=young_settle", "+test=change_after_check"]

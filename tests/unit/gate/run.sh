@@ -18,15 +18,23 @@ else
   failed=$((failed + 1))
 fi
 
-# Probe release 2.2's rule, which keeps glitches after a passed check and loses far chains, to see the probes fail
-echo "gate: the same probes on release 2.2's rule, must fail, log in $build/previous.log"
-python3 "$root/model/gate_probes.py" --chains 24 --jobs 4 --previous > "$build/previous.log" 2>&1
-if grep -q '^gate probes: FAIL' "$build/previous.log" && grep -q '^FAIL glitch after a passed check' "$build/previous.log"; then
-  echo "gate: PASS release 2.2's rule fails: $(grep -c '^FAIL' "$build/previous.log") probes, first: $(grep '^FAIL' "$build/previous.log" | head -n 1)"
-  passed=$((passed + 1))
-else
-  echo "gate: FAIL release 2.2's rule was not caught: $(tail -n 2 "$build/previous.log" | tr '\n' ' ')"
-  failed=$((failed + 1))
-fi
+# Probe the rules of releases 2.2 and 2.3, which keep gain changes after a passed check, to see the probes fail
+for release in 2.2 2.3; do
+  log=$build/previous_$release.log
+  echo "gate: the same probes on release $release's rule, must fail, log in $log"
+  python3 "$root/model/gate_probes.py" --chains 24 --jobs 4 --previous $release > "$log" 2>&1
+  if [ "$release" = 2.2 ]; then
+    caught='^FAIL glitch after a passed check'
+  else
+    caught='^FAIL gain times 1.50 after a passed check'
+  fi
+  if grep -q '^gate probes: FAIL' "$log" && grep -q "$caught" "$log"; then
+    echo "gate: PASS release $release's rule fails: $(grep -c '^FAIL' "$log") probes, first: $(grep '^FAIL' "$log" | head -n 1)"
+    passed=$((passed + 1))
+  else
+    echo "gate: FAIL release $release's rule was not caught: $(tail -n 2 "$log" | tr '\n' ' ')"
+    failed=$((failed + 1))
+  fi
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

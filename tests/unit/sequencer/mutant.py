@@ -4,8 +4,10 @@ abort_write (mutant 103 of the sign-off command's draw, 102 before release 2.3, 
 abort to be low, which the state port hides from the top-level bench), restart_acquired (a restart with
 acquisition off leaves an acquired chain, as in release 2.0), retry_acquired (the acquisition after a
 rejection that followed an acquisition is checked again), rejected_cleared (a rejection after an acquisition
-leaves code 0), acquired_confirmed (an acquired chain that passes the check is confirmed at once),
-acquired_young (an acquired chain that passes the check is left young and unprotected, as in release 2.2),
+leaves code 0), acquired_confirmed (an acquired chain that passes the check is confirmed at once whatever
+its check value), close_ignored (an acquired chain whose check value lies far inside its limit is left
+checked, as in release 2.3), acquired_young (an acquired chain that passes the check is left young and
+unprotected, as in release 2.2),
 checked_kept (a checked chain's visits are kept whatever the check gives), checked_cleared (a rejection of a
 checked chain clears the valid bit), checked_unsettled (a checked chain is confirmed by a visit that is not
 settled), young_counted (a young chain counts a visit as settled whatever its flags), settled_once (one
@@ -27,10 +29,12 @@ CHANGES = {
                        "      state_value = acquire ? CHAIN_ACQUIRED : CHAIN_YOUNG;\n"),
     "rejected_cleared": ("        state_value = CHAIN_RETRY;\n",
                          "        state_value = CHAIN_INVALID;\n"),
-    "acquired_confirmed": ("      state_value = CHAIN_CHECKED;\n    end else if (was_state == CHAIN_CHECKED) begin\n",
-                           "      state_value = CHAIN_CONFIRMED;\n    end else if (was_state == CHAIN_CHECKED) begin\n"),
-    "acquired_young": ("      state_value = CHAIN_CHECKED;\n    end else if (was_state == CHAIN_CHECKED) begin\n",
-                       "      state_value = CHAIN_YOUNG;\n    end else if (was_state == CHAIN_CHECKED) begin\n"),
+    "acquired_confirmed": ("      state_value = close ? CHAIN_CONFIRMED : CHAIN_CHECKED;\n",
+                           "      state_value = CHAIN_CONFIRMED;\n"),
+    "close_ignored": ("      state_value = close ? CHAIN_CONFIRMED : CHAIN_CHECKED;\n",
+                      "      state_value = CHAIN_CHECKED;\n"),
+    "acquired_young": ("      state_value = close ? CHAIN_CONFIRMED : CHAIN_CHECKED;\n",
+                       "      state_value = CHAIN_YOUNG;\n"),
     "checked_kept": ("    end else if (was_state == CHAIN_ACQUIRED || was_state == CHAIN_CHECKED) begin\n      reject = mismatch;\n",
                      "    end else if (was_state == CHAIN_ACQUIRED) begin\n      reject = mismatch;\n"),
     "checked_cleared": ("      if (was_state == CHAIN_CONFIRMED || was_state == CHAIN_CHECKED) begin\n        state_value = CHAIN_SUSPECT;\n",
