@@ -16,7 +16,7 @@ C_FRAC = 0x37800000
 C_GATE = 0x3DE38E39
 C_PROMPT_LIMIT = 0x42000000
 C_CHECK_LIMIT = 0x3EC00000
-# a check value times this, still under its limit, confirms an acquired chain at once
+# a check value times this under its limit, with a still delay, confirms an acquired chain at once
 C_CLOSE_SCALE = 0x42000000
 
 # chain states beside the valid bit, in the order of their codes
@@ -201,9 +201,10 @@ def gate_outcome(chain_state, gate_on, flags):
         after = {CONFIRMED: SUSPECT, ACQUIRED: YOUNG, CHECKED: SUSPECT}.get(base)
         return True, base in (CONFIRMED, CHECKED), after
     # P after an acquisition is too wide for n to mean anything yet; a check value under 1/32 of its
-    # limit shows a chain near the delay it was acquired at, which is confirmed at once
+    # limit and a delay innovation within three standard deviations of the delay noise show a chain
+    # near the delay it was acquired at, which is confirmed at once
     if chain_state == ACQUIRED:
-        return False, True, CONFIRMED if flags["close"] else CHECKED
+        return False, True, CONFIRMED if flags["close"] and flags["still"] else CHECKED
     settled = not (flags["unsettled"] or flags["raised"] or flags["mismatch"])
     # a checked chain agreed with its acquisition and is confirmed by a settled visit; a young chain,
     # which nothing has checked, by two settled visits in a row
@@ -286,6 +287,7 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
     check_close = False
     prompt_beyond = False
     raised = False
+    still = False
     unsettled = False
     if not low:
         inverse_er = recip(er)
@@ -316,6 +318,8 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
             # take up a delay step that the predicted delay variance cannot explain
             needed = fma(y_d, mul(y_d, C_GATE), neg(config["r_delay"]))
             raised = fp32.less(p[2, 2], needed)
+            # the delay innovation within three standard deviations of the delay measurement noise
+            still = fp32.less(needed, 0)
             p[2, 2], _, _ = fp32.misc(fp32.MISC_MAX, p[2, 2], needed)
 
             # prompt innovation against the acquired response
@@ -343,6 +347,7 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
             unsettled = fp32.less(C_PROMPT_LIMIT, mul(mul(normalized, C_PROMPT_LIMIT), C_GATE))
             trace["normalized"] = normalized
             trace["raised"] = raised
+            trace["still"] = still
             trace["unsettled"] = unsettled
             trace["after_q"] = list(state)
             y_d = fma(neg(dot(row_d, gains)), y_q, y_d)
@@ -371,7 +376,7 @@ def process_visit(record_words, descriptor, accumulators, config, trace=None, ch
     state_after = chain_state
     if not restart and not low:
         flags = {"outside": prompt_beyond, "unsettled": unsettled, "raised": raised, "mismatch": check_beyond,
-                 "close": check_close}
+                 "close": check_close, "still": still}
         rejected, valid_after, state_after = gate_outcome(chain_state, gate_on, flags)
     trace["rejected"] = rejected
     if rejected:

@@ -113,7 +113,8 @@ def check_ratio(job):
     case.offer(0, chain, time=start)
     check = case.offer(0, chain, time=start + SWEEP_INTERVAL)
     value, limit = check.trace["check"]
-    return {"ratio": fp32.to_float(value) / fp32.to_float(limit), "state": case.chain_view(0)[2]}
+    return {"ratio": fp32.to_float(value) / fp32.to_float(limit), "state": case.chain_view(0)[2],
+            "close": check.trace["close"], "delay": abs(fp32.to_float(check.trace["y_d"][0]))}
 
 
 def glitch_on_confirmed(job):
@@ -220,6 +221,12 @@ def release_23_gate_outcome(chain_state, gate_on, flags):
     return CURRENT_GATE_OUTCOME(chain_state, gate_on, dict(flags, close=False))
 
 
+def close_gate_outcome(chain_state, gate_on, flags):
+    """A rule that confirms at once on the check value alone, which loses far chains of a carrier away
+    from the band centre, whose acquisition takes the delay offset as a phase."""
+    return CURRENT_GATE_OUTCOME(chain_state, gate_on, dict(flags, still=True))
+
+
 CURRENT_GATE_OUTCOME = ekf.gate_outcome
 
 
@@ -250,6 +257,8 @@ def init_worker(bar_error, previous):
         ekf.restart_state = previous_restart_state
     elif previous == "2.3":
         ekf.gate_outcome = release_23_gate_outcome
+    elif previous == "close":
+        ekf.gate_outcome = close_gate_outcome
 
 
 def main():
@@ -257,7 +266,8 @@ def main():
     parser.add_argument("--chains", type=int, default=40, help="chains of each probe and setting")
     parser.add_argument("--jobs", type=int, default=8, help="processes")
     parser.add_argument("--seed", type=int, default=500, help="first seed")
-    parser.add_argument("--previous", choices=("2.2", "2.3"), help="probe an earlier release's rule, to see the probes fail")
+    parser.add_argument("--previous", choices=("2.2", "2.3", "close"),
+                        help="probe an earlier release's rule, or the check value alone, to see the probes fail")
     parser.add_argument("probes", nargs="*", default=["confirm", "glitch", "change", "gain", "exempt", "step", "far",
                                                       "young"])
     arguments = parser.parse_args()
@@ -269,12 +279,15 @@ def main():
     with multiprocessing.Pool(arguments.jobs, init_worker, (bar_error, arguments.previous)) as pool:
         if "confirm" in arguments.probes:
             for reference in REFERENCES:
-                for delay in (0.05, 0.1, 0.15, 0.2, 0.3, 0.5, 1.0):
+                for delay in (0.05, 0.1, 0.15, 0.2, 0.3, 0.5, 1.0, 1.5, 2.0):
                     results = pool.map(check_ratio, [(reference, delay * (1 if s % 2 else -1), s) for s in seeds])
                     confirmed = sum(r["state"] == ekf.CONFIRMED for r in results)
+                    close = [r for r in results if r["close"]]
                     print("check after the acquisition, %.2f sample from init_delay, %s: %d of %d confirmed at once, "
-                          "c/L up to %.4f" % (delay, reference, confirmed, len(results),
-                                              max(r["ratio"] for r in results)), flush=True)
+                          "c/L %.4f to %.4f, %d close with |y_d| %.3f to %.3f" % (
+                              delay, reference, confirmed, len(results), min(r["ratio"] for r in results),
+                              max(r["ratio"] for r in results), len(close), min((r["delay"] for r in close), default=0),
+                              max((r["delay"] for r in close), default=0)), flush=True)
                     if delay <= 0.05 and confirmed < len(results):
                         failures.append("check of a chain near init_delay on the %s reference" % reference)
         if "glitch" in arguments.probes:
@@ -332,10 +345,18 @@ def main():
                                      sorted(set(str(r["state_before"]) for r in results))), flush=True)
         if "far" in arguments.probes:
             for reference in REFERENCES:
-                for delay in (0.2, 0.4, 0.5, 0.7, 0.8, 1.0, 1.5):
+                for delay in (0.2, 0.4, 0.5, 0.7, 0.8, 1.0, 1.2, 1.5):
                     jobs = [(reference, delay * (1 if s % 2 else -1), s) for s in seeds]
                     results = pool.map(far_chain, jobs)
                     report_followed("far chain %.1f sample, %s" % (delay, reference), results, 1, failures)
+        if "beyond" in arguments.probes:
+            # chains 2 samples away, where a checked chain that fails the check while it converges can cycle
+            # through suspect and a new acquisition; reported, not counted as failures of these probes
+            for reference in REFERENCES:
+                jobs = [(reference, 2.0 * (1 if s % 2 else -1), s) for s in seeds]
+                results = pool.map(far_chain, jobs)
+                beyond = []
+                report_followed("beyond the probes' reach, far chain 2.0 samples, %s" % reference, results, 1, beyond)
         if "young" in arguments.probes:
             for reference, offsets in (("60 MHz", (0.5, 1.0, 1.2)), ("centred", (1.0, 1.3, 1.4))):
                 for offset in offsets:

@@ -1344,8 +1344,8 @@ def run_outlier(root):
         return case.bar(visit_record, ideal_word(case, chain, visit_record), group, gain=bar_error, kind=kind)
 
     def after_check(visit_record):
-        # a check value far inside its limit confirms the chain at once
-        return "confirmed" if visit_record.trace.get("close") else "checked"
+        # a check value far inside its limit with a still delay confirms the chain at once
+        return "confirmed" if visit_record.trace.get("close") and visit_record.trace.get("still") else "checked"
 
     def confirmed(chain_index, count=3):
         for _ in range(count):
@@ -1920,9 +1920,9 @@ def run_change_after_check(root, seed=107):
             if visit.chain not in factors:
                 case.bar(visit, ideal_word(case, stepped[visit.chain], visit), "gain_step", gain=bar_error,
                          kind=BAR_MUST_SEND)
-    print("  check values under 1/32 of the limit on %d of %d chains, %d changes rejected, rejected count %d" % (
-        sum(bool(v.trace.get("close")) for v in checks), len(checks), sum(v.rejected for v in changes),
-        case.model.rejected))
+    print("  confirmed at once by the check on %d of %d chains, %d changes rejected, rejected count %d" % (
+        sum(bool(v.trace.get("close") and v.trace.get("still")) for v in checks), len(checks),
+        sum(v.rejected for v in changes), case.model.rejected))
     read_young_status(case)
     case.save(root)
     for message in case.missed:

@@ -78,6 +78,7 @@ module ekf_engine
   logic mismatch;
   logic unsettled;
   logic close;
+  logic still;
   logic valid_write;
   logic [CHAIN_STATE_BITS-1:0] state_value;
   logic [64*CHAIN_STATE_BITS-1:0] chain_state;
@@ -140,6 +141,7 @@ module ekf_engine
   logic [31:0] integer_result;
   logic integer_flag;
   logic integer_close;
+  logic integer_below;
   logic [31:0] aux_data;
   logic [PORTS-1:0] write_valid;
   logic [PORTS*5-1:0] write_dest;
@@ -183,6 +185,7 @@ module ekf_engine
     .mismatch       (mismatch),
     .unsettled      (unsettled),
     .close          (close),
+    .still          (still),
     .gate_off       (gate_off),
     .acquire        (acquire_enable),
     .result_valid   (aux_write_valid && aux_write_dest[5]),
@@ -281,6 +284,7 @@ module ekf_engine
     .acquire_enable  (acquire_enable),
     .integer_flag    (integer_flag),
     .integer_close   (integer_close),
+    .integer_below   (integer_below),
     .rom_address     (rom_address),
     .rom_word        (rom_word),
     .lane_valid      (lane_valid),
@@ -304,7 +308,8 @@ module ekf_engine
     .outside         (outside),
     .mismatch        (mismatch),
     .unsettled       (unsettled),
-    .close           (close)
+    .close           (close),
+    .still           (still)
   );
 
   // Result ports: one for each FMA, then the shared one
@@ -471,7 +476,8 @@ module ekf_engine
     .chain_valid(chain_valid[chain]),
     .result     (integer_result),
     .flag       (integer_flag),
-    .close      (integer_close)
+    .close      (integer_close),
+    .below      (integer_below)
   );
 
   // Check that every unit delivers in the cycle that the schedule expects

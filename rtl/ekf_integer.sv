@@ -11,13 +11,15 @@ module ekf_integer
   input  logic        chain_valid,
   output logic [31:0] result,
   output logic        flag,
-  output logic        close
+  output logic        close,
+  output logic        below
 );
 
   logic [31:0] difference;
   logic less;
   logic [31:0] scaled;
   logic scaled_less;
+  logic below_zero;
 
   assign difference = a - b;
 
@@ -45,6 +47,13 @@ module ekf_integer
     .less(scaled_less)
   );
 
+  // The third flag of a compare: b is less than zero
+  ekf_less below_compare (
+    .a   (b),
+    .b   (32'd0),
+    .less(below_zero)
+  );
+
   // Restart when the chain is invalid or its record is 2^31 sample periods old
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -55,6 +64,7 @@ module ekf_integer
       endcase
       flag <= (op == INT_AGE) ? (!chain_valid || difference[31:15] != 17'd0) : less;
       close <= scaled_less;
+      below <= below_zero;
     end
   end
 

@@ -20,6 +20,7 @@ module ekf_issue
   input  logic                            acquire_enable,
   input  logic                            integer_flag,
   input  logic                            integer_close,
+  input  logic                            integer_below,
   output logic [LANES*ADDRESS_WIDTH-1:0]  rom_address,
   input  instruction_t [LANES-1:0]        rom_word,
   output logic [LANES-1:0]                lane_valid,
@@ -43,7 +44,8 @@ module ekf_issue
   output logic                            outside,
   output logic                            mismatch,
   output logic                            unsettled,
-  output logic                            close
+  output logic                            close,
+  output logic                            still
 );
 
   localparam int SHORT_LATENCY = FROM_INT_LATENCY > TO_FIXED_LATENCY ? FROM_INT_LATENCY : TO_FIXED_LATENCY;
@@ -448,9 +450,14 @@ module ekf_issue
       mismatch <= 1'b0;
       unsettled <= 1'b0;
       close <= 1'b0;
+      still <= 1'b0;
     end else if (schedule[0].valid && schedule[0].flag == FLAG_LOW) begin
+      // The delay step test's compare also tells whether the delay innovation lies within three
+      // standard deviations of the delay noise (its operand y_d y_d C_gate - r_delay below zero), and
+      // the check's whether 32 c < L
       if (schedule[0].dest == GATE_RAISED) begin
         raised <= integer_flag;
+        still <= integer_below;
       end
       if (schedule[0].dest == GATE_OUTSIDE) begin
         outside <= integer_flag;

@@ -40,6 +40,7 @@ module ekf_sequencer
   input  logic          mismatch,
   input  logic          unsettled,
   input  logic          close,
+  input  logic          still,
   input  logic          gate_off,
   input  logic          acquire,
   input  logic          result_valid,
@@ -106,7 +107,7 @@ module ekf_sequencer
   end
 
   // A young chain is followed as with the gate off, and a checked chain (an acquired chain whose
-  // next visit passed the check, but not far inside its limit) is judged by the check, until settled
+  // next visit passed the check, but not close with a still delay) is judged by the check, until settled
   // visits confirm either: one for a checked chain, two in a row for a young one
   assign settled = !unsettled && !raised && !mismatch;
 
@@ -150,8 +151,9 @@ module ekf_sequencer
       state_value = was_state;
     end else if (was_state == CHAIN_ACQUIRED) begin
       // P after an acquisition is too wide for n to mean anything yet. A check value under 1/32 of
-      // its limit shows a chain near the delay it was acquired at, which is confirmed at once.
-      state_value = close ? CHAIN_CONFIRMED : CHAIN_CHECKED;
+      // its limit and a delay innovation within three standard deviations of the delay noise show a
+      // chain near the delay it was acquired at, which is confirmed at once.
+      state_value = close && still ? CHAIN_CONFIRMED : CHAIN_CHECKED;
     end else if (was_state == CHAIN_CHECKED) begin
       state_value = settled ? CHAIN_CONFIRMED : CHAIN_CHECKED;
     end else if (was_state == CHAIN_YOUNG) begin

@@ -36,5 +36,27 @@ for release in 2.2 2.3; do
     failed=$((failed + 1))
   fi
 done
+# Far chains on seeds where the 60 MHz carrier's acquisition takes a delay offset of 1.5 samples as a phase,
+# so the check value alone would confirm the chain at once: the rule passes them, and the rule that
+# ignores the delay innovation must fail
+log=$build/far_580.log
+echo "gate: far chain probes from seed 580, log in $log"
+if python3 "$root/model/gate_probes.py" --chains 24 --jobs 4 --seed 580 far > "$log" 2>&1; then
+  echo "gate: PASS $(grep -c '^far chain' "$log") settings, $(grep '^gate probes' "$log")"
+  passed=$((passed + 1))
+else
+  echo "gate: FAIL $(grep -E '^FAIL|^gate probes|Error' "$log" | head -n 4 | tr '\n' ' ')"
+  failed=$((failed + 1))
+fi
+log=$build/previous_close.log
+echo "gate: the same on the check value alone, must fail, log in $log"
+python3 "$root/model/gate_probes.py" --chains 24 --jobs 4 --seed 580 --previous close far > "$log" 2>&1
+if grep -q '^gate probes: FAIL' "$log" && grep -q '^FAIL far chain 1.5 sample, 60 MHz' "$log"; then
+  echo "gate: PASS the check value alone fails: $(grep '^FAIL' "$log" | head -n 1)"
+  passed=$((passed + 1))
+else
+  echo "gate: FAIL the check value alone was not caught: $(tail -n 2 "$log" | tr '\n' ' ')"
+  failed=$((failed + 1))
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Vectors of the integer unit's compare: a, b, the less flag and the close flag (b times 32 less
-than a), from the filter model's rules"""
+"""Vectors of the integer unit's compare: a, b, the less flag, the close flag (b times 32 less than a)
+and the below flag (b less than zero), from the filter model's rules"""
 
 import os
 import random
@@ -49,7 +49,8 @@ def main():
             a &= 0xFFFFFFFF
             less = fp32.less(a, b)
             close = fp32.less(ekf.mul(b, ekf.C_CLOSE_SCALE), a)
-            out.write("%08x %08x %d %d\n" % (a, b, less, close))
+            below = fp32.less(b, 0)
+            out.write("%08x %08x %d %d %d\n" % (a, b, less, close, below))
     print("integer: %d vectors in %s" % (len(pairs), sys.argv[1]))
 
 

@@ -11,6 +11,7 @@ module integer_tb;
   logic [31:0] result;
   logic        flag;
   logic        close;
+  logic        below;
 
   ekf_integer dut (
     .clk        (clk),
@@ -21,7 +22,8 @@ module integer_tb;
     .chain_valid(1'b1),
     .result     (result),
     .flag       (flag),
-    .close      (close)
+    .close      (close),
+    .below      (below)
   );
 
   initial begin
@@ -30,7 +32,7 @@ module integer_tb;
     int count;
     int errors;
     logic [31:0] va, vb;
-    int want_less, want_close;
+    int want_less, want_close, want_below;
     if (!$value$plusargs("vectors=%s", path)) path = "vectors.txt";
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -40,18 +42,18 @@ module integer_tb;
     end
     count = 0;
     errors = 0;
-    while ($fscanf(file, "%h %h %d %d\n", va, vb, want_less, want_close) == 4) begin
+    while ($fscanf(file, "%h %h %d %d %d\n", va, vb, want_less, want_close, want_below) == 5) begin
       a = va;
       b = vb;
       in_valid = 1'b1;
       #1 clk = 1'b1;
       #1 clk = 1'b0;
       in_valid = 1'b0;
-      if (flag !== 1'(want_less) || close !== 1'(want_close)) begin
+      if (flag !== 1'(want_less) || close !== 1'(want_close) || below !== 1'(want_below)) begin
         errors++;
         if (errors <= 10) begin
-          $display("FAIL a %08x b %08x: less %0d close %0d, expected %0d and %0d", va, vb, flag, close, want_less,
-                   want_close);
+          $display("FAIL a %08x b %08x: less %0d close %0d below %0d, expected %0d, %0d and %0d", va, vb, flag, close,
+                   below, want_less, want_close, want_below);
         end
       end
       count++;

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Integer unit: the less flag and the close flag of a compare against the filter model
+# Integer unit: the less, close and below flags of a compare against the filter model
 set -u
 export PYTHONDONTWRITEBYTECODE=1
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -22,7 +22,7 @@ build_bench() {
 }
 
 python3 "$here/gen_vectors.py" "$build/vectors.txt" 1 || exit 1
-for name in scale_16 no_overflow; do
+for name in scale_16 no_overflow below_sign; do
   python3 "$here/mutant.py" $name rtl/ekf_integer.sv "$build/$name.sv" || exit 1
 done
 
@@ -41,7 +41,7 @@ else
   failed=$((failed + 1))
 fi
 
-for name in scale_16 no_overflow; do
+for name in scale_16 no_overflow below_sign; do
   echo "integer: the same with mutant $name, must fail"
   if build_bench "$build/$name" "$build/$name.sv"; then
     log=$build/$name/run.log

@@ -9,7 +9,8 @@ module miter
   input  logic acc_ready,
   input  logic acquire_enable,
   input  logic integer_flag,
-  input  logic integer_close
+  input  logic integer_close,
+  input  logic integer_below
 );
 
   logic [ADDRESS_WIDTH-1:0] good_address, bad_address;
@@ -24,31 +25,33 @@ module miter
   logic [1:0]               good_aux_early, bad_aux_early;
   logic [3:0]               good_aux_port, bad_aux_port;
   logic [2:0]               good_unit, bad_unit;
-  logic [16:0]              good_rest, bad_rest;
+  logic [17:0]              good_rest, bad_rest;
 
   ekf_program good_program (.address(good_address), .word(good_word[0]));
   ekf_program bad_program (.address(bad_address), .word(bad_word[0]));
 
   ekf_issue #(.LANES(1)) good (
-    .clk, .rst, .start, .acc_ready, .acquire_enable, .integer_flag, .integer_close,
+    .clk, .rst, .start, .acc_ready, .acquire_enable, .integer_flag, .integer_close, .integer_below,
     .rom_address(good_address), .rom_word(good_word), .lane_valid(good_lane_valid),
     .lane_op(good_lane_op), .lane_early(good_early), .lane_late(good_late), .lane_port(good_port),
     .aux_valid(good_aux_valid), .aux_op(good_aux_op), .aux_early(good_aux_early),
     .aux_early_port(good_aux_port), .aux_write_valid(good_rest[0]), .aux_write_dest(good_rest[6:1]),
     .aux_write_unit(good_unit), .aux_write_second(good_rest[7]), .floor_pulse(good_rest[8]),
     .end_pulse(good_rest[9]), .restart(good_rest[10]), .low(good_rest[11]), .raised(good_rest[12]),
-    .outside(good_rest[13]), .mismatch(good_rest[14]), .unsettled(good_rest[15]), .close(good_rest[16])
+    .outside(good_rest[13]), .mismatch(good_rest[14]), .unsettled(good_rest[15]), .close(good_rest[16]),
+    .still(good_rest[17])
   );
 
   ekf_issue_mutant #(.LANES(1)) bad (
-    .clk, .rst, .start, .acc_ready, .acquire_enable, .integer_flag, .integer_close,
+    .clk, .rst, .start, .acc_ready, .acquire_enable, .integer_flag, .integer_close, .integer_below,
     .rom_address(bad_address), .rom_word(bad_word), .lane_valid(bad_lane_valid),
     .lane_op(bad_lane_op), .lane_early(bad_early), .lane_late(bad_late), .lane_port(bad_port),
     .aux_valid(bad_aux_valid), .aux_op(bad_aux_op), .aux_early(bad_aux_early),
     .aux_early_port(bad_aux_port), .aux_write_valid(bad_rest[0]), .aux_write_dest(bad_rest[6:1]),
     .aux_write_unit(bad_unit), .aux_write_second(bad_rest[7]), .floor_pulse(bad_rest[8]),
     .end_pulse(bad_rest[9]), .restart(bad_rest[10]), .low(bad_rest[11]), .raised(bad_rest[12]),
-    .outside(bad_rest[13]), .mismatch(bad_rest[14]), .unsettled(bad_rest[15]), .close(bad_rest[16])
+    .outside(bad_rest[13]), .mismatch(bad_rest[14]), .unsettled(bad_rest[15]), .close(bad_rest[16]),
+    .still(bad_rest[17])
   );
 
   // Compare every output. A port number counts only where its operand is taken from a port.

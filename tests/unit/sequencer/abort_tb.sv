@@ -86,6 +86,7 @@ module abort_tb;
     .mismatch       (1'b0),
     .unsettled      (1'b0),
     .close          (1'b0),
+    .still          (1'b0),
     .gate_off       (1'b0),
     .acquire        (1'b1),
     .result_valid   (1'b0),

@@ -45,6 +45,7 @@ module decision_tb;
   logic          mismatch = 1'b0;
   logic          unsettled = 1'b0;
   logic          close = 1'b0;
+  logic          still = 1'b0;
   logic          gate_off = 1'b0;
   logic          acquire = 1'b1;
   logic          ram_read;
@@ -118,6 +119,7 @@ module decision_tb;
     .mismatch       (mismatch),
     .unsettled      (unsettled),
     .close          (close),
+    .still          (still),
     .gate_off       (gate_off),
     .acquire        (acquire),
     .result_valid   (1'b0),
@@ -152,6 +154,7 @@ module decision_tb;
     logic       raised;
     logic       unsettled;
     logic       close;
+    logic       still;
   } inputs_t;
 
   typedef struct packed {
@@ -189,7 +192,7 @@ module decision_tb;
     end else if (in.low) begin
       out.state = in.was;
     end else if (in.was == ACQUIRED) begin
-      out.state = in.close ? CONFIRMED : CHECKED;
+      out.state = in.close && in.still ? CONFIRMED : CHECKED;
     end else if (in.was == CHECKED) begin
       out.state = settled ? CONFIRMED : CHECKED;
     end else if (in.was == YOUNG) begin
@@ -219,8 +222,8 @@ module decision_tb;
   function automatic string describe(inputs_t in, logic was_valid);
     return {$sformatf("%s chain, valid %0d, restart %0d low %0d bad %0d gate_off %0d acquire %0d",
                       state_name(in.was), was_valid, in.restart, in.low, in.bad, in.gate_off, in.acquire),
-            $sformatf(" mismatch %0d outside %0d raised %0d unsettled %0d close %0d", in.mismatch, in.outside,
-                      in.raised, in.unsettled, in.close)};
+            $sformatf(" mismatch %0d outside %0d raised %0d unsettled %0d close %0d still %0d", in.mismatch,
+                      in.outside, in.raised, in.unsettled, in.close, in.still)};
   endfunction
 
   initial begin
@@ -317,6 +320,7 @@ module decision_tb;
     mismatch = 1'b0;
     unsettled = 1'b0;
     close = 1'b0;
+    still = 1'b0;
     repeat (1 + $urandom % 4) tick();
     restart = in.restart;
     repeat (1 + $urandom % 6) tick();
@@ -327,6 +331,7 @@ module decision_tb;
     corr_done = 1'b0;
     repeat ($urandom % 6) tick();
     raised = in.raised;
+    still = in.still;
     mismatch = in.mismatch;
     close = in.close;
     repeat ($urandom % 3) tick();
@@ -407,7 +412,7 @@ module decision_tb;
     // always restarts
     $display("decision: %0d combinations of state and flags", STATES << ($bits(inputs_t) - 3));
     for (int code = 0; code < (STATES << ($bits(inputs_t) - 3)); code++) begin
-      in = inputs_t'(13'(code));
+      in = inputs_t'(14'(code));
       chain_index = $urandom % 64;
       for (int other = 0; other < 64; other++) begin
         chain_state[other*3 +: 3] = 3'($urandom);
@@ -417,7 +422,7 @@ module decision_tb;
       chain_valid[chain_index] = valid_of(in.was);
       if (!valid_of(in.was)) in.restart = 1'b1;
       visit(6'(chain_index), in);
-      if (code % 1024 == 1023) begin
+      if (code % 2048 == 2047) begin
         $display("decision: %0d visits, %0d rejected, %0d errors", visit_count, want_rejected, errors);
       end
     end
@@ -428,7 +433,7 @@ module decision_tb;
     chain_state = '0;
     for (int step = 0; step < 4096; step++) begin
       chain_index = $urandom % 4;
-      in = inputs_t'(13'($urandom));
+      in = inputs_t'(14'($urandom));
       in.was = chain_state[chain_index*3 +: 3];
       in.restart = !chain_valid[chain_index] || ($urandom % 8 == 0);
       in.low = $urandom % 6 == 0;
@@ -468,7 +473,7 @@ module decision_tb;
 
   // watchdog
   initial begin
-    #(longint'(half_ps) * 2 * 1600000);
+    #(longint'(half_ps) * 2 * 3200000);
     $display("FAIL watchdog");
     $display("BENCH FAIL");
     $finish;

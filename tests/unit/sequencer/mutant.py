@@ -5,8 +5,9 @@ abort to be low, which the state port hides from the top-level bench), restart_a
 acquisition off leaves an acquired chain, as in release 2.0), retry_acquired (the acquisition after a
 rejection that followed an acquisition is checked again), rejected_cleared (a rejection after an acquisition
 leaves code 0), acquired_confirmed (an acquired chain that passes the check is confirmed at once whatever
-its check value), close_ignored (an acquired chain whose check value lies far inside its limit is left
-checked, as in release 2.3), acquired_young (an acquired chain that passes the check is left young and
+its check value and delay innovation), close_ignored (an acquired chain whose check value lies far inside
+its limit with a still delay is left checked, as in release 2.3), still_ignored (an acquired chain is
+confirmed at once on its check value alone, whatever its delay innovation), acquired_young (an acquired chain that passes the check is left young and
 unprotected, as in release 2.2),
 checked_kept (a checked chain's visits are kept whatever the check gives), checked_cleared (a rejection of a
 checked chain clears the valid bit), checked_unsettled (a checked chain is confirmed by a visit that is not
@@ -29,11 +30,13 @@ CHANGES = {
                        "      state_value = acquire ? CHAIN_ACQUIRED : CHAIN_YOUNG;\n"),
     "rejected_cleared": ("        state_value = CHAIN_RETRY;\n",
                          "        state_value = CHAIN_INVALID;\n"),
-    "acquired_confirmed": ("      state_value = close ? CHAIN_CONFIRMED : CHAIN_CHECKED;\n",
+    "acquired_confirmed": ("      state_value = close && still ? CHAIN_CONFIRMED : CHAIN_CHECKED;\n",
                            "      state_value = CHAIN_CONFIRMED;\n"),
-    "close_ignored": ("      state_value = close ? CHAIN_CONFIRMED : CHAIN_CHECKED;\n",
+    "close_ignored": ("      state_value = close && still ? CHAIN_CONFIRMED : CHAIN_CHECKED;\n",
                       "      state_value = CHAIN_CHECKED;\n"),
-    "acquired_young": ("      state_value = close ? CHAIN_CONFIRMED : CHAIN_CHECKED;\n",
+    "still_ignored": ("      state_value = close && still ? CHAIN_CONFIRMED : CHAIN_CHECKED;\n",
+                      "      state_value = close ? CHAIN_CONFIRMED : CHAIN_CHECKED;\n"),
+    "acquired_young": ("      state_value = close && still ? CHAIN_CONFIRMED : CHAIN_CHECKED;\n",
                        "      state_value = CHAIN_YOUNG;\n"),
     "checked_kept": ("    end else if (was_state == CHAIN_ACQUIRED || was_state == CHAIN_CHECKED) begin\n      reject = mismatch;\n",
                      "    end else if (was_state == CHAIN_ACQUIRED) begin\n      reject = mismatch;\n"),

@@ -30,7 +30,7 @@ failed=0
 # Make a copy of the sequencer with each mutant that these benches must catch
 mutants=$build/mutants
 mkdir -p "$mutants"
-for name in abort_write restart_acquired retry_acquired rejected_cleared acquired_confirmed close_ignored acquired_young \
+for name in abort_write restart_acquired retry_acquired rejected_cleared acquired_confirmed close_ignored still_ignored acquired_young \
     checked_kept checked_cleared checked_unsettled young_counted settled_once count_kept young_raised young_checked \
     young_tested exempt_kept exempt_outside; do
   python3 "$here/mutant.py" $name rtl/ekf_sequencer.sv "$mutants/$name.sv" || exit 1
@@ -118,9 +118,11 @@ check_mutant retry_acquired "an acquisition after a rejected acquisition that is
 check_mutant rejected_cleared "a rejection after an acquisition that leaves code 0" \
   "acquired chain, valid 1, restart 0 low 0 bad 0 gate_off 0 .*mismatch 1 .*: state_value 0, expected 3"
 check_mutant acquired_confirmed "an acquired chain confirmed at its first measured visit whatever its check value" \
-  "acquired chain, valid 1, restart 0 low 0 bad 0 .*close 0: state_value 1, expected 5"
+  "acquired chain, valid 1, restart 0 low 0 bad 0 .*close 0 still .: state_value 1, expected 5"
 check_mutant close_ignored "an acquired chain left checked though its check value lies far inside the limit" \
-  "acquired chain, valid 1, restart 0 low 0 bad 0 .*close 1: state_value 5, expected 1"
+  "acquired chain, valid 1, restart 0 low 0 bad 0 .*close 1 still 1: state_value 5, expected 1"
+check_mutant still_ignored "an acquired chain confirmed on its check value alone, whatever its delay innovation" \
+  "acquired chain, valid 1, restart 0 low 0 bad 0 .*close 1 still 0: state_value 1, expected 5"
 check_mutant acquired_young "an acquired chain left young, without the check, after a passed check" \
   "acquired chain, valid 1, restart 0 low 0 bad 0 .*: state_value 6, expected [15]"
 check_mutant checked_kept "a checked chain whose visits are kept whatever the check gives" \
@@ -132,11 +134,11 @@ check_mutant checked_unsettled "a checked chain confirmed by a visit that is not
 check_mutant young_counted "a young chain that counts a visit as settled whatever its flags" \
   "young chain, valid 1, restart 0 low 0 bad 0 .*: state_value 7, expected 6"
 check_mutant settled_once "a young chain confirmed by one settled visit" \
-  "young chain, valid 1, restart 0 low 0 bad 0 .*mismatch 0 outside . raised 0 unsettled 0 close .: state_value 1, expected 7"
+  "young chain, valid 1, restart 0 low 0 bad 0 .*mismatch 0 outside . raised 0 unsettled 0 close . still .: state_value 1, expected 7"
 check_mutant count_kept "a visit that is not settled and keeps the count of settled visits" \
   "young once chain, valid 1, restart 0 low 0 bad 0 .*: state_value 7, expected 6"
 check_mutant young_raised "a young chain that counts a visit that raised p22 as settled" \
-  "young chain, valid 1, restart 0 low 0 bad 0 .*mismatch 0 outside . raised 1 unsettled 0 close .: state_value 7, expected 6"
+  "young chain, valid 1, restart 0 low 0 bad 0 .*mismatch 0 outside . raised 1 unsettled 0 close . still .: state_value 7, expected 6"
 check_mutant young_checked "a young chain rejected by the check of an acquired chain" \
   "young chain, valid 1, restart 0 low 0 bad 0 gate_off 0 .*mismatch 1 .*: valid_value 0, expected 1"
 check_mutant young_tested "a young chain held to the test of a confirmed chain" \
