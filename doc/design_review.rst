@@ -337,18 +337,25 @@ specification, and the last column names the test or run that covers it.
      - A young chain holds a chain that nothing has checked: after a restart with acquisition
        off, and after the acquisition that follows a rejection by the check of an acquired
        chain. Its measured visits are kept as with the gate off, and two settled visits in a row
-       (n <= 9, p22 not raised, c <= L) confirm it. After the first kept visit of an acquired
-       chain the chain is checked instead: the check judges its visits and one settled visit
-       confirms it. A raise of p22 shrinks n, P after an acquisition says nothing through n, and
+       (n <= 9, p22 not raised, c <= L) confirm it. The first kept visit of an acquired chain
+       confirms it at once when its check value lies far inside the limit (32 c < L) and its delay
+       innovation within three standard deviations of the delay noise (yD^2 < 9 ``r_delay``), as
+       on a chain near ``init_delay``, so the test of a confirmed chain judges the next visit;
+       otherwise the chain is checked: the check judges its visits and one settled visit confirms
+       it. The delay innovation keeps checked a far chain of a carrier away from the band centre,
+       whose acquisition takes the delay offset as a phase and leaves its check value small. A raise of p22 shrinks n, P after an acquisition says nothing through n, and
        a converging chain's n rises and falls about C_prompt and can dip under 9 once, so neither
        one visit within the prompt test nor one settled visit of a young chain tells that the
        chain has converged (filter chapter, Outlier gate and Young chains). The chain state is a
        3-bit code per chain that holds the valid bit.
      - the young chain bars and gate probes of the reference model, bench runs ``young_sweep``,
-       ``young_bad``, ``far_delay``, ``young_offcentre``, ``glitch_after_check``, ``far_retry``
-       and ``young_settle`` in both extra benches, and the sequencer's unit test, whose mutants
-       include a young chain confirmed by one settled visit, an acquired chain left young after
-       a passed check and a checked chain whose visits are kept whatever the check gives
+       ``young_bad``, ``far_delay``, ``young_offcentre``, ``glitch_after_check``, ``far_retry``,
+       ``young_settle`` and ``change_after_check`` in both extra benches, the integer unit's unit
+       test of the close and below flags, the model's gate probes (with the rule of the check value
+       alone failing from seed 580), and the sequencer's unit test, whose mutants include a young
+       chain confirmed by one settled visit, an acquired chain left young after a passed check, an
+       acquired chain left checked though close and still, one confirmed on its check value alone,
+       and a checked chain whose visits are kept whatever the check gives
    * - DM-3
      - The bar on the existing runs left out the locked run that takes the changed path. The
        ``ring`` run writes ``control`` 0, sets ``init_phase`` 0.25 against chain 10's 0.5 and

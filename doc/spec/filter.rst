@@ -336,8 +336,9 @@ Each chain holds a 3-bit code in ``ekf_chain_valid`` that gives both its state a
    * - 1
      - confirmed
      - set
-     - a kept measured visit of a confirmed or suspect chain, a settled visit of a checked chain, or
-       the second settled visit in a row of a young chain
+     - a kept measured visit of a confirmed or suspect chain, a kept measured visit of an acquired
+       chain that is close and still (32 c < L, yD yD C_gate < ``r_delay``), a settled visit of a
+       checked chain, or the second settled visit in a row of a young chain
    * - 2
      - suspect
      - set
@@ -353,7 +354,8 @@ Each chain holds a 3-bit code in ``ekf_chain_valid`` that gives both its state a
    * - 5
      - checked
      - set
-     - a kept measured visit of an acquired chain, or a visit of a checked chain that is not settled
+     - a kept measured visit of an acquired chain that is not both close and still, or a visit of a
+       checked chain that is not settled
    * - 6
      - young
      - set
@@ -419,11 +421,34 @@ of C_check, because a first visit is correlated at ``init_delay`` and not at the
 delay. The engine forms L and c on every measured visit that does not restart. The same check
 judges every visit of a checked chain and the raised visits of a confirmed or suspect chain.
 
-A kept visit of an acquired chain leaves it checked. Its P then holds one update, but the chain may
+Two compares of the sequence give a second flag each, from the integer unit, with no operation
+added. The compare of c with L also tells whether c lies far inside the limit: the unit scales c
+by 32 through its exponent (zeros, subnormals, infinities and NaNs unchanged, an overflow to
+infinity) and compares the result with L by the same less-than rule, so the visit is close when
+32 c < L, exactly. The delay step test's compare also tells whether its operand [yD [yD C_gate] +
+(-``r_delay``)] is less than zero: the visit is still when the delay innovation lies within three
+standard deviations of the delay measurement noise, yD^2 < 9 ``r_delay`` (about 0.095 sample at
+the reset value).
+
+A kept visit of an acquired chain that is close and still confirms it at once. The acquired
+response then agrees with the visit far better than C_check allows for a first visit correlated
+away from the chain's delay, and the delay measured at the visit agrees with the acquired one,
+which shows a chain near ``init_delay`` whose P, after one update, already gives n its meaning:
+the test of a confirmed chain judges its next visit, so a gain glitch or a gain step there is
+rejected as on any confirmed chain. The check value alone does not tell a far chain on a carrier
+away from the band centre: its acquisition at ``init_delay`` takes most of a delay offset as a
+phase, so its check value can be as small as a near chain's, while the delay innovation shows the
+offset. In the model's gate probes (``model/gate_probes.py``, run at commit ``d035db2``, 200
+chains a setting) a chain 2 samples away on the numeric run's carrier passed with c as low as
+0.0047 L, against up to 0.0058 L at 0.05 sample on a centred reference; the chains that were close
+at 1.5 samples on that carrier had a delay innovation of 0.113 to 0.206 sample, against at most
+0.024 at 0.05 sample on any of the three references. A kept visit of an acquired chain that is not both close and still leaves it
+checked. Its P then holds one update, but the chain may
 still be converging from an acquisition correlated away from its delay, so n can exceed C_prompt
 for some visits while the response follows the prediction. A checked chain's visits are therefore
 judged by the check, which rejects a glitch (c/g^2 near 3) with the valid bit kept and leaves the
-chain suspect, and the first settled visit (below) confirms the chain.
+chain suspect, and the first settled visit (below) confirms the chain. The check admits a change of
+the response smaller than its limit on a checked chain (Limits of the gate).
 
 A first visit more than about one sample from the chain's delay gives an acquired response
 so far off that the next good visit fails the check, and it cannot be told from a bad visit
@@ -461,7 +486,11 @@ rules add no operation.
      - Outcome
      - State after
    * - acquired
-     - c <= L
+     - 32 c < L and yD yD C_gate < ``r_delay``
+     - kept
+     - confirmed
+   * - acquired
+     - c <= L, and 32 c >= L or yD yD C_gate >= ``r_delay``
      - kept
      - checked
    * - acquired
@@ -505,7 +534,7 @@ rules add no operation.
      - rejected, valid bit cleared
      - invalid (code 0)
 
-The five comparisons follow the less-than rule of the variance floor. A NaN in n or c
+The seven comparisons follow the less-than rule of the variance floor. A NaN in n or c
 therefore never rejects a visit, and the check for bad values then clears the valid bit.
 
 A rejected visit writes nothing back, so the record and its times stay, and the valid bit
@@ -602,12 +631,24 @@ numeric run's carrier the raise of p22 left n between 40 and 165, and the check 
 ten. A phase step of 90 degrees gives 2, and a delay beyond the window about 1. A genuine step
 that the check rejects fails it again on the next visit, so it is taken as a genuine change
 and acquired on the third visit. The model's gate probes (``model/gate_probes.py``, run at commit
-``6c3ce56``) repeat these cases on 200 chains each:
+``d035db2``) repeat these cases on 200 chains each:
 glitches at the sixth and at the eleventh visit of chains on a reference 27 MHz above the band
 centre, with delays within 0.1 sample and drift, were all rejected, and the next good word equalled
 the word with the glitch missed; delay steps from 0.3 to 0.9 sample after six visits were all kept
 on the numeric run's carrier and on a centred reference. The ``raised_glitch`` run of the top-level
-testbench holds four such glitches, one with p22 raised and n under C_prompt. With the gate on, the numeric
+testbench holds four such glitches, one with p22 raised and n under C_prompt. On chains within 0.05 sample of
+``init_delay``, which the check confirms at once, gains of 1.25, 1.5 and 0.67 times and a glitch
+of twice the gain at 60 degrees on the visit after a passed check were all rejected, with the
+chain left suspect and the next good word equal to the word with the bad visit missed, and a gain
+step of 3 dB there was within 6.42% of the ideal word by the third visit from the step (at most
+4.38%), on a centred reference and on carriers 27 and 60 MHz above the band centre. A chain that
+the check leaves checked is judged by the check alone until it settles, so a change that the
+check admits (a relative error of the response under 0.61, a gain step of 3 dB among them) is
+kept there as with the gate off; in the probes such chains lay 0.15 sample or more from
+``init_delay``. The
+``change_after_check`` run holds gain glitches of 1.5, 1.25 and 0.67 times and a gain step of
+3 dB on the visit after a passed check, on twelve chains, six on a centred reference and six on
+the numeric run's carrier. With the gate on, the numeric
 run rejects exactly two visits: chain 3's visit with its delay beyond the window, and
 chain 2's next visit after it acquired such a visit. No other visit of these runs is
 rejected, and the delay step visits of the numeric run are raised, kept by the check and equal
@@ -651,7 +692,7 @@ visits in a row confirm a chain, so the table below gives the later of the two.
 
 On a carrier away from the band centre the chain's delay and phase trade against each other
 while it converges, and n rises and falls for longer, at times under C_settle for one visit.
-The model's gate probes (``python3 model/gate_probes.py --chains 200``, run at commit ``6c3ce56``)
+The model's gate probes (``python3 model/gate_probes.py --chains 200``, run at commit ``d035db2``)
 draw 200 chains for each
 offset, with gains from 0.6 to 1.4, delays within 0.05 sample, no drift and 48 visits at the
 sweep's spacing. With the numeric run's carrier at 0.5, 1.0 and 1.2 rad, and on a centred
@@ -663,7 +704,8 @@ top-level testbench holds four such chains at 1.0 rad on that carrier to the gat
 The cost of the rule is that a young chain is not protected until it is confirmed: a bad visit
 is kept as with the gate off. This concerns chains that restart with acquisition off and chains
 that failed the check after their first acquisition. After an acquisition that passed its check
-the chain is checked, and the check rejects a glitch on any of its visits. The ``young_bad`` run
+the chain is confirmed at once when that visit was close and still, and otherwise checked (Outlier
+gate, above). The ``young_bad`` run
 of the top-level testbench contains a bad second visit of a young chain and a glitch right after
 a young chain is confirmed, which is rejected with the valid bit kept.
 
