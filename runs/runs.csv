@@ -23,3 +23,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 024-release-2-2,2026-12-25,d7ab839,final (release 2.2; sign-off at 1 GHz),19.5,0.0,9.9,0,0,15433,70880
 025-release-2-3-trial,2026-12-26,6c3ce56,final (sign-off passed; placed DEF over the density limit; sign-off at 1 GHz),29.5,0.0,14.7,0,0,15313,68317
 026-release-2-3,2026-12-26,c7bd384,final (release 2.3; sign-off at 1 GHz),25.1,0.0,14.1,0,0,15352,69679
+027-release-2-4,2026-12-26,d035db2,final (release 2.4; sign-off at 1 GHz),17.4,0.0,13.8,0,0,15285,68806
