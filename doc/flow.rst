@@ -244,8 +244,8 @@ line for each check and ends with the counts:
      - Passes when
    * - utilization at the floorplan
      - cells and macros of the floorplan DEF are within one point of 54% of the core
-       (``UTILIZATION_TARGET``). Release 2.3's netlist starts at 54.2% on the held outline
-       (floorplan log of run 026)
+       (``UTILIZATION_TARGET``). Release 2.3's netlist started at 54.2% on the held outline
+       (floorplan log of run 026), release 2.4's at 54.4% (run 027)
    * - core aspect
      - the core is 2:1 within 1%
    * - macros legal
@@ -405,7 +405,8 @@ windows that it left above 59% (one point under the floorplan check's limit), in
 57%. The correlator's logic between the west capture macros fills every window within 15 um of the
 west edge to 55% or more, so in run 025 the first pass left the window at (2, 52) um at 62%, which
 the floorplan check of the placed design fails. In run 026 the second pass moves 30 cells and leaves
-59%, at 0.2 ps of placed setup.
+59%, at 0.2 ps of placed setup; in run 027 the first pass leaves 62.7% in its densest window,
+and the second moves 100 cells and leaves 59%.
 
 The placement repair uses LVT and RVT cells alone. The later repairs may take SLVT where a path
 misses, and the routing ECO then gives every SLVT cell its LVT twin again, those with the most

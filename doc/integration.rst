@@ -1,17 +1,18 @@
 Integration notes
 =================
 
-``cal_tracker`` is a flat hard block of 231.876 x 118.26 um in ASAP7, with 69,254 standard cells in release 2.0 (69,679 in release 2.3)
+``cal_tracker`` is a flat hard block of 231.876 x 118.26 um in ASAP7, with 69,254 standard cells in release 2.0 (68,806 in release 2.4)
 and ten SRAMs, three asynchronous clocks and eight scan chains. Release 2.0 is one layout for two
 speed grades of the core clock, 850 MHz and 1,000 MHz, so a part of either grade holds the same
 GDS. This page is for you if you place the block in the radio's chip. The ports,
 registers and ring commands are in *cal_tracker interface*, and the behaviour behind them is in
 *cal_tracker specification*.
 
-Releases 2.2 and 2.3 are new layouts of changed RTL on the same outline, pins and supply straps
-(Release 2.3 and Release 2.2, below), and release 2.1 was release 2.0's layout with a change in the
-metal layers M2 to M5 alone (Release 2.1, below). Unless a figure names run 026, the release run of
-2.3, run 024 or run 021, the figures on this page come from the release runs of 2.0, or from ``make
+Releases 2.2, 2.3 and 2.4 are new layouts of changed RTL on the same outline, pins and supply
+straps (Release 2.4, Release 2.3 and Release 2.2, below), and release 2.1 was release 2.0's layout
+with a change in the metal layers M2 to M5 alone (Release 2.1, below). Unless a figure names run
+027, the release run of 2.4, run 026, run 024 or run 021, the figures on this page come from the
+release runs of 2.0, or from ``make
 views`` on their final database, marked "views": they describe release 2.0's layout and were not
 measured again on the later layouts, apart from the ports, pins, outline, supply straps and
 constraints, which are the same. Run 019, at commit ``9b8b85d``, signed both grades off. Like run
@@ -22,19 +23,55 @@ by the floorplan and are the same in every release. Where a figure depends on th
 given at both grades. Figures that rest on the kit's SRAM models are marked as estimates, for the
 reasons given under Estimates.
 
+Release 2.4
+-----------
+
+Release 2.4 mends the outlier gate's visit after a passed check and is laid out anew on the same
+outline, macro placement, pin order and supply straps. A chain whose visit after its acquisition
+agrees closely with the acquired response (check value under 1/32 of its limit) and whose delay
+innovation lies within three standard deviations of the delay noise is confirmed by that visit,
+so a glitch or a gain step on its next visit is judged as on any confirmed chain; other chains stay
+checked as in release 2.3 (Front end, below, and *cal_tracker specification*, filter chapter,
+Outlier gate). The two tests are second flags of compares that the filter already makes, so the
+cycle counts do not change.
+
+For integration the ports, registers, ring commands, cycle counts, pins, outline and macro
+placement are release 2.2's. The masks are new. The figures of the table come from run 027, the
+release run of 2.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz
+     - 1,000 MHz
+   * - verdict (run 027)
+     - ``SIGNOFF PASS``, 29 checks
+     - ``SIGNOFF PASS``, 29 checks
+   * - setup, hold, worst of both modes
+     - +193.8 ps, +13.8 ps
+     - +17.4 ps, +13.8 ps
+   * - power, workload run
+     - 37.19 mW
+     - 37.63 mW
+   * - latency and visit (core cycles)
+     - 828, 887
+     - 831, 1,043
+   * - standard cells, routed (fill and taps left out)
+     - 68,806
+     - the same layout
+
 Release 2.3
 -----------
 
-Release 2.3 mends the outlier gate again and is laid out anew on the same outline, macro
-placement, pin order and supply straps. A visit that passes the check after an acquisition leaves
-the chain checked, so the check keeps judging its visits and rejects a glitch there; a young chain
-is confirmed by two settled visits in a row; and a visit on which the delay step test raised p22
-is judged by the check alone (Front end, below, and *cal_tracker specification*, filter chapter,
-Outlier gate). The chain state is now a 3-bit code a chain, which holds the valid bit.
+Release 2.3 (run 026) mended the outlier gate again and was laid out anew on the same outline,
+macro placement, pin order and supply straps: a young chain is confirmed by two settled visits in
+a row, a visit on which the delay step test raised p22 is judged by the check alone, and the chain
+state is a 3-bit code a chain, which holds the valid bit.
 
-For integration the ports, registers, ring commands, cycle counts, pins, outline and macro
-placement are release 2.2's. The masks are new. The netlist is synthesized at high effort and has
-fewer cells. The figures of the table come from run 026, the release run of 2.3.
+Its ports, registers, ring commands, cycle counts, pins, outline and macro placement were release
+2.2's. Its netlist was synthesized at high effort and had fewer cells. The figures of the table
+come from run 026, the release run of 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +101,7 @@ Release 2.2
 Release 2.2 (run 024) mended the outlier gate and the readback, and was laid out anew on the same
 outline, macro placement, pin order and supply straps. ``rb_valid`` and bit 1 of register 0x19
 take the chain's valid bit in the cycle in which the record is read, and every output port is
-driven by a buffer at its pin, as every input was already. Its gate left the chain young after a
-passed check and confirmed a young chain by one settled visit, which release 2.3 changes.
+driven by a buffer at its pin, as every input was already.
 
 Release 2.1
 -----------
@@ -230,9 +266,12 @@ next visit acquires it again, so a genuine change of the chain (a new gain or ph
 visits without a word and is followed from the third. A chain whose first visit lies a sample or
 more from ``init_delay`` can fail the check after its acquisition, which costs one visit
 without a word. From the next acquisition it is followed without another rejection, with the
-words that the block with the gate off sends when it restarts at that acquisition. After an
-acquisition that passes its check, each visit is compared with the chain's predicted response
-until the chain settles, so a glitch there is rejected. A chain that restarts with acquisition
+words that the block with the gate off sends when it restarts at that acquisition. A chain near
+``init_delay`` whose visit after its acquisition agrees closely with the acquired response, in
+gain, phase and delay, is confirmed by that visit, so a glitch or a genuine change on the next
+visit is treated as on any confirmed chain. After an acquisition that passes its check otherwise,
+each visit is compared with the chain's predicted response until the chain settles, which admits
+a change of the response smaller than the check's limit. A chain that restarts with acquisition
 off, or that failed the check, is kept as with the gate off until two settled visits in a row
 confirm it, so a bad visit in that time is kept. Bit 1 of ``control`` turns the gate off,
 and the block then answers exactly as release 1.1. It resets to 0, so software that writes 1 to
@@ -603,8 +642,8 @@ Hand-off views
 
 ``make views`` builds the views from the final layout in ``build/final`` into ``build/views``,
 reads each one back and writes the comparison into ``build/views/readback.txt``. It takes the
-final layout as it stands and does not rebuild it, so run ``make final`` first. Run 026 built
-them from release 2.3's layout, and every read-back passed (65 of 65). The results
+final layout as it stands and does not rebuild it, so run ``make final`` first. Run 027 built
+them from release 2.4's layout, and every read-back passed (65 of 65). The results
 below are those of run 016's views of release 2.0. It fails on any
 mismatch and on any check that cannot run. The layout views and the timing model serve both
 grades, and the constraints are written for each grade.

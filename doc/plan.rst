@@ -397,7 +397,9 @@ and wires spare cells; its RTL, synthesized and placed anew as CI does, starts a
 um\ :sup:`2`, floorplan log of the layout built from the RTL of ``8796c92``), which the
 floorplan check passes. Release 2.3 changes the RTL again, for the outlier gate's chain states, and
 is synthesized at high effort: its netlist starts at 54.2% (55,330 cells, 8,686.5 um\ :sup:`2`
-of cells, floorplan log of run 026), where the medium build started at 55.2%.
+of cells, floorplan log of run 026), where the medium build started at 55.2%. Release 2.4 adds
+the gate's second compare flags and starts at 54.4% (55,822 cells, 8,732.6 um\ :sup:`2` of
+cells, floorplan log of run 027).
 
 SLVT is planned by path class. The classes come from the trial of the netlist that the layout
 is built from (synthesized for 850 MHz), with its setup ends within 100 ps of the period at

@@ -8,7 +8,7 @@ Farrow interpolator at the chain's predicted delay, runs one step of a four-stat
 filter (gain, phase, delay, phase drift) for that chain in FP32, and sends an absolute correction
 word to the front end. One visit is processed per 1.25 us dwell.
 
-<img src="runs/026-release-2-3-layout.png" alt="Final layout of release 2.3, run 026" width="1000">
+<img src="runs/027-release-2-4-layout.png" alt="Final layout of release 2.4, run 027" width="1000">
 
 ## Releases
 
@@ -20,7 +20,8 @@ word to the front end. One visit is processed per 1.25 us dwell.
 | 2.0 | `9b8b85d` | 019 | `SIGNOFF PASS` for `cal_tracker_1ghz` (29 checks) and for `cal_tracker` (29 checks) on the same DEF and GDS; every project check passes at both grades; final DEF equal to run 016's. Runs 016 (`a66b612`) and 018 (`0d76da0`) left `cal_tracker_1ghz` `SIGNOFF OPEN`, on the `full` case made for the other period and on the mutant check (25 of 30) | declared in `d2cbeaf` |
 | 2.1 | `ccff45f` | 021 | `SIGNOFF PASS` for `cal_tracker_1ghz` (30 checks) and for `cal_tracker` (30 checks) on a metal-only change of release 2.0's layout: base DEF equal to run 016's, 0 cells added, removed, resized or moved, 28 nets rerouted, M6 to M9 and their vias unchanged; every project check passes at both grades. Run 020, its trial, gave `SIGNOFF PASS` with 31 checks (`record` compared) and left four project checks unstarted on a missing folder | declared in `dab6c7f` |
 | 2.2 | `d7ab839` | 024 | `SIGNOFF PASS` for `cal_tracker_1ghz` (29 checks) and for `cal_tracker` (29 checks) on the same DEF and GDS, a layout built anew from the mended sources; every project check passes at both grades. Run 022 (`a0279bf`) passed sign-off and failed the views check on one port's timing model; run 023 (`a8c8582`) was stopped on a placed window over the density limit | declared in `559f149` |
-| 2.3 | `c7bd384` | 026 | `SIGNOFF PASS` for `cal_tracker_1ghz` (29 checks) and for `cal_tracker` (29 checks) on the same DEF and GDS, a layout built anew from the mended sources; every project check passes at both grades. Run 025 (`6c3ce56`) passed sign-off and every project check on its final layout, and failed the floorplan check of its placed DEF (62% in one window) | declared in the commit that adds this row |
+| 2.3 | `c7bd384` | 026 | `SIGNOFF PASS` for `cal_tracker_1ghz` (29 checks) and for `cal_tracker` (29 checks) on the same DEF and GDS, a layout built anew from the mended sources; every project check passes at both grades. Run 025 (`6c3ce56`) passed sign-off and every project check on its final layout, and failed the floorplan check of its placed DEF (62% in one window) | declared in `c1c41d0` |
+| 2.4 | `d035db2` | 027 | `SIGNOFF PASS` for `cal_tracker_1ghz` (29 checks) and for `cal_tracker` (29 checks) on the same DEF and GDS, a layout built anew from the mended sources; every project check passes at both grades. A first start at `7ce422d` was stopped during synthesis, when the model's probes showed that commit's rule losing a far chain | declared in the commit that adds this row |
 
 Release 2.0 runs `clk_core` at 1,000 MHz in its faster grade and at 850 MHz in the other, with
 release 1.2's function folded into the sources (run 012) and the same DEF and GDS signed off at
@@ -49,22 +50,27 @@ Release 2.2 mended the outlier gate and the readback (`rb_valid` takes the valid
 the memory read) and was laid out anew from its sources at `d7ab839` (run 024, with runs 022 and
 023 as its trials).
 
-Release 2.3 mends the outlier gate again, is synthesized at high effort and is laid out anew from
-its sources on the same outline, macro placement and pin order. A visit that passes the check after
-an acquisition leaves the chain checked, and the check keeps judging its visits until a settled
-visit confirms it; a young chain is confirmed by two settled visits in a row; and a visit on which
-the delay step test raised p22 is judged by the check alone (Outlier gate, below, and
-*cal_tracker specification*, filter chapter). The ports, registers, cycle counts and modes are
-release 2.2's. Its figures come from run 026 (`runs/026-release-2-3.rst`, the last row of
-`runs/runs.csv` and the rows of both configurations in `runs/signoff.csv`), built at `c7bd384`,
-unless they name another run. Run 025 was its trial, which its record describes.
+Release 2.3 mended the outlier gate again, was synthesized at high effort and was laid out anew
+from its sources at `c7bd384` (run 026, with run 025 as its trial): a young chain is confirmed by
+two settled visits in a row, and a visit on which the delay step test raised p22 is judged by the
+check alone.
+
+Release 2.4 mends the visit after a passed check and is laid out anew from its sources on the same
+outline, macro placement and pin order. A visit that passes the check after an acquisition
+confirms the chain at once when its check value lies far inside the limit and its delay
+innovation within the delay noise, as on a chain near `init_delay`, so the test of a confirmed
+chain judges the next visit; otherwise it leaves the chain checked, and the check judges its
+visits until a settled visit confirms it (Outlier gate, below, and *cal_tracker specification*,
+filter chapter). The ports, registers, cycle counts and modes are release 2.2's. Its figures come
+from run 027 (`runs/027-release-2-4.rst`, the last row of `runs/runs.csv` and the rows of both
+configurations in `runs/signoff.csv`), built at `d035db2`, unless they name another run.
 
 To rebuild a release, clone the repository, check out the commit below and run `make signoff`
-with an empty `build/`. For release 2.3 that is `git checkout c7bd384`: its `make signoff` builds
+with an empty `build/`. For release 2.4 that is `git checkout d035db2`: its `make signoff` builds
 the layout on eight threads, runs the sign-off command on both configurations and every project
-check on the final layout at both grades (76 minutes in run 026, beside CI's steps). Later commits
-change the documents, the run records and comments of the unit tests that give the mutants' numbers
-in the draw. For release 2.2 it is `git checkout d7ab839` (52 minutes in run 024). For release 2.1 that is `git checkout ccff45f`, in a clone with history:
+check on the final layout at both grades (56 minutes in run 027, beside CI's steps). Later commits
+change the documents, the run records and the generated pages of spare cells and clock offsets.
+For release 2.3 it is `git checkout c7bd384` (76 minutes in run 026). For release 2.2 it is `git checkout d7ab839` (52 minutes in run 024). For release 2.1 that is `git checkout ccff45f`, in a clone with history:
 its `make signoff` takes release 2.0's sources from the clone's own history (`git archive
 9b8b85d`), builds release 2.0's layout in `build/base/`, checks that its final DEF equals run
 016's (SHA-256 `10be57cd02bd51b4...`), edits the base's synthesized netlist onto the spare cells,
@@ -96,28 +102,28 @@ and `signoff/*.limits.toml`, and a checkout of 1.2 only against one that holds i
 
 ## Targets and results
 
-| Target | Limit | 2.2 at 1,000 MHz (run 024) | 2.3 at 1,000 MHz (run 026) | 2.2 at 850 MHz (run 024) | 2.3 at 850 MHz (run 026) |
+| Target | Limit | 2.3 at 1,000 MHz (run 026) | 2.4 at 1,000 MHz (run 027) | 2.3 at 850 MHz (run 026) | 2.4 at 850 MHz (run 027) |
 |---|---|---|---|---|---|
 | last capture sample to `corr_valid` | at most 1,024 core cycles | 831 | 831 | 828 | 828 |
 | core cycles per visit, back to back | at most 1,062 (850 MHz), 1,250 (1,000 MHz) | 1,043 | 1,043 | 887 | 887 |
-| power, workload run | at most 45 mW | 37.73 mW | 37.71 mW | 37.28 mW | 37.27 mW |
-| synthesized size | about 50,000 cells, ceiling 100,000 | 58,089 cells | 55,330 cells, at high effort | the same netlist | the same netlist |
-| starting utilization | 54% (floorplan check: within one point) | 54.9% | 54.2% | the same | the same |
+| power, workload run | at most 45 mW | 37.71 mW | 37.63 mW | 37.27 mW | 37.19 mW |
+| synthesized size | about 50,000 cells, ceiling 100,000 | 55,330 cells, at high effort | 55,822 cells, at high effort | the same netlist | the same netlist |
+| starting utilization | 54% (floorplan check: within one point) | 54.2% | 54.4% | the same | the same |
 | die area | at most 27,430 um2 | 27,422 um2 (231.88 x 118.26 um) | 27,422 um2 | the same layout | the same layout |
-| setup slack, both modes, slow corner | met | +19.5 ps | +25.1 ps | +196.0 ps | +201.5 ps |
-| hold slack, both modes, fast corner | met | +9.9 ps | +14.1 ps | +9.9 ps | +14.1 ps |
-| clock skew; port registers to the mean | 80 ps; 30 ps | 31.0 ps; 9.1 ps by the clock check (sign-off: 28.2 ps; 11.7 ps) | 22.8 ps; 5.5 ps by the clock check (sign-off: 20.7 ps; 9.9 ps) | the same | the same |
-| insertion delay per domain, latest sink | at most 350 ps | 315.5, 277.7, 245.3 ps | 308.8, 264.3, 230.5 ps | the same | the same |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | 18 of 18, all within 8 ps | 18 of 18, all within 8 ps | the same | the same |
-| hold buffers | under 10% of cell area | 2.92% | 2.83% | the same | the same |
-| SLVT cells | at most 25% | 1.23% (875 cells) | 1.56% (1,086 cells) | the same | the same |
-| densest 10 um window of logic | at most 60% | 59% | 59% (placed and final) | the same | the same |
-| static IR drop | 2% per rail | 0.66% VDD, 0.37% VSS | 0.64% VDD, 0.39% VSS | 0.61% VDD, 0.32% VSS | 0.59% VDD, 0.34% VSS |
+| setup slack, both modes, slow corner | met | +25.1 ps | +17.4 ps | +201.5 ps | +193.8 ps |
+| hold slack, both modes, fast corner | met | +14.1 ps | +13.8 ps | +14.1 ps | +13.8 ps |
+| clock skew; port registers to the mean | 80 ps; 30 ps | 22.8 ps; 5.5 ps by the clock check (sign-off: 20.7 ps; 9.9 ps) | 25.6 ps; 11.6 ps by the clock check (sign-off: 23.5 ps; 11.3 ps) | the same | the same |
+| insertion delay per domain, latest sink | at most 350 ps | 308.8, 264.3, 230.5 ps | 299.6, 273.7, 247.7 ps | the same | the same |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | 18 of 18, all within 8 ps | 18 of 18, all within 12.4 ps | the same | the same |
+| hold buffers | under 10% of cell area | 2.83% | 2.91% | the same | the same |
+| SLVT cells | at most 25% | 1.56% (1,086 cells) | 2.46% (1,692 cells) | the same | the same |
+| densest 10 um window of logic | at most 60% | 59% (placed and final) | 59% (placed and final) | the same | the same |
+| static IR drop | 2% per rail | 0.64% VDD, 0.39% VSS | 0.62% VDD, 0.44% VSS | 0.59% VDD, 0.34% VSS | 0.57% VDD, 0.39% VSS |
 | DRC, LVS, routing | clean | 0 markers, clean, 0 markers | 0 markers, clean, 0 markers | the same layout | the same layout |
 | gate-level simulation, bench runs | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
-| coverage | 90% of lines and branches | 99.1%, 98.9% with the extra bench; 98.6%, 98.2% by the locked bench | 99.1%, 98.9% with the extra bench; 98.5%, 97.9% by the locked bench | the same | the same |
+| coverage | 90% of lines and branches | 99.1%, 98.9% with the extra bench; 98.5%, 97.9% by the locked bench | 99.0%, 98.8% with the extra bench; 98.4%, 97.8% by the locked bench | the same | the same |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20, with the extra bench; 25 of 30 by the locked bench alone (Status) | 28 of 30, 15 of 20, with the extra bench; 25 of 30 by the locked bench alone (Status) | 28 of 30, 15 of 20, with the extra bench; 26 of 30 by the locked bench alone | 28 of 30, 15 of 20, with the extra bench; 26 of 30 by the locked bench alone |
-| SRAM gate enables, setup and hold at both corners | met | capture read setup +161.3 ps, tightest | capture read hold +117.3 ps, tightest (capture read setup +204.0 ps) | met | met |
+| SRAM gate enables, setup and hold at both corners | met | capture read hold +117.3 ps, tightest (capture read setup +204.0 ps) | capture read hold +114.6 ps, tightest (capture read setup +253.1 ps) | met | met |
 | outline, macro placement, pin order | as release 1.0 | the same (floorplan check) | the same (floorplan check) | the same | the same |
 | outlier gate, largest error against its bar | at most 1 | 0.504 | 0.504 | 0.504 | 0.504 |
 
@@ -128,8 +134,8 @@ of the testbench in sign-off's gate-level simulation of the final netlist, which
 wire delays, so it checks the netlist's cycles and not its timing. Insertion delays are for
 `clk_core`, `clk_sample` and `clk_ring` from the project's clock check, which takes them at the
 latest sink. Every project check passes on the layout of run 019 (and of runs 016 and 018), on
-release 2.1's layout in run 021, on release 2.2's in run 024 and on release 2.3's in run 026, at
-both grades where it depends
+release 2.1's layout in run 021, on release 2.2's in run 024, on release 2.3's in run 026 and on
+release 2.4's in run 027, at both grades where it depends
 on the clock: clock check, enable timing of the SRAM gates, hold buffer area, SLVT share, scan shift
 simulation of the final netlist (8 of 8 chains), four-state reset simulation (7 of 7), gate shares,
 floorplan and scan check (13 of 13), exceptions of both modes, and the views with their readback
@@ -140,17 +146,17 @@ floorplan and scan check (13 of 13), exceptions of both modes, and the views wit
 The power is sign-off's figure for the testbench's `workload` run (two sweeps of 64 chains at
 the dwell rate) at the typical corner, with `clk_core` at each grade's period.
 
-| Figure (mW) | Release 1.2 | 2.0 at 1,000 MHz | 2.0 at 850 MHz | 2.2 at 1,000 MHz | 2.2 at 850 MHz | 2.3 at 1,000 MHz | 2.3 at 850 MHz |
-|---|---|---|---|---|---|---|---|
-| `power_mw` | 37.07 | 37.54 | 37.10 | 37.73 | 37.28 | 37.71 | 37.27 |
-| `macro_power_mw` | 27.50 | 27.50 | 27.50 | 27.50 | 27.50 | 27.50 | 27.50 |
-| `clock_power_mw` | 1.87 | 2.00 | 1.81 | 2.06 | 1.87 | 1.98 | 1.80 |
-| `sequential_power_mw` | 3.49 | 3.71 | 3.46 | 3.73 | 3.48 | 3.71 | 3.46 |
-| `combinational_power_mw` | 4.21 | 4.33 | 4.33 | 4.44 | 4.44 | 4.52 | 4.52 |
-| `leakage_power_mw` | 1.33 | 1.33 | 1.33 | 1.33 | 1.33 | 1.33 | 1.33 |
+| Figure (mW) | Release 1.2 | 2.0 at 1,000 MHz | 2.0 at 850 MHz | 2.2 at 1,000 MHz | 2.2 at 850 MHz | 2.3 at 1,000 MHz | 2.3 at 850 MHz | 2.4 at 1,000 MHz | 2.4 at 850 MHz |
+|---|---|---|---|---|---|---|---|---|---|
+| `power_mw` | 37.07 | 37.54 | 37.10 | 37.73 | 37.28 | 37.71 | 37.27 | 37.63 | 37.19 |
+| `macro_power_mw` | 27.50 | 27.50 | 27.50 | 27.50 | 27.50 | 27.50 | 27.50 | 27.50 | 27.50 |
+| `clock_power_mw` | 1.87 | 2.00 | 1.81 | 2.06 | 1.87 | 1.98 | 1.80 | 2.00 | 1.82 |
+| `sequential_power_mw` | 3.49 | 3.71 | 3.46 | 3.73 | 3.48 | 3.71 | 3.46 | 3.70 | 3.45 |
+| `combinational_power_mw` | 4.21 | 4.33 | 4.33 | 4.44 | 4.44 | 4.52 | 4.52 | 4.43 | 4.43 |
+| `leakage_power_mw` | 1.33 | 1.33 | 1.33 | 1.33 | 1.33 | 1.33 | 1.33 | 1.34 | 1.33 |
 
 Release 2.1 gives every figure of this table to two decimals as release 2.0 at both grades (run
-021). Release 2.2's figures are run 024's and release 2.3's run 026's.
+021). Release 2.2's figures are run 024's, release 2.3's run 026's and release 2.4's run 027's.
 
 Of the macro power, 24 mW is the specification's fixed figure (2 mW for each capture macro and
 4 mW for each state macro). The rest is the kit's Liberty power of the fake SRAMs, almost all of
@@ -158,26 +164,26 @@ it clock transitions, so the SRAM figures are estimates. The clock and register 
 the core clock, and the logic power stays, because the logic does the same work for each visit.
 In the workload run the capture write gates let 10.23% of the edges through at 1,000 MHz (10.22%
 at 850 MHz), the capture read gates 5.03% (5.91%) and the state gates 0.16% (0.18%), over the
-whole run, measured by `make gate_share`. The read and state gates are paced by `clk_core`, so their share falls as the
+whole run, measured by `make gate_share` (the same shares in runs 026 and 027). The read and state gates are paced by `clk_core`, so their share falls as the
 core clock rises.
 
 ## SLVT
 
 SLVT goes where routed timing at 1.000 ns needs it. The repairs after placement may take it, and
 the routing ECO gives every SLVT cell its LVT twin again where the worst path through it keeps
-25 ps without it. `make slvt_plan` lists what stays on release 2.3's layout (run 026):
+25 ps without it. `make slvt_plan` lists what stays on release 2.4's layout (run 027):
 
 | Unit | Path class | SLVT cells | Leakage, slow corner (uW) | Setup with LVT twins |
 |---|---|---|---|---|
-| `u_corr_engine` | interpolator | 433 | 19.08 | -57.1 ps |
-| `u_corr_engine` | others (correlator products) | 428 | 19.17 | -45.6 ps |
-| `u_ekf_engine` | FMA first stage | 93 | 4.99 | -34.4 ps |
-| `u_ekf_engine` | sine/cosine | 47 | 1.91 | -50.6 ps |
-| `u_ekf_engine` | others | 85 | 4.24 | -56.3 ps |
-| all | | 1,086 | 49.39 | -57.1 ps |
+| `u_corr_engine` | interpolator | 694 | 29.74 | -92.5 ps |
+| `u_corr_engine` | others (correlator products) | 731 | 32.88 | -83.4 ps |
+| `u_ekf_engine` | FMA first stage | 84 | 4.64 | -39.1 ps |
+| `u_ekf_engine` | sine/cosine | 48 | 2.19 | -54.4 ps |
+| `u_ekf_engine` | others | 135 | 7.08 | -82.8 ps |
+| all | | 1,692 | 76.52 | -92.5 ps |
 
-Release 2.0's layout kept 1,426 SLVT cells (67.96 uW, run 016) and release 2.2's 875 (42.99 uW,
-run 024), none of them in the operand select (*cal_tracker specification*, Speed grades).
+Release 2.0's layout kept 1,426 SLVT cells (67.96 uW, run 016), release 2.2's 875 (42.99 uW,
+run 024) and release 2.3's 1,086 (49.39 uW, run 026), none of them in the operand select (*cal_tracker specification*, Speed grades).
 
 ## Outlier gate
 
@@ -193,7 +199,7 @@ acquisition there is at most 2.8% off on the outlier run's centred reference and
 numeric run's carrier, and at 0.15 sample up to 8.6% and 13.4% (40 chains each). The outlier
 run's chains lie within 0.15 sample of `init_delay`.
 
-| Case | Bar | Gate off, worst ratio to the bar | Releases 1.2 to 2.3 |
+| Case | Bar | Gate off, worst ratio to the bar | Releases 1.2 to 2.4 |
 |---|---|---|---|
 | one bad visit on a confirmed chain | next good word within 1% of the word sent when the bad visit is missed | 52 | 0.0000 in 4 trials |
 | bad first visit | within 6.42% (error of the numeric run's first acquisition) by the second good visit, no other wrong word | 64 | 3.24% and 0.63% |
@@ -203,10 +209,13 @@ run's chains lie within 0.15 sample of `init_delay`.
 | two bad visits in a row | next good word within 6.42% | 10.6 | 2.09% and 0.63% |
 | the numeric run's delay step | release 1.1's words exactly | 0 | exactly, 12 of 12 |
 
-The extra bench holds the first bar in three more places: a glitch on the visit right after a
-passed check (`glitch_after_check`, eight chains on a centred reference and on the numeric run's
-carrier), and glitches on confirmed chains of carriers away from the band centre, where the delay
-step test raises p22 (`gate_glitch`, and `raised_glitch`, whose chain 3 keeps n under C_prompt).
+The extra bench holds the first bar in more places: a glitch on the visit right after a passed
+check (`glitch_after_check`, eight chains on a centred reference and on the numeric run's carrier),
+gain glitches of 1.5, 1.25 and 0.67 times there (`change_after_check`, six chains on the same two
+references), and glitches on confirmed chains of carriers away from the band centre, where the
+delay step test raises p22 (`gate_glitch`, and `raised_glitch`, whose chain 3 keeps n under
+C_prompt). `change_after_check` holds the gain step bar too, for a step of 3 dB on the visit right
+after a passed check (six more chains, the third and fourth visits from the step).
 
 Every path of the filter's sequence fits the busy time of 875 core cycles at `FMA_COUNT` 1, the
 longest in 812 (unit testbench), against 870 in release 1.1, because the sequence after the power
@@ -218,31 +227,44 @@ ring anchors that follow them) and in the `ring` run's answers at `control` and 
 
 The gate's chain states (filter chapter, Outlier gate and Young chains) are held in a 3-bit code
 per chain that includes the valid bit. A restart with acquisition on leaves the chain acquired,
-and the check of an acquired chain judges its next visit. A visit that passes is kept and leaves
-the chain checked, and the check then judges each of its visits, so a glitch there is rejected
-with the valid bit kept, until its first settled visit (n at most 9, p22 not raised and the check
-passed) confirms it. A visit that fails the check after an acquisition is rejected, clears the
+and the check of an acquired chain judges its next visit. A visit that passes with its check value
+far inside the limit (32 c < L) and its delay innovation within three standard deviations of the
+delay noise (yD^2 < 9 `r_delay`), both second flags of compares that the sequence makes anyway,
+confirms the chain at once, so the test of a confirmed chain judges the visit after it, as on any
+confirmed chain: every chain within 0.05 sample of `init_delay` in the gate probes below was
+confirmed so. A visit that passes otherwise, as on a chain still converging from an acquisition
+away from its delay, is kept and leaves the chain checked, and the check then judges each of its
+visits, until its first
+settled visit (n at most 9, p22 not raised and the check passed) confirms it. A visit that fails
+the check after an acquisition is rejected, clears the
 valid bit and leaves code 3, so the chain's next acquisition is followed as a young chain. A
 restart with acquisition off leaves the chain young too. A young chain's measured visits are kept
 as with the gate off, and two settled visits in a row confirm it. A confirmed chain is judged by
 the prompt test, and a visit on which the delay step test raised p22 by the check alone, since the
-raise shrinks n. Release 2.3 has these rules (run 026). Release 2.2 left the chain young after a
-passed check, confirmed a young chain by one settled visit and sent a raised visit to the check
-only when n was outside the gate.
+raise shrinks n.
 
-The model's gate probes (`python3 model/gate_probes.py --chains 200` at `6c3ce56`, whose model
-release 2.3 keeps; 200 chains a setting, each visited at the sweep's spacing with 15 LSB of feedback
-noise, output in run 026's record) give these figures.
-A glitch on the visit after a passed check, on a centred reference and on carriers 27 and 60 MHz
-above the band centre, was rejected on every chain, and the next good word equalled the word with
-the glitch missed; so was a glitch at the sixth and at the eleventh visit on the 27 MHz carrier.
-With acquisition and the gate on, chains 0.5 to 1.5 samples from `init_delay` lost at most one
-visit, to the check after their first acquisition, and from the next acquisition their words
-equalled those of the gate-off engine restarted there (on the centred reference 1, 12, 68 and 147
-of 200 chains lost that visit at 0.7, 0.8, 1.0 and 1.5 samples, and none on the 60 MHz carrier).
-Where a chain loses that visit, its later words differ from those of the gate-off engine that
-kept it: at 1.5 samples on the centred reference the gate-off engine tracked 139 of 200 chains and
-the gate on 137, losing 12 of the 139 and tracking 10 that the gate-off engine lost. With
+The model's gate probes (`python3 model/gate_probes.py --chains 200 --jobs 5 confirm glitch change
+gain exempt step far young beyond` at `d035db2`, whose model release 2.4 keeps; 200 chains a
+setting, each visited at the sweep's spacing with 15 LSB of feedback noise, output in run 027's
+record) give these figures. Every chain within 0.10 sample of `init_delay` was confirmed at once by
+its check, on a centred reference and on carriers 27 and 60 MHz above the band centre (check value
+at most 0.0058 of L and delay innovation at most 0.024 sample at 0.05 sample; 199 of 200 at 0.15
+sample on the centred reference, 200 of 200 on the carriers). A glitch of twice the gain at 60
+degrees, and gains of 1.25, 1.5 and 0.67 times, on the visit after a passed check were rejected on
+every chain, which was left suspect, and the next good word equalled the word with the bad visit
+missed; so were glitches at the sixth and at the eleventh visit on the 27 MHz carrier. A gain step
+of 3 dB at the second, third or sixth visit was within 6.42% by the third visit from the step on
+every chain (at most 4.38%). With acquisition and the gate on, chains 0.2 to 1.5 samples from
+`init_delay` lost at most one visit, to the check after their first acquisition, and from the
+next acquisition their words equalled those of the gate-off engine restarted there (on the centred
+reference 1, 12, 68, 133 and 147 of 200 chains lost that visit at 0.7, 0.8, 1.0, 1.2 and 1.5
+samples, and none on the two carriers). These are release 2.3's figures wherever release 2.3 was
+probed. Where a chain loses that visit, its later words differ from those of the gate-off engine
+that kept it: at 1.5 samples on the centred reference the gate-off engine tracked 139 of 200 chains
+and the gate on 137, losing 12 of the 139 and tracking 10 that the gate-off engine lost. On the 60
+MHz carrier the check value alone would confirm far chains at once (11 of 200 at 1.5 samples have
+it under L/32), whose delay innovation of 0.113 to 0.206 sample keeps them checked; the probes
+from seed 580 in `make check` see the rule without the delay innovation lose such a chain. With
 acquisition off, every chain at 0.5, 1.0 and 1.2 rad on the 60 MHz carrier and at 1.0, 1.3 and
 1.4 rad on the centred reference kept the gate-off words with no rejection or restart. In the
 young chain bars (`model/young_bars.py`), every chain of the young sweep up to 1.40 rad from
@@ -250,9 +272,11 @@ young chain bars (`model/young_bars.py`), every chain of the young sweep up to 1
 loses chains from 1.45 rad. On a carrier 60 MHz off the band centre the gate-off engine's reach is
 smaller (2 of 10 chains lost at 0.5 rad and 6 of 10 at 1.0 rad), so keep acquisition on for such
 a carrier. The bench runs `young_sweep`, `young_bad`, `gate_glitch`, `far_delay`,
-`young_offcentre`, `glitch_after_check`, `far_retry`, `raised_glitch` and `young_settle` come from
-`model/gen_cases.py`, are compared byte for byte in `make check` and run in both configurations'
-extra bench; the last four fail on release 2.2's RTL. The `ring` run's second visit of chain 10 is
+`young_offcentre`, `glitch_after_check`, `far_retry`, `raised_glitch`, `young_settle` and
+`change_after_check` come from `model/gen_cases.py`, are compared byte for byte in `make check`
+and run in both configurations' extra bench; `glitch_after_check`, `far_retry`, `raised_glitch`
+and `young_settle` fail on release 2.2's RTL, and `change_after_check` on release 2.3's (64
+errors, the first a correction sent for visit 24, which the model rejects). The `ring` run's second visit of chain 10 is
 a young chain's settled visit (n 1.310, c 2.41e-4 against L 0.300), kept as release 2.0 kept it.
 
 ## ECO
@@ -342,7 +366,8 @@ hold with it (DS-1, DS-3). Synthesized for 1.000 ns the same RTL takes 60,677 ce
 the flow synthesizes for 850 MHz and repairs for 1,000 MHz in placement. Release 2.3 is synthesized
 at high effort, which maps the units into 4.7% fewer cells than release 2.2's medium effort
 (*Physical design flow*, Outline). The routed layout holds
-69,254 cells in release 2.0, 70,880 in release 2.2 (run 024) and 69,679 in release 2.3 (run 026),
+69,254 cells in release 2.0, 70,880 in release 2.2 (run 024), 69,679 in release 2.3 (run 026) and
+68,806 in release 2.4 (run 027, from 55,822 synthesized cells),
 fill and taps left out, because
 of repair and hold buffers, port buffers, the clock trees and 470 spare cells.
 
@@ -371,15 +396,22 @@ the readback's valid bit taken at the memory read, each with a test that fails o
 RTL (`gate_glitch`, `far_delay` and `young_offcentre` in both extra benches, the readback unit
 test, the sequencer's mutants), the outlier run's answers regenerated, the outputs buffered at
 their pins, the starting utilization held to 54% again and met (54.9%), and a layout built anew
-with `SIGNOFF PASS` at both grades and every project check on it (run 024). Release 2.3: the
-visit after a passed check judged by the check with the chain checked, a young chain confirmed by
+with `SIGNOFF PASS` at both grades and every project check on it (run 024). Release 2.3: a
+glitch of twice the gain at 60 degrees rejected on the visit after a passed check, a young chain confirmed by
 two settled visits in a row, a raised visit judged by the check alone, the chain state as a 3-bit
 code with the valid bit, each with a test that fails on release 2.2's RTL (`glitch_after_check`,
 `far_retry`, `raised_glitch` and `young_settle` in both extra benches, the sequencer's mutants, the
 model's gate probes with release 2.2's rule), the outlier run's answers regenerated, synthesis at
 high effort (54.2% starting utilization), a second spreading of the placed logic (59% in the densest
 placed window), and a layout built anew with `SIGNOFF PASS` at both grades and every project check
-on it (run 026).
+on it (run 026). Release 2.4: an acquired chain confirmed at once by a visit that is close (32 c <
+L) and still (yD^2 < 9 `r_delay`), from second flags of the check's and the delay step test's
+compares, so the test of a confirmed chain judges the visit after a passed check on chains near
+`init_delay`, with far chains followed as in release 2.3; a test that fails on release 2.3's RTL
+(`change_after_check` in both extra benches) and tests of the rule's two sides (the sequencer's
+mutants `close_ignored` and `still_ignored`, the integer unit's unit test, the model's gate probes
+with release 2.3's rule and with the check value alone); no answer file changed; and a layout
+built anew with `SIGNOFF PASS` at both grades and every project check on it (run 027).
 
 Open and known weaknesses:
 
@@ -388,11 +420,12 @@ Open and known weaknesses:
   `dead_chain` and `rounding_midpoint` from `model/gen_cases.py`), which the sign-off command
   counts for coverage and mutants, but not at a release (`--release`), which `make signoff` does not
   pass. By the locked bench alone the mutant check catches 25 of 30 at 1,000 MHz (83.3%, under
-  the bar of 85%) and 26 of 30 at 850 MHz (runs 019, 021, 024 and 026). The cases of the young
-  chain runs and of `gate_glitch`, `far_delay`, `young_offcentre`, `glitch_after_check`,
-  `far_retry`, `raised_glitch` and `young_settle` are not in the lock.
-- Seven mutants of the draw survive at both grades (run 019 lists them with their answers; run
-  026's draw numbers them 21, 26, 95, 103, 104, 105 and 106, one more than before from 103 on). No
+  the bar of 85%) and 26 of 30 at 850 MHz (runs 019, 021, 024, 026 and 027). The cases of the
+  young chain runs and of `gate_glitch`, `far_delay`, `young_offcentre`, `glitch_after_check`,
+  `far_retry`, `raised_glitch`, `young_settle` and `change_after_check` are not in the lock.
+- Seven mutants of the draw survive at both grades (run 019 lists them with their answers; the
+  draws of runs 026 and 027 number them 21, 26, 95, 103, 104, 105 and 106, one more than before
+  run 026 from 103 on). No
   check of the locked testbench can show four of them at the ports with inputs that the
   specification allows: a synchronizer one flop short (a visit taken one core cycle early, within
   the specification's bound), a non-Gray read count of the correction FIFO (which never fills in
@@ -417,12 +450,13 @@ Open and known weaknesses:
   fails `faults`.
 - The gate-level simulation of sign-off runs the locked bench, so the directed runs of the gate
   (`young_sweep`, `young_bad`, `gate_glitch`, `far_delay`, `young_offcentre`, `glitch_after_check`,
-  `far_retry`, `raised_glitch`, `young_settle`) ran on the RTL alone; release 2.3's netlists ran
-  the locked runs, among them the `outlier` run with its new answers and the `ring` run's young
-  visit of chain 10.
+  `far_retry`, `raised_glitch`, `young_settle`, `change_after_check`) ran on the RTL alone;
+  release 2.4's netlists ran the locked runs, among them the `outlier` run and the `ring` run's
+  young visit of chain 10.
 - The flow's extraction gives the nets 5 to 10% more capacitance than sign-off's, so the flow
   reads setup 6 to 9 ps worse than sign-off on the same layout (run 016: +18.1 against +24.6 ps;
-  run 024: +12.6 against +19.5 ps; run 026: +16.0 against +25.1 ps).
+  run 024: +12.6 against +19.5 ps; run 026: +16.0 against +25.1 ps; run 027: +12.5 against +17.4
+  ps).
 - The spreading after the placement repair costs 87 ps of placed setup, which the repair after the
   clock trees makes good (run 015). The 25 ps margin of the SLVT recovery was not varied.
 - The outlier gate's restart bars hold for chains within 0.05 sample of `init_delay`. A chain at
@@ -438,20 +472,37 @@ Open and known weaknesses:
   off, and the next good words are as poor as the gate off's (398% and 166% off after a glitch as
   the second visit at 0 rad).
 - Two settled visits in a row confirm a young chain. In the model's gate probes no young chain was
-  confirmed too early (1,200 chains with acquisition off, 228 chains after a failed check), but
+  confirmed too early (1,200 chains with acquisition off, 361 chains after a failed check, at
+  `d035db2`), but
   nothing shows that two visits suffice for every chain that converges slowly.
 - A chain that fails the check after its first acquisition loses that visit, and from its next
   acquisition it follows the gate-off engine restarted there, not the gate-off engine that kept the
   visit. In the gate probes at 1.5 samples from `init_delay` on a centred reference, the gate-off
   engine tracked 139 of 200 chains and the gate on 137: 12 of the 139 were lost, and 10 that the
   gate-off engine lost were tracked. Chains that the gate-off engine loses are not followed either.
-- A checked chain is judged by the check alone until it settles, so a change that the check admits
-  (a relative error of the response under 0.61, a gain step of 3 dB among them) is kept there as
-  with the gate off. A checked chain that fails the check while it still converges is left suspect,
-  a second rejection clears it, and its next acquisition is checked again, so such a chain can
-  cycle. The filter's unit test showed that cycle with its synthetic accumulators (a chain 2 samples
-  from `init_delay` on a carrier of 0.5 rad a sample); no chain of the gate probes, on the case
-  generator's signals, took it.
+- A chain that the check leaves checked, one whose visit after its acquisition is not both close
+  (32 c < L) and still (yD^2 < 9 `r_delay`), is judged by the check alone until it settles, so a
+  change that the check admits (a relative error of the response under 0.61, a gain step of 3 dB
+  among them) is kept there as with the gate off. In the gate probes such chains lay 0.15 sample
+  or more from `init_delay` (1 of 200 at 0.15 sample and 24 of 200 at 0.2 sample on a centred
+  reference, none within 0.3 sample on the 27 and 60 MHz carriers), outside the 0.05 sample for
+  which the bars are stated.
+- A checked chain that fails the check while it still converges is left suspect, a second
+  rejection clears it, and its next acquisition is checked again, so such a chain can cycle. The
+  gate probes show it at 2 samples from `init_delay` on a centred reference on 8 of 200 chains,
+  under release 2.3's rule as under this one (the `beyond` probe, reported and not counted among
+  the probes' failures), and the filter's unit test with its synthetic accumulators (a chain 2
+  samples from `init_delay` on a carrier of 0.5 rad a sample).
+- The delay innovation keeps far chains of a carrier away from the band centre checked by a margin
+  of 19% in the gate probes: the chains 1.5 samples away on the 60 MHz carrier whose check value
+  was close had a delay innovation of 0.113 sample or more, against 3 sqrt(`r_delay`) = 0.095
+  sample at the reset value. The threshold moves with `r_delay`. At 1.0 sample, 39 of 200 such
+  chains were confirmed at once, and none was rejected after it.
+- No run of the top-level testbench has a far chain that the check value alone would confirm: that
+  side of the rule is held by the model's probes (from seed 580 in `make check`), the sequencer's
+  mutant `still_ignored` and the integer unit's unit test. A search of 30
+  cases built as the bench runs are (16 chains 1.5 and 2 samples away on the 60 MHz carrier) found
+  no chain that the check value alone loses.
 - C_prompt is 32 against a largest good normalized innovation of 28.86 in the existing runs, a
   margin of 11%.
 - The SRAMs are the kit's fake ones: typical-only Liberty, no layout. Their timing, power and
@@ -504,8 +555,8 @@ checker gave no answer or compared from a free power-up (run 019).
 | `doc/interface.rst` | ports, registers, memories and ring commands |
 | `doc/integration.rst` | integration notes: instantiation, clocks, resets, port budgets, supplies, scan, views |
 | `doc/pin_order.rst` | every pin by side, in order, with layer and position (generated) |
-| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved on release 2.3's layout (generated) |
-| `doc/spares.rst` | the spare cell groups of the base flow and their places on release 2.3's layout (generated) |
+| `doc/skew_schedule.rst` | every scheduled SRAM clock offset, planned and achieved on release 2.4's layout (generated) |
+| `doc/spares.rst` | the spare cell groups of the base flow and their places on release 2.4's layout (generated) |
 | `doc/metal_eco.rst` | release 2.1's metal-only change: reason, gates, spares, nets, masks and timing |
 | `doc/flow.rst` | the physical design flow and its checks |
 | `doc/design_review.rst` | review table and the runs that cover each finding |
